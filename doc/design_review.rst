@@ -1,0 +1,226 @@
+=============
+Design review
+=============
+
+The architecture of Concarneau-SCD was reviewed before design work by working concrete
+cases through it. Each fault below is shown by its failing case and was fixed in the
+specification. Rows S1 to S4 come from the same review of later changes to the
+architecture. Testbench runs are named by their ``test=`` argument, and flow runs by the
+run whose record covers them. No covering run has been made yet.
+
+Architecture
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 12 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - With overlapping lookups, a four-probe miss in bank 0 issued before a one-probe
+       miss in bank 1 retires second, so the later parent takes the lower index.
+       Indices, coordinate beats and rows then depend on timing and differ from the
+       model. A tile end keyed to the ``vox_last`` voxel can also start the drain while
+       an earlier lookup still probes.
+     - Serious
+     - One lookup is in flight at a time and results retire in issue order, with the
+       index taken at retirement. The tile ends only when no lookup is outstanding and
+       the pair pipeline is empty.
+     - ``test=hash``
+     - Not yet run
+   * - R2
+     - In idle both registered readies are high, so a voxel and weight beat 0 transfer
+       in the same cycle. The tile then waits for ``vox_last`` and the load for
+       ``wgt_tlast``, and the unit deadlocks after beat 0 has overwritten address 0 of
+       the even weight SRAM.
+     - Serious
+     - A phase register. In idle the readies are offered one at a time with an empty
+       cycle after each offer, and a transfer closes the other stream.
+     - ``test=streams``
+     - Not yet run
+   * - R3
+     - Flops behind the MAC and drain clock gates receive no edge during a synchronous
+       reset, so from a random start ``feat_valid`` can be 1 after reset with a row that
+       no tile produced.
+     - Serious
+     - Every clock-gate enable is ORed with its domain's reset, and the reset length
+       covers one gated edge.
+     - ``test=reset_core``, ``test=reset_both`` from random start states
+     - Not yet run
+   * - R4
+     - With a synchronous reset behind a synchronizer, ``vox_ready`` is still high at
+       the first edge after ``core_rst_n`` falls, and the scatter unit completes a
+       transfer that the reset throws away. A ``reg_rst_n`` alone drops an outstanding
+       write response.
+     - Serious
+     - First fixed by gating each ready with the asynchronously asserted reset. S4
+       replaced that gate with the synchronized reset, so the transfers up to the edge
+       at which the logic enters reset now complete and are discarded, as the
+       specification states, and none is accepted after it. ``reg_rst_n`` may be
+       asserted only with the register fabric idle or in reset.
+     - ``test=reset_core``, ``test=reset_reg``
+     - Not yet run
+   * - R5
+     - With one fixed hash, 129 parents such as (*i*, *i*, 0) can all land in one bank,
+       which fills while the table holds 129 of its 256 parents. Overflow is set, and a
+       retry of the tile fails the same way.
+     - Serious
+     - Two candidate banks for each key, insertion into the emptier one and a probe
+       limit of 128 slots. Overflow then happens only at the 257th parent.
+     - ``test=hash``
+     - Not yet run
+   * - R6
+     - A load of more than 432 beats wraps to address 0, and a short load or a core
+       reset in mid-load leaves mixed weights without any status.
+     - Serious
+     - Beats past the 432nd are dropped, and a wrong length or a load cut by a core
+       reset sets the sticky WGT_ERR bit.
+     - ``test=streams`` (431 and 433 beats), ``test=reset_core`` (cut load)
+     - Not yet run
+   * - R7
+     - With slots counted at the weight read, the accumulator writes a row back before
+       its last four channels are added and loads the next row too early. With slots at
+       the accumulate stage, a pair that arrives one cycle after an early write-back
+       collides with it on the single SRAM port.
+     - Serious
+     - Slots are counted at the accumulate stage. Whether a pair follows is decided in
+       slot 7, counting pairs already in the MAC pipeline, and a read waits one cycle
+       after a lone write-back.
+     - ``test=pairs`` (gaps of 0 to 3 cycles, same and different parents)
+     - Not yet run
+   * - R8
+     - A tile was taken to end at its ``vox_last`` voxel, so a weight load could start
+       while the tile's last pairs still read the weights.
+     - Serious
+     - A tile stays open until its last row is written back, and loads are accepted only
+       in idle and during a drain.
+     - ``test=streams`` (load offered right after ``vox_last``)
+     - Not yet run
+   * - R9
+     - With ``coord_ready`` low, or with two misses retiring in one cycle, the
+       coordinates of new parents have nowhere to go and are lost.
+     - Serious
+     - A four-entry coordinate FIFO. A miss inserts and retires only when the FIFO has
+       room, and otherwise stalls the parent generator.
+     - ``test=backpressure``
+     - Not yet run
+   * - R10
+     - A parameter write that lands mid-row makes one channel use old and new values in
+       a cycle that a transaction model cannot know, so bit-exact checks fail at random.
+       A consumer that waits for features before taking coordinates deadlocks the unit.
+     - Moderate
+     - Parameter writes get SLVERR while a tile is open or draining. The specification
+       states what a lone ``reg_rst_n`` does during a tile, and that coordinates must be
+       consumed without waiting for features.
+     - ``test=csr``, ``test=backpressure``
+     - Not yet run
+   * - R11
+     - A throughput figure taken from the first pair's entry to the last pair's
+       write-back exceeds 8 by the pipeline latency over the pair count, even without a
+       bubble, so it can never meet one pair every 8 cycles.
+     - Moderate
+     - PAIR_CYCLES counts from the first pair's accumulate slot 0 to the last pair's,
+       and the figure divides it by PAIR_COUNT - 1.
+     - ``test=workload``
+     - Not yet run
+   * - R12
+     - At about 221 x 147 µm the north edge west of the keep-out is 176.5 µm and the two
+       turned partial-sum SRAMs need 168 µm, so they must start at the west edge and
+       cover the west band, which is then 114 µm tall. Two upright weight SRAMs cannot
+       stack there (168 µm), side by side one faces the back of the other, and a column
+       that also holds a hash bank leaves about 4 µm for each partial-sum pin channel,
+       where about 190 signals need more tracks than M2 and M4 give.
+     - Serious
+     - Both partial-sum pairs start at the west core edge with pin channels of at least
+       13 µm. The weight SRAMs are turned and placed back to back on the axis, each
+       facing its own half's lanes, and the hash banks stand in one west column.
+     - First floorplan and global placement, with its picture and congestion map
+     - Not yet run
+   * - R13
+     - The north pair fits west of the keep-out only if 0.8 *W* is at least 168 µm,
+       which needs at least 5,417 µm² of synthesized cells. A likely 5,000 µm² gives a
+       207.1 x 138.1 µm core with 165.7 µm free, 2.3 µm short.
+     - Serious
+     - The rule is checked on the first synthesis. Where it fails, the north pair moves
+       down until its top edge meets the keep-out's lower edge (0.75 *H*), where the
+       whole width is free.
+     - First synthesis, first floorplan and global placement
+     - Not yet run
+   * - R14
+     - The two clock trees share no path. A core tree of about 300 ps against a register
+       tree of about 125 ps needs about 138 ps of added delay on each of the 775
+       parameter bits into the drain, some 3,200 buffers.
+     - Moderate
+     - The register tree is delayed at its root to the core tree's mean insertion
+       delay, and a project script holds the difference within 47 ps (5% of the core
+       period) at every corner.
+     - Clock tree run
+     - Not yet run
+
+Later changes
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 12 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - A weight load starts during a short drain and is still open when the drain and
+       the clear end. The phase returns to idle, the idle pattern offers ``vox_ready``,
+       a voxel opens the next tile and ``wgt_tready`` falls in mid-load. The tile's
+       pairs then read a mix of old and new weights, and the rest of the load waits
+       behind the tile.
+     - Serious
+     - A ``load_open`` flag tracks a load started during a drain. When the drain and the
+       clear end with it set, the unit enters the load phase and holds ``vox_ready`` low
+       until ``wgt_tlast``.
+     - ``test=streams``
+     - Not yet run
+   * - S2
+     - With ``feat_ready`` or ``coord_ready`` captured in a flop, the output register
+       learns of a transfer one cycle late. It then either sends the same beat twice or
+       must leave a gap after every beat, so the output streams cannot keep valid/ready
+       at one transfer a cycle. The AXI4-Lite response channels have the same fault.
+     - Serious
+     - ``feat_ready``, ``coord_ready``, ``axil_bready`` and ``axil_rready`` feed the
+       load enables of their output registers directly. They are the one exception to
+       the registered-port rule, and their paths fit the 490 ps and 818 ps internal
+       budgets.
+     - ``test=backpressure``, ``test=csr``
+     - Not yet run
+   * - S3
+     - The parent equation, the offset numbering and the issue order were undefined. For
+       the voxel (3, 4, 0) a padding of 0 gives other parents than a padding of 1,
+       numbering the offsets *k*\ :sub:`z` + 3 *k*\ :sub:`y` + 9 *k*\ :sub:`x` reads
+       other weight addresses, and another issue order hands out other indices. The RTL
+       and the model could each be consistent and still disagree.
+     - Serious
+     - The specification states *v* = 2 *p* + *k* - 1 with padding 1, the rule that drops
+       parents past the upper edge, *o* = *k*\ :sub:`x` + 3 *k*\ :sub:`y` + 9 *k*\ :sub:`z`
+       and issue in increasing *o*.
+     - ``test=basic``
+     - Not yet run
+   * - S4
+     - With asynchronous assertion, the reset reaches the ready outputs and the
+       clock-gate enables at any point in a cycle. The neighbouring units capture a ready
+       that changes on an untimed path, so a flop there can go metastable or count a
+       transfer that the unit never took. An enable that changes close to a rising edge
+       can leave the ICG latch metastable and give the gated flops a runt edge.
+     - Serious
+     - The synchronizer synchronizes assertion as well as release, and the readies and
+       clock-gate enables use the synchronized reset. This changes the fix of R4, since
+       the readies now fall at the edge at which the logic enters reset, after the
+       transfers that the specification lists as discarded.
+     - ``test=reset_core``, ``test=reset_reg``, ``test=reset_both``
+     - Not yet run

@@ -1,0 +1,771 @@
+============================
+Concarneau-SCD specification
+============================
+
+Concarneau-SCD is the stride-2 sparse convolution downsampling unit of the lidar
+detection NPU, which carries two of them. It takes a stream of occupied input voxels,
+finds the parents that each voxel feeds under a 3x3x3 kernel at stride 2, gives every
+new parent an output index, and accumulates 16 output channels for each parent from the
+voxel's 16 INT8 input channels. When a tile ends, every parent's row of sums is scaled
+back to INT8 and sent out in index order.
+
+The unit is one flat ASAP7 macro with top module ``scd`` and ten SRAMs. It closes at
+1.06 GHz and is then recovered for leakage. What you see at the ports and registers is
+specified in ``interface.rst``. Results are bit-exact against the reference model in
+``model/scd_model.sv``, and accumulation is exact two's complement.
+
+Data flow
+=========
+
+A voxel enters from the west edge. The parent generator emits its one to eight parents,
+the hash unit looks each one up and returns its output index, and every (voxel, parent)
+pair waits in the pair queue. The MAC array takes one pair every 8 cycles and adds its
+contribution into the parent's row of partial sums. After the tile's last pair, the drain
+reads the rows in index order and sends them east. The coordinate of every new parent
+leaves east as soon as the parent has its index.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - Unit
+     - Module
+     - Function
+   * - Voxel input
+     - ``vox_in``
+     - Registered valid/ready skid buffer for the voxel stream
+   * - Parent generator
+     - ``parent_gen``
+     - One to eight parents a voxel, one a cycle, each with its kernel offset
+   * - Hash unit
+     - ``hash_unit``, ``hash_bank``
+     - Four banks of 128 entries, index allocation, coordinate FIFO, overflow and
+       table clear
+   * - Pair queue
+     - ``pair_queue``
+     - Four entries of feature, parent index, offset and the first and last flags
+   * - Weight loader
+     - ``weight_loader``
+     - AXI4-Stream beats into the two weight SRAMs, load length check
+   * - MAC lane
+     - ``mac_lane``
+     - Signed 8x8 multiply with a column-compression tree and a split final adder
+   * - MAC array
+     - ``mac_array``
+     - ``LANES`` lanes forming two 16-input dot products a cycle, clock-gated
+   * - Accumulator
+     - ``accumulator``
+     - Row register, same-parent bypass, partial-sum read and write-back
+   * - Drain
+     - ``drain``
+     - Bias, scale, rounding shift, ReLU and saturation, clock-gated
+   * - Tile control
+     - ``tile_ctrl``
+     - Phase register, stream exclusion, clear and drain start, pair counters
+   * - Registers
+     - ``csr``
+     - AXI4-Lite slave on ``reg_clk``
+   * - Wrappers
+     - ``sram_256x128``, ``sram_128x64``, ``clock_gate``, ``reset_sync``
+     - SRAM macros, ICG cells and reset synchronizers
+
+Parent generator
+================
+
+The kernel is 3x3x3 with stride 2 and padding 1. On each axis an input coordinate *v*
+feeds the parent *p* through kernel tap *k* when
+
+.. math::
+
+   v = 2p + k - 1, \qquad k \in \{0, 1, 2\}
+
+An even *v* therefore has one parent, *p* = *v*/2 with *k* = 1. An odd *v* has two,
+*p* = (*v* + 1)/2 with *k* = 0 and *p* = (*v* - 1)/2 with *k* = 2. A voxel's parents are
+all combinations of its per-axis parents.
+
+The output grid is 2048 x 2048 x 128, so a parent with x' or y' above 2047 or z' above
+127 is dropped. This only happens at the upper edge (x = 4095 gives only x' = 2047 with
+*k* = 2, and z = 255 gives only z' = 127 with *k* = 2). Every voxel keeps at least one
+parent.
+
+The kernel offset of a parent is
+
+.. math::
+
+   o = k_x + 3 k_y + 9 k_z, \qquad 0 \le o \le 26
+
+A voxel's parents are issued one a cycle in increasing *o*. For example, the voxel
+(3, 4, 0) has the parents (2, 2, 0) at *o* = 12 and (1, 2, 0) at *o* = 14, issued in that
+order.
+
+Hash unit
+=========
+
+The key is the 32-bit parent coordinate *k*. Two 9-bit hashes select two different
+candidate banks, each with its own 7-bit start slot::
+
+   f0    = k[8:0] ^ k[17:9] ^ k[26:18] ^ {4'b0, k[31:27]}
+   f1    = k[31:23] ^ k[22:14] ^ k[13:5] ^ {k[4:0], 4'b0}
+   bank0 = f0[1:0]
+   slot0 = f0[8:2]
+   d     = (f1[1:0] == 2'b00) ? 2'b01 : f1[1:0]
+   bank1 = bank0 ^ d
+   slot1 = f1[8:2]
+
+Each 64-bit word of a ``fakeram7_128x64`` bank holds one entry, with the key in bits
+31:0, the index in bits 39:32, the valid flag in bit 40 and zeros above.
+
+A lookup probes both candidate banks in parallel, upward from each start slot modulo 128.
+It is a hit when either run finds the key. It is a miss when both runs have met an
+invalid slot or probed 128 slots. On a miss the key is inserted at the first invalid slot
+of the candidate bank that has more invalid slots, as counted by per-bank occupancy
+counters, and bank0 wins a tie. A failed insertion is therefore only possible with both
+banks full, so the table overflows only at the 257th parent of a tile.
+
+One lookup is in flight at a time, while the hashes of the next parent are computed
+alongside. Results therefore retire in the order in which the parents were issued. A
+miss takes the next index (0 to 255) when it retires, so indices, coordinate beats and
+rows follow the order of the untimed model. A first-probe hit returns its index within 6
+cycles of the parent leaving the parent generator, and a first-probe miss inserts and
+retires within 7.
+
+A new parent's coordinate and index enter a four-entry coordinate FIFO, which feeds the
+coordinate output register. A miss inserts and retires only when the FIFO has room.
+Otherwise it waits, keeping its banks, and stalls the parent generator.
+
+The pair that the hash unit passes on carries the feature, the index, the offset and two
+flags. The first flag marks the pair whose lookup inserted the parent. The last flag marks
+the pair of the last parent of the voxel that carried ``vox_last``.
+
+A miss with 256 parents already in the table is an overflow. The overflow level is raised,
+nothing more is issued, the voxel in hand is held and ``vox_ready`` stays low until a
+core reset. The level is cleared only by the core reset.
+
+The table is cleared by writing an all-zero word to every slot, 128 cycles with the four
+banks in parallel. The clear runs after every core reset and after every tile, and the
+index counter restarts at 0.
+
+Pair pipeline
+=============
+
+``LANES`` sets the size of the array. It is 32 as planned and 16 at the least. Lanes 0 to
+15 compute the even output channel of a slot and lanes 16 to 31 the odd one, so a pair
+takes 256 / ``LANES`` cycles. The rest of this section assumes 32 lanes. With 16 lanes a
+pair takes 16 slots, one channel a slot.
+
+In weight slot *k* of a pair (*k* = 0 to 7), both weight SRAMs are read at address
+8 *o* + *k*. Lane *j* of the even half multiplies feature byte *j* by byte *j* of
+``u_wgt_even`` (output channel 2\ *k*), and lane *j* of the odd half multiplies it by
+byte *j* of ``u_wgt_odd`` (channel 2\ *k* + 1). Each product is 16 bits, and a 16-input
+dot product fits in 20 bits signed.
+
+Each lane's multiplier reduces its partial products with a column-compression tree and
+ends in a split final adder. The upper part of the sum is formed in advance as if a carry
+arrived, through a binary-to-excess-1 converter, and a multiplexer picks it or the plain
+upper part when the carry of the lower part is known (Faster and Low Power Twin Precision
+Multiplier, section II and section III). That multiplier is unsigned, so the lanes add
+the usual two's-complement sign correction to their partial products. The 16-input adder
+tree of each half uses the same column compression and final adder.
+
+Pipeline depth
+--------------
+
+The pipeline depth *D* is the number of cycles from the weight read of a slot to its
+accumulate cycle. **D = 5 is the RTL's figure.** It is stated here only, and every other
+rule in this document refers to *D*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - Weight read
+     - Both weight SRAMs take the address 8 *o* + *k*
+   * - 1
+     - Operand register
+     - Weight words and feature bytes are registered
+   * - 2
+     - Multiply
+     - 32 signed 8x8 products
+   * - 3
+     - Tree stage 1
+     - First compression levels of each 16-input dot product
+   * - 4
+     - Tree stage 2 and final add
+     - Last compression levels and the 20-bit final adder
+   * - 5
+     - Accumulate
+     - 32-bit add with the same-parent bypass select into the row register
+
+A 16-input tree with its final adder takes about 1,100 ps at RVT, so it is split over two
+stages. Every stage keeps slack for the later swap toward RVT.
+
+Accumulator
+-----------
+
+The accumulator counts its own slots at the accumulate stage, so accumulate slot *k* is
+weight slot *k* plus *D*. It holds the current parent's 16 INT32 sums (512 bits) in a row
+register.
+
+The next pair's row is read from all four partial-sum SRAMs in accumulate slot -1. In slot
+0 every channel loads its base value, which is zero for a first pair, the row register
+itself when the index equals the previous pair's, and the SRAM data otherwise. Channels
+2\ *k* and 2\ *k* + 1 add their dot products in slot *k*, so channels 0 and 1 add theirs
+to the base in slot 0. Additions wrap in two's complement.
+
+The finished row is written back to all four SRAMs in slot 0 of the following pair.
+Whether a pair follows is decided in accumulate slot 7, and a pair already in the MAC
+pipeline counts as following. When none follows, the row is written back in the next
+cycle, and the next row read waits at least one cycle after that write. The row address
+is the parent index. A parent's first pair is the one whose lookup inserted it, so the
+partial-sum SRAMs need no clearing between tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - SRAM
+     - Bits 32 *j* + 31 to 32 *j* (*j* = 0 to 3)
+   * - ``u_psum[m]``, *m* = 0, 1
+     - Channel 8 *m* + 2 *j*
+   * - ``u_psum[2+m]``, *m* = 0, 1
+     - Channel 8 *m* + 2 *j* + 1
+
+The accumulator raises ``tile_end`` for one cycle when the row of the last-flagged pair
+has been written back.
+
+Throughput
+----------
+
+Within a tile the array sustains one pair every 8 cycles, with no bubble between pairs of
+the same or different parents, whenever pairs are available. The throughput figure is
+
+.. math::
+
+   \text{pair cycles} = \frac{\texttt{PAIR\_CYCLES}}{\texttt{PAIR\_COUNT} - 1}
+
+where both are registers of the interface. It counts from the first pair's accumulate slot
+0 to the last pair's, so it is exactly 8 for a tile without a bubble. The target is at most
+8.0 with 32 lanes.
+
+Weights
+=======
+
+A layer's weights are 432 beats (27 offsets x 16 output channels), offset-major, with
+input channel *i* in byte *i*. Beat *n* holds offset *o* = *n* / 16 and output channel
+*c* = *n* mod 16. It goes to weight SRAM *n* mod 2 (``u_wgt_even`` for 0) at address
+*n* / 2, which is 8 *o* + *c* / 2.
+
+A load is open from its first beat until the beat with ``wgt_tlast``. Beats past the
+432nd are dropped. A weight error is raised when ``wgt_tlast`` comes on any beat other
+than the 432nd, or when a core reset takes effect while a load is open. The error reaches
+the sticky ``WGT_ERR`` status bit as a pulse of two core cycles.
+
+Weights are accepted in idle and during a drain, never while a tile is open, because the
+tile's pairs read the weight SRAMs until its last row is written back.
+
+Tiles and phases
+================
+
+Tile control keeps one phase register (idle, load, tile, drain) with a ``load_open`` flag
+and a ``clear_busy`` flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 26 36
+
+   * - Phase
+     - ``vox_ready``
+     - ``wgt_tready``
+     - Leaves when
+   * - Idle
+     - Offered in the idle pattern
+     - Offered in the idle pattern
+     - A voxel opens a tile, or a weight beat opens a load
+   * - Load
+     - Low
+     - Follows the loader's room
+     - The beat with ``wgt_tlast`` arrives, then idle
+   * - Tile
+     - Follows the input buffer's room
+     - Low
+     - The tile is finished, then drain
+   * - Drain
+     - Low
+     - Follows the loader's room
+     - Drain and clear are both done, then load if ``load_open`` is set, else idle
+
+In idle the two readies are offered in a repeating pattern of four cycles: one cycle
+``vox_ready``, one cycle neither, one cycle ``wgt_tready``, one cycle neither. A transfer
+is seen one cycle after it happens, so the empty cycle after each offer keeps the two
+streams from both transferring. A voxel accepted in idle opens a tile, and a weight beat
+opens a load.
+
+A tile is finished when the voxel with ``vox_last`` has been accepted and all its parents
+issued, no lookup is outstanding, the pair queue and the MAC pipeline are empty, and the
+last row has been written back. The drain and the table clear then start together.
+
+A load that starts during a drain is tracked by ``load_open``. When the drain and the
+clear end with ``load_open`` set, the unit enters the load phase and holds ``vox_ready``
+low until ``wgt_tlast``, so a tile can never open under a load in progress.
+
+On an overflow the unit stays in the tile phase with ``vox_ready`` low until a core
+reset.
+
+Drain
+=====
+
+The drain reads rows 0 to *N* - 1, where *N* is the number of parents that the tile
+inserted. For each channel *c* it computes
+
+.. math::
+
+   v &= \mathit{acc}_c + \mathit{bias}_c \quad \text{(33 bits, exact)} \\
+   p &= v \cdot \mathit{scale}_c \quad \text{(49 bits signed, exact)} \\
+   r &= \begin{cases}
+        p & \text{shift} = 0 \\
+        \operatorname{sign}(p) \left\lfloor \dfrac{|p| + 2^{\text{shift} - 1}}{2^{\text{shift}}} \right\rfloor & \text{shift} > 0
+        \end{cases} \\
+   r &\leftarrow 0 \quad \text{if ReLU is enabled and } r < 0 \\
+   y_c &= \min(127, \max(-128, r))
+
+The bias is signed INT32, the scale unsigned 16 bits and the shift 0 to 63. The rounding is
+half away from zero.
+
+The even-channel drain lane handles channels 0, 2, ... 14 and the odd lane channels 1, 3,
+... 15, one channel a cycle each, so a row leaves every 8 cycles while ``feat_ready`` is
+high. The drain of *N* rows therefore takes at least 8 *N* cycles, and the next tile can
+open after the longer of the drain and the 128-cycle clear. Rows leave in index order and
+``feat_last`` marks row *N* - 1.
+
+Parameter writes are refused while a tile is open or draining, so every row of a tile uses
+one parameter set. The exception is a register reset alone, described under Resets.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 8 52
+
+   * - Instance
+     - Macro
+     - Count
+     - Use
+   * - ``u_wgt_even``, ``u_wgt_odd``
+     - ``fakeram_256x128``
+     - 2
+     - Weights of the even and odd output channels
+   * - ``u_psum[0..1]``
+     - ``fakeram_256x128``
+     - 2
+     - Sums of the even channels
+   * - ``u_psum[2..3]``
+     - ``fakeram_256x128``
+     - 2
+     - Sums of the odd channels
+   * - ``u_hash_bank[0..3]``
+     - ``fakeram7_128x64``
+     - 4
+     - Hash entries
+
+The 256x128 macro is 16.72 x 84.0 µm and the 128x64 macro 16.72 x 21.6 µm, 9,871 µm² for
+all ten. Both have their pins on one long edge in M4 and block M1 to M4. Every macro is
+on ``core_clk``.
+
+Their Liberty is typical-only, so every figure that rests on it is an estimate. Timing
+applies a 10% derate on the macros, with late arcs and checks raised by 10% and early
+arcs lowered by 10%. The clock-to-output of 218 ps then becomes 240 ps, and the setup and
+hold of 50 ps become 55 ps. A path from an SRAM output to a flop has 943 - 240 - 28 =
+675 ps for its logic, wire and the flop's setup. A path into an SRAM has 943 - 55 - 28 =
+860 ps, including the launching flop's clock-to-Q.
+
+The kit's model drives X on ``rd_out`` while ``ce_in`` is low and changes ``rd_out`` on a
+write, so no unit relies on read data after the cycle that follows the read.
+``fakeram7_128x64`` ships an empty stub, so the project provides its simulation model.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Clock
+     - Period
+     - Use
+   * - ``core_clk``
+     - 943 ps
+     - Every unit except the registers, and every SRAM
+   * - ``reg_clk``
+     - 1,886 ps
+     - The register interface. It is divided from the same source and rises with every
+       second ``core_clk`` edge.
+
+Setup is checked at SS, 0.63 V, 100 °C and hold at SS and FF, both with 5% OCV. The
+clock uncertainty is 28 ps for setup and 8 ps for hold. Both clocks enter as ports, so
+the register interface receives its own clock at the boundary. The NPU delivers them with
+their rising edges aligned at the pins.
+
+The crossings between the clocks are synchronous and timed. Every path between them is a
+single-cycle path of 943 ps, the closer of the two edge pairs, in both directions, with no
+multicycle or false path between the clocks. The register domain samples the core only on
+every second core edge, so a signal from ``core_clk`` to ``reg_clk`` must be a level or
+last at least two core cycles. Multi-bit values such as the pair counters are sampled
+whole, since all their bits cross in the same timed cycle.
+
+The two trees share no path. The ``reg_clk`` tree is delayed at its root so that the mean
+insertion delay of its sinks differs from the mean insertion delay of the ``core_clk``
+sinks by at most 5% of the core period, 47 ps, at every corner. This keeps the hold
+repair on the 775 parameter bits into the drain small.
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous, and each drives only the first flop
+of its synchronizer. Each is bounded to one period of its own clock at that flop, so that
+a reset of the minimum length is seen with a cycle to spare, and carries no hold check.
+
+Resets
+======
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous, active-low inputs. Each passes a
+two-flop synchronizer (``reset_sync``) clocked by its own domain's clock, which
+synchronizes assertion as well as release. The output ``rst`` is a synchronous,
+active-high reset for the domain, because no ASAP7 scan flop has an asynchronous reset.
+
+Let E1 be the first edge at which the synchronizer captures the low pin. ``rst`` rises at
+E2, and the domain is in reset from that edge. Each ready output of an input interface is
+its ready flop ANDed with the inverse of ``rst``, the one gate allowed after a port flop,
+so the readies fall at E2 and no transfer is accepted from E3 on. Every flop takes its
+reset value at E3 and at each later edge while ``rst`` is high. Each clock-gate enable is
+ORed with ``rst``, so the gated flops receive the E3 edge too. The input capture flops are
+the exception, since their D input is the pin itself. A beat that they hold is ignored,
+because the registered copy of the ready that qualifies it is reset. Release passes the
+synchronizer in the same way.
+
+Core reset alone
+   Every core-domain flop returns to reset, and any tile in progress is abandoned without
+   a drain. The hash table clear then runs and holds ``vox_ready`` and ``wgt_tready`` low
+   until it is done. The weight and partial-sum SRAMs keep their contents. The register
+   domain is unaffected, except that a weight load open at the reset raises a weight
+   error. The overflow level and the pair counters return to zero.
+
+Register reset alone
+   Every register-domain flop returns to reset. The parameters take their reset values
+   and both sticky status bits return to 0. An AXI4-Lite response outstanding at the
+   reset is dropped, so ``reg_rst_n`` must be asserted only with the register fabric idle
+   or in reset. The core keeps running. Rows that the drain processes after the reset use
+   the reset values, and a row in progress at the reset may mix the two parameter sets.
+
+Both resets
+   When ``core_rst_n`` falls no later than ``reg_rst_n`` and both meet their minimum
+   lengths, every register of the unit returns to reset and both sticky status bits read
+   0 after the release, because the core's weight-error event ends before the register
+   domain leaves reset. After scan shift you must apply both resets before
+   functional traffic.
+
+Each reset has a minimum length on its pin, counted in cycles of its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Reset
+     - Cycles
+     - What they cover
+   * - ``core_rst_n``
+     - 1
+     - The pin is asynchronous, so its fall can miss the nearest edge
+   * -
+     - 2
+     - The two synchronizer stages, E1 and E2
+   * -
+     - 3
+     - Edges E3 to E5. Every flop, gated flops included, takes its reset value at E3. The
+       two-stage stretch that carries the weight error of an open load to the register
+       domain runs through the reset and has settled by E5, also from a random start.
+   * -
+     - 2
+     - Margin
+   * -
+     - **8**
+     - Minimum length
+   * - ``reg_rst_n``
+     - 1
+     - The pin is asynchronous, so its fall can miss the nearest edge
+   * -
+     - 2
+     - The two synchronizer stages
+   * -
+     - 1
+     - Edge E3, at which every register flop takes its reset value and the response
+       registers drop their handshake. The register domain has no clock gates.
+   * -
+     - **4**
+     - Minimum length
+
+Eight core cycles are the same time as four ``reg_clk`` cycles, so one pulse of that
+length on both pins meets both minimums. The table clear of 128 cycles follows every core
+reset and keeps the readies low while it runs, so the reset length does not have to
+cover it.
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - ``func``
+     - 943 ps and 1,886 ps
+     - ``scan_en`` = 0, port budgets as in the interface specification
+   * - ``shift``
+     - Both 5 ns
+     - ``scan_en`` = 1, every port 40% of the period each way
+
+Scan is full. Every flop is a scan flop, stitched into eight chains from ``scan_in[i]`` to
+``scan_out[i]``. No chain mixes the two clocks. Chains 0 to 6 hold the ``core_clk``
+flops and chain 7 the ``reg_clk`` flops. The MAC lanes and the drain are gated by ICG cells (wrapper
+``clock_gate``) whose test enable is tied to ``scan_en``, so every gated flop shifts. The
+RTL ties ``scan_out`` low, and the chains are stitched after placement.
+
+Power and threshold voltages
+============================
+
+The static IR drop must stay within 2% of the supply on each rail. The analysis uses
+3.5 mW for each 256x128 macro and 1.5 mW for each 128x64 macro, 27 mW for the ten, with
+the logic's power taken from the activity of the workload run. The macro is one flat
+level, so the full 2% is its own share, and the NPU's grid above its M9 pins is budgeted
+outside it.
+
+RVT is the primary threshold voltage, used for flops and clock buffers, and repair may
+use LVT and SLVT. After timing closes, leakage recovery swaps cells toward RVT by slack
+until SLVT is at most 35% of the cells and RVT at least 30%, with setup and hold still
+met. The Vt mix and the TT leakage are reported for both the closed and the recovered
+database. The paths that the keep-out lengthens hold the least slack for RVT swaps.
+
+Port budgets
+============
+
+Every input pin goes straight into a capture flop with no logic and no enable
+multiplexer. Every output pin is driven directly by a flop, except the readies of the
+input interfaces, which pass the reset gate. The ready inputs of the output streams
+(``feat_ready``, ``coord_ready``, ``axil_bready``, ``axil_rready``) are the one exception
+on the input side. Each feeds the load enable of its output register directly, so that
+the stream keeps valid/ready with one transfer a cycle. Those paths must fit the internal
+input budgets below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Internal budget
+   * - Core input to the first flop
+     - 943 - 425 - 28 = 490 ps
+   * - Core flop to output
+     - 943 - 380 - 28 = 535 ps
+   * - Register interface, each way
+     - 1886 - 1040 - 28 = 818 ps
+
+The handshake inputs of the output streams take the input budget, and the handshake
+outputs of the input streams take the output budget.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 3:2 rectangle (width *W*, height *H*) at 52% starting utilization, fixed
+at RTL freeze:
+
+.. math::
+
+   A_\text{core} = \frac{A_\text{cells} + 9871\ \mu\text{m}^2}{0.52}, \qquad
+   W = \sqrt{1.5\, A_\text{core}}, \qquad H = \frac{W}{1.5}
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Source
+   * - Synthesized cell area *A*\ :sub:`cells`
+     - **Pending**
+     - First synthesis
+   * - Planned cell area
+     - 7,000 µm² (about 50,000 cells)
+     - Estimate
+   * - Core at the planned area
+     - 220.6 x 147.1 µm
+     - Formula above
+   * - Keep-out at the planned area
+     - 44.1 x 36.8 µm
+     - *W* / 5 by *H* / 4
+
+The planned figures are replaced by those of the first synthesis, and every check below
+is repeated with them.
+
+Keep-out
+--------
+
+The north-east corner, a fifth of the width by a quarter of the height, is reserved for
+the NPU's thermal and process monitor. It carries a hard placement blockage and routing
+blockages on M1 to M7, so only M8 and M9 power straps cross it. A macro's halo may
+overlap it, since both only keep cells out.
+
+Placement
+---------
+
+The die is folded about its horizontal axis. The north half holds the even channels
+(``u_wgt_even``, lanes 0 to 15, the even accumulator half and the even drain lane beside
+``u_psum[0..1]``), and the south half holds the odd ones.
+
+Each partial-sum pair is turned so that its long edges run east to west, lies flush with
+its core edge and starts at the west core edge, running 2 x 84.0 = 168 µm east. The north
+pair's pins face south and the south pair's face north, so the 512-bit row runs straight
+across their pin edges into the accumulator. Each pair is 16.72 µm tall.
+
+The two weight SRAMs are turned and placed back to back on the axis, 33.4 µm tall
+together, with the even one's pins facing north and the odd one's facing south, so each
+feeds its own half's lanes. The lanes and adder trees of each half lie between its weight
+SRAM and its partial-sum pair, and the feature bytes cross the weight pair on M5 to M7.
+
+The four hash banks stand stacked in one column, 86.4 µm tall, at the west end between the
+partial-sum pairs. The column sits a channel's width from the west edge, so that the voxel
+and weight pins reach the logic, and its pins face east.
+
+The drain output register and the coordinate output register sit at the east edge below
+the keep-out, and the register interface at the south edge. Macros are placed by queries
+on instance names, never by coordinates copied from a run.
+
+Pin channels
+------------
+
+A partial-sum pin channel must be at least 13 µm wide. Beside the hash column about 190
+signals of a partial-sum macro turn along the channel on M2 and M4, which offer 25.9 and
+20.8 tracks per µm (46.7 together). Keeping them to a third of those tracks, which leaves
+the rest for the power rails, the cells' own wiring and detours, takes
+190 x 3 / 46.7 = 12.2 µm, rounded up to 13 µm.
+
+Floorplan checks
+----------------
+
+The first synthesis decides which arrangement is used. Every threshold below is the cell
+area at which the condition just holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 14 14 18
+
+   * - Check
+     - Condition
+     - Holds from
+     - At 7,000 µm²
+     - Where it fails
+   * - North pair west of the keep-out
+     - 0.8 *W* ≥ 168 µm
+     - 5,417 µm²
+     - 176.5 µm
+     - Lowered north pair
+   * - One hash column with 13 µm channels
+     - *H* ≥ 2 x 16.72 + 86.4 + 2 x 13 = 145.8 µm
+     - 6,719 µm²
+     - 147.1 µm, channels 13.6 µm
+     - Two hash columns
+   * - Two hash columns under a lowered north pair
+     - 0.75 *H* ≥ 2 x 16.72 + 43.2 + 2 x 13 = 102.6 µm
+     - 4,737 µm²
+     - Not needed
+     - New floorplan
+
+Lowered north pair
+   When 0.8 *W* is below 168 µm, the north pair moves down until its top edge meets the
+   keep-out's lower edge at 0.75 *H*, where the whole width is free. The weight pair then
+   lies midway between the two partial-sum pairs, at 0.375 *H*, so that both halves keep
+   room for their lanes. The strip above the north pair holds the even drain lane, which
+   reaches the row over M5 to M7. A design at 5,000 µm² gives a 207.1 x 138.1 µm core
+   with only 165.7 µm west of the keep-out, so it needs this arrangement.
+
+Two hash columns
+   When the single column does not fit, and always under a lowered north pair, the four
+   banks stand as two columns of two (43.2 µm tall), both with their pins facing east and
+   13 µm apart, the gap being the western column's pin channel. The stretch of
+   partial-sum pins that turn beside the block widens to about 72 µm, about 250 signals,
+   which still use less than half the channel's tracks.
+
+New floorplan
+   Below 4,737 µm² the outline at 52% cannot hold the macros in this arrangement, and
+   the floorplan has to be designed and reviewed again.
+
+Pins
+----
+
+Pins on the west and east edges use M4 and pins on the south edge use M5, both at a
+0.048 µm track pitch. Pins are kept off the stretches where a macro lies flush with the
+edge, because the macros block M1 to M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 10 24 12
+
+   * - Edge
+     - Ports
+     - Pins
+     - Usable length at 7,000 µm²
+     - Pitch
+   * - West
+     - Voxel stream (163), weight stream (131)
+     - 294
+     - 113.7 µm between the partial-sum pairs
+     - 0.39 µm
+   * - East
+     - Feature stream (139), coordinate stream (42)
+     - 181
+     - 110.3 µm below the keep-out
+     - 0.61 µm
+   * - South
+     - AXI4-Lite (106), clocks and resets (4), scan (17)
+     - 127
+     - 52.6 µm east of the south pair
+     - 0.41 µm
+   * - North
+     - None
+     - 0
+     -
+     -
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 to M7 straps and an M8 and M9 mesh, with macro grids over
+the SRAMs. Straps below M8 stop at the keep-out. Signals route on M1 to M7.
+
+Implementation
+==============
+
+The flow is OpenROAD-flow-scripts on ``asap7`` with ``CORNER = WC`` for synthesis and
+``CORNERS = slow fast`` for repair. The project's own Tcl hooks cover the floorplan and
+pins, the power grid, the scan swap and stitch, the clock tree with M5 clock wires,
+post-tree repair with the constraints sourced again, and a final ECO stage on the routed
+database. Leakage recovery is its own scripted stage on the closed database. The design
+has one level, ``scd``, with the configuration ``signoff/scd.toml``, and the recovered
+database has its own configuration, ``signoff/scd_recovered.toml``, on the same RTL.
+
+Verification
+============
+
+The reference model ``model/scd_model.sv`` is untimed and bit-exact. The self-checking
+testbench compares every output beat on the feature and coordinate streams against it and
+checks the status and register reads that this specification and the interface
+specification define. Its workload run keeps the pair queue full through a long tile and
+prints ``FIGURE pair_cycles N``, the throughput figure defined above, which also gives the
+activity for power. Project scripts cover the scan shift simulation through every chain,
+a four-state Icarus run in which no control output is unknown after reset, the Vt mix and
+TT leakage, utilization, clock skew and insertion delay, and the floorplan checks above.
