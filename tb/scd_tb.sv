@@ -1,0 +1,2363 @@
+// Concarneau-SCD top-level testbench
+
+module scd_tb;
+  import scd_model::*;
+
+  localparam int SYNC_STAGES = 2;
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int REG_RESET_CYCLES = 4;
+  localparam int CLEAR_CYCLES = 128;
+  localparam int FIRST_OFFER_CYCLES = 136;
+  localparam int RESPONSE_EDGES = 2;
+  localparam int MAX_ERRORS = 5;
+
+  // Ports
+  logic core_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
+  logic vox_valid = 1'b0;
+  logic vox_last = 1'b0;
+  logic [159:0] vox_data = '0;
+  wire vox_ready;
+  logic wgt_tvalid = 1'b0;
+  logic wgt_tlast = 1'b0;
+  logic [127:0] wgt_tdata = '0;
+  wire wgt_tready;
+  wire feat_valid;
+  wire feat_last;
+  logic feat_ready = 1'b0;
+  wire [135:0] feat_data;
+  wire coord_valid;
+  logic coord_ready = 1'b0;
+  wire [39:0] coord_data;
+  logic axil_awvalid = 1'b0;
+  wire axil_awready;
+  logic [11:0] axil_awaddr = '0;
+  logic axil_wvalid = 1'b0;
+  wire axil_wready;
+  logic [31:0] axil_wdata = '0;
+  logic [3:0] axil_wstrb = '0;
+  wire axil_bvalid;
+  logic axil_bready = 1'b0;
+  wire [1:0] axil_bresp;
+  logic axil_arvalid = 1'b0;
+  wire axil_arready;
+  logic [11:0] axil_araddr = '0;
+  wire axil_rvalid;
+  logic axil_rready = 1'b0;
+  wire [1:0] axil_rresp;
+  wire [31:0] axil_rdata;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  scd dut (
+    .core_clk(core_clk),
+    .reg_clk(reg_clk),
+    .core_rst_n(core_rst_n),
+    .reg_rst_n(reg_rst_n),
+    .vox_valid(vox_valid),
+    .vox_ready(vox_ready),
+    .vox_data(vox_data),
+    .vox_last(vox_last),
+    .wgt_tvalid(wgt_tvalid),
+    .wgt_tready(wgt_tready),
+    .wgt_tdata(wgt_tdata),
+    .wgt_tlast(wgt_tlast),
+    .feat_valid(feat_valid),
+    .feat_ready(feat_ready),
+    .feat_data(feat_data),
+    .feat_last(feat_last),
+    .coord_valid(coord_valid),
+    .coord_ready(coord_ready),
+    .coord_data(coord_data),
+    .axil_awvalid(axil_awvalid),
+    .axil_awready(axil_awready),
+    .axil_awaddr(axil_awaddr),
+    .axil_wvalid(axil_wvalid),
+    .axil_wready(axil_wready),
+    .axil_wdata(axil_wdata),
+    .axil_wstrb(axil_wstrb),
+    .axil_bvalid(axil_bvalid),
+    .axil_bready(axil_bready),
+    .axil_bresp(axil_bresp),
+    .axil_arvalid(axil_arvalid),
+    .axil_arready(axil_arready),
+    .axil_araddr(axil_araddr),
+    .axil_rvalid(axil_rvalid),
+    .axil_rready(axil_rready),
+    .axil_rresp(axil_rresp),
+    .axil_rdata(axil_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name = "basic";
+  int seed = 1;
+  real period_ns = 0.943;
+  real high_ns = 0.471;
+  real low_ns = 0.472;
+  longint watchdog_cycles = 400000;
+
+  // Clocks
+  // reg_clk toggles on every rising core_clk edge, so it rises with every second one.
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      high_ns = $floor(period_ns * 500.0) / 1000.0;
+      low_ns = period_ns - high_ns;
+    end
+    forever begin
+      #(low_ns);
+      core_clk = 1'b1;
+      reg_clk = ~reg_clk;
+      #(high_ns);
+      core_clk = 1'b0;
+    end
+  end
+
+  longint cycle = 0;
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+  end
+
+  // Result reporting
+  int errors = 0;
+  string first_error = "";
+
+  function automatic void note(string text);
+    $display("[%0d] %s: %s", cycle, test_name, text);
+  endfunction
+
+  function automatic void finish_run();
+    if (errors == 0) begin
+      $display("[%0d] %s: all checks passed", cycle, test_name);
+      $display("BENCH PASS");
+    end else begin
+      $display("[%0d] %s: %0d errors", cycle, test_name, errors);
+      $display("BENCH FAIL %s", first_error);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string text);
+    $display("[%0d] %s: ERROR %s", cycle, test_name, text);
+    if (errors == 0) begin
+      first_error = text;
+    end
+    errors++;
+    if (errors >= MAX_ERRORS) begin
+      finish_run();
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  // Reference state
+  weight_memory weights = new();
+  parameters registers = new();
+  drain_unit drain = new();
+  int lanes = 32;
+  int pair_slots = 8;
+  bit overflow_expected = 0;
+  bit overflow_known = 1;
+  bit weight_error_expected = 0;
+  bit weight_error_known = 1;
+  bit core_overflow_level = 0;
+
+  // Stream queues
+  typedef struct {
+    logic [159:0] data;
+    bit last;
+    int gap;
+  } voxel_item_t;
+
+  typedef struct {
+    logic [127:0] data;
+    bit last;
+    int gap;
+  } weight_item_t;
+
+  typedef logic [159:0] voxel_list_t [$];
+  typedef logic [127:0] beat_list_t [$];
+
+  // Stimulus styles
+  localparam int FEATURE_RELU = 0;
+  localparam int FEATURE_FULL = 1;
+  localparam int FEATURE_EXTREME = 2;
+
+  localparam int WEIGHT_NORMAL = 0;
+  localparam int WEIGHT_FULL = 1;
+  localparam int WEIGHT_EXTREME = 2;
+
+  // Pick a parameter set
+  localparam int SETTING_PLAIN = 0;
+  localparam int SETTING_ROUNDING = 1;
+  localparam int SETTING_LARGE_SHIFT = 2;
+  localparam int SETTING_SATURATE = 3;
+  localparam int SETTING_MIXED = 4;
+  localparam int SETTING_TIES = 5;
+  localparam int SETTING_REALISTIC = 6;
+
+  // Stimulus generators
+  // These are class methods so that the simulator builds each once rather than at every call.
+  class stimulus;
+
+    static function bit chance(int percent);
+      return int'($urandom % 100) < percent;
+    endfunction
+
+    static function int random_range(int low, int high);
+      if (high <= low) begin
+        return low;
+      end
+      return low + int'($urandom % (high - low + 1));
+    endfunction
+
+    static function logic [127:0] make_feature(int style);
+      logic [127:0] feature;
+      for (int i = 0; i < CHANNELS; i++) begin
+        case (style)
+          FEATURE_RELU: feature[8 * i +: 8] = chance(35) ? 8'd0 : 8'(random_range(1, 100));
+          FEATURE_EXTREME: feature[8 * i +: 8] = chance(50) ? 8'h80 : 8'h7F;
+          default: feature[8 * i +: 8] = 8'($urandom);
+        endcase
+      end
+      return feature;
+    endfunction
+
+    static function logic [127:0] make_beat(int style);
+      logic [127:0] beat;
+      for (int i = 0; i < CHANNELS; i++) begin
+        case (style)
+          WEIGHT_NORMAL: beat[8 * i +: 8] = 8'(random_range(-12, 12) + random_range(-12, 12)
+                                              + random_range(-12, 12) + random_range(-12, 12));
+          WEIGHT_EXTREME: beat[8 * i +: 8] = chance(50) ? 8'h80 : 8'h7F;
+          default: beat[8 * i +: 8] = 8'($urandom);
+        endcase
+      end
+      return beat;
+    endfunction
+
+    static function beat_list_t make_layer(int style, int count);
+      beat_list_t layer;
+      for (int n = 0; n < count; n++) begin
+        layer.push_back(make_beat(style));
+      end
+      return layer;
+    endfunction
+
+    static function logic [159:0] voxel_at(int x, int y, int z, int style);
+      return pack_voxel(pack_coord(x, y, z), make_feature(style));
+    endfunction
+
+    // Random distinct voxels whose parents stay inside an 8 x 8 x 4 block
+    static function voxel_list_t block_voxels(int count, int style, bit fill);
+      voxel_list_t list;
+      bit taken [logic [31:0]];
+      bit parent_seen [logic [31:0]];
+      int base_x;
+      int base_y;
+      int base_z;
+      base_x = 2 * random_range(0, 2039);
+      base_y = 2 * random_range(0, 2039);
+      base_z = 2 * random_range(0, 123);
+      while (list.size() < count) begin
+        logic [31:0] coord;
+        parent_list_t parents;
+        coord = pack_coord(base_x + random_range(0, 14), base_y + random_range(0, 14),
+                           base_z + random_range(0, 6));
+        if (!taken.exists(coord)) begin
+          taken[coord] = 1;
+          list.push_back(pack_voxel(coord, make_feature(style)));
+          parents = voxel_parents(coord);
+          foreach (parents[n]) begin
+            parent_seen[parents[n].coord] = 1;
+          end
+        end
+      end
+
+      // Cover every parent of the block with its centre voxel
+      if (fill) begin
+        for (int z = 0; z < 4; z++) begin
+          for (int y = 0; y < 8; y++) begin
+            for (int x = 0; x < 8; x++) begin
+              logic [31:0] parent;
+              parent = pack_coord(base_x / 2 + x, base_y / 2 + y, base_z / 2 + z);
+              if (!parent_seen.exists(parent)) begin
+                list.insert(random_range(0, list.size()),
+                            voxel_at(base_x + 2 * x, base_y + 2 * y, base_z + 2 * z, style));
+              end
+            end
+          end
+        end
+      end
+      return list;
+    endfunction
+
+    // Voxels on the edges of the input grid
+    static function voxel_list_t edge_voxels(int count, int style);
+      voxel_list_t list;
+      int edges_xy [8] = '{0, 1, 2, 3, 4092, 4093, 4094, 4095};
+      int edges_z [8] = '{0, 1, 2, 3, 252, 253, 254, 255};
+      for (int n = 0; n < count; n++) begin
+        list.push_back(voxel_at(edges_xy[random_range(0, 7)], edges_xy[random_range(0, 7)],
+                                edges_z[random_range(0, 7)], style));
+      end
+      return list;
+    endfunction
+
+
+    static function parameters make_setting(int style);
+      parameters setting;
+      setting = new();
+      case (style)
+        SETTING_PLAIN: begin
+          setting.shift = 6'd0;
+          setting.relu = 0;
+        end
+        SETTING_ROUNDING: begin
+          setting.shift = 6'(random_range(1, 8));
+          setting.relu = 1;
+          for (int c = 0; c < CHANNELS; c++) begin
+            setting.bias[c] = 32'(random_range(-100000, 100000));
+            setting.scale[c] = 16'(random_range(0, 300));
+          end
+        end
+        SETTING_LARGE_SHIFT: begin
+          int shifts [5] = '{46, 47, 48, 49, 63};
+          setting.shift = 6'(shifts[random_range(0, 4)]);
+          setting.relu = chance(50);
+          for (int c = 0; c < CHANNELS; c++) begin
+            setting.bias[c] = chance(50) ? 32'h7FFF_FFFF : 32'h8000_0000;
+            setting.scale[c] = 16'hFFFF;
+          end
+        end
+        SETTING_SATURATE: begin
+          setting.shift = 6'(random_range(14, 20));
+          setting.relu = 0;
+          for (int c = 0; c < CHANNELS; c++) begin
+            setting.bias[c] = chance(50) ? 32'h7FFF_FFFF : 32'h8000_0000;
+            setting.scale[c] = 16'hFFFF;
+          end
+        end
+        SETTING_MIXED: begin
+          setting.shift = 6'(random_range(0, 63));
+          setting.relu = chance(50);
+          for (int c = 0; c < CHANNELS; c++) begin
+            setting.bias[c] = $urandom;
+            case (random_range(0, 3))
+              0: setting.scale[c] = 16'd0;
+              1: setting.scale[c] = 16'd1;
+              2: setting.scale[c] = 16'hFFFF;
+              default: setting.scale[c] = 16'($urandom);
+            endcase
+          end
+        end
+        SETTING_TIES: begin
+          setting.shift = 6'd1;
+          setting.relu = 0;
+          for (int c = 0; c < CHANNELS; c++) begin
+            setting.bias[c] = 32'(random_range(-200, 200));
+            setting.scale[c] = 16'd1;
+          end
+        end
+        default: begin
+          setting.shift = 6'd15;
+          setting.relu = 1;
+          for (int c = 0; c < CHANNELS; c++) begin
+            setting.bias[c] = 32'(random_range(-3000, 3000));
+            setting.scale[c] = 16'(random_range(600, 1400));
+          end
+        end
+      endcase
+      return setting;
+    endfunction
+
+    // Find a parent coordinate whose first hash is a given value
+    static function logic [31:0] parent_with_hash0(logic [8:0] value);
+      logic [31:0] key;
+      key = $urandom;
+      key[11] = 1'b0;
+      key[23] = 1'b0;
+      key[31] = 1'b0;
+      key[8:0] = value ^ key[17:9] ^ key[26:18] ^ {4'b0, key[31:27]};
+      return key;
+    endfunction
+
+    static function logic [31:0] random_parent();
+      logic [31:0] key;
+      key = $urandom;
+      key[11] = 1'b0;
+      key[23] = 1'b0;
+      key[31] = 1'b0;
+      return key;
+    endfunction
+
+    static function logic [159:0] voxel_of_parent(logic [31:0] parent, int style);
+      return voxel_at(2 * coord_x(parent), 2 * coord_y(parent), 2 * coord_z(parent), style);
+    endfunction
+  endclass
+
+  voxel_item_t voxel_queue [$];
+  weight_item_t weight_queue [$];
+  logic [136:0] row_queue [$];
+  logic [39:0] coord_queue [$];
+
+  // Reset history, sampled at each rising edge of the own clock
+  logic [3:0] core_pin_history = 4'b1111;
+  logic [3:0] reg_pin_history = 4'b1111;
+
+  always @(posedge core_clk) begin
+    core_pin_history = {core_pin_history[2:0], core_rst_n};
+  end
+
+  always @(posedge reg_clk) begin
+    reg_pin_history = {reg_pin_history[2:0], reg_rst_n};
+  end
+
+  // Engine state
+  bit engine_drives = 1;
+  bit core_checks = 0;
+  bit reg_checks = 0;
+  bit core_rst_now = 0;
+  bit core_rst_before = 0;
+  bit reg_rst_now = 0;
+  bit reg_rst_before = 0;
+  int clear_guard = 0;
+  int core_resets = 0;
+  int reg_resets = 0;
+  int feat_ready_percent = 100;
+  int coord_ready_percent = 100;
+  int response_ready_percent = 100;
+
+  bit voxel_armed = 0;
+  int voxel_wait = 0;
+  bit voxel_fire = 0;
+  int voxel_transfers = 0;
+  int voxels_lost = 0;
+  longint voxel_first_cycle = -1;
+  longint voxel_last_flag_cycle = -1;
+  longint voxel_latest_cycle = -1;
+  int voxel_stall_run = 0;
+  int voxel_stall_longest = 0;
+
+  bit weight_armed = 0;
+  int weight_wait = 0;
+  bit weight_fire = 0;
+  int weight_transfers = 0;
+  longint weight_first_cycle = -1;
+  longint weight_last_flag_cycle = -1;
+
+  bit feat_stalled = 0;
+  logic [136:0] feat_held = '0;
+  int feat_transfers = 0;
+  int feat_stalls = 0;
+  longint feat_first_valid_cycle = -1;
+  longint feat_last_cycle = -1;
+  int tiles_done = 0;
+
+  bit coord_stalled = 0;
+  logic [39:0] coord_held = '0;
+  int coord_transfers = 0;
+  int coord_stalls = 0;
+
+  bit both_ready_seen = 0;
+  bit vox_ready_before = 0;
+  bit wgt_ready_before = 0;
+  int release_count = 0;
+  bit release_vox_offered = 0;
+  bit release_wgt_offered = 0;
+  bit release_transfer = 0;
+  int reg_release_count = 0;
+  bit [2:0] reg_release_offered = '0;
+  bit [2:0] axil_ready_before = '0;
+  bit core_reset_marked = 0;
+  bit reg_reset_marked = 0;
+
+  // Core-domain stream engine
+  // Inputs change at the falling edge, and a transfer is decided there from the values that
+  // the next rising edge samples, because every ready and valid output comes from a flop.
+  always @(negedge core_clk) begin
+    core_rst_before = core_rst_now;
+    core_rst_now = !core_pin_history[SYNC_STAGES - 1];
+
+    // Track resets
+    if (core_rst_before) begin
+      core_checks = 1;
+      if (!core_reset_marked) begin
+        core_reset_marked = 1;
+        core_reset_acted();
+      end
+    end else begin
+      core_reset_marked = 0;
+    end
+    if (core_rst_now) begin
+      clear_guard = CLEAR_CYCLES + 1;
+    end else if (clear_guard > 0) begin
+      clear_guard--;
+    end
+    if (core_rst_before && !core_rst_now) begin
+      release_count = 1;
+      release_vox_offered = 0;
+      release_wgt_offered = 0;
+      release_transfer = 0;
+    end else if (release_count > 0) begin
+      release_count++;
+    end
+
+    if (engine_drives) begin
+      drive_voxels();
+      drive_weights();
+      monitor_features();
+      monitor_coords();
+    end
+
+    // Check reset and idle rules
+    if (release_count > 0) begin
+      release_vox_offered |= vox_ready;
+      release_wgt_offered |= wgt_tready;
+      release_transfer |= voxel_fire || weight_fire;
+      if (release_count == FIRST_OFFER_CYCLES + 1) begin
+        if (core_checks && !release_transfer && !(release_vox_offered && release_wgt_offered)) begin
+          fail($sformatf("idle readies not both offered within %0d cycles of the core reset",
+                         FIRST_OFFER_CYCLES));
+        end
+        release_count = 0;
+      end
+    end
+    if (core_checks) begin
+      if ((core_rst_now || clear_guard > 0) && vox_ready) begin
+        fail("vox_ready high during core reset or table clear");
+      end
+      if ((core_rst_now || clear_guard > 0) && wgt_tready) begin
+        fail("wgt_tready high during core reset or table clear");
+      end
+      if (core_rst_before && feat_valid) begin
+        fail("feat_valid high after core reset");
+      end
+      if (core_rst_before && coord_valid) begin
+        fail("coord_valid high after core reset");
+      end
+      if ((vox_ready && (wgt_tready || wgt_ready_before)) || (wgt_tready && vox_ready_before)) begin
+        if (!both_ready_seen) begin
+          fail("vox_ready and wgt_tready high in one cycle or in adjacent cycles");
+        end
+        both_ready_seen = 1;
+      end
+    end
+    vox_ready_before = vox_ready;
+    wgt_ready_before = wgt_tready;
+  end
+
+  // Drop model state when the core reset acts
+  function automatic void core_reset_acted();
+    core_resets++;
+    row_queue.delete();
+    coord_queue.delete();
+    feat_stalled = 0;
+    coord_stalled = 0;
+    core_overflow_level = 0;
+    if (weights.open && weight_error_known) begin
+      weight_error_expected = 1;
+    end
+    weights.core_reset();
+  endfunction
+
+  // Voxel driver
+  function automatic void drive_voxels();
+    if (voxel_fire && voxel_queue.size() > 0) begin
+      voxel_transfers++;
+      voxel_latest_cycle = cycle;
+      if (voxel_first_cycle < 0) begin
+        voxel_first_cycle = cycle;
+      end
+      if (voxel_queue[0].last) begin
+        voxel_last_flag_cycle = cycle;
+      end
+      if (!core_rst_n) begin
+        voxels_lost++;
+      end
+      void'(voxel_queue.pop_front());
+      voxel_armed = 0;
+    end
+    if (!voxel_armed && voxel_queue.size() > 0) begin
+      voxel_wait = voxel_queue[0].gap;
+      voxel_armed = 1;
+    end
+    if (voxel_armed && voxel_wait > 0) begin
+      voxel_wait--;
+      vox_valid = 1'b0;
+    end else if (voxel_armed) begin
+      vox_valid = 1'b1;
+      vox_data = voxel_queue[0].data;
+      vox_last = voxel_queue[0].last;
+    end else begin
+      vox_valid = 1'b0;
+      vox_last = 1'b0;
+    end
+    voxel_fire = vox_valid && vox_ready;
+    if (vox_valid && !vox_ready) begin
+      voxel_stall_run++;
+      if (voxel_stall_run > voxel_stall_longest) begin
+        voxel_stall_longest = voxel_stall_run;
+      end
+    end else begin
+      voxel_stall_run = 0;
+    end
+  endfunction
+
+  // Weight driver
+  function automatic void drive_weights();
+    if (weight_fire && weight_queue.size() > 0) begin
+      weight_transfers++;
+      if (weight_first_cycle < 0) begin
+        weight_first_cycle = cycle;
+      end
+      if (weight_queue[0].last) begin
+        weight_last_flag_cycle = cycle;
+      end
+      // A beat taken while the reset pin is low is lost with the core state
+      if (!core_rst_n) begin
+        if (weight_queue[0].last || weights.count == 0) begin
+          weight_error_known = 0;
+        end
+        weights.forget();
+      end
+      if (weight_queue[0].last && weights.count + 1 != WEIGHT_BEATS && weight_error_known) begin
+        weight_error_expected = 1;
+      end
+      weights.accept(weight_queue[0].data, weight_queue[0].last);
+      void'(weight_queue.pop_front());
+      weight_armed = 0;
+    end
+    if (!weight_armed && weight_queue.size() > 0) begin
+      weight_wait = weight_queue[0].gap;
+      weight_armed = 1;
+    end
+    if (weight_armed && weight_wait > 0) begin
+      weight_wait--;
+      wgt_tvalid = 1'b0;
+    end else if (weight_armed) begin
+      wgt_tvalid = 1'b1;
+      wgt_tdata = weight_queue[0].data;
+      wgt_tlast = weight_queue[0].last;
+    end else begin
+      wgt_tvalid = 1'b0;
+      wgt_tlast = 1'b0;
+    end
+    weight_fire = wgt_tvalid && wgt_tready;
+  endfunction
+
+  // Feature monitor
+  function automatic void monitor_features();
+    logic [136:0] beat;
+    logic [136:0] expected;
+    beat = {feat_last, feat_data};
+    if (core_checks && feat_stalled && !core_rst_before) begin
+      if (!feat_valid) begin
+        fail("feat_valid fell without a transfer");
+      end else if (beat != feat_held) begin
+        fail("feat_data or feat_last changed while stalled");
+      end
+    end
+    feat_ready = (feat_ready_percent >= 100) ? 1'b1 : stimulus::chance(feat_ready_percent);
+    feat_stalled = 0;
+    if (!core_checks) begin
+      return;
+    end
+    if (feat_valid && feat_first_valid_cycle < 0) begin
+      feat_first_valid_cycle = cycle;
+    end
+    if (feat_valid && !feat_ready) begin
+      feat_stalled = 1;
+      feat_held = beat;
+      feat_stalls++;
+    end
+    if (feat_valid && feat_ready) begin
+      feat_transfers++;
+      if (row_queue.size() == 0) begin
+        fail($sformatf("unexpected feature row %0d", feat_data[7:0]));
+        return;
+      end
+      expected = row_queue.pop_front();
+      if (beat != expected) begin
+        fail($sformatf("feature row mismatch: got index %0d last %0b data %h, expected index %0d last %0b data %h",
+                       beat[7:0], beat[136], beat[135:8], expected[7:0], expected[136], expected[135:8]));
+      end
+      if (feat_last) begin
+        feat_last_cycle = cycle + 1;
+        tiles_done++;
+      end
+    end
+  endfunction
+
+  // Coordinate monitor
+  function automatic void monitor_coords();
+    logic [39:0] expected;
+    if (core_checks && coord_stalled && !core_rst_before) begin
+      if (!coord_valid) begin
+        fail("coord_valid fell without a transfer");
+      end else if (coord_data != coord_held) begin
+        fail("coord_data changed while stalled");
+      end
+    end
+    coord_ready = (coord_ready_percent >= 100) ? 1'b1 : stimulus::chance(coord_ready_percent);
+    coord_stalled = 0;
+    if (!core_checks) begin
+      return;
+    end
+    if (coord_valid && !coord_ready) begin
+      coord_stalled = 1;
+      coord_held = coord_data;
+      coord_stalls++;
+    end
+    if (coord_valid && coord_ready) begin
+      coord_transfers++;
+      if (coord_queue.size() == 0) begin
+        fail($sformatf("unexpected coordinate beat %h", coord_data));
+        return;
+      end
+      expected = coord_queue.pop_front();
+      if (coord_data != expected) begin
+        fail($sformatf("coordinate beat mismatch: got index %0d coord %h, expected index %0d coord %h",
+                       coord_data[39:32], coord_data[31:0], expected[39:32], expected[31:0]));
+      end
+    end
+  endfunction
+
+  // Register-domain reset checks, one reg_clk cycle apart
+  always @(negedge core_clk) begin
+    if (reg_clk == 1'b0) begin
+      reg_rst_before = reg_rst_now;
+      reg_rst_now = !reg_pin_history[SYNC_STAGES - 1];
+      if (reg_rst_before) begin
+        reg_checks = 1;
+        if (!reg_reset_marked) begin
+          reg_reset_marked = 1;
+          reg_resets++;
+          registers.reset();
+          overflow_expected = core_overflow_level;
+          overflow_known = 1;
+          weight_error_expected = 0;
+          weight_error_known = 1;
+        end
+      end else begin
+        reg_reset_marked = 0;
+      end
+      if (reg_checks && reg_rst_now && (axil_awready || axil_wready || axil_arready)) begin
+        fail("AXI4-Lite ready high during reg reset");
+      end
+      if (reg_checks && |({axil_arready, axil_wready, axil_awready} & axil_ready_before)) begin
+        fail("AXI4-Lite ready high for two reg_clk cycles in a row");
+      end
+      axil_ready_before = {axil_arready, axil_wready, axil_awready};
+
+      // Expect every request ready within two cycles of the release
+      if (reg_rst_before && !reg_rst_now) begin
+        reg_release_count = 1;
+        reg_release_offered = '0;
+      end else if (reg_release_count > 0) begin
+        reg_release_count++;
+      end
+      if (reg_release_count > 0) begin
+        reg_release_offered |= {axil_arready, axil_wready, axil_awready};
+        if (reg_release_count == RESPONSE_EDGES + 1) begin
+          if (reg_checks && reg_release_offered != 3'b111) begin
+            fail($sformatf("AXI4-Lite readies %b not all raised within two cycles of reg reset",
+                           reg_release_offered));
+          end
+          reg_release_count = 0;
+        end
+      end
+      if (reg_checks && reg_rst_before && (axil_bvalid || axil_rvalid)) begin
+        fail("AXI4-Lite response valid after reg reset");
+      end
+    end
+  end
+
+  // Clock edges for tests
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic reg_tick();
+    do begin
+      @(negedge core_clk);
+    end while (reg_clk != 1'b0);
+  endtask
+
+  // AXI4-Lite master
+  // Requests and responses run together so that a write and a read can be issued in one cycle.
+  task automatic axil_transaction(input bit do_write, input logic [11:0] write_addr,
+                                  input logic [31:0] write_data, input logic [3:0] write_strobe,
+                             input int aw_delay, input int w_delay, input bit do_read,
+                             input logic [11:0] read_addr, input int ar_delay,
+                             output logic [1:0] write_resp, output logic [31:0] read_data,
+                             output logic [1:0] read_resp, output bit aborted);
+    bit aw_pending;
+    bit w_pending;
+    bit ar_pending;
+    bit b_pending;
+    bit r_pending;
+    bit b_stalled;
+    bit r_stalled;
+    logic [1:0] b_held;
+    logic [33:0] r_held;
+    int tick;
+    int activity;
+    bit late;
+    activity = 0;
+    late = 0;
+    aw_pending = do_write;
+    w_pending = do_write;
+    b_pending = do_write;
+    ar_pending = do_read;
+    r_pending = do_read;
+    b_stalled = 0;
+    r_stalled = 0;
+    b_held = '0;
+    r_held = '0;
+    write_resp = 2'b11;
+    read_resp = 2'b11;
+    read_data = '0;
+    aborted = 0;
+    tick = 0;
+    reg_tick();
+    while (aw_pending || w_pending || ar_pending || b_pending || r_pending) begin
+      if (!reg_rst_n) begin
+        aborted = 1;
+        break;
+      end
+
+      // Check held responses
+      if (b_stalled && (!axil_bvalid || axil_bresp != b_held)) begin
+        fail("B response dropped or changed while bready was low");
+      end
+      if (r_stalled && (!axil_rvalid || {axil_rresp, axil_rdata} != r_held)) begin
+        fail("R response dropped or changed while rready was low");
+      end
+      if (!b_pending && axil_bvalid) begin
+        fail("B response without a write, or repeated");
+      end
+      if (!r_pending && axil_rvalid) begin
+        fail("R response without a read, or repeated");
+      end
+      if (!late && !axil_bvalid && !axil_rvalid && tick > activity + RESPONSE_EDGES + 1
+          && ((b_pending && !aw_pending && !w_pending) || (r_pending && !ar_pending))) begin
+        late = 1;
+        fail($sformatf("AXI4-Lite response later than %0d reg_clk edges", RESPONSE_EDGES));
+      end
+
+      // Drive requests
+      axil_awvalid = aw_pending && tick >= aw_delay;
+      axil_awaddr = write_addr;
+      axil_wvalid = w_pending && tick >= w_delay;
+      axil_wdata = write_data;
+      axil_wstrb = write_strobe;
+      axil_arvalid = ar_pending && tick >= ar_delay;
+      axil_araddr = read_addr;
+      axil_bready = b_pending && stimulus::chance(response_ready_percent);
+      axil_rready = r_pending && stimulus::chance(response_ready_percent);
+
+      // Decide transfers at the next reg_clk edge
+      if (axil_awvalid && axil_awready) begin
+        aw_pending = 0;
+        activity = tick;
+        axil_aw_edge = reg_edges + 1;
+      end
+      if (axil_wvalid && axil_wready) begin
+        w_pending = 0;
+        activity = tick;
+        axil_w_edge = reg_edges + 1;
+      end
+      if (axil_arvalid && axil_arready) begin
+        ar_pending = 0;
+        activity = tick;
+        axil_ar_edge = reg_edges + 1;
+      end
+      b_stalled = axil_bvalid && !axil_bready;
+      b_held = axil_bresp;
+      r_stalled = axil_rvalid && !axil_rready;
+      r_held = {axil_rresp, axil_rdata};
+      if (axil_bvalid && axil_bready) begin
+        write_resp = axil_bresp;
+        b_pending = 0;
+        activity = tick;
+      end
+      if (axil_rvalid && axil_rready) begin
+        read_resp = axil_rresp;
+        read_data = axil_rdata;
+        r_pending = 0;
+        activity = tick;
+      end
+      reg_tick();
+      tick++;
+      if (tick > 3000) begin
+        fail($sformatf("AXI4-Lite access timed out (write %0b at %h, read %0b at %h)",
+                       do_write, write_addr, do_read, read_addr));
+        aborted = 1;
+        break;
+      end
+    end
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    axil_arvalid = 1'b0;
+    axil_bready = 1'b0;
+    axil_rready = 1'b0;
+    if (!aborted && do_write && axil_bvalid) begin
+      fail("B response repeated after its transfer");
+    end
+    if (!aborted && do_read && axil_rvalid) begin
+      fail("R response repeated after its transfer");
+    end
+  endtask
+
+  // AXI4-Lite requests
+  // One process drives the bus and tests queue their accesses to it. This keeps a single copy
+  // of the bus logic, because every task call is expanded in place.
+  typedef struct {
+    bit do_write;
+    logic [11:0] write_addr;
+    logic [31:0] write_data;
+    logic [3:0] write_strobe;
+    int aw_delay;
+    int w_delay;
+    bit do_read;
+    logic [11:0] read_addr;
+    int ar_delay;
+  } axil_request_t;
+
+  typedef struct {
+    logic [1:0] write_resp;
+    logic [31:0] read_data;
+    logic [1:0] read_resp;
+    bit aborted;
+  } axil_result_t;
+
+  axil_request_t axil_requests [$];
+  longint reg_edges = 0;
+  longint axil_aw_edge = 0;
+  longint axil_w_edge = 0;
+  longint axil_ar_edge = 0;
+
+  always @(posedge reg_clk) begin
+    reg_edges = reg_edges + 1;
+  end
+  axil_result_t axil_results [int];
+  int axil_tickets = 0;
+  int axil_served = 0;
+
+  initial begin
+    forever begin
+      axil_request_t request;
+      axil_result_t result;
+      while (axil_requests.size() == 0) begin
+        @(negedge core_clk);
+      end
+      request = axil_requests.pop_front();
+      axil_transaction(request.do_write, request.write_addr, request.write_data,
+                       request.write_strobe, request.aw_delay, request.w_delay, request.do_read,
+                       request.read_addr, request.ar_delay, result.write_resp, result.read_data,
+                       result.read_resp, result.aborted);
+      axil_results[axil_served] = result;
+      axil_served++;
+    end
+  end
+
+  task automatic axil_access(input bit do_write, input logic [11:0] write_addr,
+                             input logic [31:0] write_data, input logic [3:0] write_strobe,
+                             input int aw_delay, input int w_delay, input bit do_read,
+                             input logic [11:0] read_addr, input int ar_delay,
+                             output logic [1:0] write_resp, output logic [31:0] read_data,
+                             output logic [1:0] read_resp, output bit aborted);
+    axil_request_t request;
+    int ticket;
+    request.do_write = do_write;
+    request.write_addr = write_addr;
+    request.write_data = write_data;
+    request.write_strobe = write_strobe;
+    request.aw_delay = aw_delay;
+    request.w_delay = w_delay;
+    request.do_read = do_read;
+    request.read_addr = read_addr;
+    request.ar_delay = ar_delay;
+    ticket = axil_tickets;
+    axil_tickets++;
+    axil_requests.push_back(request);
+    while (!axil_results.exists(ticket)) begin
+      @(negedge core_clk);
+    end
+    write_resp = axil_results[ticket].write_resp;
+    read_data = axil_results[ticket].read_data;
+    read_resp = axil_results[ticket].read_resp;
+    aborted = axil_results[ticket].aborted;
+    axil_results.delete(ticket);
+  endtask
+
+
+  // Register map
+  function automatic bit mapped(logic [11:0] addr);
+    addr[1:0] = 2'b00;
+    return addr == ADDR_ID || addr == ADDR_CONFIG || addr == ADDR_STATUS
+        || addr == ADDR_PAIR_COUNT || addr == ADDR_PAIR_CYCLES
+        || (addr >= ADDR_BIAS && addr < ADDR_SCALE + 12'h040);
+  endfunction
+
+  // Apply an accepted write to the reference
+  function automatic void apply_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe);
+    if (parameters::writable(addr)) begin
+      registers.write(addr, data, strobe);
+    end else if ({addr[11:2], 2'b00} == ADDR_STATUS && strobe[0]) begin
+      if (data[0]) begin
+        overflow_expected = core_overflow_level;
+        overflow_known = 1;
+      end
+      if (data[1]) begin
+        weight_error_expected = 0;
+        weight_error_known = 1;
+      end
+    end
+  endfunction
+
+  task automatic csr_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe,
+                           logic [1:0] expected, string what);
+    logic [1:0] response;
+    logic [31:0] unused_data;
+    logic [1:0] unused_resp;
+    bit aborted;
+    axil_access(1, addr, data, strobe, 0, 0, 0, '0, 0, response, unused_data, unused_resp, aborted);
+    if (aborted) begin
+      return;
+    end
+    if (response != expected) begin
+      fail($sformatf("%s: write to %h answered %0d, expected %0d", what, addr, response, expected));
+    end
+    if (response == RESP_OKAY) begin
+      apply_write(addr, data, strobe);
+    end
+  endtask
+
+  task automatic csr_read(logic [11:0] addr, output logic [31:0] data);
+    logic [1:0] response;
+    logic [1:0] unused_resp;
+    bit aborted;
+    axil_access(0, '0, '0, '0, 0, 0, 1, addr, 0, unused_resp, data, response, aborted);
+    if (aborted) begin
+      return;
+    end
+    if (mapped(addr) && response != RESP_OKAY) begin
+      fail($sformatf("read of %h answered %0d", addr, response));
+    end
+    if (!mapped(addr) && (response != RESP_SLVERR || data != '0)) begin
+      fail($sformatf("unmapped read of %h answered %0d with %h", addr, response, data));
+    end
+  endtask
+
+  task automatic csr_expect(logic [11:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    csr_read(addr, data);
+    if (data != expected) begin
+      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, expected));
+    end
+  endtask
+
+  // Compare every parameter register with the reference
+  task automatic check_parameters(string what);
+    csr_expect(ADDR_CONFIG, registers.read(ADDR_CONFIG), what);
+    for (int c = 0; c < CHANNELS; c++) begin
+      csr_expect(ADDR_BIAS + 12'(4 * c), registers.read(ADDR_BIAS + 12'(4 * c)), what);
+      csr_expect(ADDR_SCALE + 12'(4 * c), registers.read(ADDR_SCALE + 12'(4 * c)), what);
+    end
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    csr_read(ADDR_STATUS, status);
+  endtask
+
+  task automatic check_sticky(string what);
+    logic [31:0] status;
+    read_status(status);
+    if (overflow_known && status[0] != overflow_expected) begin
+      fail($sformatf("%s: STATUS.OVERFLOW is %0b, expected %0b", what, status[0], overflow_expected));
+    end
+    if (weight_error_known && status[1] != weight_error_expected) begin
+      fail($sformatf("%s: STATUS.WGT_ERR is %0b, expected %0b", what, status[1],
+                     weight_error_expected));
+    end
+  endtask
+
+  // Poll STATUS until the core is idle with no clear or load open
+  task automatic wait_idle(string what);
+    logic [31:0] status;
+    for (int poll = 0; poll < 600; poll++) begin
+      read_status(status);
+      if (status[5:4] == 2'(PHASE_IDLE) && !status[6] && !status[7]) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: core never returned to idle (STATUS %h)", what, status));
+  endtask
+
+  task automatic program_parameters(parameters setting);
+    csr_write(ADDR_CONFIG, {23'd0, setting.relu, 2'd0, setting.shift}, 4'hF, RESP_OKAY, "program");
+    for (int c = 0; c < CHANNELS; c++) begin
+      csr_write(ADDR_BIAS + 12'(4 * c), setting.bias[c], 4'hF, RESP_OKAY, "program");
+      csr_write(ADDR_SCALE + 12'(4 * c), {16'd0, setting.scale[c]}, 4'hF, RESP_OKAY, "program");
+    end
+  endtask
+
+
+
+  // Queue a weight load of count beats, wgt_tlast on the final one
+  task automatic send_weights(beat_list_t layer, int gap_low, int gap_high);
+    foreach (layer[n]) begin
+      weight_item_t item;
+      item.data = layer[n];
+      item.last = (n == layer.size() - 1);
+      item.gap = stimulus::random_range(gap_low, gap_high);
+      weight_queue.push_back(item);
+    end
+  endtask
+
+  task automatic wait_weights(string what);
+    for (int waited = 0; weight_queue.size() > 0; waited++) begin
+      if (waited > 20000) begin
+        fail($sformatf("%s: weight load stuck with %0d beats left", what, weight_queue.size()));
+        return;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic load_layer(beat_list_t layer, string what);
+    send_weights(layer, 0, 0);
+    wait_weights(what);
+    wait_idle(what);
+  endtask
+
+  task automatic send_voxels(voxel_list_t list, int gap_low, int gap_high, bit last);
+    foreach (list[n]) begin
+      voxel_item_t item;
+      item.data = list[n];
+      item.last = last && (n == list.size() - 1);
+      item.gap = stimulus::random_range(gap_low, gap_high);
+      voxel_queue.push_back(item);
+    end
+  endtask
+
+  // Build a tile in the model and queue its beats
+  function automatic tile_model model_tile(voxel_list_t list, weight_memory layer);
+    tile_model tile;
+    tile = new();
+    foreach (list[n]) begin
+      tile.add_voxel(list[n], layer);
+    end
+    return tile;
+  endfunction
+
+  function automatic void expect_coords(tile_model tile);
+    foreach (tile.coords[n]) begin
+      coord_queue.push_back(tile.coords[n]);
+    end
+  endfunction
+
+  function automatic void expect_rows(tile_model tile, parameters setting);
+    for (int r = 0; r < tile.rows(); r++) begin
+      row_queue.push_back({r == tile.rows() - 1, tile.row(r, setting, drain)});
+    end
+  endfunction
+
+  task automatic expect_tile(voxel_list_t list, output tile_model tile);
+    if (!weights.all_known()) begin
+      fail("bench: tile started before a complete weight load");
+    end
+    tile = model_tile(list, weights);
+    expect_coords(tile);
+    expect_rows(tile, registers);
+  endtask
+
+  // Wait until every expected beat has left
+  task automatic wait_tile(string what);
+    for (int waited = 0; row_queue.size() > 0 || coord_queue.size() > 0 || voxel_queue.size() > 0;
+         waited++) begin
+      if (waited > 60000) begin
+        fail($sformatf("%s: tile stuck with %0d voxels, %0d coordinates and %0d rows left", what,
+                       voxel_queue.size(), coord_queue.size(), row_queue.size()));
+        return;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic run_tile(voxel_list_t list, int gap_low, int gap_high, string what);
+    tile_model tile;
+    expect_tile(list, tile);
+    note($sformatf("%s: %0d voxels, %0d parents, %0d pairs", what, list.size(), tile.rows(),
+                   tile.pairs));
+    send_voxels(list, gap_low, gap_high, 1);
+    wait_tile(what);
+  endtask
+
+  // Reset pulses, driven just after a rising edge
+  task automatic core_reset_pulse(int length);
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b0;
+    repeat (length) @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset_pulse(int length);
+    @(posedge reg_clk);
+    #0.1;
+    reg_rst_n = 1'b0;
+    repeat (length) @(posedge reg_clk);
+    #0.1;
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic both_reset_pulse();
+    @(posedge reg_clk);
+    #0.1;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (REG_RESET_CYCLES) @(posedge reg_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+  endtask
+
+  // Wait for the first ready after the table clear
+  task automatic wait_ready(string what);
+    for (int waited = 0; !(vox_ready || wgt_tready); waited++) begin
+      if (waited > 2000) begin
+        fail($sformatf("%s: no ready raised after reset", what));
+        return;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic power_up();
+    logic [31:0] id;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_cycles(2 * CORE_RESET_CYCLES);
+    #0.1;
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    wait_ready("power-up");
+    csr_read(ADDR_ID, id);
+    lanes = int'(id[15:8]);
+    if (id[31:16] != 16'h5CD0 || id[7:0] != 8'h01 || (lanes != 16 && lanes != 32)) begin
+      fail($sformatf("ID reads %h", id));
+      lanes = 32;
+    end
+    pair_slots = 256 / lanes;
+    note($sformatf("ID %h, %0d lanes", id, lanes));
+  endtask
+
+  task automatic expect_write_refused(logic [11:0] addr, string what);
+    csr_write(addr, $urandom, 4'hF, RESP_SLVERR, what);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Sustained workload
+  task automatic test_workload();
+    parameters setting;
+    voxel_list_t list;
+    tile_model tile;
+    logic [31:0] pair_count;
+    logic [31:0] pair_cycles;
+    longint window;
+    real figure;
+    power_up();
+    load_layer(stimulus::make_layer(WEIGHT_NORMAL, WEIGHT_BEATS), "workload load");
+    setting = stimulus::make_setting(SETTING_REALISTIC);
+    program_parameters(setting);
+
+    // Run one full tile with both outputs always ready
+    list = stimulus::block_voxels(150, FEATURE_RELU, 1);
+    voxel_first_cycle = -1;
+    feat_first_valid_cycle = -1;
+    expect_tile(list, tile);
+    note($sformatf("workload tile: %0d voxels, %0d parents, %0d pairs", list.size(), tile.rows(),
+                   tile.pairs));
+    send_voxels(list, 0, 0, 1);
+    wait_tile("workload");
+    wait_idle("workload");
+
+    // Check the pair counters against the ports
+    csr_read(ADDR_PAIR_COUNT, pair_count);
+    csr_read(ADDR_PAIR_CYCLES, pair_cycles);
+    window = feat_first_valid_cycle - voxel_first_cycle;
+    note($sformatf("PAIR_COUNT %0d, PAIR_CYCLES %0d, first voxel to first row %0d cycles",
+                   pair_count, pair_cycles, window));
+    if (pair_count != 32'(tile.pairs)) begin
+      fail($sformatf("PAIR_COUNT %0d, model has %0d pairs", pair_count, tile.pairs));
+    end
+    if (longint'(pair_cycles) > window) begin
+      fail($sformatf("PAIR_CYCLES %0d exceeds the %0d cycles seen at the ports", pair_cycles,
+                     window));
+    end
+    if (longint'(pair_cycles) < longint'(pair_slots) * (longint'(pair_count) - 1)) begin
+      fail($sformatf("PAIR_CYCLES %0d is less than %0d cycles a pair", pair_cycles, pair_slots));
+    end
+    if (pair_count > 1) begin
+      figure = real'(pair_cycles) / real'(pair_count - 1);
+      $display("FIGURE pair_cycles %.3f", figure);
+    end
+    note($sformatf("lookups: %0d first-probe hits, %0d first-probe misses, longest %0d probes",
+                   tile.first_probe_hits, tile.first_probe_misses, tile.longest_probe));
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Tiles with reloads and drain corners
+  task automatic test_basic();
+    int styles [7] = '{SETTING_PLAIN, SETTING_ROUNDING, SETTING_LARGE_SHIFT, SETTING_SATURATE,
+                       SETTING_MIXED, SETTING_TIES, SETTING_REALISTIC};
+    power_up();
+    for (int t = 0; t < 7; t++) begin
+      voxel_list_t list;
+      int weight_style;
+      int feature_style;
+      weight_style = (t == 3) ? WEIGHT_EXTREME : (t % 2 == 0) ? WEIGHT_FULL : WEIGHT_NORMAL;
+      feature_style = (t == 3) ? FEATURE_EXTREME : (t % 2 == 0) ? FEATURE_FULL : FEATURE_RELU;
+      load_layer(stimulus::make_layer(weight_style, WEIGHT_BEATS), $sformatf("basic load %0d", t));
+      program_parameters(stimulus::make_setting(styles[t]));
+      case (t)
+        0: list = stimulus::edge_voxels(12, feature_style);
+        1: list.push_back(stimulus::voxel_at(stimulus::random_range(0, 4095), stimulus::random_range(0, 4095),
+                                   stimulus::random_range(0, 255), feature_style));
+        2: list = stimulus::block_voxels(stimulus::random_range(20, 40), feature_style, 0);
+        3: list = stimulus::block_voxels(30, feature_style, 0);
+        4: begin
+          list = stimulus::block_voxels(25, feature_style, 0);
+          list.push_back(list[3]);
+          list.push_back(list[0]);
+        end
+        5: list = stimulus::block_voxels(40, feature_style, 0);
+        default: list = stimulus::edge_voxels(20, feature_style);
+      endcase
+      run_tile(list, 0, (t == 1) ? 0 : 3, $sformatf("basic tile %0d", t));
+      wait_idle("basic");
+    end
+    check_sticky("basic");
+
+    // Demand that the drain corners were reached
+    note($sformatf("drain: %0d values, ties %0d/%0d, saturated %0d/%0d, ReLU clamps %0d",
+                   drain.values, drain.ties_positive, drain.ties_negative, drain.saturated_high,
+                   drain.saturated_low, drain.relu_clamped));
+    if (drain.ties_positive == 0 || drain.ties_negative == 0 || drain.saturated_high == 0
+        || drain.saturated_low == 0 || drain.relu_clamped == 0) begin
+      fail("stimulus missed a drain corner (ties, saturation or ReLU)");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Random ready on both outputs
+  task automatic test_backpressure();
+    voxel_list_t list;
+    tile_model tile;
+    power_up();
+    send_weights(stimulus::make_layer(WEIGHT_NORMAL, WEIGHT_BEATS), 0, 3);
+    wait_weights("backpressure load");
+    wait_idle("backpressure load");
+    program_parameters(stimulus::make_setting(SETTING_REALISTIC));
+
+    // Hold coord_ready low over a tile start
+    coord_ready_percent = 0;
+    list = stimulus::block_voxels(60, FEATURE_RELU, 0);
+    expect_tile(list, tile);
+    note($sformatf("coord_ready low at tile start: %0d parents", tile.rows()));
+    send_voxels(list, 0, 0, 1);
+    wait_cycles(400);
+    if (coord_transfers != 0 || voxel_queue.size() == 0) begin
+      fail("voxel stream not held back while coord_ready was low");
+    end
+    if (voxel_stall_longest < 100) begin
+      fail($sformatf("vox_ready low for only %0d cycles while coord_ready was low",
+                     voxel_stall_longest));
+    end
+    coord_ready_percent = 50;
+    feat_ready_percent = 50;
+    wait_tile("backpressure hold");
+    wait_idle("backpressure hold");
+
+    // Run tiles with random ready and gaps
+    for (int t = 0; t < 4; t++) begin
+      feat_ready_percent = stimulus::random_range(15, 85);
+      coord_ready_percent = stimulus::random_range(15, 85);
+      send_weights(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), 0, 2);
+      wait_weights("backpressure reload");
+      wait_idle("backpressure reload");
+      list = stimulus::block_voxels(stimulus::random_range(20, 50), FEATURE_FULL, 0);
+      run_tile(list, 0, 4, $sformatf("backpressure tile %0d (feat %0d%%, coord %0d%%)", t,
+                                     feat_ready_percent, coord_ready_percent));
+      wait_idle("backpressure");
+    end
+    note($sformatf("stalls: %0d feature, %0d coordinate", feat_stalls, coord_stalls));
+    if (feat_stalls < 20 || coord_stalls < 20) begin
+      fail("stimulus stalled the output streams too rarely");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Hash table corners
+  task automatic test_hash();
+    voxel_list_t list;
+    tile_model tile;
+    logic [8:0] cluster;
+    logic [31:0] parent;
+    logic [31:0] slow;
+    logic [31:0] fast;
+    logic [31:0] keys [$];
+    bit used [logic [31:0]];
+    int pair_bank;
+    int accepted;
+    logic [31:0] status;
+    power_up();
+    load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "hash load");
+    program_parameters(stimulus::make_setting(SETTING_MIXED));
+
+    // Grow one long run in the first bank
+    // Every cluster key shares its first hash, and its second bank is the first one's
+    // neighbour, so alternate keys stack up from one slot of the first bank.
+    cluster = 9'($urandom);
+    pair_bank = int'(cluster[1:0]);
+    while (keys.size() < 96) begin
+      parent = stimulus::parent_with_hash0(cluster);
+      if (second_bank(parent) == (pair_bank ^ 1) && !used.exists(parent)) begin
+        used[parent] = 1;
+        keys.push_back(parent);
+        list.push_back(stimulus::voxel_of_parent(parent, FEATURE_FULL));
+      end
+    end
+
+    // Revisit early and late keys, and add short misses in the other two banks
+    list.push_back(stimulus::voxel_of_parent(keys[0], FEATURE_FULL));
+    list.push_back(stimulus::voxel_of_parent(keys[94], FEATURE_FULL));
+    list.push_back(stimulus::voxel_of_parent(keys[1], FEATURE_FULL));
+    for (int n = 0; n < 6; ) begin
+      parent = stimulus::random_parent();
+      if ((first_bank(parent) >> 1) != (pair_bank >> 1) && (second_bank(parent) >> 1) != (pair_bank >> 1)
+          && !used.exists(parent)) begin
+        used[parent] = 1;
+        list.push_back(stimulus::voxel_of_parent(parent, FEATURE_FULL));
+        n++;
+      end
+    end
+
+    // End on a voxel whose first parent probes the long run and whose second is quick
+    do begin
+      slow = stimulus::parent_with_hash0(cluster);
+      fast = slow - 32'd1;
+    end while (coord_x(slow) == 0 || second_bank(slow) != (pair_bank ^ 1) || used.exists(slow)
+               || used.exists(fast) || (first_bank(fast) >> 1) == (pair_bank >> 1)
+               || (second_bank(fast) >> 1) == (pair_bank >> 1));
+    list.push_back(stimulus::voxel_at(2 * coord_x(slow) - 1, 2 * coord_y(slow), 2 * coord_z(slow),
+                            FEATURE_FULL));
+    tile = model_tile(list, weights);
+    note($sformatf("long-run tile: longest probe %0d, %0d first-probe hits, %0d first-probe misses",
+                   tile.longest_probe, tile.first_probe_hits, tile.first_probe_misses));
+    if (tile.longest_probe < 40 || tile.first_probe_hits == 0 || tile.first_probe_misses == 0) begin
+      fail("bench: long-run tile missed its lookup corners");
+    end
+    run_tile(list, 0, 0, "long-run tile");
+    wait_idle("long-run tile");
+
+    // Fill one bank pair with 256 parents
+    list.delete();
+    used.delete();
+    while (list.size() < TABLE_PARENTS + 8) begin
+      parent = stimulus::random_parent();
+      if (((first_bank(parent) == 0 && second_bank(parent) == 1)
+           || (first_bank(parent) == 1 && second_bank(parent) == 0)) && !used.exists(parent)) begin
+        used[parent] = 1;
+        list.push_back(stimulus::voxel_of_parent(parent, FEATURE_FULL));
+      end
+    end
+    tile = model_tile(list, weights);
+    if (!tile.overflow || tile.rows() != TABLE_PARENTS || tile.voxels != TABLE_PARENTS + 1) begin
+      fail("bench: overflow tile did not overflow at the 257th parent");
+    end
+    note("overflow tile: 256 parents in banks 0 and 1, then a 257th");
+    expect_coords(tile);
+    send_voxels(list, 0, 0, 0);
+    wait_tile_coords("overflow tile");
+
+    // Let the input buffer fill, then expect the stream to stay stalled
+    // Voxels behind the 257th may already sit in the input buffer when the overflow is
+    // found, so only the stall that follows is checked.
+    accepted = voxel_transfers;
+    for (int quiet = 0; quiet < 300; quiet++) begin
+      if (voxel_transfers != accepted) begin
+        accepted = voxel_transfers;
+        quiet = 0;
+      end
+      @(posedge core_clk);
+    end
+    core_overflow_level = 1;
+    overflow_expected = 1;
+    if (voxel_queue.size() > list.size() - TABLE_PARENTS - 1) begin
+      fail("257th voxel not taken");
+    end
+    if (voxel_queue.size() == 0) begin
+      fail("every voxel taken after the overflow");
+    end
+    read_status(status);
+    if (!status[0] || status[5:4] != 2'(PHASE_TILE)) begin
+      fail($sformatf("STATUS %h after overflow, expected OVERFLOW in tile phase", status));
+    end
+    csr_write(ADDR_STATUS, 32'h1, 4'h1, RESP_OKAY, "clear overflow while it stands");
+    check_sticky("overflow still standing");
+    wait_cycles(200);
+    if (voxel_transfers != accepted || voxel_stall_run < 500) begin
+      fail("vox_ready rose during overflow");
+    end
+
+    // Recover with a core reset, with the held voxel still offered
+    core_reset_pulse(CORE_RESET_CYCLES);
+    voxel_queue.delete();
+    voxel_armed = 0;
+    check_sticky("after overflow reset");
+    csr_write(ADDR_STATUS, 32'h1, 4'h1, RESP_OKAY, "clear overflow");
+    check_sticky("overflow cleared");
+    list = stimulus::block_voxels(40, FEATURE_FULL, 0);
+    run_tile(list, 0, 1, "tile after overflow");
+    wait_idle("after overflow");
+    check_parameters("after overflow");
+  endtask
+
+  task automatic wait_tile_coords(string what);
+    for (int waited = 0; coord_queue.size() > 0; waited++) begin
+      if (waited > 60000) begin
+        fail($sformatf("%s: %0d coordinates never left", what, coord_queue.size()));
+        return;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Voxel and weight streams meeting
+  task automatic test_streams();
+    voxel_list_t list;
+    beat_list_t layer;
+    tile_model tile;
+    weight_memory next;
+    int orders [2];
+    longint start;
+    logic [31:0] status;
+    power_up();
+    load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "streams load");
+    program_parameters(stimulus::make_setting(SETTING_MIXED));
+
+    // Offer both streams together from idle at four offsets
+    orders[0] = 0;
+    orders[1] = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      wait_cycles(offset);
+      list = stimulus::block_voxels(6, FEATURE_FULL, 0);
+      layer = stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS);
+      voxel_first_cycle = -1;
+      weight_first_cycle = -1;
+      send_voxels(list, 0, 0, 1);
+      send_weights(layer, 0, 0);
+      while (voxel_first_cycle < 0 && weight_first_cycle < 0) begin
+        @(posedge core_clk);
+      end
+      if (voxel_first_cycle >= 0 && weight_first_cycle >= 0) begin
+        fail("voxel and weight beat transferred in one cycle");
+      end
+      if (voxel_first_cycle >= 0) begin
+        orders[0]++;
+        expect_tile(list, tile);
+      end else begin
+        orders[1]++;
+        next = new();
+        next.copy(weights);
+        foreach (layer[n]) begin
+          next.accept(layer[n], n == layer.size() - 1);
+        end
+        tile = model_tile(list, next);
+        expect_coords(tile);
+        expect_rows(tile, registers);
+      end
+      wait_tile("both streams");
+      wait_weights("both streams");
+      wait_idle("both streams");
+    end
+    note($sformatf("both streams offered: voxel first %0d times, weights first %0d times",
+                   orders[0], orders[1]));
+    if (orders[0] == 0 || orders[1] == 0) begin
+      fail("idle arbitration never gave each stream the first transfer");
+    end
+
+    // Start a load right after vox_last
+    // The last voxel has eight parents from offset 0 upward, and beat 0 of the new layer
+    // rewrites offset 0, so a load that slips into the tile corrupts its rows.
+    list = stimulus::block_voxels(20, FEATURE_FULL, 0);
+    list.push_back(stimulus::voxel_at(2 * stimulus::random_range(1, 2000) + 1, 2 * stimulus::random_range(1, 2000) + 1,
+                            2 * stimulus::random_range(1, 100) + 1, FEATURE_FULL));
+    expect_tile(list, tile);
+    feat_ready_percent = 0;
+    voxel_last_flag_cycle = -1;
+    weight_first_cycle = -1;
+    send_voxels(list, 0, 0, 1);
+    while (voxel_last_flag_cycle < 0) begin
+      @(posedge core_clk);
+    end
+    send_weights(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), 0, 0);
+    for (int waited = 0; weight_first_cycle < 0 && waited < 64 * pair_slots + 400; waited++) begin
+      @(posedge core_clk);
+    end
+    if (weight_first_cycle < 0) begin
+      fail("weights refused during the drain");
+    end else if (weight_first_cycle < voxel_last_flag_cycle + 8 * pair_slots) begin
+      fail($sformatf("weight beat accepted %0d cycles after vox_last, before the tile's pairs ran",
+                     weight_first_cycle - voxel_last_flag_cycle));
+    end
+    read_status(status);
+    if (status[5:4] != 2'(PHASE_DRAIN) || !status[7]) begin
+      fail($sformatf("STATUS %h while a load runs in a stalled drain", status));
+    end
+    note($sformatf("load after vox_last: first beat %0d cycles later, %0d rows still held",
+                   weight_first_cycle - voxel_last_flag_cycle, row_queue.size()));
+    feat_ready_percent = 100;
+    wait_tile("load after vox_last");
+    wait_weights("load after vox_last");
+    wait_idle("load after vox_last");
+
+    // Load during the drain of a one-row tile with the next voxel waiting
+    list.delete();
+    list.push_back(stimulus::voxel_at(2 * stimulus::random_range(0, 2047), 2 * stimulus::random_range(0, 2047),
+                            2 * stimulus::random_range(0, 127), FEATURE_FULL));
+    expect_tile(list, tile);
+    voxel_last_flag_cycle = -1;
+    send_voxels(list, 0, 0, 1);
+    while (voxel_last_flag_cycle < 0) begin
+      @(posedge core_clk);
+    end
+    layer = stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS);
+    send_weights(layer, 0, 0);
+    next = new();
+    next.copy(weights);
+    foreach (layer[n]) begin
+      next.accept(layer[n], n == layer.size() - 1);
+    end
+    list = stimulus::block_voxels(10, FEATURE_FULL, 0);
+    weight_last_flag_cycle = -1;
+    voxel_first_cycle = -1;
+    send_voxels(list, 0, 0, 1);
+    wait_tile_rows_only("one-row tile");
+    tile = model_tile(list, next);
+    expect_coords(tile);
+    expect_rows(tile, registers);
+    wait_tile("tile after drain load");
+    if (weight_last_flag_cycle < 0 || voxel_first_cycle <= weight_last_flag_cycle) begin
+      fail("voxel accepted before the load started in the drain had ended");
+    end
+    wait_idle("tile after drain load");
+
+    // Short, long and cut loads
+    weight_lengths(431);
+    weight_lengths(433);
+    weight_lengths(432);
+    send_weights(stimulus::make_layer(WEIGHT_FULL, 200), 0, 0);
+    while (weights.count < 150) begin
+      @(posedge core_clk);
+    end
+    core_reset_pulse(CORE_RESET_CYCLES);
+    weight_queue.delete();
+    weight_armed = 0;
+    wait_ready("cut load");
+    wait_idle("cut load");
+    check_sticky("load cut by reset");
+    if (!weight_error_expected) begin
+      fail("bench: cut load left no weight error");
+    end
+    csr_write(ADDR_STATUS, 32'h2, 4'h1, RESP_OKAY, "clear WGT_ERR");
+    load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "reload after cut");
+    run_tile(stimulus::block_voxels(20, FEATURE_FULL, 0), 0, 2, "tile after cut load");
+    wait_idle("tile after cut load");
+    check_sticky("after reload");
+  endtask
+
+  task automatic wait_tile_rows_only(string what);
+    for (int waited = 0; row_queue.size() > 0 || coord_queue.size() > 0; waited++) begin
+      if (waited > 60000) begin
+        fail($sformatf("%s: rows never left", what));
+        return;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Load a layer of the given length, then check its status and contents
+  task automatic weight_lengths(int count);
+    bit error;
+    load_layer(stimulus::make_layer(WEIGHT_FULL, count), $sformatf("%0d-beat load", count));
+    error = (count != WEIGHT_BEATS);
+    check_sticky($sformatf("%0d-beat load", count));
+    if (weight_error_expected != error) begin
+      fail("bench: weight error reference wrong");
+    end
+    run_tile(stimulus::block_voxels(24, FEATURE_FULL, 0), 0, 0, $sformatf("tile after %0d-beat load", count));
+    wait_idle("weight lengths");
+    if (error) begin
+      csr_write(ADDR_STATUS, 32'h2, 4'h1, RESP_OKAY, "clear WGT_ERR");
+      check_sticky("WGT_ERR cleared");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Pair spacing at the accumulator
+  // Pairs can only be spaced from the ports. Every voxel here has all-even coordinates, so it
+  // has exactly one parent, and every lookup is a first-probe one, so a voxel sent g cycles
+  // after a pair's full slot time reaches the MAC array g cycles after that pair's last slot.
+  // Gaps of -3 to 10 cycles are swept with the next pair going to the same parent, to the one
+  // before, to another old parent and to a new one. Negative gaps fill the pair queue and
+  // give back-to-back pairs.
+  task automatic test_pairs();
+    voxel_list_t list;
+    tile_model tile;
+    logic [31:0] parents [$];
+    logic [31:0] parent;
+    logic [31:0] previous [2];
+    int gaps [$];
+    int kinds [4];
+    int fresh;
+    power_up();
+    load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "pairs load");
+    program_parameters(stimulus::make_setting(SETTING_MIXED));
+
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      list.delete();
+      parents.delete();
+      gaps.delete();
+      kinds = '{0, 0, 0, 0};
+      for (int n = 0; n < 4; n++) begin
+        parents.push_back(stimulus::random_parent());
+        list.push_back(stimulus::voxel_of_parent(parents[n], FEATURE_FULL));
+        gaps.push_back(2 * pair_slots);
+      end
+      previous[0] = parents[3];
+      previous[1] = parents[2];
+      fresh = 0;
+      for (int gap = -3; gap <= 10; gap++) begin
+        for (int step = 0; step < 8; step++) begin
+          int kind;
+          kind = (step + gap + 3) % 4;
+          case (kind)
+            0: parent = previous[0];
+            1: parent = previous[1];
+            2: parent = parents[stimulus::random_range(0, 3)];
+            default: begin
+              parent = stimulus::random_parent();
+              parents.push_back(parent);
+              fresh++;
+            end
+          endcase
+          kinds[kind]++;
+          list.push_back(stimulus::voxel_of_parent(parent, FEATURE_FULL));
+          gaps.push_back((pair_slots - 1 + gap < 0) ? 0 : pair_slots - 1 + gap);
+          if (parent != previous[0]) begin
+            previous[1] = previous[0];
+            previous[0] = parent;
+          end
+        end
+      end
+      tile = model_tile(list, weights);
+      if (tile.longest_probe == 1) begin
+        break;
+      end
+    end
+    if (tile.longest_probe != 1) begin
+      fail("bench: no first-probe parent set found");
+    end
+    note($sformatf("pair sweep: %0d pairs, %0d same-parent pairs, %0d new parents", tile.pairs,
+                   tile.same_parent_runs, fresh));
+    expect_coords(tile);
+    expect_rows(tile, registers);
+    foreach (list[n]) begin
+      voxel_item_t item;
+      item.data = list[n];
+      item.last = (n == list.size() - 1);
+      item.gap = gaps[n];
+      voxel_queue.push_back(item);
+    end
+    wait_tile("pair sweep");
+    wait_idle("pair sweep");
+
+    // Repeat with every pair in the same parent, then alternating two parents
+    list.delete();
+    parent = stimulus::random_parent();
+    previous[0] = stimulus::random_parent();
+    for (int n = 0; n < 24; n++) begin
+      list.push_back(stimulus::voxel_of_parent((n < 12 || n % 2 == 0) ? parent : previous[0], FEATURE_FULL));
+    end
+    run_tile(list, 0, 0, "same-parent run");
+    wait_idle("same-parent run");
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Register interface
+  task automatic test_csr();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0] write_resp;
+    logic [1:0] read_resp;
+    bit aborted;
+    logic [11:0] unmapped [7] = '{12'h014, 12'h018, 12'h03C, 12'h03F, 12'h0C0, 12'h100, 12'hFFF};
+    logic [31:0] id_value;
+    int same_cycle;
+    voxel_list_t list;
+    tile_model tile;
+    logic [31:0] status;
+    power_up();
+
+    // Reset values
+    check_parameters("reset values");
+    check_sticky("reset values");
+    read_status(status);
+    if (status[5:4] != 2'(PHASE_IDLE) || status[7:6] != 2'b00) begin
+      fail($sformatf("STATUS %h after reset", status));
+    end
+
+    // Write and read back every parameter
+    response_ready_percent = 40;
+    csr_write(ADDR_CONFIG, 32'hFFFF_FFFF, 4'hF, RESP_OKAY, "config");
+    for (int c = 0; c < CHANNELS; c++) begin
+      csr_write(ADDR_BIAS + 12'(4 * c), $urandom, 4'hF, RESP_OKAY, "bias");
+      csr_write(ADDR_SCALE + 12'(4 * c), $urandom, 4'hF, RESP_OKAY, "scale");
+    end
+    check_parameters("write all");
+
+    // Byte strobes
+    csr_write(ADDR_BIAS + 12'h00C, 32'hA1B2_C3D4, 4'b0101, RESP_OKAY, "bias strobes");
+    csr_write(ADDR_SCALE + 12'h014, 32'h0000_5A5A, 4'b0010, RESP_OKAY, "scale strobes");
+    csr_write(ADDR_CONFIG, 32'h0000_0000, 4'b0010, RESP_OKAY, "config strobes");
+    csr_write(ADDR_BIAS + 12'h03C, 32'h1234_5678, 4'b0000, RESP_OKAY, "no strobes");
+    check_parameters("strobes");
+
+    // Read-only and unmapped addresses
+    csr_read(ADDR_ID, value);
+    csr_write(ADDR_ID, ~value, 4'hF, RESP_SLVERR, "ID write");
+    csr_expect(ADDR_ID, value, "ID write");
+    id_value = value;
+    csr_read(ADDR_PAIR_COUNT, value);
+    csr_write(ADDR_PAIR_COUNT, ~value, 4'hF, RESP_SLVERR, "PAIR_COUNT write");
+    csr_expect(ADDR_PAIR_COUNT, value, "PAIR_COUNT write");
+    csr_read(ADDR_PAIR_CYCLES, value);
+    csr_write(ADDR_PAIR_CYCLES, ~value, 4'hF, RESP_SLVERR, "PAIR_CYCLES write");
+    csr_expect(ADDR_PAIR_CYCLES, value, "PAIR_CYCLES write");
+    foreach (unmapped[n]) begin
+      csr_write(unmapped[n], $urandom, 4'hF, RESP_SLVERR, "unmapped write");
+      csr_read(unmapped[n], data);
+    end
+    check_parameters("read-only and unmapped");
+
+    // Address bits 1:0 are ignored
+    csr_write(ADDR_CONFIG + 12'h3, 32'h0000_012A, 4'hF, RESP_OKAY, "unaligned config");
+    csr_write(ADDR_BIAS + 12'h015, $urandom, 4'hF, RESP_OKAY, "unaligned bias");
+    csr_expect(ADDR_SCALE + 12'h02E, registers.read(ADDR_SCALE + 12'h02C), "unaligned scale");
+    csr_expect(ADDR_ID + 12'h1, id_value, "unaligned ID");
+    check_parameters("unaligned");
+
+    // Write and read issued together, and with AW, W and AR apart
+    // The write goes first when it is pending no later than the read, which the transfer
+    // edges of AW, W and AR tell.
+    same_cycle = 0;
+    for (int n = 0; n < 12; n++) begin
+      logic [11:0] addr;
+      logic [31:0] previous_value;
+      bit write_first;
+      longint write_edge;
+      addr = (n % 3 == 0) ? ADDR_CONFIG
+           : (n % 3 == 1) ? ADDR_BIAS + 12'(4 * stimulus::random_range(0, 15))
+                          : ADDR_SCALE + 12'(4 * stimulus::random_range(0, 15));
+      previous_value = registers.read(addr);
+      value = $urandom;
+      axil_access(1, addr, value, 4'hF, (n < 6) ? 0 : stimulus::random_range(0, 3),
+                  (n < 6) ? 0 : stimulus::random_range(0, 3), 1, addr, (n < 6) ? n % 3 : 0,
+                  write_resp, data, read_resp, aborted);
+      if (write_resp != RESP_OKAY || read_resp != RESP_OKAY) begin
+        fail($sformatf("write and read of %h answered %0d and %0d", addr, write_resp, read_resp));
+      end
+      apply_write(addr, value, 4'hF);
+      write_edge = (axil_aw_edge > axil_w_edge) ? axil_aw_edge : axil_w_edge;
+      write_first = axil_ar_edge >= write_edge;
+      if (axil_ar_edge == write_edge) begin
+        same_cycle++;
+      end
+      if (data != (write_first ? registers.read(addr) : previous_value)) begin
+        fail($sformatf("read of %h with a write (AW %0d, W %0d, AR %0d) returned %h", addr,
+                       axil_aw_edge, axil_w_edge, axil_ar_edge, data));
+      end
+    end
+    if (same_cycle == 0) begin
+      fail("no write and read became pending in the same cycle");
+    end
+    check_parameters("write with read");
+    response_ready_percent = 100;
+
+    // Sticky status bits
+    load_layer(stimulus::make_layer(WEIGHT_FULL, 431), "short load");
+    check_sticky("short load");
+    csr_write(ADDR_STATUS, 32'h0, 4'hF, RESP_OKAY, "status write 0");
+    csr_write(ADDR_STATUS, 32'h2, 4'h0, RESP_OKAY, "status write without strobe");
+    csr_write(ADDR_STATUS, 32'h1, 4'h1, RESP_OKAY, "status clear other bit");
+    check_sticky("status writes that clear nothing");
+    csr_write(ADDR_STATUS, 32'h2, 4'h1, RESP_OKAY, "status clear");
+    check_sticky("status cleared");
+
+    // Refused writes during a tile and a drain
+    load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "csr load");
+    program_parameters(stimulus::make_setting(SETTING_MIXED));
+    list = stimulus::block_voxels(40, FEATURE_FULL, 0);
+    expect_tile(list, tile);
+    send_voxels(list[0:list.size() - 2], 0, 0, 0);
+    wait_cycles(40);
+    read_status(status);
+    if (status[5:4] != 2'(PHASE_TILE)) begin
+      fail($sformatf("STATUS %h during a tile", status));
+    end
+    expect_write_refused(ADDR_CONFIG, "config during tile");
+    expect_write_refused(ADDR_BIAS + 12'h020, "bias during tile");
+    expect_write_refused(ADDR_SCALE + 12'h03C, "scale during tile");
+    csr_write(ADDR_STATUS, 32'h3, 4'h1, RESP_OKAY, "status during tile");
+    feat_ready_percent = 0;
+    feat_first_valid_cycle = -1;
+    send_voxels(list[list.size() - 1:list.size() - 1], 0, 0, 1);
+    while (feat_first_valid_cycle < 0) begin
+      @(posedge core_clk);
+    end
+    read_status(status);
+    if (status[5:4] != 2'(PHASE_DRAIN)) begin
+      fail($sformatf("STATUS %h during a drain", status));
+    end
+    expect_write_refused(ADDR_CONFIG, "config during drain");
+    expect_write_refused(ADDR_BIAS, "bias during drain");
+    expect_write_refused(ADDR_SCALE + 12'h010, "scale during drain");
+    feat_ready_percent = 100;
+    wait_tile("refused writes");
+    wait_idle("refused writes");
+    check_parameters("refused writes");
+    csr_expect(ADDR_PAIR_COUNT, 32'(tile.pairs), "PAIR_COUNT");
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Core reset alone in each phase
+  task automatic test_reset_core();
+    voxel_list_t list;
+    tile_model tile;
+    load_and_overflow_setup("reset_core");
+
+    // Reset during a load, with a voxel waiting
+    send_weights(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), 0, 0);
+    while (weights.count == 0) begin
+      @(posedge core_clk);
+    end
+    send_voxels(stimulus::block_voxels(4, FEATURE_FULL, 0), 0, 0, 1);
+    while (weights.count < 100) begin
+      @(posedge core_clk);
+    end
+    note("core reset during a load");
+    core_reset_pulse(CORE_RESET_CYCLES);
+    voxel_queue.delete();
+    voxel_armed = 0;
+    weight_queue.delete();
+    weight_armed = 0;
+    send_weights(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), 0, 0);
+    check_after_core_reset("reset during load");
+    wait_weights("reload after reset");
+    wait_idle("reload after reset");
+    check_sticky("reset during load");
+    csr_write(ADDR_STATUS, 32'h2, 4'h1, RESP_OKAY, "clear WGT_ERR");
+    run_tile(stimulus::block_voxels(20, FEATURE_FULL, 0), 0, 0, "tile after load reset");
+    wait_idle("tile after load reset");
+
+    // Reset during a tile, next tile offered as the reset ends
+    list = stimulus::block_voxels(40, FEATURE_FULL, 0);
+    expect_tile(list, tile);
+    send_voxels(list, 0, 2, 1);
+    wait_cycles(150);
+    note("core reset during a tile");
+    core_reset_pulse(CORE_RESET_CYCLES);
+    voxel_queue.delete();
+    voxel_armed = 0;
+    list = stimulus::block_voxels(20, FEATURE_FULL, 0);
+    expect_tile(list, tile);
+    send_voxels(list, 0, 0, 1);
+    check_after_core_reset("reset during tile");
+    wait_tile("tile after tile reset");
+    wait_idle("tile after tile reset");
+    check_parameters("reset during tile");
+    check_sticky("reset during tile");
+
+    // Reset during a drain
+    list = stimulus::block_voxels(40, FEATURE_FULL, 0);
+    expect_tile(list, tile);
+    feat_ready_percent = 30;
+    feat_first_valid_cycle = -1;
+    send_voxels(list, 0, 0, 1);
+    while (feat_first_valid_cycle < 0) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(60);
+    note("core reset during a drain");
+    core_reset_pulse(CORE_RESET_CYCLES);
+    feat_ready_percent = 100;
+    list = stimulus::block_voxels(20, FEATURE_FULL, 0);
+    expect_tile(list, tile);
+    send_voxels(list, 0, 0, 1);
+    check_after_core_reset("reset during drain");
+    wait_tile("tile after drain reset");
+    wait_idle("tile after drain reset");
+    check_parameters("reset during drain");
+    check_sticky("reset during drain");
+    if (core_resets != 5) begin
+      fail($sformatf("bench: %0d core resets seen, expected 5", core_resets));
+    end
+  endtask
+
+  // Read STATUS and the pair counters as a core reset ends
+  task automatic check_after_core_reset(string what);
+    logic [31:0] status;
+    read_status(status);
+    if (status[7:4] != 4'b0100) begin
+      fail($sformatf("%s: STATUS %h right after core reset, expected CLEAR in idle", what, status));
+    end
+    if (overflow_known && status[0] != overflow_expected) begin
+      fail($sformatf("%s: STATUS.OVERFLOW %0b after core reset", what, status[0]));
+    end
+    csr_expect(ADDR_PAIR_COUNT, 32'd0, {what, ", PAIR_COUNT"});
+    csr_expect(ADDR_PAIR_CYCLES, 32'd0, {what, ", PAIR_CYCLES"});
+  endtask
+
+  // Load, program and leave OVERFLOW set
+  task automatic load_and_overflow_setup(string what);
+    voxel_list_t list;
+    tile_model tile;
+    bit used [logic [31:0]];
+    power_up();
+    load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), {what, " load"});
+    program_parameters(stimulus::make_setting(SETTING_MIXED));
+    while (list.size() < TABLE_PARENTS + 1) begin
+      logic [31:0] parent;
+      parent = stimulus::random_parent();
+      if (!used.exists(parent)) begin
+        used[parent] = 1;
+        list.push_back(stimulus::voxel_of_parent(parent, FEATURE_FULL));
+      end
+    end
+    tile = model_tile(list, weights);
+    expect_coords(tile);
+    note($sformatf("%s: overflow tile, %0d voxels", what, list.size()));
+    send_voxels(list, 0, 0, 1);
+    wait_tile_coords(what);
+    for (int waited = 0; voxel_queue.size() > 0 && waited < 20000; waited++) begin
+      @(posedge core_clk);
+    end
+    core_overflow_level = 1;
+    overflow_expected = 1;
+    wait_cycles(50);
+    check_sticky({what, " overflow"});
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_ready({what, " overflow reset"});
+    check_sticky({what, " overflow reset"});
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Register reset alone
+  task automatic test_reset_reg();
+    voxel_list_t list;
+    tile_model tile;
+    int accepted_before;
+    logic [31:0] pair_count;
+    logic [31:0] pair_cycles;
+    logic [1:0] write_resp;
+    logic [31:0] data;
+    logic [1:0] read_resp;
+    bit aborted;
+    power_up();
+    load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "reset_reg load");
+    load_layer(stimulus::make_layer(WEIGHT_FULL, 431), "reset_reg short load");
+    program_parameters(stimulus::make_setting(SETTING_MIXED));
+    check_sticky("before reg reset");
+
+    // Reset the registers during a tile with voxels still flowing
+    // Every voxel here has one new parent, so voxels and coordinates move every pair time.
+    list.delete();
+    for (int n = 0; n < 60; n++) begin
+      list.push_back(stimulus::voxel_of_parent(stimulus::random_parent(), FEATURE_FULL));
+    end
+    tile = model_tile(list, weights);
+    expect_coords(tile);
+    send_voxels(list[0:list.size() - 2], 4, 8, 0);
+    wait_cycles(100);
+    accepted_before = voxel_transfers + coord_transfers;
+    note("reg reset during a tile");
+    reg_reset_pulse(REG_RESET_CYCLES);
+    wait_cycles(2 * pair_slots);
+    if (voxel_transfers + coord_transfers < accepted_before + 2) begin
+      fail("core stopped taking voxels during a reg reset");
+    end
+
+    // Access in the first reg cycle after the reset
+    axil_access(1, ADDR_CONFIG, 32'h0000_0105, 4'hF, 0, 0, 0, '0, 0, write_resp, data, read_resp,
+                aborted);
+    if (write_resp != RESP_SLVERR) begin
+      fail($sformatf("CONFIG write right after reg reset during a tile answered %0d", write_resp));
+    end
+    check_parameters("reg reset during tile");
+    check_sticky("reg reset during tile");
+    expect_rows(tile, registers);
+    send_voxels(list[list.size() - 1:list.size() - 1], 0, 0, 1);
+    wait_tile("reg reset tile");
+    wait_idle("reg reset tile");
+
+    // Reset the registers in idle, then access at once
+    program_parameters(stimulus::make_setting(SETTING_ROUNDING));
+    csr_read(ADDR_PAIR_COUNT, pair_count);
+    csr_read(ADDR_PAIR_CYCLES, pair_cycles);
+    if (pair_count != 32'(tile.pairs)) begin
+      fail($sformatf("PAIR_COUNT %0d after the tile, model has %0d", pair_count, tile.pairs));
+    end
+    note("reg reset in idle");
+    reg_reset_pulse(REG_RESET_CYCLES);
+    axil_access(0, '0, '0, '0, 0, 0, 1, ADDR_SCALE + 12'h008, 0, write_resp, data, read_resp,
+                aborted);
+    if (read_resp != RESP_OKAY || data != 32'd1) begin
+      fail($sformatf("SCALE[2] right after reg reset reads %h (%0d)", data, read_resp));
+    end
+    csr_write(ADDR_CONFIG, 32'h0000_0103, 4'hF, RESP_OKAY, "config after idle reset");
+    check_parameters("reg reset in idle");
+    csr_expect(ADDR_PAIR_COUNT, pair_count, "PAIR_COUNT across reg reset");
+    csr_expect(ADDR_PAIR_CYCLES, pair_cycles, "PAIR_CYCLES across reg reset");
+    load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "reset_reg load");
+    run_tile(stimulus::block_voxels(30, FEATURE_FULL, 0), 0, 0, "tile after idle reg reset");
+    wait_idle("tile after idle reg reset");
+    if (reg_resets != 3) begin
+      fail($sformatf("bench: %0d reg resets seen, expected 3", reg_resets));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Both resets from a random start and across clock crossings
+  task automatic test_reset_both();
+    int kinds [3] = '{0, 1, 2};
+    voxel_list_t list;
+    logic [31:0] status;
+
+    // Random traffic on every input before any reset
+    engine_drives = 0;
+    repeat (60) begin
+      @(negedge core_clk);
+      vox_valid = $urandom;
+      vox_last = $urandom;
+      vox_data = {$urandom, $urandom, $urandom, $urandom, $urandom};
+      wgt_tvalid = $urandom;
+      wgt_tlast = $urandom;
+      wgt_tdata = {$urandom, $urandom, $urandom, $urandom};
+      feat_ready = $urandom;
+      coord_ready = $urandom;
+      axil_awvalid = $urandom;
+      axil_awaddr = $urandom;
+      axil_wvalid = $urandom;
+      axil_wdata = $urandom;
+      axil_wstrb = $urandom;
+      axil_bready = $urandom;
+      axil_arvalid = $urandom;
+      axil_araddr = $urandom;
+      axil_rready = $urandom;
+      scan_en = $urandom;
+      scan_in = $urandom;
+    end
+    // Keep it random into the reset, then go quiet before the release
+    fork
+      both_reset_pulse();
+      begin
+        repeat (CORE_RESET_CYCLES - 2) begin
+          @(negedge core_clk);
+          vox_valid = 1'($urandom);
+          wgt_tvalid = 1'($urandom);
+          axil_awvalid = 1'($urandom);
+          axil_wvalid = 1'($urandom);
+          axil_arvalid = 1'($urandom);
+          feat_ready = 1'($urandom);
+          coord_ready = 1'($urandom);
+          scan_in = 8'($urandom);
+        end
+        @(negedge core_clk);
+        scan_en = 1'b0;
+        scan_in = '0;
+        vox_valid = 1'b0;
+        wgt_tvalid = 1'b0;
+        axil_awvalid = 1'b0;
+        axil_wvalid = 1'b0;
+        axil_arvalid = 1'b0;
+        axil_bready = 1'b0;
+        axil_rready = 1'b0;
+      end
+    join
+    engine_drives = 1;
+    check_reset_outputs("random start");
+    wait_ready("random start");
+    check_parameters("random start");
+    check_sticky("random start");
+    lanes_from_id();
+    load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "random start load");
+    run_tile(stimulus::block_voxels(20, FEATURE_FULL, 0), 0, 0, "tile after random start");
+    wait_idle("tile after random start");
+
+    // Resets at each core cycle of a weight-error crossing, with register traffic running
+    for (int offset = 0; offset < 4; offset++) begin
+      foreach (kinds[k]) begin
+        crossing_reset(kinds[k], offset);
+      end
+    end
+
+    // Work after all of it
+    load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "final load");
+    program_parameters(stimulus::make_setting(SETTING_ROUNDING));
+    run_tile(stimulus::block_voxels(30, FEATURE_FULL, 0), 0, 1, "final tile");
+    wait_idle("final tile");
+    check_parameters("final");
+  endtask
+
+  task automatic lanes_from_id();
+    logic [31:0] id;
+    csr_read(ADDR_ID, id);
+    lanes = int'(id[15:8]);
+    if (id[31:16] != 16'h5CD0 || id[7:0] != 8'h01 || (lanes != 16 && lanes != 32)) begin
+      fail($sformatf("ID reads %h", id));
+      lanes = 32;
+    end
+    pair_slots = 256 / lanes;
+  endtask
+
+  // Check every control output in its reset value
+  task automatic check_reset_outputs(string what, bit core_side = 1);
+    @(negedge core_clk);
+    if (core_side && (vox_ready || wgt_tready || feat_valid || coord_valid)) begin
+      fail($sformatf("%s: core outputs not in reset (ready %0b%0b valid %0b%0b)", what, vox_ready,
+                     wgt_tready, feat_valid, coord_valid));
+    end
+    if (axil_bvalid || axil_rvalid) begin
+      fail($sformatf("%s: AXI4-Lite responses valid after reset", what));
+    end
+  endtask
+
+  // One reset during a STATUS crossing
+  // A short load sets WGT_ERR through a core pulse, and the reset lands offset core cycles
+  // after its tlast beat while CONFIG writes and STATUS reads run. Whether that pulse is seen
+  // depends on the cycle, so WGT_ERR is only required to clear afterwards.
+  task automatic crossing_reset(int kind, int offset);
+    bit traffic_stop;
+    string name;
+    name = $sformatf("%s reset %0d cycles after a short load ends",
+                     (kind == 0) ? "core" : (kind == 1) ? "reg" : "both", offset);
+    traffic_stop = 0;
+    weight_last_flag_cycle = -1;
+    send_weights(stimulus::make_layer(WEIGHT_FULL, 5 + offset), 0, 0);
+    fork
+      begin
+        while (!traffic_stop) begin
+          logic [31:0] data;
+          logic [31:0] value;
+          logic [1:0] response;
+          logic [1:0] unused;
+          bit aborted;
+          value = $urandom;
+          axil_access(1, ADDR_CONFIG, value, 4'hF, 0, 0, 0, '0, 0, response, data, unused,
+                      aborted);
+          if (!aborted && response != RESP_OKAY) begin
+            fail($sformatf("%s: CONFIG write outside a tile answered %0d", name, response));
+          end
+          if (!aborted && response == RESP_OKAY) begin
+            apply_write(ADDR_CONFIG, value, 4'hF);
+          end
+          axil_access(0, '0, '0, '0, 0, 0, 1, ADDR_STATUS, 0, unused, data, response, aborted);
+          if (!aborted && response != RESP_OKAY) begin
+            fail($sformatf("%s: STATUS read answered %0d", name, response));
+          end
+          while (!reg_rst_n) begin
+            @(posedge reg_clk);
+          end
+        end
+      end
+      begin
+        while (weight_last_flag_cycle < 0) begin
+          @(posedge core_clk);
+        end
+        repeat (offset) @(posedge core_clk);
+        #0.1;
+        if (kind != 1) begin
+          core_rst_n = 1'b0;
+        end
+        if (kind != 0) begin
+          reg_rst_n = 1'b0;
+        end
+        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+        #0.1;
+        core_rst_n = 1'b1;
+        reg_rst_n = 1'b1;
+        weight_error_known = (kind == 2);
+        weights.forget();
+        repeat (4) @(posedge core_clk);
+        traffic_stop = 1;
+      end
+    join
+    note(name);
+    check_reset_outputs(name, kind != 1);
+    wait_ready(name);
+    wait_idle(name);
+    check_parameters(name);
+    read_status_clear(name);
+  endtask
+
+  // Clear whatever the crossing left in STATUS and expect it gone
+  task automatic read_status_clear(string what);
+    csr_write(ADDR_STATUS, 32'h3, 4'h1, RESP_OKAY, what);
+    check_sticky({what, ", cleared"});
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    note($sformatf("seed %0d, core period %.3f ns", seed, period_ns));
+    case (test_name)
+      "workload": test_workload();
+      "basic": test_basic();
+      "backpressure": test_backpressure();
+      "hash": test_hash();
+      "streams": test_streams();
+      "pairs": test_pairs();
+      "csr": test_csr();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "reset_both": test_reset_both();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    if (voxel_queue.size() != 0 || weight_queue.size() != 0 || row_queue.size() != 0
+        || coord_queue.size() != 0) begin
+      fail("beats left over at the end of the run");
+    end
+    finish_run();
+  end
+
+endmodule
