@@ -1,0 +1,72 @@
+# Concarneau-SCD flow settings
+
+SCD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SCD_FLOW := $(SCD_ROOT)/flow
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+
+export DESIGN_NAME = scd
+export DESIGN_NICKNAME = scd
+export PLATFORM = asap7
+
+export SCD_RTL ?= $(sort $(wildcard $(SCD_ROOT)/rtl/*.sv))
+export VERILOG_FILES = $(SCD_RTL)
+export SDC_FILE = $(SCD_ROOT)/constraints/func.sdc
+export SCD_SHIFT_SDC = $(SCD_ROOT)/constraints/shift.sdc
+
+# Macros
+export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeram_256x128.lef \
+                         $(ASAP7_DIR)/lef/fakeram7_128x64.lef
+SCD_MACRO_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib \
+                 $(ASAP7_DIR)/lib/NLDM/fakeram7_128x64.lib
+export ADDITIONAL_LIBS = $(SCD_MACRO_LIBS)
+
+# Synthesis
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+export ASAP7_USE_VT = RVT LVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SCD_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SCD_MACRO_LIBS)
+
+# Floorplan
+# Swap in the scan flops before the core is sized, so that the 52% counts the cells that are
+# placed. Sized on the plain flops, the core is 145.4 um tall and leaves 12.8 um channels above
+# and below the hash column, under the 13 um rule.
+export PRE_FLOORPLAN_TCL = $(SCD_FLOW)/scan_swap.tcl
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.666667
+export CORE_MARGIN = 2
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACEMENT_TCL = $(SCD_FLOW)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(SCD_FLOW)/pins.tcl
+export PDN_TCL = $(SCD_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(SCD_FLOW)/pdn_check.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+# Skip the detailed placement optimizer, which stops with "bad optional access" on this build
+# after legalization.
+export ENABLE_DPO = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCD_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(SCD_FLOW)/global_connect.tcl
+export SCD_SCAN_CHAINS = 8
+export SCD_REG_CHAINS = 1
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Reports
+export PRE_FINAL_REPORT_TCL = $(SCD_FLOW)/layer_rc.tcl
+
+# Run
+export NUM_CORES = 8
+export SKIP_REPORT_METRICS = 0

@@ -1,0 +1,210 @@
+# Keep-out and macro placement
+
+proc microns {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Round a coordinate down onto a grid that starts at origin
+proc snap_down {value origin pitch} {
+    return [expr {$origin + (($value - $origin) / $pitch) * $pitch}]
+}
+
+# Round a coordinate up onto a grid that starts at origin
+proc snap_up {value origin pitch} {
+    return [expr {$origin + (($value - $origin + $pitch - 1) / $pitch) * $pitch}]
+}
+
+proc find_macro {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        utl::error FLW 101 "Expected one macro matching $pattern, found [llength $found]."
+    }
+    return [lindex $found 0]
+}
+
+# Side of the macro that holds its signal pins, from the placed pin shapes
+proc pin_side {inst} {
+    set box [$inst getBBox]
+    set sums {N 0 S 0 E 0 W 0}
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        dict incr sums N [expr {[$box yMax] - $y}]
+        dict incr sums S [expr {$y - [$box yMin]}]
+        dict incr sums E [expr {[$box xMax] - $x}]
+        dict incr sums W [expr {$x - [$box xMin]}]
+        incr count
+    }
+    set best ""
+    dict for {side total} $sums {
+        if {$best eq "" || $total < [dict get $sums $best]} { set best $side }
+    }
+    return $best
+}
+
+proc place_on_grid {inst orient x y expected_side} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set row [lindex [$block getRows] 0]
+    set site [$row getSite]
+    $inst setOrient $orient
+    $inst setLocation [snap_down $x [$core xMin] [$site getWidth]] [snap_down $y [$core yMin] [$site getHeight]]
+    $inst setPlacementStatus LOCKED
+    set side [pin_side $inst]
+    if {$side ne $expected_side} {
+        utl::error FLW 102 "[$inst getName] in $orient has its pins on side $side, expected $expected_side."
+    }
+    set box [$inst getBBox]
+    utl::info FLW 103 [format "%-48s %-4s (%.3f %.3f) to (%.3f %.3f), pins %s" [$inst getName] $orient \
+        [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] $side]
+}
+
+proc channel_blockage {x0 y0 x1 y1} {
+    if {$x1 <= $x0 || $y1 <= $y0} return
+    set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1]
+    $blockage setSoft
+}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_x1 [$core xMax]
+set core_y1 [$core yMax]
+set width [expr {$core_x1 - $core_x0}]
+set height [expr {$core_y1 - $core_y0}]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set halo [dbu [expr {max($halo_x, $halo_y)}]]
+set channel [dbu 14.0]
+set min_channel [dbu 13.0]
+
+# Size the keep-out on the site and row grid
+set keepout_x0 [expr {$core_x1 - ($width / 5 / $site_width) * $site_width}]
+set keepout_y0 [expr {$core_y1 - ($height / 4 / $row_height) * $row_height}]
+utl::info FLW 104 [format "Core %.3f x %.3f um, keep-out (%.3f %.3f) to (%.3f %.3f)" \
+    [microns $width] [microns $height] [microns $keepout_x0] [microns $keepout_y0] \
+    [microns $core_x1] [microns $core_y1]]
+
+# Block placement in the keep-out
+odb::dbBlockage_create $block $keepout_x0 $keepout_y0 $core_x1 $core_y1
+
+# Block signal routing from the keep-out to the die edge
+# The M1 and M2 blockages start half a row higher, so that the rail on the keep-out's south
+# edge still feeds the row below it.
+foreach name {M1 M2 M3 M4 M5 M6 M7} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set bottom [expr {$name in {M1 M2} ? $keepout_y0 + $row_height / 2 : $keepout_y0}]
+    odb::dbObstruction_create $block $layer $keepout_x0 $bottom [$die xMax] [$die yMax]
+}
+
+# Cut the rows back to the keep-out's west edge
+set sites_west [expr {($keepout_x0 - $core_x0) / $site_width}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $keepout_y0 || [$box xMax] <= $keepout_x0} continue
+    set name [$row getName]
+    set row_site [$row getSite]
+    lassign [$row getOrigin] x y
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    set sites [expr {min([$row getSiteCount], ($keepout_x0 - $x) / $spacing)}]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $row_site $x $y $orient HORIZONTAL $sites $spacing
+    }
+}
+
+# Find the macros
+set psum {}
+foreach index {0 1 2 3} {
+    lappend psum [find_macro "u_psum\\\\?\\\[${index}\\\\?\\\]"]
+}
+set hash {}
+foreach index {0 1 2 3} {
+    lappend hash [find_macro "u_hash_bank\\\\?\\\[${index}\\\\?\\\]"]
+}
+set weight_even [find_macro {u_wgt_even}]
+set weight_odd [find_macro {u_wgt_odd}]
+
+# Measure the turned and upright macro outlines
+set psum_master [[lindex $psum 0] getMaster]
+set long_edge [$psum_master getHeight]
+set short_edge [$psum_master getWidth]
+set hash_master [[lindex $hash 0] getMaster]
+set hash_width [$hash_master getWidth]
+set hash_height [$hash_master getHeight]
+
+# Keep the north pair west of the keep-out, or lower it to the keep-out's south edge
+set pair_length [expr {[snap_up [expr {$core_x0 + $long_edge}] $core_x0 $site_width] + $long_edge - $core_x0}]
+set north_top $core_y1
+if {$keepout_x0 - $core_x0 < $pair_length + $halo} {
+    set north_top $keepout_y0
+}
+utl::info FLW 105 [format "0.8 W is %.3f um against %.3f um of partial-sum pair and halo, north pair top at %.3f" \
+    [microns [expr {$keepout_x0 - $core_x0}]] [microns [expr {$pair_length + $halo}]] [microns $north_top]]
+
+# Place the partial-sum pairs flush with the north and south edges
+set north_y [expr {$north_top - $short_edge}]
+set second_x [snap_up [expr {$core_x0 + $long_edge}] $core_x0 $site_width]
+place_on_grid [lindex $psum 0] R90 $core_x0 $north_y S
+place_on_grid [lindex $psum 1] R90 $second_x $north_y S
+place_on_grid [lindex $psum 2] R270 $core_x0 $core_y0 N
+place_on_grid [lindex $psum 3] R270 $second_x $core_y0 N
+set north_bottom [[[lindex $psum 0] getBBox] yMin]
+set south_top [[[lindex $psum 2] getBBox] yMax]
+
+# Stack the hash banks in one column on the axis, a channel from the west edge
+set axis [snap_down [expr {($north_bottom + $south_top) / 2}] $core_y0 $row_height]
+set hash_x [expr {$core_x0 + $channel}]
+set hash_top [expr {$axis + 2 * $hash_height}]
+foreach inst $hash {
+    place_on_grid $inst MY $hash_x [expr {$hash_top - $hash_height}] E
+    set hash_top [[$inst getBBox] yMin]
+}
+set column [[lindex $hash 0] getBBox]
+set column_top [$column yMax]
+set column_bottom [[[lindex $hash 3] getBBox] yMin]
+set column_east [$column xMax]
+
+# Place the weight SRAMs back to back on the axis, each facing its own half
+set weight_x [expr {$column_east + $channel}]
+place_on_grid $weight_even R270 $weight_x $axis N
+place_on_grid $weight_odd R90 $weight_x [expr {$axis - $short_edge}] S
+set weight_box [$weight_even getBBox]
+set weight_bottom [[$weight_odd getBBox] yMin]
+
+# Check the pin channels
+set channels [list \
+    "west edge to hash column" [expr {[$column xMin] - $core_x0}] \
+    "north pair to hash column" [expr {$north_bottom - $column_top}] \
+    "hash column to south pair" [expr {$column_bottom - $south_top}] \
+    "hash column to weight pair" [expr {[$weight_box xMin] - $column_east}] \
+    "north pair to even weights" [expr {$north_bottom - [$weight_box yMax]}] \
+    "odd weights to south pair" [expr {$weight_bottom - $south_top}]]
+foreach {name gap} $channels {
+    utl::info FLW 106 [format "Channel %-28s %.3f um" $name [microns $gap]]
+    if {$gap < $min_channel} {
+        utl::error FLW 107 [format "Channel %s is %.3f um, under 13 um." $name [microns $gap]]
+    }
+}
+
+# Keep logic out of the channels that macros close on two sides
+channel_blockage [$column xMin] $column_top [$column xMax] $north_bottom
+channel_blockage [$column xMin] $south_top [$column xMax] $column_bottom
+channel_blockage $column_east $weight_bottom [$weight_box xMin] [$weight_box yMax]

@@ -1,0 +1,4 @@
+# Supply connections
+
+# Tie the supply pins of the buffers that placement and repair added.
+global_connect

@@ -1,0 +1,25 @@
+# Worst placed paths
+
+source $::env(SCD_FLOW_OBJECTS)/vars.tcl
+source $::env(PLATFORM_TCL)
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(SCD_FLOW_RESULTS)/3_place.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_sdc $::env(SCD_ROOT)/constraints/func.sdc
+estimate_parasitics -placement
+
+# Summarize both corners
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# List the worst endpoints and expand the worst paths at the slow corner
+report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 -format end
+report_checks -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -unique_paths_to_endpoint -format summary
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout input_pin} -digits 1
+report_checks -path_delay min -corner fast -group_path_count 3 -format end
