@@ -4,7 +4,7 @@ set core_period 943
 set reg_period [expr {2 * $core_period}]
 
 # Clocks
-create_clock -name core_clk -period 943 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk -period $reg_period -waveform [list 0 $core_period] [get_ports reg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

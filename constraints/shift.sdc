@@ -3,7 +3,7 @@
 set shift_period 5000
 
 # Clocks
-create_clock -name core_clk -period 5000 [get_ports core_clk]
+create_clock -name core_clk -period $shift_period [get_ports core_clk]
 create_clock -name reg_clk -period $shift_period [get_ports reg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -8,10 +8,8 @@ export DESIGN_NAME = scd
 export DESIGN_NICKNAME = scd
 export PLATFORM = asap7
 
-export SCD_RTL ?= $(sort $(wildcard $(SCD_ROOT)/rtl/*.sv))
-export VERILOG_FILES = $(SCD_RTL)
+export VERILOG_FILES = $(sort $(wildcard $(SCD_ROOT)/rtl/*.sv))
 export SDC_FILE = $(SCD_ROOT)/constraints/func.sdc
-export SCD_SHIFT_SDC = $(SCD_ROOT)/constraints/shift.sdc
 
 # Macros
 export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeram_256x128.lef \
@@ -69,4 +67,3 @@ export PRE_FINAL_REPORT_TCL = $(SCD_FLOW)/layer_rc.tcl
 
 # Run
 export NUM_CORES = 8
-export SKIP_REPORT_METRICS = 0

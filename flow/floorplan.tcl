@@ -114,7 +114,6 @@ foreach name {M1 M2 M3 M4 M5 M6 M7} {
 }
 
 # Cut the rows back to the keep-out's west edge
-set sites_west [expr {($keepout_x0 - $core_x0) / $site_width}]
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] <= $keepout_y0 || [$box xMax] <= $keepout_x0} continue
@@ -133,11 +132,11 @@ foreach row [$block getRows] {
 # Find the macros
 set psum {}
 foreach index {0 1 2 3} {
-    lappend psum [find_macro "u_psum\\\\?\\\[${index}\\\\?\\\]"]
+    lappend psum [find_macro [format {u_psum\\?\[%d\\?\]} $index]]
 }
 set hash {}
 foreach index {0 1 2 3} {
-    lappend hash [find_macro "u_hash_bank\\\\?\\\[${index}\\\\?\\\]"]
+    lappend hash [find_macro [format {u_hash_bank\\?\[%d\\?\]} $index]]
 }
 set weight_even [find_macro {u_wgt_even}]
 set weight_odd [find_macro {u_wgt_odd}]
