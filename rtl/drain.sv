@@ -86,7 +86,7 @@ module drain (
   logic       write_slot;
   logic       out_slot;
   logic [8:0] out_row;
-  logic       out_load;
+  (* keep *) logic out_load;
 
   assign read_issue = busy & (read_row != rows_total) & (read_wait == 3'd0) & ~slot_busy[read_row[0]];
 
@@ -378,7 +378,19 @@ module drain (
     assign out_channels[8 * c +: 8] = slot_bytes[out_slot][c % 2][8 * (c / 2) +: 8];
   end
 
-  assign out_load = slot_full[out_slot] & (~feat_valid | feat_ready);
+  // Keep out_load as its own net, so that synthesis leaves feat_ready two gates from
+  // the load enables instead of folding it into the slot logic.
+  logic out_pending;
+
+  assign out_pending = slot_full[out_slot];
+  assign out_load = out_pending & (~feat_valid | feat_ready);
+
+  // Compute the next row number and its last flag ahead of the load enable
+  (* keep *) logic [8:0] out_row_next;
+  (* keep *) logic       out_row_last;
+
+  assign out_row_next = out_row + 9'd1;
+  assign out_row_last = out_row == rows_total - 9'd1;
 
   always_ff @(posedge gated_clk) begin
     if (rst || (start && !busy)) begin
@@ -388,7 +400,7 @@ module drain (
     end else if (out_load) begin
       feat_valid <= 1'b1;
       out_slot <= ~out_slot;
-      out_row <= out_row + 9'd1;
+      out_row <= out_row_next;
     end else if (feat_ready) begin
       feat_valid <= 1'b0;
     end
@@ -398,7 +410,7 @@ module drain (
     if (rst) begin
       feat_last <= 1'b0;
     end else if (out_load) begin
-      feat_last <= out_row == rows_total - 9'd1;
+      feat_last <= out_row_last;
     end
   end
 
