@@ -1,0 +1,29 @@
+====
+Runs
+====
+
+Each row is one run of the full-size design. Slack is at the slow corner, hold at
+the fast corner, and area is the standard-cell area without the 9,871.5 um2 of
+macros. A dash means that the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 1
+     - Detailed placement
+     - -67.5
+     - -4,376
+     - -5.0 (slow, before repair)
+     - \-
+     - \-
+     - 7,276
+     - ``run01_first_placement.rst``
