@@ -35,6 +35,7 @@ module tile_ctrl (
   logic        last_seen;
   logic        clear_seen;
   logic        drain_finished;
+  logic        drain_exit;
   logic        tile_open;
   logic        tile_close;
   logic        timing_pairs;
@@ -63,10 +64,17 @@ module tile_ctrl (
     end
   end
 
+  // Stop offering weights one cycle before a load or a drain hands over to idle, so that
+  // no beat is in flight when the idle pattern offers a voxel.
+  assign drain_exit = drain_finished & ~clear_pending;
+
   always_comb begin
     wgt_allow = idle_free & (slot == 2'd2);
-    if ((phase == LOAD) | (phase == DRAIN)) begin
-      wgt_allow = ~wgt_accepted_last;
+    if (phase == LOAD) begin
+      wgt_allow = load_open & ~wgt_accepted_last;
+    end
+    if (phase == DRAIN) begin
+      wgt_allow = ~wgt_accepted_last & ~drain_exit;
     end
   end
 
@@ -104,7 +112,7 @@ module tile_ctrl (
           end
         end
         DRAIN: begin
-          if (drain_finished & ~clear_pending) begin
+          if (drain_exit) begin
             phase <= (load_open | wgt_accepted) ? LOAD : IDLE;
           end
         end
