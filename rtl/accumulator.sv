@@ -28,6 +28,37 @@ module accumulator #(
   localparam int CHANNELS = LANES / 16;
   localparam int SLOTS = 16 / CHANNELS;
 
+  // Add a dot product to a 32-bit sum
+  // Only the low 20 bits carry. The high 12 bits are the sum's own, one more
+  // or one less, selected by the low carry and the dot product's sign. The
+  // incremented copy comes from binary to excess-1 conversion and the
+  // decremented one from its mirror, both while the low carry settles.
+  function automatic logic [31:0] accumulate(input logic [31:0] sum, input logic [19:0] dot);
+    logic [20:0] low;
+    logic [11:0] high;
+    logic [11:0] high_up;
+    logic [11:0] high_down;
+    logic [11:0] all_ones;
+    logic [11:0] all_zeros;
+
+    low = {1'b0, sum[19:0]} + {1'b0, dot};
+    high = sum[31:20];
+    all_ones[0] = 1'b1;
+    all_zeros[0] = 1'b1;
+    for (int b = 1; b < 12; b++) begin
+      all_ones[b] = all_ones[b - 1] & high[b - 1];
+      all_zeros[b] = all_zeros[b - 1] & ~high[b - 1];
+    end
+    high_up = high ^ all_ones;
+    high_down = high ^ all_zeros;
+
+    case ({dot[19], low[20]})
+      2'b01: accumulate = {high_up, low[19:0]};
+      2'b10: accumulate = {high_down, low[19:0]};
+      default: accumulate = {high, low[19:0]};
+    endcase
+  endfunction
+
   // Decode the accumulate slot
   logic slot_start;
   logic slot_final;
@@ -85,7 +116,7 @@ module accumulator #(
   // Schedule partial-sum accesses one cycle ahead
   // The next row is read in slot -1 only when its base comes from the SRAMs.
   // The finished row goes back in slot 0 of the pair that follows, or in the
-  // cycle after slot 7 when no slot is in flight at that point.
+  // cycle after the last slot when no slot is in flight at that point.
   logic read_next;
   logic write_next;
 
@@ -163,7 +194,26 @@ module accumulator #(
     assign row_base[c] = ({32{take_row}} & row[c]) | ({32{take_sram}} & sram_row[c]);
   end
 
-  for (genvar c = 0; c < 16 - CHANNELS; c++) begin : shift
+  // Defer the slot 0 add by one cycle
+  // The slot 0 channels take their base straight from the SRAM outputs, so
+  // their dot products are added in slot 1 from flops, which keeps the SRAM
+  // read data out of the adders.
+  logic                      deferred_add;
+  logic [CHANNELS * 20-1:0]  deferred_sum;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      deferred_add <= 1'b0;
+    end else begin
+      deferred_add <= slot_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    deferred_sum <= dot_sum;
+  end
+
+  for (genvar c = 0; c < 16 - 2 * CHANNELS; c++) begin : shift
     always_ff @(posedge clk) begin
       if (dot_valid) begin
         row[c] <= row_base[c + CHANNELS];
@@ -172,15 +222,10 @@ module accumulator #(
   end
 
   for (genvar k = 0; k < CHANNELS; k++) begin : add
-    logic [31:0] dot_wide;
-    logic [31:0] total;
-
-    assign dot_wide = {{12{dot_sum[20 * k + 19]}}, dot_sum[20 * k +: 20]};
-    assign total = row_base[k] + dot_wide;
-
     always_ff @(posedge clk) begin
       if (dot_valid) begin
-        row[16 - CHANNELS + k] <= total;
+        row[16 - 2 * CHANNELS + k] <= deferred_add ? accumulate(row[16 - CHANNELS + k], deferred_sum[20 * k +: 20]) : row_base[16 - CHANNELS + k];
+        row[16 - CHANNELS + k] <= slot_start ? row_base[k] : accumulate(row[k], dot_sum[20 * k +: 20]);
       end
     end
   end

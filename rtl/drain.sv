@@ -74,21 +74,24 @@ module drain (
   );
 
   // Issue one row read every 8 cycles
-  // A row is read only when its result slot is free, so the arithmetic never
-  // stalls and back-pressure only holds off the next read.
+  // A row is read only when one of the three result slots is sure to be free
+  // for it, so the arithmetic never stalls and back-pressure only holds off
+  // the next read.
+  localparam int STAGES = 7;
+
   logic [8:0] rows_total;
   logic [8:0] read_row;
   logic [2:0] read_wait;
-  logic [1:0] slot_busy;
-  logic [1:0] slot_full;
+  logic [1:0] rows_open;
+  logic [2:0] slot_full;
   logic       read_issue;
   logic       slot_done;
-  logic       write_slot;
-  logic       out_slot;
+  logic [1:0] write_slot;
+  logic [1:0] out_slot;
   logic [8:0] out_row;
   (* keep *) logic out_load;
 
-  assign read_issue = busy & (read_row != rows_total) & (read_wait == 3'd0) & ~slot_busy[read_row[0]];
+  assign read_issue = busy & (read_row != rows_total) & (read_wait == 3'd0) & (rows_open != 2'd3);
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -114,27 +117,32 @@ module drain (
     end
   end
 
-  // Reserve a result slot per row
+  // Count rows between read and output
   always_ff @(posedge gated_clk) begin
     if (rst || (start && !busy)) begin
-      slot_busy <= 2'b00;
-      slot_full <= 2'b00;
-      write_slot <= 1'b0;
+      rows_open <= 2'd0;
+    end else if (read_issue && !out_load) begin
+      rows_open <= rows_open + 2'd1;
+    end else if (out_load && !read_issue) begin
+      rows_open <= rows_open - 2'd1;
+    end
+  end
+
+  // Fill and empty the result slots in turn
+  always_ff @(posedge gated_clk) begin
+    if (rst || (start && !busy)) begin
+      slot_full <= 3'b000;
+      write_slot <= 2'd0;
     end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (read_issue && read_row[0] == s[0]) begin
-          slot_busy[s] <= 1'b1;
-        end else if (out_load && out_slot == s[0]) begin
-          slot_busy[s] <= 1'b0;
-        end
-        if (slot_done && write_slot == s[0]) begin
+      for (int s = 0; s < 3; s++) begin
+        if (slot_done && write_slot == 2'(s)) begin
           slot_full[s] <= 1'b1;
-        end else if (out_load && out_slot == s[0]) begin
+        end else if (out_load && out_slot == 2'(s)) begin
           slot_full[s] <= 1'b0;
         end
       end
       if (slot_done) begin
-        write_slot <= ~write_slot;
+        write_slot <= (write_slot == 2'd2) ? 2'd0 : write_slot + 2'd1;
       end
     end
   end
@@ -162,37 +170,28 @@ module drain (
   end
 
   // Carry pair tags down the arithmetic stages
-  logic       bias_valid;
-  logic       product_valid;
-  logic       round_valid;
-  logic       shift_valid;
-  logic [2:0] bias_pair;
-  logic [2:0] product_pair;
-  logic [2:0] round_pair;
-  logic [2:0] shift_pair;
+  // Stage 0 selects the parameters, then come the bias add, the product tree,
+  // the rounding tree, the low and high halves of the final add, and the
+  // shift with its range check.
+  logic [STAGES-1:0] stage_valid;
+  logic [2:0]        stage_pair [STAGES];
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      bias_valid <= 1'b0;
-      product_valid <= 1'b0;
-      round_valid <= 1'b0;
-      shift_valid <= 1'b0;
+      stage_valid <= '0;
     end else begin
-      bias_valid <= feed_valid;
-      product_valid <= bias_valid;
-      round_valid <= product_valid;
-      shift_valid <= round_valid;
+      stage_valid <= {stage_valid[STAGES-2:0], feed_valid};
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    bias_pair <= feed_pair;
-    product_pair <= bias_pair;
-    round_pair <= product_pair;
-    shift_pair <= round_pair;
+    stage_pair[0] <= feed_pair;
+    for (int k = 1; k < STAGES; k++) begin
+      stage_pair[k] <= stage_pair[k - 1];
+    end
   end
 
-  assign slot_done = shift_valid & (shift_pair == 3'd7);
+  assign slot_done = stage_valid[STAGES-1] & (stage_pair[STAGES-1] == 3'd7);
 
   // Limit the shift
   // Every product is below 2^48 in magnitude, so shifts above 49 give the
@@ -201,8 +200,32 @@ module drain (
 
   assign shift_limited = (shift > 6'd49) ? 6'd49 : shift;
 
+  // Decode the rounding constants
+  // Half an output step is added, one less for a negative value, so that
+  // the arithmetic shift rounds half away from zero. Both constants follow
+  // the static shift setting and are registered once for both lanes.
+  logic [49:0] round_half;
+  logic [49:0] round_below;
+
+  always_ff @(posedge gated_clk) begin
+    for (int b = 0; b < 50; b++) begin
+      round_half[b] <= b + 1 == int'(shift_limited);
+      round_below[b] <= b + 1 < int'(shift_limited);
+    end
+  end
+
+  // Mark the bits that must match the sign for an INT8 result
+  // Checking them before the shift keeps the range check off the shifter.
+  logic [49:0] range_mask;
+
+  always_ff @(posedge gated_clk) begin
+    for (int b = 0; b < 50; b++) begin
+      range_mask[b] <= b >= int'(shift_limited) + 7;
+    end
+  end
+
   // Process the even and odd channels
-  logic [63:0] slot_bytes [2][2];
+  logic [63:0] slot_bytes [3][2];
 
   for (genvar lane = 0; lane < 2; lane++) begin : u_lane
     logic [31:0] row_buffer [8];
@@ -220,18 +243,24 @@ module drain (
       end
     end
 
+    // Select the channel's parameters
+    logic [31:0] select_sum;
+    logic [31:0] select_bias;
+    logic [15:0] select_scale;
+
+    always_ff @(posedge gated_clk) begin
+      select_sum <= row_buffer[0];
+      select_bias <= bias[64 * feed_pair + 32 * lane +: 32];
+      select_scale <= scale[32 * feed_pair + 16 * lane +: 16];
+    end
+
     // Add the bias
-    logic [31:0] bias_select;
-    logic [15:0] scale_select;
     logic [32:0] biased;
     logic [15:0] biased_scale;
 
-    assign bias_select = bias[64 * feed_pair + 32 * lane +: 32];
-    assign scale_select = scale[32 * feed_pair + 16 * lane +: 16];
-
     always_ff @(posedge gated_clk) begin
-      biased <= {row_buffer[0][31], row_buffer[0]} + {bias_select[31], bias_select};
-      biased_scale <= scale_select;
+      biased <= {select_sum[31], select_sum} + {select_bias[31], select_bias};
+      biased_scale <= select_scale;
     end
 
     // Form the scaled partial products
@@ -285,19 +314,16 @@ module drain (
     end
 
     // Add the rounding constant
-    // Half an output step is added, one less for a negative value, so that
-    // the arithmetic shift rounds half away from zero. The sign of the
-    // biased value stands for the sign of the product because the scale is
-    // unsigned, and a zero product rounds to zero either way.
+    // The sign of the biased value stands for the sign of the product
+    // because the scale is unsigned, and a zero product rounds to zero
+    // either way.
     logic [49:0] round_rows [ROUND_LEVELS + 1][ROUND_ROWS];
 
     for (genvar j = 0; j < PRODUCT_WORDS; j++) begin : round_word
       assign round_rows[0][j] = product_words[j];
     end
 
-    for (genvar b = 0; b < 50; b++) begin : round_bit
-      assign round_rows[0][PRODUCT_WORDS][b] = product_negative ? (b + 1 < shift_limited) : (b + 1 == shift_limited);
-    end
+    assign round_rows[0][PRODUCT_WORDS] = product_negative ? round_below : round_half;
 
     for (genvar l = 0; l < ROUND_LEVELS; l++) begin : round_level
       localparam int IN_WORDS = csa_words(ROUND_ROWS, l);
@@ -330,29 +356,48 @@ module drain (
       round_carry <= round_rows[ROUND_LEVELS][1];
     end
 
-    // Resolve the rounded product
+    // Add the low half
+    logic [24:0] low_total;
+    logic        low_carry;
+    logic [24:0] high_sum;
+    logic [24:0] high_carry;
+
+    always_ff @(posedge gated_clk) begin
+      {low_carry, low_total} <= {1'b0, round_sum[24:0]} + {1'b0, round_carry[24:0]};
+      high_sum <= round_sum[49:25];
+      high_carry <= round_carry[49:25];
+    end
+
+    // Add the high half with the low carry
     logic [49:0] rounded;
 
     always_ff @(posedge gated_clk) begin
-      rounded <= round_sum + round_carry;
+      rounded <= {high_sum + high_carry + {24'd0, low_carry}, low_total};
     end
 
-    // Shift, clip at zero and saturate
-    logic [49:0] shifted;
-    logic        negative;
-    logic        fits;
-    logic [7:0]  result;
+    // Shift and check the range
+    logic [7:0]  shifted;
+    logic [7:0]  shifted_byte;
+    logic        shifted_negative;
+    logic        shifted_fits;
 
-    assign shifted = $signed(rounded) >>> shift_limited;
-    assign negative = shifted[49];
-    assign fits = shifted[49:7] == {43{shifted[49]}};
+    assign shifted = 8'($signed(rounded) >>> shift_limited);
+
+    always_ff @(posedge gated_clk) begin
+      shifted_byte <= shifted;
+      shifted_negative <= rounded[49];
+      shifted_fits <= ((rounded ^ {50{rounded[49]}}) & range_mask) == 50'd0;
+    end
+
+    // Clip at zero and saturate
+    logic [7:0] result;
 
     always_comb begin
-      if (relu && negative) begin
+      if (relu && shifted_negative) begin
         result = 8'h00;
-      end else if (fits) begin
-        result = shifted[7:0];
-      end else if (negative) begin
+      end else if (shifted_fits) begin
+        result = shifted_byte;
+      end else if (shifted_negative) begin
         result = 8'h80;
       end else begin
         result = 8'h7f;
@@ -360,9 +405,9 @@ module drain (
     end
 
     // Collect the bytes of a row in its slot
-    for (genvar s = 0; s < 2; s++) begin : collect
+    for (genvar s = 0; s < 3; s++) begin : collect
       always_ff @(posedge gated_clk) begin
-        if (shift_valid && write_slot == s[0]) begin
+        if (stage_valid[STAGES-1] && write_slot == 2'(s)) begin
           slot_bytes[s][lane] <= {result, slot_bytes[s][lane][63:8]};
         end
       end
@@ -395,11 +440,11 @@ module drain (
   always_ff @(posedge gated_clk) begin
     if (rst || (start && !busy)) begin
       feat_valid <= 1'b0;
-      out_slot <= 1'b0;
+      out_slot <= 2'd0;
       out_row <= 9'd0;
     end else if (out_load) begin
       feat_valid <= 1'b1;
-      out_slot <= ~out_slot;
+      out_slot <= (out_slot == 2'd2) ? 2'd0 : out_slot + 2'd1;
       out_row <= out_row_next;
     end else if (feat_ready) begin
       feat_valid <= 1'b0;

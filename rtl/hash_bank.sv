@@ -32,15 +32,15 @@ module hash_bank (
   logic        read_sampled;
   logic        data_valid;
   logic [40:0] data_q;
-  logic        result_valid;
+  logic        result_live;
   logic        result_hit;
-  logic        result_empty;
+  logic        result_end;
   logic [7:0]  result_index;
+  logic        judge;
+  logic        last_slot;
   logic [6:0]  probe_slot;
   logic [6:0]  probe_count;
   logic        probe_valid;
-  logic        probe_empty;
-  logic        probe_final;
   logic        run_end;
   logic        keep_issuing;
 
@@ -49,13 +49,11 @@ module hash_bank (
   assign sram_addr = addr_q;
   assign sram_wdata = {23'd0, wdata_q};
 
-  // Judge the registered compare result
-  assign probe_valid = active & result_valid;
-  assign probe_hit = probe_valid & result_hit;
-  assign probe_empty = probe_valid & result_empty;
-  assign probe_final = probe_valid & (probe_count == 7'd127);
-  assign run_end = probe_empty | probe_final;
-  assign run_done = ~active | run_end;
+  // Report the registered probe result
+  assign probe_valid = result_live;
+  assign probe_hit = result_hit;
+  assign run_end = result_end;
+  assign run_done = ~active | result_end;
   assign hit_index = result_index;
 
   // Stream reads one slot a cycle ahead of the compare
@@ -106,11 +104,9 @@ module hash_bank (
     if (rst | clear) begin
       read_sampled <= 1'b0;
       data_valid <= 1'b0;
-      result_valid <= 1'b0;
     end else begin
       read_sampled <= ce_q & ~we_q & issuing & ~stop;
       data_valid <= read_sampled & ~stop;
-      result_valid <= data_valid & ~stop;
     end
   end
 
@@ -122,10 +118,25 @@ module hash_bank (
   end
 
   // Compare the entry with the key
+  // The result register already folds in whether the run is still live and whether this
+  // is its 128th slot, which keeps the lookup decision to a few gates.
+  assign judge = data_valid & active & ~run_end & ~stop;
+  assign last_slot = (probe_valid & ~run_end) ? (probe_count == 7'd126) : (probe_count == 7'd127);
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      result_live <= 1'b0;
+      result_hit <= 1'b0;
+      result_end <= 1'b0;
+    end else begin
+      result_live <= judge;
+      result_hit <= judge & data_q[40] & (data_q[31:0] == key);
+      result_end <= judge & (~data_q[40] | last_slot);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (data_valid) begin
-      result_hit <= data_q[40] & (data_q[31:0] == key);
-      result_empty <= ~data_q[40];
       result_index <= data_q[39:32];
     end
   end

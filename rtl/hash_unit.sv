@@ -278,9 +278,9 @@ module hash_unit (
   // Send the pair
   assign pair_feature = lookup_feature;
   assign pair_offset = lookup_offset;
-  assign pair_first = want_miss;
+  assign pair_first = ~want_hit;
   assign pair_last = lookup_last;
-  assign pair_index = want_miss ? next_index : (held_hit ? held_index : live_index);
+  assign pair_index = want_hit ? (held_hit ? held_index : live_index) : next_index;
 
   // Queue new parent coordinates
   always_ff @(posedge clk) begin
@@ -308,8 +308,8 @@ module hash_unit (
   end
 
   // Load the coordinate output register
-  // coord_ready reaches this load enable directly, the one path from an input pin
-  // that is not captured first.
+  // coord_ready comes straight from its pin into this load enable and the FIFO pop,
+  // as the port rules allow for the ready of an output stream.
   always_ff @(posedge clk) begin
     if (rst) begin
       coord_valid <= 1'b0;

@@ -35,7 +35,6 @@ module mac_array #(
   localparam int CHANNELS = LANES / 16;
   localparam int SLOTS = 16 / CHANNELS;
   localparam int TREE_LEVELS = 6;
-  localparam int TREE_SPLIT = 4;
 
   // Count words left after each carry-save level of the 16-input tree
   function automatic int tree_words(int level);
@@ -241,7 +240,8 @@ module mac_array #(
   // 16 x 2^15 offset that this adds is removed by inverting bit 19 of the sum.
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : u_tree
     logic [19:0] words [TREE_LEVELS + 1][16];
-    logic [19:0] split_words [16];
+    logic [19:0] tree_sum;
+    logic [19:0] tree_carry;
     logic [19:0] total;
 
     for (genvar j = 0; j < 16; j++) begin : unsigned_word
@@ -252,44 +252,33 @@ module mac_array #(
       localparam int IN_WORDS = tree_words(l);
       localparam int GROUPS = IN_WORDS / 3;
 
-      logic [19:0] level_in [16];
-
-      for (genvar j = 0; j < IN_WORDS; j++) begin : source
-        if (l == TREE_SPLIT) begin : registered
-          assign level_in[j] = split_words[j];
-        end else begin : direct
-          assign level_in[j] = words[l][j];
-        end
-      end
-
       for (genvar g = 0; g < GROUPS; g++) begin : group
         logic [19:0] a;
         logic [19:0] b;
         logic [19:0] c;
         logic [18:0] major;
 
-        assign a = level_in[3 * g];
-        assign b = level_in[3 * g + 1];
-        assign c = level_in[3 * g + 2];
+        assign a = words[l][3 * g];
+        assign b = words[l][3 * g + 1];
+        assign c = words[l][3 * g + 2];
         assign major = (a[18:0] & b[18:0]) | (a[18:0] & c[18:0]) | (b[18:0] & c[18:0]);
         assign words[l + 1][2 * g] = a ^ b ^ c;
         assign words[l + 1][2 * g + 1] = {major, 1'b0};
       end
 
       for (genvar j = 3 * GROUPS; j < IN_WORDS; j++) begin : pass
-        assign words[l + 1][j - GROUPS] = level_in[j];
+        assign words[l + 1][j - GROUPS] = words[l][j];
       end
     end
 
-    // Register the tree between its two stages
-    for (genvar j = 0; j < tree_words(TREE_SPLIT); j++) begin : split_register
-      always_ff @(posedge gated_clk) begin
-        split_words[j] <= words[TREE_SPLIT][j];
-      end
+    // Register the carry-save sum
+    always_ff @(posedge gated_clk) begin
+      tree_sum <= words[TREE_LEVELS][0];
+      tree_carry <= words[TREE_LEVELS][1];
     end
 
-    // Add the last two words
-    assign total = words[TREE_LEVELS][0] + words[TREE_LEVELS][1];
+    // Add the two words
+    assign total = tree_sum + tree_carry;
 
     always_ff @(posedge gated_clk) begin
       dot_sum[20 * ch +: 20] <= {~total[19], total[18:0]};

@@ -20,8 +20,6 @@ module pair_queue (
 );
 
   logic [142:0] entry [0:3];
-  logic [1:0]   write_pointer;
-  logic [1:0]   read_pointer;
   logic [2:0]   count;
   logic         push;
   logic         pop;
@@ -31,34 +29,34 @@ module pair_queue (
   assign push = in_valid & in_ready;
   assign pop = out_valid & out_ready;
 
-  // Store pairs
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= {in_feature, in_index, in_offset, in_first, in_last};
+  // Shift toward the head so that the outputs come straight from flops
+  for (genvar i = 0; i < 4; i++) begin : u_entry
+    logic load_input;
+
+    assign load_input = push & (pop ? (count == 3'(i + 1)) : (count == 3'(i)));
+
+    always_ff @(posedge clk) begin
+      if (load_input) begin
+        entry[i] <= {in_feature, in_index, in_offset, in_first, in_last};
+      end else if (pop) begin
+        entry[i] <= entry[(i < 3) ? i + 1 : i];
+      end
     end
   end
 
   // Track occupancy
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
       count <= 3'd0;
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
-      end
       count <= count + {2'b00, push} - {2'b00, pop};
     end
   end
 
-  assign out_feature = entry[read_pointer][142:15];
-  assign out_index = entry[read_pointer][14:7];
-  assign out_offset = entry[read_pointer][6:2];
-  assign out_first = entry[read_pointer][1];
-  assign out_last = entry[read_pointer][0];
+  assign out_feature = entry[0][142:15];
+  assign out_index = entry[0][14:7];
+  assign out_offset = entry[0][6:2];
+  assign out_first = entry[0][1];
+  assign out_last = entry[0][0];
 
 endmodule

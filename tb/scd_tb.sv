@@ -314,7 +314,6 @@ module scd_tb;
       return list;
     endfunction
 
-
     static function parameters make_setting(int style);
       parameters setting;
       setting = new();
@@ -442,27 +441,22 @@ module scd_tb;
   int voxel_wait = 0;
   bit voxel_fire = 0;
   int voxel_transfers = 0;
-  int voxels_lost = 0;
   longint voxel_first_cycle = -1;
   longint voxel_last_flag_cycle = -1;
-  longint voxel_latest_cycle = -1;
   int voxel_stall_run = 0;
   int voxel_stall_longest = 0;
 
   bit weight_armed = 0;
   int weight_wait = 0;
   bit weight_fire = 0;
-  int weight_transfers = 0;
   longint weight_first_cycle = -1;
   longint weight_last_flag_cycle = -1;
 
   bit feat_stalled = 0;
   logic [136:0] feat_held = '0;
-  int feat_transfers = 0;
   int feat_stalls = 0;
   longint feat_first_valid_cycle = -1;
   longint feat_last_cycle = -1;
-  int tiles_done = 0;
 
   bit coord_stalled = 0;
   logic [39:0] coord_held = '0;
@@ -470,6 +464,9 @@ module scd_tb;
   int coord_stalls = 0;
 
   bit both_ready_seen = 0;
+  bit voxels_open = 0;
+  longint vox_ready_cycle = -1;
+  bit voxels_open_before = 0;
   bit vox_ready_before = 0;
   bit wgt_ready_before = 0;
   int release_count = 0;
@@ -514,6 +511,7 @@ module scd_tb;
     end
 
     if (engine_drives) begin
+      voxels_open_before = voxels_open;
       drive_voxels();
       drive_weights();
       monitor_features();
@@ -548,10 +546,18 @@ module scd_tb;
       end
       if ((vox_ready && (wgt_tready || wgt_ready_before)) || (wgt_tready && vox_ready_before)) begin
         if (!both_ready_seen) begin
-          fail("vox_ready and wgt_tready high in one cycle or in adjacent cycles");
+          fail($sformatf("vox_ready and wgt_tready high %s (%0d cycles after wgt_tlast, %0d %s",
+                         (vox_ready && wgt_tready) ? "in one cycle"
+                         : vox_ready ? "in adjacent cycles, wgt_tready first"
+                                     : "in adjacent cycles, vox_ready first",
+                         cycle - weight_last_flag_cycle, cycle - feat_last_cycle,
+                         "after feat_last)"));
         end
         both_ready_seen = 1;
       end
+    end
+    if (vox_ready && vox_ready_cycle < 0) begin
+      vox_ready_cycle = cycle;
     end
     vox_ready_before = vox_ready;
     wgt_ready_before = wgt_tready;
@@ -560,6 +566,7 @@ module scd_tb;
   // Drop model state when the core reset acts
   function automatic void core_reset_acted();
     core_resets++;
+    voxels_open = 0;
     row_queue.delete();
     coord_queue.delete();
     feat_stalled = 0;
@@ -575,16 +582,16 @@ module scd_tb;
   function automatic void drive_voxels();
     if (voxel_fire && voxel_queue.size() > 0) begin
       voxel_transfers++;
-      voxel_latest_cycle = cycle;
       if (voxel_first_cycle < 0) begin
         voxel_first_cycle = cycle;
       end
       if (voxel_queue[0].last) begin
         voxel_last_flag_cycle = cycle;
       end
-      if (!core_rst_n) begin
-        voxels_lost++;
+      if (core_rst_n && core_checks && weights.open) begin
+        fail("voxel accepted while a weight load is open");
       end
+      voxels_open = !voxel_queue[0].last;
       void'(voxel_queue.pop_front());
       voxel_armed = 0;
     end
@@ -617,13 +624,16 @@ module scd_tb;
   // Weight driver
   function automatic void drive_weights();
     if (weight_fire && weight_queue.size() > 0) begin
-      weight_transfers++;
       if (weight_first_cycle < 0) begin
         weight_first_cycle = cycle;
       end
       if (weight_queue[0].last) begin
         weight_last_flag_cycle = cycle;
       end
+      if (core_rst_n && core_checks && voxels_open_before) begin
+        fail("weight beat accepted while a tile takes voxels");
+      end
+
       // A beat taken while the reset pin is low is lost with the core state
       if (!core_rst_n) begin
         if (weight_queue[0].last || weights.count == 0) begin
@@ -682,19 +692,18 @@ module scd_tb;
       feat_stalls++;
     end
     if (feat_valid && feat_ready) begin
-      feat_transfers++;
       if (row_queue.size() == 0) begin
         fail($sformatf("unexpected feature row %0d", feat_data[7:0]));
         return;
       end
       expected = row_queue.pop_front();
       if (beat != expected) begin
-        fail($sformatf("feature row mismatch: got index %0d last %0b data %h, expected index %0d last %0b data %h",
-                       beat[7:0], beat[136], beat[135:8], expected[7:0], expected[136], expected[135:8]));
+        fail($sformatf("row mismatch: got row %0d last %0b %h, expected row %0d last %0b %h",
+                       beat[7:0], beat[136], beat[135:8], expected[7:0], expected[136],
+                       expected[135:8]));
       end
       if (feat_last) begin
         feat_last_cycle = cycle + 1;
-        tiles_done++;
       end
     end
   endfunction
@@ -727,7 +736,7 @@ module scd_tb;
       end
       expected = coord_queue.pop_front();
       if (coord_data != expected) begin
-        fail($sformatf("coordinate beat mismatch: got index %0d coord %h, expected index %0d coord %h",
+        fail($sformatf("coordinate mismatch: got index %0d coord %h, expected index %0d coord %h",
                        coord_data[39:32], coord_data[31:0], expected[39:32], expected[31:0]));
       end
     end
@@ -783,166 +792,7 @@ module scd_tb;
     end
   end
 
-  // Clock edges for tests
-  task automatic wait_cycles(int count);
-    repeat (count) @(posedge core_clk);
-  endtask
-
-  task automatic reg_tick();
-    do begin
-      @(negedge core_clk);
-    end while (reg_clk != 1'b0);
-  endtask
-
-  // AXI4-Lite master
-  // Requests and responses run together so that a write and a read can be issued in one cycle.
-  task automatic axil_transaction(input bit do_write, input logic [11:0] write_addr,
-                                  input logic [31:0] write_data, input logic [3:0] write_strobe,
-                             input int aw_delay, input int w_delay, input bit do_read,
-                             input logic [11:0] read_addr, input int ar_delay,
-                             output logic [1:0] write_resp, output logic [31:0] read_data,
-                             output logic [1:0] read_resp, output bit aborted);
-    bit aw_pending;
-    bit w_pending;
-    bit ar_pending;
-    bit b_pending;
-    bit r_pending;
-    bit b_stalled;
-    bit r_stalled;
-    logic [1:0] b_held;
-    logic [33:0] r_held;
-    int tick;
-    int activity;
-    bit late;
-    activity = 0;
-    late = 0;
-    aw_pending = do_write;
-    w_pending = do_write;
-    b_pending = do_write;
-    ar_pending = do_read;
-    r_pending = do_read;
-    b_stalled = 0;
-    r_stalled = 0;
-    b_held = '0;
-    r_held = '0;
-    write_resp = 2'b11;
-    read_resp = 2'b11;
-    read_data = '0;
-    aborted = 0;
-    tick = 0;
-    reg_tick();
-    while (aw_pending || w_pending || ar_pending || b_pending || r_pending) begin
-      if (!reg_rst_n) begin
-        aborted = 1;
-        break;
-      end
-
-      // Check held responses
-      if (b_stalled && (!axil_bvalid || axil_bresp != b_held)) begin
-        fail("B response dropped or changed while bready was low");
-      end
-      if (r_stalled && (!axil_rvalid || {axil_rresp, axil_rdata} != r_held)) begin
-        fail("R response dropped or changed while rready was low");
-      end
-      if (!b_pending && axil_bvalid) begin
-        fail("B response without a write, or repeated");
-      end
-      if (!r_pending && axil_rvalid) begin
-        fail("R response without a read, or repeated");
-      end
-      if (!late && !axil_bvalid && !axil_rvalid && tick > activity + RESPONSE_EDGES + 1
-          && ((b_pending && !aw_pending && !w_pending) || (r_pending && !ar_pending))) begin
-        late = 1;
-        fail($sformatf("AXI4-Lite response later than %0d reg_clk edges", RESPONSE_EDGES));
-      end
-
-      // Drive requests
-      axil_awvalid = aw_pending && tick >= aw_delay;
-      axil_awaddr = write_addr;
-      axil_wvalid = w_pending && tick >= w_delay;
-      axil_wdata = write_data;
-      axil_wstrb = write_strobe;
-      axil_arvalid = ar_pending && tick >= ar_delay;
-      axil_araddr = read_addr;
-      axil_bready = b_pending && stimulus::chance(response_ready_percent);
-      axil_rready = r_pending && stimulus::chance(response_ready_percent);
-
-      // Decide transfers at the next reg_clk edge
-      if (axil_awvalid && axil_awready) begin
-        aw_pending = 0;
-        activity = tick;
-        axil_aw_edge = reg_edges + 1;
-      end
-      if (axil_wvalid && axil_wready) begin
-        w_pending = 0;
-        activity = tick;
-        axil_w_edge = reg_edges + 1;
-      end
-      if (axil_arvalid && axil_arready) begin
-        ar_pending = 0;
-        activity = tick;
-        axil_ar_edge = reg_edges + 1;
-      end
-      b_stalled = axil_bvalid && !axil_bready;
-      b_held = axil_bresp;
-      r_stalled = axil_rvalid && !axil_rready;
-      r_held = {axil_rresp, axil_rdata};
-      if (axil_bvalid && axil_bready) begin
-        write_resp = axil_bresp;
-        b_pending = 0;
-        activity = tick;
-      end
-      if (axil_rvalid && axil_rready) begin
-        read_resp = axil_rresp;
-        read_data = axil_rdata;
-        r_pending = 0;
-        activity = tick;
-      end
-      reg_tick();
-      tick++;
-      if (tick > 3000) begin
-        fail($sformatf("AXI4-Lite access timed out (write %0b at %h, read %0b at %h)",
-                       do_write, write_addr, do_read, read_addr));
-        aborted = 1;
-        break;
-      end
-    end
-    axil_awvalid = 1'b0;
-    axil_wvalid = 1'b0;
-    axil_arvalid = 1'b0;
-    axil_bready = 1'b0;
-    axil_rready = 1'b0;
-    if (!aborted && do_write && axil_bvalid) begin
-      fail("B response repeated after its transfer");
-    end
-    if (!aborted && do_read && axil_rvalid) begin
-      fail("R response repeated after its transfer");
-    end
-  endtask
-
-  // AXI4-Lite requests
-  // One process drives the bus and tests queue their accesses to it. This keeps a single copy
-  // of the bus logic, because every task call is expanded in place.
-  typedef struct {
-    bit do_write;
-    logic [11:0] write_addr;
-    logic [31:0] write_data;
-    logic [3:0] write_strobe;
-    int aw_delay;
-    int w_delay;
-    bit do_read;
-    logic [11:0] read_addr;
-    int ar_delay;
-  } axil_request_t;
-
-  typedef struct {
-    logic [1:0] write_resp;
-    logic [31:0] read_data;
-    logic [1:0] read_resp;
-    bit aborted;
-  } axil_result_t;
-
-  axil_request_t axil_requests [$];
+  // Register-domain edge count for request order
   longint reg_edges = 0;
   longint axil_aw_edge = 0;
   longint axil_w_edge = 0;
@@ -951,639 +801,797 @@ module scd_tb;
   always @(posedge reg_clk) begin
     reg_edges = reg_edges + 1;
   end
-  axil_result_t axil_results [int];
-  int axil_tickets = 0;
-  int axil_served = 0;
 
-  initial begin
-    forever begin
-      axil_request_t request;
-      axil_result_t result;
-      while (axil_requests.size() == 0) begin
+  // Test sequences and their helpers
+  // They are class methods so that the simulator builds each once, because a module task is
+  // expanded at every call.
+  class sequences;
+
+    // Clock edges for tests
+    static task wait_cycles(int count);
+      repeat (count) @(posedge core_clk);
+    endtask
+
+    static task reg_tick();
+      do begin
         @(negedge core_clk);
-      end
-      request = axil_requests.pop_front();
-      axil_transaction(request.do_write, request.write_addr, request.write_data,
-                       request.write_strobe, request.aw_delay, request.w_delay, request.do_read,
-                       request.read_addr, request.ar_delay, result.write_resp, result.read_data,
-                       result.read_resp, result.aborted);
-      axil_results[axil_served] = result;
-      axil_served++;
-    end
-  end
+      end while (reg_clk != 1'b0);
+    endtask
 
-  task automatic axil_access(input bit do_write, input logic [11:0] write_addr,
-                             input logic [31:0] write_data, input logic [3:0] write_strobe,
-                             input int aw_delay, input int w_delay, input bit do_read,
-                             input logic [11:0] read_addr, input int ar_delay,
-                             output logic [1:0] write_resp, output logic [31:0] read_data,
-                             output logic [1:0] read_resp, output bit aborted);
-    axil_request_t request;
-    int ticket;
-    request.do_write = do_write;
-    request.write_addr = write_addr;
-    request.write_data = write_data;
-    request.write_strobe = write_strobe;
-    request.aw_delay = aw_delay;
-    request.w_delay = w_delay;
-    request.do_read = do_read;
-    request.read_addr = read_addr;
-    request.ar_delay = ar_delay;
-    ticket = axil_tickets;
-    axil_tickets++;
-    axil_requests.push_back(request);
-    while (!axil_results.exists(ticket)) begin
-      @(negedge core_clk);
-    end
-    write_resp = axil_results[ticket].write_resp;
-    read_data = axil_results[ticket].read_data;
-    read_resp = axil_results[ticket].read_resp;
-    aborted = axil_results[ticket].aborted;
-    axil_results.delete(ticket);
-  endtask
-
-
-  // Register map
-  function automatic bit mapped(logic [11:0] addr);
-    addr[1:0] = 2'b00;
-    return addr == ADDR_ID || addr == ADDR_CONFIG || addr == ADDR_STATUS
-        || addr == ADDR_PAIR_COUNT || addr == ADDR_PAIR_CYCLES
-        || (addr >= ADDR_BIAS && addr < ADDR_SCALE + 12'h040);
-  endfunction
-
-  // Apply an accepted write to the reference
-  function automatic void apply_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe);
-    if (parameters::writable(addr)) begin
-      registers.write(addr, data, strobe);
-    end else if ({addr[11:2], 2'b00} == ADDR_STATUS && strobe[0]) begin
-      if (data[0]) begin
-        overflow_expected = core_overflow_level;
-        overflow_known = 1;
-      end
-      if (data[1]) begin
-        weight_error_expected = 0;
-        weight_error_known = 1;
-      end
-    end
-  endfunction
-
-  task automatic csr_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe,
-                           logic [1:0] expected, string what);
-    logic [1:0] response;
-    logic [31:0] unused_data;
-    logic [1:0] unused_resp;
-    bit aborted;
-    axil_access(1, addr, data, strobe, 0, 0, 0, '0, 0, response, unused_data, unused_resp, aborted);
-    if (aborted) begin
-      return;
-    end
-    if (response != expected) begin
-      fail($sformatf("%s: write to %h answered %0d, expected %0d", what, addr, response, expected));
-    end
-    if (response == RESP_OKAY) begin
-      apply_write(addr, data, strobe);
-    end
-  endtask
-
-  task automatic csr_read(logic [11:0] addr, output logic [31:0] data);
-    logic [1:0] response;
-    logic [1:0] unused_resp;
-    bit aborted;
-    axil_access(0, '0, '0, '0, 0, 0, 1, addr, 0, unused_resp, data, response, aborted);
-    if (aborted) begin
-      return;
-    end
-    if (mapped(addr) && response != RESP_OKAY) begin
-      fail($sformatf("read of %h answered %0d", addr, response));
-    end
-    if (!mapped(addr) && (response != RESP_SLVERR || data != '0)) begin
-      fail($sformatf("unmapped read of %h answered %0d with %h", addr, response, data));
-    end
-  endtask
-
-  task automatic csr_expect(logic [11:0] addr, logic [31:0] expected, string what);
-    logic [31:0] data;
-    csr_read(addr, data);
-    if (data != expected) begin
-      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, expected));
-    end
-  endtask
-
-  // Compare every parameter register with the reference
-  task automatic check_parameters(string what);
-    csr_expect(ADDR_CONFIG, registers.read(ADDR_CONFIG), what);
-    for (int c = 0; c < CHANNELS; c++) begin
-      csr_expect(ADDR_BIAS + 12'(4 * c), registers.read(ADDR_BIAS + 12'(4 * c)), what);
-      csr_expect(ADDR_SCALE + 12'(4 * c), registers.read(ADDR_SCALE + 12'(4 * c)), what);
-    end
-  endtask
-
-  task automatic read_status(output logic [31:0] status);
-    csr_read(ADDR_STATUS, status);
-  endtask
-
-  task automatic check_sticky(string what);
-    logic [31:0] status;
-    read_status(status);
-    if (overflow_known && status[0] != overflow_expected) begin
-      fail($sformatf("%s: STATUS.OVERFLOW is %0b, expected %0b", what, status[0], overflow_expected));
-    end
-    if (weight_error_known && status[1] != weight_error_expected) begin
-      fail($sformatf("%s: STATUS.WGT_ERR is %0b, expected %0b", what, status[1],
-                     weight_error_expected));
-    end
-  endtask
-
-  // Poll STATUS until the core is idle with no clear or load open
-  task automatic wait_idle(string what);
-    logic [31:0] status;
-    for (int poll = 0; poll < 600; poll++) begin
-      read_status(status);
-      if (status[5:4] == 2'(PHASE_IDLE) && !status[6] && !status[7]) begin
-        return;
-      end
-    end
-    fail($sformatf("%s: core never returned to idle (STATUS %h)", what, status));
-  endtask
-
-  task automatic program_parameters(parameters setting);
-    csr_write(ADDR_CONFIG, {23'd0, setting.relu, 2'd0, setting.shift}, 4'hF, RESP_OKAY, "program");
-    for (int c = 0; c < CHANNELS; c++) begin
-      csr_write(ADDR_BIAS + 12'(4 * c), setting.bias[c], 4'hF, RESP_OKAY, "program");
-      csr_write(ADDR_SCALE + 12'(4 * c), {16'd0, setting.scale[c]}, 4'hF, RESP_OKAY, "program");
-    end
-  endtask
-
-
-
-  // Queue a weight load of count beats, wgt_tlast on the final one
-  task automatic send_weights(beat_list_t layer, int gap_low, int gap_high);
-    foreach (layer[n]) begin
-      weight_item_t item;
-      item.data = layer[n];
-      item.last = (n == layer.size() - 1);
-      item.gap = stimulus::random_range(gap_low, gap_high);
-      weight_queue.push_back(item);
-    end
-  endtask
-
-  task automatic wait_weights(string what);
-    for (int waited = 0; weight_queue.size() > 0; waited++) begin
-      if (waited > 20000) begin
-        fail($sformatf("%s: weight load stuck with %0d beats left", what, weight_queue.size()));
-        return;
-      end
-      @(posedge core_clk);
-    end
-  endtask
-
-  task automatic load_layer(beat_list_t layer, string what);
-    send_weights(layer, 0, 0);
-    wait_weights(what);
-    wait_idle(what);
-  endtask
-
-  task automatic send_voxels(voxel_list_t list, int gap_low, int gap_high, bit last);
-    foreach (list[n]) begin
-      voxel_item_t item;
-      item.data = list[n];
-      item.last = last && (n == list.size() - 1);
-      item.gap = stimulus::random_range(gap_low, gap_high);
-      voxel_queue.push_back(item);
-    end
-  endtask
-
-  // Build a tile in the model and queue its beats
-  function automatic tile_model model_tile(voxel_list_t list, weight_memory layer);
-    tile_model tile;
-    tile = new();
-    foreach (list[n]) begin
-      tile.add_voxel(list[n], layer);
-    end
-    return tile;
-  endfunction
-
-  function automatic void expect_coords(tile_model tile);
-    foreach (tile.coords[n]) begin
-      coord_queue.push_back(tile.coords[n]);
-    end
-  endfunction
-
-  function automatic void expect_rows(tile_model tile, parameters setting);
-    for (int r = 0; r < tile.rows(); r++) begin
-      row_queue.push_back({r == tile.rows() - 1, tile.row(r, setting, drain)});
-    end
-  endfunction
-
-  task automatic expect_tile(voxel_list_t list, output tile_model tile);
-    if (!weights.all_known()) begin
-      fail("bench: tile started before a complete weight load");
-    end
-    tile = model_tile(list, weights);
-    expect_coords(tile);
-    expect_rows(tile, registers);
-  endtask
-
-  // Wait until every expected beat has left
-  task automatic wait_tile(string what);
-    for (int waited = 0; row_queue.size() > 0 || coord_queue.size() > 0 || voxel_queue.size() > 0;
-         waited++) begin
-      if (waited > 60000) begin
-        fail($sformatf("%s: tile stuck with %0d voxels, %0d coordinates and %0d rows left", what,
-                       voxel_queue.size(), coord_queue.size(), row_queue.size()));
-        return;
-      end
-      @(posedge core_clk);
-    end
-  endtask
-
-  task automatic run_tile(voxel_list_t list, int gap_low, int gap_high, string what);
-    tile_model tile;
-    expect_tile(list, tile);
-    note($sformatf("%s: %0d voxels, %0d parents, %0d pairs", what, list.size(), tile.rows(),
-                   tile.pairs));
-    send_voxels(list, gap_low, gap_high, 1);
-    wait_tile(what);
-  endtask
-
-  // Reset pulses, driven just after a rising edge
-  task automatic core_reset_pulse(int length);
-    @(posedge core_clk);
-    #0.1;
-    core_rst_n = 1'b0;
-    repeat (length) @(posedge core_clk);
-    #0.1;
-    core_rst_n = 1'b1;
-  endtask
-
-  task automatic reg_reset_pulse(int length);
-    @(posedge reg_clk);
-    #0.1;
-    reg_rst_n = 1'b0;
-    repeat (length) @(posedge reg_clk);
-    #0.1;
-    reg_rst_n = 1'b1;
-  endtask
-
-  task automatic both_reset_pulse();
-    @(posedge reg_clk);
-    #0.1;
-    core_rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    repeat (REG_RESET_CYCLES) @(posedge reg_clk);
-    #0.1;
-    core_rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-  endtask
-
-  // Wait for the first ready after the table clear
-  task automatic wait_ready(string what);
-    for (int waited = 0; !(vox_ready || wgt_tready); waited++) begin
-      if (waited > 2000) begin
-        fail($sformatf("%s: no ready raised after reset", what));
-        return;
-      end
-      @(posedge core_clk);
-    end
-  endtask
-
-  task automatic power_up();
-    logic [31:0] id;
-    core_rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    wait_cycles(2 * CORE_RESET_CYCLES);
-    #0.1;
-    core_rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-    wait_ready("power-up");
-    csr_read(ADDR_ID, id);
-    lanes = int'(id[15:8]);
-    if (id[31:16] != 16'h5CD0 || id[7:0] != 8'h01 || (lanes != 16 && lanes != 32)) begin
-      fail($sformatf("ID reads %h", id));
-      lanes = 32;
-    end
-    pair_slots = 256 / lanes;
-    note($sformatf("ID %h, %0d lanes", id, lanes));
-  endtask
-
-  task automatic expect_write_refused(logic [11:0] addr, string what);
-    csr_write(addr, $urandom, 4'hF, RESP_SLVERR, what);
-  endtask
-
-  // ---------------------------------------------------------------------------------------
-  // Sustained workload
-  task automatic test_workload();
-    parameters setting;
-    voxel_list_t list;
-    tile_model tile;
-    logic [31:0] pair_count;
-    logic [31:0] pair_cycles;
-    longint window;
-    real figure;
-    power_up();
-    load_layer(stimulus::make_layer(WEIGHT_NORMAL, WEIGHT_BEATS), "workload load");
-    setting = stimulus::make_setting(SETTING_REALISTIC);
-    program_parameters(setting);
-
-    // Run one full tile with both outputs always ready
-    list = stimulus::block_voxels(150, FEATURE_RELU, 1);
-    voxel_first_cycle = -1;
-    feat_first_valid_cycle = -1;
-    expect_tile(list, tile);
-    note($sformatf("workload tile: %0d voxels, %0d parents, %0d pairs", list.size(), tile.rows(),
-                   tile.pairs));
-    send_voxels(list, 0, 0, 1);
-    wait_tile("workload");
-    wait_idle("workload");
-
-    // Check the pair counters against the ports
-    csr_read(ADDR_PAIR_COUNT, pair_count);
-    csr_read(ADDR_PAIR_CYCLES, pair_cycles);
-    window = feat_first_valid_cycle - voxel_first_cycle;
-    note($sformatf("PAIR_COUNT %0d, PAIR_CYCLES %0d, first voxel to first row %0d cycles",
-                   pair_count, pair_cycles, window));
-    if (pair_count != 32'(tile.pairs)) begin
-      fail($sformatf("PAIR_COUNT %0d, model has %0d pairs", pair_count, tile.pairs));
-    end
-    if (longint'(pair_cycles) > window) begin
-      fail($sformatf("PAIR_CYCLES %0d exceeds the %0d cycles seen at the ports", pair_cycles,
-                     window));
-    end
-    if (longint'(pair_cycles) < longint'(pair_slots) * (longint'(pair_count) - 1)) begin
-      fail($sformatf("PAIR_CYCLES %0d is less than %0d cycles a pair", pair_cycles, pair_slots));
-    end
-    if (pair_count > 1) begin
-      figure = real'(pair_cycles) / real'(pair_count - 1);
-      $display("FIGURE pair_cycles %.3f", figure);
-    end
-    note($sformatf("lookups: %0d first-probe hits, %0d first-probe misses, longest %0d probes",
-                   tile.first_probe_hits, tile.first_probe_misses, tile.longest_probe));
-  endtask
-
-  // ---------------------------------------------------------------------------------------
-  // Tiles with reloads and drain corners
-  task automatic test_basic();
-    int styles [7] = '{SETTING_PLAIN, SETTING_ROUNDING, SETTING_LARGE_SHIFT, SETTING_SATURATE,
-                       SETTING_MIXED, SETTING_TIES, SETTING_REALISTIC};
-    power_up();
-    for (int t = 0; t < 7; t++) begin
-      voxel_list_t list;
-      int weight_style;
-      int feature_style;
-      weight_style = (t == 3) ? WEIGHT_EXTREME : (t % 2 == 0) ? WEIGHT_FULL : WEIGHT_NORMAL;
-      feature_style = (t == 3) ? FEATURE_EXTREME : (t % 2 == 0) ? FEATURE_FULL : FEATURE_RELU;
-      load_layer(stimulus::make_layer(weight_style, WEIGHT_BEATS), $sformatf("basic load %0d", t));
-      program_parameters(stimulus::make_setting(styles[t]));
-      case (t)
-        0: list = stimulus::edge_voxels(12, feature_style);
-        1: list.push_back(stimulus::voxel_at(stimulus::random_range(0, 4095), stimulus::random_range(0, 4095),
-                                   stimulus::random_range(0, 255), feature_style));
-        2: list = stimulus::block_voxels(stimulus::random_range(20, 40), feature_style, 0);
-        3: list = stimulus::block_voxels(30, feature_style, 0);
-        4: begin
-          list = stimulus::block_voxels(25, feature_style, 0);
-          list.push_back(list[3]);
-          list.push_back(list[0]);
+    // AXI4-Lite master
+    // Requests and responses run together so that a write and a read can be issued in one cycle.
+    static task axil_access(input bit do_write, input logic [11:0] write_addr,
+                            input logic [31:0] write_data, input logic [3:0] write_strobe,
+                            input int aw_delay, input int w_delay, input bit do_read,
+                            input logic [11:0] read_addr, input int ar_delay,
+                            output logic [1:0] write_resp, output logic [31:0] read_data,
+                            output logic [1:0] read_resp, output bit aborted);
+      bit aw_pending;
+      bit w_pending;
+      bit ar_pending;
+      bit b_pending;
+      bit r_pending;
+      bit b_stalled;
+      bit r_stalled;
+      logic [1:0] b_held;
+      logic [33:0] r_held;
+      int tick;
+      int activity;
+      bit late;
+      activity = 0;
+      late = 0;
+      aw_pending = do_write;
+      w_pending = do_write;
+      b_pending = do_write;
+      ar_pending = do_read;
+      r_pending = do_read;
+      b_stalled = 0;
+      r_stalled = 0;
+      b_held = '0;
+      r_held = '0;
+      write_resp = 2'b11;
+      read_resp = 2'b11;
+      read_data = '0;
+      aborted = 0;
+      tick = 0;
+      reg_tick();
+      while (aw_pending || w_pending || ar_pending || b_pending || r_pending) begin
+        if (!reg_rst_n) begin
+          aborted = 1;
+          break;
         end
-        5: list = stimulus::block_voxels(40, feature_style, 0);
-        default: list = stimulus::edge_voxels(20, feature_style);
-      endcase
-      run_tile(list, 0, (t == 1) ? 0 : 3, $sformatf("basic tile %0d", t));
-      wait_idle("basic");
-    end
-    check_sticky("basic");
 
-    // Demand that the drain corners were reached
-    note($sformatf("drain: %0d values, ties %0d/%0d, saturated %0d/%0d, ReLU clamps %0d",
-                   drain.values, drain.ties_positive, drain.ties_negative, drain.saturated_high,
-                   drain.saturated_low, drain.relu_clamped));
-    if (drain.ties_positive == 0 || drain.ties_negative == 0 || drain.saturated_high == 0
-        || drain.saturated_low == 0 || drain.relu_clamped == 0) begin
-      fail("stimulus missed a drain corner (ties, saturation or ReLU)");
-    end
-  endtask
+        // Check held responses
+        if (b_stalled && (!axil_bvalid || axil_bresp != b_held)) begin
+          fail("B response dropped or changed while bready was low");
+        end
+        if (r_stalled && (!axil_rvalid || {axil_rresp, axil_rdata} != r_held)) begin
+          fail("R response dropped or changed while rready was low");
+        end
+        if (!b_pending && axil_bvalid) begin
+          fail("B response without a write, or repeated");
+        end
+        if (!r_pending && axil_rvalid) begin
+          fail("R response without a read, or repeated");
+        end
+        if (!late && !axil_bvalid && !axil_rvalid && tick > activity + RESPONSE_EDGES + 1
+            && ((b_pending && !aw_pending && !w_pending) || (r_pending && !ar_pending))) begin
+          late = 1;
+          fail($sformatf("AXI4-Lite response later than %0d reg_clk edges", RESPONSE_EDGES));
+        end
 
-  // ---------------------------------------------------------------------------------------
-  // Random ready on both outputs
-  task automatic test_backpressure();
-    voxel_list_t list;
-    tile_model tile;
-    power_up();
-    send_weights(stimulus::make_layer(WEIGHT_NORMAL, WEIGHT_BEATS), 0, 3);
-    wait_weights("backpressure load");
-    wait_idle("backpressure load");
-    program_parameters(stimulus::make_setting(SETTING_REALISTIC));
+        // Drive requests
+        axil_awvalid = aw_pending && tick >= aw_delay;
+        axil_awaddr = write_addr;
+        axil_wvalid = w_pending && tick >= w_delay;
+        axil_wdata = write_data;
+        axil_wstrb = write_strobe;
+        axil_arvalid = ar_pending && tick >= ar_delay;
+        axil_araddr = read_addr;
+        axil_bready = b_pending && stimulus::chance(response_ready_percent);
+        axil_rready = r_pending && stimulus::chance(response_ready_percent);
 
-    // Hold coord_ready low over a tile start
-    coord_ready_percent = 0;
-    list = stimulus::block_voxels(60, FEATURE_RELU, 0);
-    expect_tile(list, tile);
-    note($sformatf("coord_ready low at tile start: %0d parents", tile.rows()));
-    send_voxels(list, 0, 0, 1);
-    wait_cycles(400);
-    if (coord_transfers != 0 || voxel_queue.size() == 0) begin
-      fail("voxel stream not held back while coord_ready was low");
-    end
-    if (voxel_stall_longest < 100) begin
-      fail($sformatf("vox_ready low for only %0d cycles while coord_ready was low",
-                     voxel_stall_longest));
-    end
-    coord_ready_percent = 50;
-    feat_ready_percent = 50;
-    wait_tile("backpressure hold");
-    wait_idle("backpressure hold");
-
-    // Run tiles with random ready and gaps
-    for (int t = 0; t < 4; t++) begin
-      feat_ready_percent = stimulus::random_range(15, 85);
-      coord_ready_percent = stimulus::random_range(15, 85);
-      send_weights(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), 0, 2);
-      wait_weights("backpressure reload");
-      wait_idle("backpressure reload");
-      list = stimulus::block_voxels(stimulus::random_range(20, 50), FEATURE_FULL, 0);
-      run_tile(list, 0, 4, $sformatf("backpressure tile %0d (feat %0d%%, coord %0d%%)", t,
-                                     feat_ready_percent, coord_ready_percent));
-      wait_idle("backpressure");
-    end
-    note($sformatf("stalls: %0d feature, %0d coordinate", feat_stalls, coord_stalls));
-    if (feat_stalls < 20 || coord_stalls < 20) begin
-      fail("stimulus stalled the output streams too rarely");
-    end
-  endtask
-
-  // ---------------------------------------------------------------------------------------
-  // Hash table corners
-  task automatic test_hash();
-    voxel_list_t list;
-    tile_model tile;
-    logic [8:0] cluster;
-    logic [31:0] parent;
-    logic [31:0] slow;
-    logic [31:0] fast;
-    logic [31:0] keys [$];
-    bit used [logic [31:0]];
-    int pair_bank;
-    int accepted;
-    logic [31:0] status;
-    power_up();
-    load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "hash load");
-    program_parameters(stimulus::make_setting(SETTING_MIXED));
-
-    // Grow one long run in the first bank
-    // Every cluster key shares its first hash, and its second bank is the first one's
-    // neighbour, so alternate keys stack up from one slot of the first bank.
-    cluster = 9'($urandom);
-    pair_bank = int'(cluster[1:0]);
-    while (keys.size() < 96) begin
-      parent = stimulus::parent_with_hash0(cluster);
-      if (second_bank(parent) == (pair_bank ^ 1) && !used.exists(parent)) begin
-        used[parent] = 1;
-        keys.push_back(parent);
-        list.push_back(stimulus::voxel_of_parent(parent, FEATURE_FULL));
+        // Decide transfers at the next reg_clk edge
+        if (axil_awvalid && axil_awready) begin
+          aw_pending = 0;
+          activity = tick;
+          axil_aw_edge = reg_edges + 1;
+        end
+        if (axil_wvalid && axil_wready) begin
+          w_pending = 0;
+          activity = tick;
+          axil_w_edge = reg_edges + 1;
+        end
+        if (axil_arvalid && axil_arready) begin
+          ar_pending = 0;
+          activity = tick;
+          axil_ar_edge = reg_edges + 1;
+        end
+        b_stalled = axil_bvalid && !axil_bready;
+        b_held = axil_bresp;
+        r_stalled = axil_rvalid && !axil_rready;
+        r_held = {axil_rresp, axil_rdata};
+        if (axil_bvalid && axil_bready) begin
+          write_resp = axil_bresp;
+          b_pending = 0;
+          activity = tick;
+        end
+        if (axil_rvalid && axil_rready) begin
+          read_resp = axil_rresp;
+          read_data = axil_rdata;
+          r_pending = 0;
+          activity = tick;
+        end
+        reg_tick();
+        tick++;
+        if (tick > 3000) begin
+          fail($sformatf("AXI4-Lite access timed out (write %0b at %h, read %0b at %h)",
+                         do_write, write_addr, do_read, read_addr));
+          aborted = 1;
+          break;
+        end
       end
-    end
-
-    // Revisit early and late keys, and add short misses in the other two banks
-    list.push_back(stimulus::voxel_of_parent(keys[0], FEATURE_FULL));
-    list.push_back(stimulus::voxel_of_parent(keys[94], FEATURE_FULL));
-    list.push_back(stimulus::voxel_of_parent(keys[1], FEATURE_FULL));
-    for (int n = 0; n < 6; ) begin
-      parent = stimulus::random_parent();
-      if ((first_bank(parent) >> 1) != (pair_bank >> 1) && (second_bank(parent) >> 1) != (pair_bank >> 1)
-          && !used.exists(parent)) begin
-        used[parent] = 1;
-        list.push_back(stimulus::voxel_of_parent(parent, FEATURE_FULL));
-        n++;
+      axil_awvalid = 1'b0;
+      axil_wvalid = 1'b0;
+      axil_arvalid = 1'b0;
+      axil_bready = 1'b0;
+      axil_rready = 1'b0;
+      if (!aborted && do_write && axil_bvalid) begin
+        fail("B response repeated after its transfer");
       end
-    end
-
-    // End on a voxel whose first parent probes the long run and whose second is quick
-    do begin
-      slow = stimulus::parent_with_hash0(cluster);
-      fast = slow - 32'd1;
-    end while (coord_x(slow) == 0 || second_bank(slow) != (pair_bank ^ 1) || used.exists(slow)
-               || used.exists(fast) || (first_bank(fast) >> 1) == (pair_bank >> 1)
-               || (second_bank(fast) >> 1) == (pair_bank >> 1));
-    list.push_back(stimulus::voxel_at(2 * coord_x(slow) - 1, 2 * coord_y(slow), 2 * coord_z(slow),
-                            FEATURE_FULL));
-    tile = model_tile(list, weights);
-    note($sformatf("long-run tile: longest probe %0d, %0d first-probe hits, %0d first-probe misses",
-                   tile.longest_probe, tile.first_probe_hits, tile.first_probe_misses));
-    if (tile.longest_probe < 40 || tile.first_probe_hits == 0 || tile.first_probe_misses == 0) begin
-      fail("bench: long-run tile missed its lookup corners");
-    end
-    run_tile(list, 0, 0, "long-run tile");
-    wait_idle("long-run tile");
-
-    // Fill one bank pair with 256 parents
-    list.delete();
-    used.delete();
-    while (list.size() < TABLE_PARENTS + 8) begin
-      parent = stimulus::random_parent();
-      if (((first_bank(parent) == 0 && second_bank(parent) == 1)
-           || (first_bank(parent) == 1 && second_bank(parent) == 0)) && !used.exists(parent)) begin
-        used[parent] = 1;
-        list.push_back(stimulus::voxel_of_parent(parent, FEATURE_FULL));
+      if (!aborted && do_read && axil_rvalid) begin
+        fail("R response repeated after its transfer");
       end
-    end
-    tile = model_tile(list, weights);
-    if (!tile.overflow || tile.rows() != TABLE_PARENTS || tile.voxels != TABLE_PARENTS + 1) begin
-      fail("bench: overflow tile did not overflow at the 257th parent");
-    end
-    note("overflow tile: 256 parents in banks 0 and 1, then a 257th");
-    expect_coords(tile);
-    send_voxels(list, 0, 0, 0);
-    wait_tile_coords("overflow tile");
+    endtask
 
-    // Let the input buffer fill, then expect the stream to stay stalled
-    // Voxels behind the 257th may already sit in the input buffer when the overflow is
-    // found, so only the stall that follows is checked.
-    accepted = voxel_transfers;
-    for (int quiet = 0; quiet < 300; quiet++) begin
-      if (voxel_transfers != accepted) begin
-        accepted = voxel_transfers;
-        quiet = 0;
+    // Register map
+    static function bit mapped(logic [11:0] addr);
+      addr[1:0] = 2'b00;
+      return addr == ADDR_ID || addr == ADDR_CONFIG || addr == ADDR_STATUS
+          || addr == ADDR_PAIR_COUNT || addr == ADDR_PAIR_CYCLES
+          || (addr >= ADDR_BIAS && addr < ADDR_SCALE + 12'h040);
+    endfunction
+
+    // Apply an accepted write to the reference
+    static function void apply_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe);
+      if (parameters::writable(addr)) begin
+        registers.write(addr, data, strobe);
+      end else if ({addr[11:2], 2'b00} == ADDR_STATUS && strobe[0]) begin
+        if (data[0]) begin
+          overflow_expected = core_overflow_level;
+          overflow_known = 1;
+        end
+        if (data[1]) begin
+          weight_error_expected = 0;
+          weight_error_known = 1;
+        end
       end
-      @(posedge core_clk);
-    end
-    core_overflow_level = 1;
-    overflow_expected = 1;
-    if (voxel_queue.size() > list.size() - TABLE_PARENTS - 1) begin
-      fail("257th voxel not taken");
-    end
-    if (voxel_queue.size() == 0) begin
-      fail("every voxel taken after the overflow");
-    end
-    read_status(status);
-    if (!status[0] || status[5:4] != 2'(PHASE_TILE)) begin
-      fail($sformatf("STATUS %h after overflow, expected OVERFLOW in tile phase", status));
-    end
-    csr_write(ADDR_STATUS, 32'h1, 4'h1, RESP_OKAY, "clear overflow while it stands");
-    check_sticky("overflow still standing");
-    wait_cycles(200);
-    if (voxel_transfers != accepted || voxel_stall_run < 500) begin
-      fail("vox_ready rose during overflow");
-    end
+    endfunction
 
-    // Recover with a core reset, with the held voxel still offered
-    core_reset_pulse(CORE_RESET_CYCLES);
-    voxel_queue.delete();
-    voxel_armed = 0;
-    check_sticky("after overflow reset");
-    csr_write(ADDR_STATUS, 32'h1, 4'h1, RESP_OKAY, "clear overflow");
-    check_sticky("overflow cleared");
-    list = stimulus::block_voxels(40, FEATURE_FULL, 0);
-    run_tile(list, 0, 1, "tile after overflow");
-    wait_idle("after overflow");
-    check_parameters("after overflow");
-  endtask
-
-  task automatic wait_tile_coords(string what);
-    for (int waited = 0; coord_queue.size() > 0; waited++) begin
-      if (waited > 60000) begin
-        fail($sformatf("%s: %0d coordinates never left", what, coord_queue.size()));
+    static task csr_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe,
+                          logic [1:0] expected, string what);
+      logic [1:0] response;
+      logic [31:0] unused_data;
+      logic [1:0] unused_resp;
+      bit aborted;
+      axil_access(1, addr, data, strobe, 0, 0, 0, '0, 0, response, unused_data, unused_resp,
+                  aborted);
+      if (aborted) begin
         return;
       end
-      @(posedge core_clk);
-    end
-  endtask
+      if (response != expected) begin
+        fail($sformatf("%s: write to %h answered %0d, expected %0d", what, addr, response,
+                       expected));
+      end
+      if (response == RESP_OKAY) begin
+        apply_write(addr, data, strobe);
+      end
+    endtask
 
-  // ---------------------------------------------------------------------------------------
-  // Voxel and weight streams meeting
-  task automatic test_streams();
-    voxel_list_t list;
-    beat_list_t layer;
-    tile_model tile;
-    weight_memory next;
-    int orders [2];
-    longint start;
-    logic [31:0] status;
-    power_up();
-    load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "streams load");
-    program_parameters(stimulus::make_setting(SETTING_MIXED));
+    static task csr_read(logic [11:0] addr, output logic [31:0] data);
+      logic [1:0] response;
+      logic [1:0] unused_resp;
+      bit aborted;
+      axil_access(0, '0, '0, '0, 0, 0, 1, addr, 0, unused_resp, data, response, aborted);
+      if (aborted) begin
+        return;
+      end
+      if (mapped(addr) && response != RESP_OKAY) begin
+        fail($sformatf("read of %h answered %0d", addr, response));
+      end
+      if (!mapped(addr) && (response != RESP_SLVERR || data != '0)) begin
+        fail($sformatf("unmapped read of %h answered %0d with %h", addr, response, data));
+      end
+    endtask
 
-    // Offer both streams together from idle at four offsets
-    orders[0] = 0;
-    orders[1] = 0;
-    for (int offset = 0; offset < 8; offset++) begin
-      wait_cycles(offset);
-      list = stimulus::block_voxels(6, FEATURE_FULL, 0);
-      layer = stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS);
-      voxel_first_cycle = -1;
-      weight_first_cycle = -1;
-      send_voxels(list, 0, 0, 1);
-      send_weights(layer, 0, 0);
-      while (voxel_first_cycle < 0 && weight_first_cycle < 0) begin
+    static task csr_expect(logic [11:0] addr, logic [31:0] expected, string what);
+      logic [31:0] data;
+      csr_read(addr, data);
+      if (data != expected) begin
+        fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, expected));
+      end
+    endtask
+
+    // Compare every parameter register with the reference
+    static task check_parameters(string what);
+      csr_expect(ADDR_CONFIG, registers.read(ADDR_CONFIG), what);
+      for (int c = 0; c < CHANNELS; c++) begin
+        csr_expect(ADDR_BIAS + 12'(4 * c), registers.read(ADDR_BIAS + 12'(4 * c)), what);
+        csr_expect(ADDR_SCALE + 12'(4 * c), registers.read(ADDR_SCALE + 12'(4 * c)), what);
+      end
+    endtask
+
+    static task read_status(output logic [31:0] status);
+      csr_read(ADDR_STATUS, status);
+    endtask
+
+    static task check_sticky(string what);
+      logic [31:0] status;
+      read_status(status);
+      if (overflow_known && status[0] != overflow_expected) begin
+        fail($sformatf("%s: STATUS.OVERFLOW is %0b, expected %0b", what, status[0],
+                       overflow_expected));
+      end
+      if (weight_error_known && status[1] != weight_error_expected) begin
+        fail($sformatf("%s: STATUS.WGT_ERR is %0b, expected %0b", what, status[1],
+                       weight_error_expected));
+      end
+    endtask
+
+    // Poll STATUS until the core is idle with no clear or load open
+    static task wait_idle(string what);
+      logic [31:0] status;
+      for (int poll = 0; poll < 600; poll++) begin
+        read_status(status);
+        if (status[5:4] == 2'(PHASE_IDLE) && !status[6] && !status[7]) begin
+          return;
+        end
+      end
+      fail($sformatf("%s: core never returned to idle (STATUS %h)", what, status));
+    endtask
+
+    static task program_parameters(parameters setting);
+      csr_write(ADDR_CONFIG, {23'd0, setting.relu, 2'd0, setting.shift}, 4'hF, RESP_OKAY,
+                "program");
+      for (int c = 0; c < CHANNELS; c++) begin
+        csr_write(ADDR_BIAS + 12'(4 * c), setting.bias[c], 4'hF, RESP_OKAY, "program");
+        csr_write(ADDR_SCALE + 12'(4 * c), {16'd0, setting.scale[c]}, 4'hF, RESP_OKAY, "program");
+      end
+    endtask
+
+    // Queue a weight load of count beats, wgt_tlast on the final one
+    static task send_weights(beat_list_t layer, int gap_low, int gap_high);
+      foreach (layer[n]) begin
+        weight_item_t item;
+        item.data = layer[n];
+        item.last = (n == layer.size() - 1);
+        item.gap = stimulus::random_range(gap_low, gap_high);
+        weight_queue.push_back(item);
+      end
+    endtask
+
+    static task wait_weights(string what);
+      for (int waited = 0; weight_queue.size() > 0; waited++) begin
+        if (waited > 20000) begin
+          fail($sformatf("%s: weight load stuck with %0d beats left", what, weight_queue.size()));
+          return;
+        end
         @(posedge core_clk);
       end
-      if (voxel_first_cycle >= 0 && weight_first_cycle >= 0) begin
-        fail("voxel and weight beat transferred in one cycle");
+    endtask
+
+    static task load_layer(beat_list_t layer, string what);
+      send_weights(layer, 0, 0);
+      wait_weights(what);
+      wait_idle(what);
+    endtask
+
+    static task send_voxels(voxel_list_t list, int gap_low, int gap_high, bit last);
+      foreach (list[n]) begin
+        voxel_item_t item;
+        item.data = list[n];
+        item.last = last && (n == list.size() - 1);
+        item.gap = stimulus::random_range(gap_low, gap_high);
+        voxel_queue.push_back(item);
+      end
+    endtask
+
+    // Build a tile in the model and queue its beats
+    static function tile_model model_tile(voxel_list_t list, weight_memory layer);
+      tile_model tile;
+      tile = new();
+      foreach (list[n]) begin
+        tile.add_voxel(list[n], layer);
+      end
+      return tile;
+    endfunction
+
+    static function void expect_coords(tile_model tile);
+      foreach (tile.coords[n]) begin
+        coord_queue.push_back(tile.coords[n]);
+      end
+    endfunction
+
+    static function void expect_rows(tile_model tile, parameters setting);
+      for (int r = 0; r < tile.rows(); r++) begin
+        row_queue.push_back({r == tile.rows() - 1, tile.row(r, setting, drain)});
+      end
+    endfunction
+
+    static task expect_tile(voxel_list_t list, output tile_model tile);
+      if (!weights.all_known()) begin
+        fail("bench: tile started before a complete weight load");
+      end
+      tile = model_tile(list, weights);
+      expect_coords(tile);
+      expect_rows(tile, registers);
+    endtask
+
+    // Wait until every expected beat has left
+    static task wait_tile(string what);
+      for (int waited = 0; row_queue.size() > 0 || coord_queue.size() > 0 || voxel_queue.size() > 0;
+           waited++) begin
+        if (waited > 60000) begin
+          fail($sformatf("%s: tile stuck with %0d voxels, %0d coordinates and %0d rows left", what,
+                         voxel_queue.size(), coord_queue.size(), row_queue.size()));
+          return;
+        end
+        @(posedge core_clk);
+      end
+    endtask
+
+    static task run_tile(voxel_list_t list, int gap_low, int gap_high, string what);
+      tile_model tile;
+      logic [31:0] pair_count;
+      logic [31:0] pair_cycles;
+      expect_tile(list, tile);
+      note($sformatf("%s: %0d voxels, %0d parents, %0d pairs", what, list.size(), tile.rows(),
+                     tile.pairs));
+      voxel_first_cycle = -1;
+      feat_first_valid_cycle = -1;
+      send_voxels(list, gap_low, gap_high, 1);
+      wait_tile(what);
+      check_pair_counters(tile, what, pair_count, pair_cycles);
+    endtask
+
+    // Hold the pair counters to the model and to what the ports saw
+    // No pair can reach the accumulator before the first voxel or after the first row.
+    static task check_pair_counters(tile_model tile, string what, output logic [31:0] pair_count,
+                                    output logic [31:0] pair_cycles);
+      longint window;
+      csr_read(ADDR_PAIR_COUNT, pair_count);
+      csr_read(ADDR_PAIR_CYCLES, pair_cycles);
+      window = feat_first_valid_cycle - voxel_first_cycle;
+      if (pair_count != 32'(tile.pairs)) begin
+        fail($sformatf("%s: PAIR_COUNT %0d, model has %0d pairs", what, pair_count, tile.pairs));
+      end
+      if (longint'(pair_cycles) > window) begin
+        fail($sformatf("%s: PAIR_CYCLES %0d exceeds the %0d cycles from first voxel to first row",
+                       what, pair_cycles, window));
+      end
+      if (longint'(pair_cycles) < longint'(pair_slots) * (longint'(pair_count) - 1)) begin
+        fail($sformatf("%s: PAIR_CYCLES %0d is less than %0d cycles a pair", what, pair_cycles,
+                       pair_slots));
+      end
+    endtask
+
+    // Reset pulses, driven just after a rising edge
+    static task core_reset_pulse(int length);
+      @(posedge core_clk);
+      #0.1;
+      core_rst_n = 1'b0;
+      repeat (length) @(posedge core_clk);
+      #0.1;
+      core_rst_n = 1'b1;
+    endtask
+
+    static task reg_reset_pulse(int length);
+      @(posedge reg_clk);
+      #0.1;
+      reg_rst_n = 1'b0;
+      repeat (length) @(posedge reg_clk);
+      #0.1;
+      reg_rst_n = 1'b1;
+    endtask
+
+    static task both_reset_pulse();
+      @(posedge reg_clk);
+      #0.1;
+      core_rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      repeat (REG_RESET_CYCLES) @(posedge reg_clk);
+      #0.1;
+      core_rst_n = 1'b1;
+      reg_rst_n = 1'b1;
+    endtask
+
+    // Wait for the first ready after the table clear
+    static task wait_ready(string what);
+      for (int waited = 0; !(vox_ready || wgt_tready); waited++) begin
+        if (waited > 2000) begin
+          fail($sformatf("%s: no ready raised after reset", what));
+          return;
+        end
+        @(posedge core_clk);
+      end
+    endtask
+
+    static task power_up();
+      logic [31:0] id;
+      core_rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      wait_cycles(2 * CORE_RESET_CYCLES);
+      #0.1;
+      core_rst_n = 1'b1;
+      reg_rst_n = 1'b1;
+      wait_ready("power-up");
+      csr_read(ADDR_ID, id);
+      lanes = int'(id[15:8]);
+      if (id[31:16] != 16'h5CD0 || id[7:0] != 8'h01 || (lanes != 16 && lanes != 32)) begin
+        fail($sformatf("ID reads %h", id));
+        lanes = 32;
+      end
+      pair_slots = 256 / lanes;
+      note($sformatf("ID %h, %0d lanes", id, lanes));
+    endtask
+
+    static task expect_write_refused(logic [11:0] addr, string what);
+      csr_write(addr, $urandom, 4'hF, RESP_SLVERR, what);
+    endtask
+
+    // Sustained workload
+    static task test_workload();
+      parameters setting;
+      voxel_list_t list;
+      tile_model tile;
+      logic [31:0] pair_count;
+      logic [31:0] pair_cycles;
+      real figure;
+      power_up();
+      load_layer(stimulus::make_layer(WEIGHT_NORMAL, WEIGHT_BEATS), "workload load");
+      setting = stimulus::make_setting(SETTING_REALISTIC);
+      program_parameters(setting);
+
+      // Run one full tile with both outputs always ready
+      list = stimulus::block_voxels(150, FEATURE_RELU, 1);
+      voxel_first_cycle = -1;
+      feat_first_valid_cycle = -1;
+      expect_tile(list, tile);
+      note($sformatf("workload tile: %0d voxels, %0d parents, %0d pairs", list.size(), tile.rows(),
+                     tile.pairs));
+      send_voxels(list, 0, 0, 1);
+      wait_tile("workload");
+      wait_idle("workload");
+
+      // Check the pair counters, then report the rate
+      check_pair_counters(tile, "workload", pair_count, pair_cycles);
+      note($sformatf("PAIR_COUNT %0d, PAIR_CYCLES %0d, first voxel to first row %0d cycles",
+                     pair_count, pair_cycles, feat_first_valid_cycle - voxel_first_cycle));
+      if (pair_count > 1) begin
+        figure = real'(pair_cycles) / real'(pair_count - 1);
+        $display("FIGURE pair_cycles %.3f", figure);
+      end
+      note($sformatf("lookups: %0d first-probe hits, %0d first-probe misses, longest %0d probes",
+                     tile.first_probe_hits, tile.first_probe_misses, tile.longest_probe));
+    endtask
+
+    // Tiles with reloads and drain corners
+    static task test_basic();
+      int styles [7] = '{SETTING_PLAIN, SETTING_ROUNDING, SETTING_LARGE_SHIFT, SETTING_SATURATE,
+                         SETTING_MIXED, SETTING_TIES, SETTING_REALISTIC};
+      power_up();
+      for (int t = 0; t < 7; t++) begin
+        voxel_list_t list;
+        int weight_style;
+        int feature_style;
+        weight_style = (t == 3) ? WEIGHT_EXTREME : (t % 2 == 0) ? WEIGHT_FULL : WEIGHT_NORMAL;
+        feature_style = (t == 3) ? FEATURE_EXTREME : (t % 2 == 0) ? FEATURE_FULL : FEATURE_RELU;
+        load_layer(stimulus::make_layer(weight_style, WEIGHT_BEATS),
+                   $sformatf("basic load %0d", t));
+        program_parameters(stimulus::make_setting(styles[t]));
+        case (t)
+          0: list = stimulus::edge_voxels(12, feature_style);
+          1: list.push_back(stimulus::voxel_at(stimulus::random_range(0, 4095),
+                                               stimulus::random_range(0, 4095),
+                                               stimulus::random_range(0, 255), feature_style));
+          2: list = stimulus::block_voxels(stimulus::random_range(20, 40), feature_style, 0);
+          3: list = stimulus::block_voxels(30, feature_style, 0);
+          4: begin
+            list = stimulus::block_voxels(25, feature_style, 0);
+            list.push_back(list[3]);
+            list.push_back(list[0]);
+          end
+          5: list = stimulus::block_voxels(40, feature_style, 0);
+          default: list = stimulus::edge_voxels(20, feature_style);
+        endcase
+        run_tile(list, 0, (t == 1) ? 0 : 3, $sformatf("basic tile %0d", t));
+        wait_idle("basic");
+      end
+      check_sticky("basic");
+
+      // Demand that the drain corners were reached
+      note($sformatf("drain: %0d values, ties %0d/%0d, saturated %0d/%0d, ReLU clamps %0d",
+                     drain.values, drain.ties_positive, drain.ties_negative, drain.saturated_high,
+                     drain.saturated_low, drain.relu_clamped));
+      if (drain.ties_positive == 0 || drain.ties_negative == 0 || drain.saturated_high == 0
+          || drain.saturated_low == 0 || drain.relu_clamped == 0) begin
+        fail("stimulus missed a drain corner (ties, saturation or ReLU)");
+      end
+    endtask
+
+    // Random ready on both outputs
+    static task test_backpressure();
+      voxel_list_t list;
+      tile_model tile;
+      power_up();
+      send_weights(stimulus::make_layer(WEIGHT_NORMAL, WEIGHT_BEATS), 0, 3);
+      wait_weights("backpressure load");
+      wait_idle("backpressure load");
+      program_parameters(stimulus::make_setting(SETTING_REALISTIC));
+
+      // Hold coord_ready low over a tile start
+      coord_ready_percent = 0;
+      list = stimulus::block_voxels(60, FEATURE_RELU, 0);
+      expect_tile(list, tile);
+      note($sformatf("coord_ready low at tile start: %0d parents", tile.rows()));
+      send_voxels(list, 0, 0, 1);
+      wait_cycles(400);
+      if (coord_transfers != 0 || voxel_queue.size() == 0) begin
+        fail("voxel stream not held back while coord_ready was low");
+      end
+      if (voxel_stall_longest < 100) begin
+        fail($sformatf("vox_ready low for only %0d cycles while coord_ready was low",
+                       voxel_stall_longest));
+      end
+      coord_ready_percent = 50;
+      feat_ready_percent = 50;
+      wait_tile("backpressure hold");
+      wait_idle("backpressure hold");
+
+      // Run tiles with random ready and gaps
+      for (int t = 0; t < 4; t++) begin
+        feat_ready_percent = stimulus::random_range(15, 85);
+        coord_ready_percent = stimulus::random_range(15, 85);
+        send_weights(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), 0, 2);
+        wait_weights("backpressure reload");
+        wait_idle("backpressure reload");
+        list = stimulus::block_voxels(stimulus::random_range(20, 50), FEATURE_FULL, 0);
+        run_tile(list, 0, 4, $sformatf("backpressure tile %0d (feat %0d%%, coord %0d%%)", t,
+                                       feat_ready_percent, coord_ready_percent));
+        wait_idle("backpressure");
+      end
+      note($sformatf("stalls: %0d feature, %0d coordinate", feat_stalls, coord_stalls));
+      if (feat_stalls < 20 || coord_stalls < 20) begin
+        fail("stimulus stalled the output streams too rarely");
+      end
+    endtask
+
+    // Hash table corners
+    static task test_hash();
+      voxel_list_t list;
+      tile_model tile;
+      logic [8:0] cluster;
+      logic [31:0] parent;
+      logic [31:0] slow;
+      logic [31:0] fast;
+      logic [31:0] keys [$];
+      bit used [logic [31:0]];
+      int pair_bank;
+      int accepted;
+      logic [31:0] status;
+      power_up();
+      load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "hash load");
+      program_parameters(stimulus::make_setting(SETTING_MIXED));
+
+      // Grow one long run in the first bank
+      // Every cluster key shares its first hash and has the neighbouring bank as its second,
+      // so alternate keys stack up from one slot of the first bank. The second bank is the
+      // neighbour exactly when bit 6 of the first hash is 0, so that bit is kept clear.
+      cluster = 9'($urandom);
+      cluster[6] = 1'b0;
+      pair_bank = int'(cluster[1:0]);
+      while (keys.size() < 96) begin
+        parent = stimulus::parent_with_hash0(cluster);
+        if (second_bank(parent) == (pair_bank ^ 1) && !used.exists(parent)) begin
+          used[parent] = 1;
+          keys.push_back(parent);
+          list.push_back(stimulus::voxel_of_parent(parent, FEATURE_FULL));
+        end
+      end
+
+      // Revisit early and late keys, and add short misses in the other two banks
+      list.push_back(stimulus::voxel_of_parent(keys[0], FEATURE_FULL));
+      list.push_back(stimulus::voxel_of_parent(keys[94], FEATURE_FULL));
+      list.push_back(stimulus::voxel_of_parent(keys[1], FEATURE_FULL));
+      for (int n = 0; n < 6; ) begin
+        parent = stimulus::random_parent();
+        if ((first_bank(parent) >> 1) != (pair_bank >> 1)
+            && (second_bank(parent) >> 1) != (pair_bank >> 1) && !used.exists(parent)) begin
+          used[parent] = 1;
+          list.push_back(stimulus::voxel_of_parent(parent, FEATURE_FULL));
+          n++;
+        end
+      end
+
+      // End on a voxel whose first parent probes the long run and whose second is quick
+      for (int tries = 0; ; tries++) begin
+        slow = stimulus::parent_with_hash0(cluster);
+        fast = slow - 32'd1;
+        if (coord_x(slow) != 0 && second_bank(slow) == (pair_bank ^ 1) && !used.exists(slow)
+            && !used.exists(fast) && (first_bank(fast) >> 1) != (pair_bank >> 1)
+            && (second_bank(fast) >> 1) != (pair_bank >> 1)) begin
+          break;
+        end
+        if (tries > 100000) begin
+          fail("bench: no parent pair found for the slow lookup");
+          break;
+        end
+      end
+      list.push_back(stimulus::voxel_at(2 * coord_x(slow) - 1, 2 * coord_y(slow),
+                                        2 * coord_z(slow), FEATURE_FULL));
+      tile = model_tile(list, weights);
+      note($sformatf("long-run tile: longest probe %0d, first-probe hits %0d and misses %0d",
+                     tile.longest_probe, tile.first_probe_hits, tile.first_probe_misses));
+      if (tile.longest_probe < 40 || tile.first_probe_hits == 0
+          || tile.first_probe_misses == 0) begin
+        fail("bench: long-run tile missed its lookup corners");
+      end
+      run_tile(list, 0, 0, "long-run tile");
+      wait_idle("long-run tile");
+
+      // Fill one bank pair with 256 parents
+      list.delete();
+      used.delete();
+      while (list.size() < TABLE_PARENTS + 8) begin
+        parent = stimulus::random_parent();
+        if (((first_bank(parent) == 0 && second_bank(parent) == 1)
+             || (first_bank(parent) == 1 && second_bank(parent) == 0))
+                 && !used.exists(parent)) begin
+          used[parent] = 1;
+          list.push_back(stimulus::voxel_of_parent(parent, FEATURE_FULL));
+        end
+      end
+      tile = model_tile(list, weights);
+      if (!tile.overflow || tile.rows() != TABLE_PARENTS || tile.voxels != TABLE_PARENTS + 1) begin
+        fail("bench: overflow tile did not overflow at the 257th parent");
+      end
+      note("overflow tile: 256 parents in banks 0 and 1, then a 257th");
+      expect_coords(tile);
+      send_voxels(list, 0, 0, 0);
+      wait_tile_coords("overflow tile");
+
+      // Let the input buffer fill, then expect the stream to stay stalled
+      // Voxels behind the 257th may already sit in the input buffer when the overflow is
+      // found, so only the stall that follows is checked.
+      accepted = voxel_transfers;
+      for (int quiet = 0; quiet < 300; quiet++) begin
+        if (voxel_transfers != accepted) begin
+          accepted = voxel_transfers;
+          quiet = 0;
+        end
+        @(posedge core_clk);
+      end
+      core_overflow_level = 1;
+      overflow_expected = 1;
+      note($sformatf("overflow: voxel stream stalled after %0d of %0d voxels", list.size()
+                     - voxel_queue.size(), list.size()));
+      if (voxel_queue.size() > list.size() - TABLE_PARENTS - 1) begin
+        fail("257th voxel not taken");
+      end
+      if (voxel_queue.size() == 0) begin
+        fail("every voxel taken after the overflow");
+      end
+      read_status(status);
+      if (!status[0] || status[5:4] != 2'(PHASE_TILE)) begin
+        fail($sformatf("STATUS %h after overflow, expected OVERFLOW in tile phase", status));
+      end
+      csr_write(ADDR_STATUS, 32'h1, 4'h1, RESP_OKAY, "clear overflow while it stands");
+      check_sticky("overflow still standing");
+      wait_cycles(200);
+      if (voxel_transfers != accepted || voxel_stall_run < 500) begin
+        fail("vox_ready rose during overflow");
+      end
+
+      // Recover with a core reset, with the held voxel still offered
+      note("core reset to leave the overflow");
+      core_reset_pulse(CORE_RESET_CYCLES);
+      voxel_queue.delete();
+      voxel_armed = 0;
+      check_sticky("after overflow reset");
+      csr_write(ADDR_STATUS, 32'h1, 4'h1, RESP_OKAY, "clear overflow");
+      check_sticky("overflow cleared");
+      list = stimulus::block_voxels(40, FEATURE_FULL, 0);
+      run_tile(list, 0, 1, "tile after overflow");
+      wait_idle("after overflow");
+      check_parameters("after overflow");
+    endtask
+
+    static task wait_tile_coords(string what);
+      for (int waited = 0; coord_queue.size() > 0; waited++) begin
+        if (waited > 60000) begin
+          fail($sformatf("%s: %0d coordinates never left", what, coord_queue.size()));
+          return;
+        end
+        @(posedge core_clk);
+      end
+    endtask
+
+    // Voxel and weight streams meeting
+    static task test_streams();
+      voxel_list_t list;
+      beat_list_t layer;
+      tile_model tile;
+      weight_memory next;
+      int orders [2];
+      longint idle_start;
+      logic [31:0] status;
+      power_up();
+      load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "streams load");
+      program_parameters(stimulus::make_setting(SETTING_MIXED));
+
+      // Offer both streams together from idle at four offsets
+      orders[0] = 0;
+      orders[1] = 0;
+      for (int offset = 0; offset < 8; offset++) begin
+        wait_cycles(offset);
+        list = stimulus::block_voxels(6, FEATURE_FULL, 0);
+        layer = stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS);
+        voxel_first_cycle = -1;
+        weight_first_cycle = -1;
+        send_voxels(list, 0, 0, 1);
+        send_weights(layer, 0, 0);
+        while (voxel_first_cycle < 0 && weight_first_cycle < 0) begin
+          @(posedge core_clk);
+        end
+        if (voxel_first_cycle >= 0 && weight_first_cycle >= 0) begin
+          fail("voxel and weight beat transferred in one cycle");
+        end
+        if (voxel_first_cycle >= 0) begin
+          orders[0]++;
+          expect_tile(list, tile);
+        end else begin
+          orders[1]++;
+          next = new();
+          next.copy(weights);
+          foreach (layer[n]) begin
+            next.accept(layer[n], n == layer.size() - 1);
+          end
+          tile = model_tile(list, next);
+          expect_coords(tile);
+          expect_rows(tile, registers);
+        end
+        wait_tile("both streams");
+        wait_weights("both streams");
+        wait_idle("both streams");
+      end
+      note($sformatf("both streams offered: voxel first %0d times, weights first %0d times",
+                     orders[0], orders[1]));
+      if (orders[0] == 0 || orders[1] == 0) begin
+        fail("idle arbitration never gave each stream the first transfer");
+      end
+
+      // Offer a second load right behind the first, with a tile waiting
+      // At the end of the first load exactly one of the two may transfer first.
+      list = stimulus::block_voxels(6, FEATURE_FULL, 0);
+      layer = stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS);
+      send_weights(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), 0, 0);
+      while (!weights.open) begin
+        @(posedge core_clk);
+      end
+      voxel_first_cycle = -1;
+      send_voxels(list, 0, 0, 1);
+      send_weights(layer, 0, 0);
+      while (weights.count != 0 || weights.open) begin
+        @(posedge core_clk);
+      end
+      while (voxel_first_cycle < 0 && !weights.open) begin
+        @(posedge core_clk);
       end
       if (voxel_first_cycle >= 0) begin
-        orders[0]++;
+        note("second load behind a load: the voxel went first");
         expect_tile(list, tile);
       end else begin
-        orders[1]++;
+        note("second load behind a load: the second load went first");
         next = new();
         next.copy(weights);
         foreach (layer[n]) begin
@@ -1593,766 +1601,848 @@ module scd_tb;
         expect_coords(tile);
         expect_rows(tile, registers);
       end
-      wait_tile("both streams");
-      wait_weights("both streams");
-      wait_idle("both streams");
-    end
-    note($sformatf("both streams offered: voxel first %0d times, weights first %0d times",
-                   orders[0], orders[1]));
-    if (orders[0] == 0 || orders[1] == 0) begin
-      fail("idle arbitration never gave each stream the first transfer");
-    end
+      wait_tile("second load behind a load");
+      wait_weights("second load behind a load");
+      wait_idle("second load behind a load");
 
-    // Start a load right after vox_last
-    // The last voxel has eight parents from offset 0 upward, and beat 0 of the new layer
-    // rewrites offset 0, so a load that slips into the tile corrupts its rows.
-    list = stimulus::block_voxels(20, FEATURE_FULL, 0);
-    list.push_back(stimulus::voxel_at(2 * stimulus::random_range(1, 2000) + 1, 2 * stimulus::random_range(1, 2000) + 1,
-                            2 * stimulus::random_range(1, 100) + 1, FEATURE_FULL));
-    expect_tile(list, tile);
-    feat_ready_percent = 0;
-    voxel_last_flag_cycle = -1;
-    weight_first_cycle = -1;
-    send_voxels(list, 0, 0, 1);
-    while (voxel_last_flag_cycle < 0) begin
-      @(posedge core_clk);
-    end
-    send_weights(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), 0, 0);
-    for (int waited = 0; weight_first_cycle < 0 && waited < 64 * pair_slots + 400; waited++) begin
-      @(posedge core_clk);
-    end
-    if (weight_first_cycle < 0) begin
-      fail("weights refused during the drain");
-    end else if (weight_first_cycle < voxel_last_flag_cycle + 8 * pair_slots) begin
-      fail($sformatf("weight beat accepted %0d cycles after vox_last, before the tile's pairs ran",
-                     weight_first_cycle - voxel_last_flag_cycle));
-    end
-    read_status(status);
-    if (status[5:4] != 2'(PHASE_DRAIN) || !status[7]) begin
-      fail($sformatf("STATUS %h while a load runs in a stalled drain", status));
-    end
-    note($sformatf("load after vox_last: first beat %0d cycles later, %0d rows still held",
-                   weight_first_cycle - voxel_last_flag_cycle, row_queue.size()));
-    feat_ready_percent = 100;
-    wait_tile("load after vox_last");
-    wait_weights("load after vox_last");
-    wait_idle("load after vox_last");
-
-    // Load during the drain of a one-row tile with the next voxel waiting
-    list.delete();
-    list.push_back(stimulus::voxel_at(2 * stimulus::random_range(0, 2047), 2 * stimulus::random_range(0, 2047),
-                            2 * stimulus::random_range(0, 127), FEATURE_FULL));
-    expect_tile(list, tile);
-    voxel_last_flag_cycle = -1;
-    send_voxels(list, 0, 0, 1);
-    while (voxel_last_flag_cycle < 0) begin
-      @(posedge core_clk);
-    end
-    layer = stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS);
-    send_weights(layer, 0, 0);
-    next = new();
-    next.copy(weights);
-    foreach (layer[n]) begin
-      next.accept(layer[n], n == layer.size() - 1);
-    end
-    list = stimulus::block_voxels(10, FEATURE_FULL, 0);
-    weight_last_flag_cycle = -1;
-    voxel_first_cycle = -1;
-    send_voxels(list, 0, 0, 1);
-    wait_tile_rows_only("one-row tile");
-    tile = model_tile(list, next);
-    expect_coords(tile);
-    expect_rows(tile, registers);
-    wait_tile("tile after drain load");
-    if (weight_last_flag_cycle < 0 || voxel_first_cycle <= weight_last_flag_cycle) begin
-      fail("voxel accepted before the load started in the drain had ended");
-    end
-    wait_idle("tile after drain load");
-
-    // Short, long and cut loads
-    weight_lengths(431);
-    weight_lengths(433);
-    weight_lengths(432);
-    send_weights(stimulus::make_layer(WEIGHT_FULL, 200), 0, 0);
-    while (weights.count < 150) begin
-      @(posedge core_clk);
-    end
-    core_reset_pulse(CORE_RESET_CYCLES);
-    weight_queue.delete();
-    weight_armed = 0;
-    wait_ready("cut load");
-    wait_idle("cut load");
-    check_sticky("load cut by reset");
-    if (!weight_error_expected) begin
-      fail("bench: cut load left no weight error");
-    end
-    csr_write(ADDR_STATUS, 32'h2, 4'h1, RESP_OKAY, "clear WGT_ERR");
-    load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "reload after cut");
-    run_tile(stimulus::block_voxels(20, FEATURE_FULL, 0), 0, 2, "tile after cut load");
-    wait_idle("tile after cut load");
-    check_sticky("after reload");
-  endtask
-
-  task automatic wait_tile_rows_only(string what);
-    for (int waited = 0; row_queue.size() > 0 || coord_queue.size() > 0; waited++) begin
-      if (waited > 60000) begin
-        fail($sformatf("%s: rows never left", what));
-        return;
+      // Offer a load at each cycle around the end of a long drain and of a short one
+      // A long drain ends a few cycles after feat_last. A one-row drain ends with the table
+      // clear, which is found first from the idle offer that follows it.
+      for (int offset = 0; offset < 6; offset++) begin
+        load_at_drain_end(10, offset);
       end
-      @(posedge core_clk);
-    end
-  endtask
-
-  // Load a layer of the given length, then check its status and contents
-  task automatic weight_lengths(int count);
-    bit error;
-    load_layer(stimulus::make_layer(WEIGHT_FULL, count), $sformatf("%0d-beat load", count));
-    error = (count != WEIGHT_BEATS);
-    check_sticky($sformatf("%0d-beat load", count));
-    if (weight_error_expected != error) begin
-      fail("bench: weight error reference wrong");
-    end
-    run_tile(stimulus::block_voxels(24, FEATURE_FULL, 0), 0, 0, $sformatf("tile after %0d-beat load", count));
-    wait_idle("weight lengths");
-    if (error) begin
-      csr_write(ADDR_STATUS, 32'h2, 4'h1, RESP_OKAY, "clear WGT_ERR");
-      check_sticky("WGT_ERR cleared");
-    end
-  endtask
-
-  // ---------------------------------------------------------------------------------------
-  // Pair spacing at the accumulator
-  // Pairs can only be spaced from the ports. Every voxel here has all-even coordinates, so it
-  // has exactly one parent, and every lookup is a first-probe one, so a voxel sent g cycles
-  // after a pair's full slot time reaches the MAC array g cycles after that pair's last slot.
-  // Gaps of -3 to 10 cycles are swept with the next pair going to the same parent, to the one
-  // before, to another old parent and to a new one. Negative gaps fill the pair queue and
-  // give back-to-back pairs.
-  task automatic test_pairs();
-    voxel_list_t list;
-    tile_model tile;
-    logic [31:0] parents [$];
-    logic [31:0] parent;
-    logic [31:0] previous [2];
-    int gaps [$];
-    int kinds [4];
-    int fresh;
-    power_up();
-    load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "pairs load");
-    program_parameters(stimulus::make_setting(SETTING_MIXED));
-
-    for (int attempt = 0; attempt < 200; attempt++) begin
       list.delete();
-      parents.delete();
-      gaps.delete();
-      kinds = '{0, 0, 0, 0};
-      for (int n = 0; n < 4; n++) begin
-        parents.push_back(stimulus::random_parent());
-        list.push_back(stimulus::voxel_of_parent(parents[n], FEATURE_FULL));
-        gaps.push_back(2 * pair_slots);
+      list.push_back(stimulus::voxel_of_parent(stimulus::random_parent(), FEATURE_FULL));
+      run_tile(list, 0, 0, "one-row tile");
+      vox_ready_cycle = -1;
+      while (vox_ready_cycle < 0) begin
+        @(posedge core_clk);
       end
-      previous[0] = parents[3];
-      previous[1] = parents[2];
-      fresh = 0;
-      for (int gap = -3; gap <= 10; gap++) begin
-        for (int step = 0; step < 8; step++) begin
-          int kind;
-          kind = (step + gap + 3) % 4;
-          case (kind)
-            0: parent = previous[0];
-            1: parent = previous[1];
-            2: parent = parents[stimulus::random_range(0, 3)];
-            default: begin
-              parent = stimulus::random_parent();
-              parents.push_back(parent);
-              fresh++;
+      idle_start = vox_ready_cycle - feat_last_cycle;
+      note($sformatf("idle offers start %0d cycles after a one-row tile's feat_last", idle_start));
+      wait_idle("one-row tile");
+      for (int offset = idle_start - 6; offset <= idle_start; offset++) begin
+        load_at_drain_end(1, offset);
+      end
+
+      // Start a load right after vox_last
+      // The last voxel has eight parents from offset 0 upward, and beat 0 of the new layer
+      // rewrites offset 0, so a load that slips into the tile corrupts its rows.
+      list = stimulus::block_voxels(20, FEATURE_FULL, 0);
+      list.push_back(stimulus::voxel_at(2 * stimulus::random_range(1, 2000) + 1,
+                                        2 * stimulus::random_range(1, 2000) + 1,
+                                        2 * stimulus::random_range(1, 100) + 1, FEATURE_FULL));
+      expect_tile(list, tile);
+      feat_ready_percent = 0;
+      voxel_last_flag_cycle = -1;
+      weight_first_cycle = -1;
+      send_voxels(list, 0, 0, 1);
+      while (voxel_last_flag_cycle < 0) begin
+        @(posedge core_clk);
+      end
+      send_weights(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), 0, 0);
+      for (int waited = 0; weight_first_cycle < 0 && waited < 64 * pair_slots + 400; waited++) begin
+        @(posedge core_clk);
+      end
+      if (weight_first_cycle < 0) begin
+        fail("weights refused during the drain");
+      end else if (weight_first_cycle < voxel_last_flag_cycle + 8 * pair_slots) begin
+        fail($sformatf("weight beat taken %0d cycles after vox_last, before the tile's pairs ran",
+                       weight_first_cycle - voxel_last_flag_cycle));
+      end
+      read_status(status);
+      if (status[5:4] != 2'(PHASE_DRAIN) || !status[7]) begin
+        fail($sformatf("STATUS %h while a load runs in a stalled drain", status));
+      end
+      note($sformatf("load after vox_last: first beat %0d cycles later, %0d rows still held",
+                     weight_first_cycle - voxel_last_flag_cycle, row_queue.size()));
+      feat_ready_percent = 100;
+      wait_tile("load after vox_last");
+      wait_weights("load after vox_last");
+      wait_idle("load after vox_last");
+
+      // Load during the drain of a one-row tile with the next voxel waiting
+      list.delete();
+      list.push_back(stimulus::voxel_at(2 * stimulus::random_range(0, 2047),
+                                        2 * stimulus::random_range(0, 2047),
+                                        2 * stimulus::random_range(0, 127), FEATURE_FULL));
+      expect_tile(list, tile);
+      voxel_last_flag_cycle = -1;
+      send_voxels(list, 0, 0, 1);
+      while (voxel_last_flag_cycle < 0) begin
+        @(posedge core_clk);
+      end
+      layer = stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS);
+      send_weights(layer, 0, 0);
+      next = new();
+      next.copy(weights);
+      foreach (layer[n]) begin
+        next.accept(layer[n], n == layer.size() - 1);
+      end
+      list = stimulus::block_voxels(10, FEATURE_FULL, 0);
+      weight_last_flag_cycle = -1;
+      voxel_first_cycle = -1;
+      send_voxels(list, 0, 0, 1);
+      wait_tile_rows_only("one-row tile");
+      tile = model_tile(list, next);
+      expect_coords(tile);
+      expect_rows(tile, registers);
+      wait_tile("tile after drain load");
+      note($sformatf("one-row tile: load ended at %0d, waiting voxel taken at %0d",
+                     weight_last_flag_cycle, voxel_first_cycle));
+      if (weight_last_flag_cycle < 0 || voxel_first_cycle <= weight_last_flag_cycle) begin
+        fail("voxel accepted before the load started in the drain had ended");
+      end
+      wait_idle("tile after drain load");
+
+      // Short, long and cut loads
+      weight_lengths(431);
+      weight_lengths(433);
+      weight_lengths(432);
+      send_weights(stimulus::make_layer(WEIGHT_FULL, 200), 0, 0);
+      while (weights.count < 150) begin
+        @(posedge core_clk);
+      end
+      note("core reset cutting a load");
+      core_reset_pulse(CORE_RESET_CYCLES);
+      weight_queue.delete();
+      weight_armed = 0;
+      wait_ready("cut load");
+      wait_idle("cut load");
+      check_sticky("load cut by reset");
+      if (!weight_error_expected) begin
+        fail("bench: cut load left no weight error");
+      end
+      csr_write(ADDR_STATUS, 32'h2, 4'h1, RESP_OKAY, "clear WGT_ERR");
+      load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "reload after cut");
+      run_tile(stimulus::block_voxels(20, FEATURE_FULL, 0), 0, 2, "tile after cut load");
+      wait_idle("tile after cut load");
+      check_sticky("after reload");
+    endtask
+
+    // Offer a load some cycles after feat_last, with the next tile waiting
+    // Exactly one of the two may go first. A voxel taken under an open load, or a beat taken
+    // while a tile takes voxels, fails in the stream engine.
+    static task load_at_drain_end(int voxels, int offset);
+      voxel_list_t list;
+      voxel_list_t following;
+      beat_list_t layer;
+      tile_model tile;
+      weight_memory next;
+      if (voxels == 1) begin
+        list.push_back(stimulus::voxel_of_parent(stimulus::random_parent(), FEATURE_FULL));
+      end else begin
+        list = stimulus::block_voxels(voxels, FEATURE_FULL, 0);
+      end
+      following = stimulus::block_voxels(4, FEATURE_FULL, 0);
+      layer = stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS);
+      expect_tile(list, tile);
+      voxel_last_flag_cycle = -1;
+      feat_last_cycle = -1;
+      send_voxels(list, 0, 0, 1);
+      while (voxel_last_flag_cycle < 0) begin
+        @(posedge core_clk);
+      end
+      voxel_first_cycle = -1;
+      weight_first_cycle = -1;
+      send_voxels(following, 0, 0, 1);
+      while (feat_last_cycle < 0) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(offset);
+      send_weights(layer, 0, 0);
+      while (voxel_first_cycle < 0 && weight_first_cycle < 0) begin
+        @(posedge core_clk);
+      end
+      if (voxel_first_cycle >= 0) begin
+        expect_tile(following, tile);
+      end else begin
+        next = new();
+        next.copy(weights);
+        foreach (layer[n]) begin
+          next.accept(layer[n], n == layer.size() - 1);
+        end
+        tile = model_tile(following, next);
+        expect_coords(tile);
+        expect_rows(tile, registers);
+      end
+      note($sformatf("%0d-row drain, load offered %0d cycles after feat_last: %s first",
+                     tile.rows(), offset, (voxel_first_cycle >= 0) ? "voxel" : "weights"));
+      wait_tile("load at the end of a drain");
+      wait_weights("load at the end of a drain");
+      wait_idle("load at the end of a drain");
+    endtask
+
+    static task wait_tile_rows_only(string what);
+      for (int waited = 0; row_queue.size() > 0 || coord_queue.size() > 0; waited++) begin
+        if (waited > 60000) begin
+          fail($sformatf("%s: rows never left", what));
+          return;
+        end
+        @(posedge core_clk);
+      end
+    endtask
+
+    // Load a layer of the given length, then check its status and contents
+    static task weight_lengths(int count);
+      bit error;
+      load_layer(stimulus::make_layer(WEIGHT_FULL, count), $sformatf("%0d-beat load", count));
+      error = (count != WEIGHT_BEATS);
+      check_sticky($sformatf("%0d-beat load", count));
+      if (weight_error_expected != error) begin
+        fail("bench: weight error reference wrong");
+      end
+      run_tile(stimulus::block_voxels(24, FEATURE_FULL, 0), 0, 0,
+               $sformatf("tile after %0d-beat load", count));
+      wait_idle("weight lengths");
+      if (error) begin
+        csr_write(ADDR_STATUS, 32'h2, 4'h1, RESP_OKAY, "clear WGT_ERR");
+        check_sticky("WGT_ERR cleared");
+      end
+    endtask
+
+    // Pair spacing at the accumulator
+    // Pairs can only be spaced from the ports. Every voxel here has all-even coordinates, so it
+    // has exactly one parent, and every lookup is a first-probe one, so a voxel sent g cycles
+    // after a pair's full slot time reaches the MAC array g cycles after that pair's last slot.
+    // Gaps of -3 to 10 cycles are swept with the next pair going to the same parent, to the one
+    // before, to another old parent and to a new one. Negative gaps fill the pair queue and
+    // give back-to-back pairs.
+    static task test_pairs();
+      voxel_list_t list;
+      tile_model tile;
+      logic [31:0] parents [$];
+      logic [31:0] parent;
+      logic [31:0] previous [2];
+      int gaps [$];
+      int kinds [4];
+      int fresh;
+      power_up();
+      load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "pairs load");
+      program_parameters(stimulus::make_setting(SETTING_MIXED));
+
+      for (int attempt = 0; attempt < 200; attempt++) begin
+        list.delete();
+        parents.delete();
+        gaps.delete();
+        kinds = '{0, 0, 0, 0};
+        for (int n = 0; n < 4; n++) begin
+          parents.push_back(stimulus::random_parent());
+          list.push_back(stimulus::voxel_of_parent(parents[n], FEATURE_FULL));
+          gaps.push_back(2 * pair_slots);
+        end
+        previous[0] = parents[3];
+        previous[1] = parents[2];
+        fresh = 0;
+        for (int gap = -3; gap <= 10; gap++) begin
+          for (int step = 0; step < 8; step++) begin
+            int kind;
+            kind = (step + gap + 3) % 4;
+            case (kind)
+              0: parent = previous[0];
+              1: parent = previous[1];
+              2: parent = parents[stimulus::random_range(0, 3)];
+              default: begin
+                parent = stimulus::random_parent();
+                parents.push_back(parent);
+                fresh++;
+              end
+            endcase
+            kinds[kind]++;
+            list.push_back(stimulus::voxel_of_parent(parent, FEATURE_FULL));
+            gaps.push_back((pair_slots - 1 + gap < 0) ? 0 : pair_slots - 1 + gap);
+            if (parent != previous[0]) begin
+              previous[1] = previous[0];
+              previous[0] = parent;
             end
-          endcase
-          kinds[kind]++;
-          list.push_back(stimulus::voxel_of_parent(parent, FEATURE_FULL));
-          gaps.push_back((pair_slots - 1 + gap < 0) ? 0 : pair_slots - 1 + gap);
-          if (parent != previous[0]) begin
-            previous[1] = previous[0];
-            previous[0] = parent;
           end
+        end
+        tile = model_tile(list, weights);
+        if (tile.longest_probe == 1) begin
+          break;
+        end
+      end
+      if (tile.longest_probe != 1) begin
+        fail("bench: no first-probe parent set found");
+      end
+      note($sformatf("pair sweep: %0d pairs, %0d same-parent pairs, %0d new parents", tile.pairs,
+                     tile.same_parent_runs, fresh));
+      expect_coords(tile);
+      expect_rows(tile, registers);
+      foreach (list[n]) begin
+        voxel_item_t item;
+        item.data = list[n];
+        item.last = (n == list.size() - 1);
+        item.gap = gaps[n];
+        voxel_queue.push_back(item);
+      end
+      wait_tile("pair sweep");
+      wait_idle("pair sweep");
+
+      // Repeat with every pair in the same parent, then alternating two parents
+      list.delete();
+      parent = stimulus::random_parent();
+      previous[0] = stimulus::random_parent();
+      for (int n = 0; n < 24; n++) begin
+        list.push_back(stimulus::voxel_of_parent((n < 12 || n % 2 == 0) ? parent : previous[0],
+                                                 FEATURE_FULL));
+      end
+      run_tile(list, 0, 0, "same-parent run");
+      wait_idle("same-parent run");
+    endtask
+
+    // Register interface
+    static task test_csr();
+      logic [31:0] data;
+      logic [31:0] value;
+      logic [1:0] write_resp;
+      logic [1:0] read_resp;
+      bit aborted;
+      logic [11:0] unmapped [7] = '{12'h014, 12'h018, 12'h03C, 12'h03F, 12'h0C0, 12'h100, 12'hFFF};
+      logic [31:0] id_value;
+      int same_cycle;
+      voxel_list_t list;
+      tile_model tile;
+      logic [31:0] status;
+      power_up();
+
+      // Reset values
+      check_parameters("reset values");
+      check_sticky("reset values");
+      read_status(status);
+      if (status[5:4] != 2'(PHASE_IDLE) || status[7:6] != 2'b00) begin
+        fail($sformatf("STATUS %h after reset", status));
+      end
+
+      // Write and read back every parameter
+      response_ready_percent = 40;
+      csr_write(ADDR_CONFIG, 32'hFFFF_FFFF, 4'hF, RESP_OKAY, "config");
+      for (int c = 0; c < CHANNELS; c++) begin
+        csr_write(ADDR_BIAS + 12'(4 * c), $urandom, 4'hF, RESP_OKAY, "bias");
+        csr_write(ADDR_SCALE + 12'(4 * c), $urandom, 4'hF, RESP_OKAY, "scale");
+      end
+      check_parameters("write all");
+
+      // Byte strobes
+      csr_write(ADDR_BIAS + 12'h00C, 32'hA1B2_C3D4, 4'b0101, RESP_OKAY, "bias strobes");
+      csr_write(ADDR_SCALE + 12'h014, 32'h0000_5A5A, 4'b0010, RESP_OKAY, "scale strobes");
+      csr_write(ADDR_CONFIG, 32'h0000_0000, 4'b0010, RESP_OKAY, "config strobes");
+      csr_write(ADDR_BIAS + 12'h03C, 32'h1234_5678, 4'b0000, RESP_OKAY, "no strobes");
+      check_parameters("strobes");
+
+      // Read-only and unmapped addresses
+      csr_read(ADDR_ID, value);
+      csr_write(ADDR_ID, ~value, 4'hF, RESP_SLVERR, "ID write");
+      csr_expect(ADDR_ID, value, "ID write");
+      id_value = value;
+      csr_read(ADDR_PAIR_COUNT, value);
+      csr_write(ADDR_PAIR_COUNT, ~value, 4'hF, RESP_SLVERR, "PAIR_COUNT write");
+      csr_expect(ADDR_PAIR_COUNT, value, "PAIR_COUNT write");
+      csr_read(ADDR_PAIR_CYCLES, value);
+      csr_write(ADDR_PAIR_CYCLES, ~value, 4'hF, RESP_SLVERR, "PAIR_CYCLES write");
+      csr_expect(ADDR_PAIR_CYCLES, value, "PAIR_CYCLES write");
+      foreach (unmapped[n]) begin
+        csr_write(unmapped[n], $urandom, 4'hF, RESP_SLVERR, "unmapped write");
+        csr_read(unmapped[n], data);
+      end
+      check_parameters("read-only and unmapped");
+
+      // Address bits 1:0 are ignored
+      csr_write(ADDR_CONFIG + 12'h3, 32'h0000_012A, 4'hF, RESP_OKAY, "unaligned config");
+      csr_write(ADDR_BIAS + 12'h015, $urandom, 4'hF, RESP_OKAY, "unaligned bias");
+      csr_expect(ADDR_SCALE + 12'h02E, registers.read(ADDR_SCALE + 12'h02C), "unaligned scale");
+      csr_expect(ADDR_ID + 12'h1, id_value, "unaligned ID");
+      check_parameters("unaligned");
+
+      // Write and read issued together, and with AW, W and AR apart
+      // The write goes first when it is pending no later than the read, which the transfer
+      // edges of AW, W and AR tell.
+      same_cycle = 0;
+      for (int n = 0; n < 12; n++) begin
+        logic [11:0] addr;
+        logic [31:0] previous_value;
+        bit write_first;
+        longint write_edge;
+        addr = (n % 3 == 0) ? ADDR_CONFIG
+             : (n % 3 == 1) ? ADDR_BIAS + 12'(4 * stimulus::random_range(0, 15))
+                            : ADDR_SCALE + 12'(4 * stimulus::random_range(0, 15));
+        previous_value = registers.read(addr);
+        value = $urandom;
+        axil_access(1, addr, value, 4'hF, (n < 6) ? 0 : stimulus::random_range(0, 3),
+                    (n < 6) ? 0 : stimulus::random_range(0, 3), 1, addr, (n < 6) ? n % 3 : 0,
+                    write_resp, data, read_resp, aborted);
+        if (write_resp != RESP_OKAY || read_resp != RESP_OKAY) begin
+          fail($sformatf("write and read of %h answered %0d and %0d", addr, write_resp, read_resp));
+        end
+        apply_write(addr, value, 4'hF);
+        write_edge = (axil_aw_edge > axil_w_edge) ? axil_aw_edge : axil_w_edge;
+        write_first = axil_ar_edge >= write_edge;
+        if (axil_ar_edge == write_edge) begin
+          same_cycle++;
+        end
+        if (data != (write_first ? registers.read(addr) : previous_value)) begin
+          fail($sformatf("read of %h with a write (AW %0d, W %0d, AR %0d) returned %h", addr,
+                         axil_aw_edge, axil_w_edge, axil_ar_edge, data));
+        end
+      end
+      if (same_cycle == 0) begin
+        fail("no write and read became pending in the same cycle");
+      end
+      check_parameters("write with read");
+      response_ready_percent = 100;
+
+      // Sticky status bits, and the load phase on the way
+      send_weights(stimulus::make_layer(WEIGHT_FULL, 431), 1, 3);
+      wait_cycles(40);
+      read_status(status);
+      if (status[5:4] != 2'(PHASE_LOAD) || !status[7]) begin
+        fail($sformatf("STATUS %h during a load", status));
+      end
+      wait_weights("short load");
+      wait_idle("short load");
+      check_sticky("short load");
+      csr_write(ADDR_STATUS, 32'h0, 4'hF, RESP_OKAY, "status write 0");
+      csr_write(ADDR_STATUS, 32'h2, 4'h0, RESP_OKAY, "status write without strobe");
+      csr_write(ADDR_STATUS, 32'h1, 4'h1, RESP_OKAY, "status clear other bit");
+      check_sticky("status writes that clear nothing");
+      csr_write(ADDR_STATUS, 32'h2, 4'h1, RESP_OKAY, "status clear");
+      check_sticky("status cleared");
+
+      // Refused writes during a tile and a drain
+      load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "csr load");
+      program_parameters(stimulus::make_setting(SETTING_MIXED));
+      list = stimulus::block_voxels(40, FEATURE_FULL, 0);
+      expect_tile(list, tile);
+      send_voxels(list[0:list.size() - 2], 0, 0, 0);
+      wait_cycles(40);
+      read_status(status);
+      if (status[5:4] != 2'(PHASE_TILE)) begin
+        fail($sformatf("STATUS %h during a tile", status));
+      end
+      expect_write_refused(ADDR_CONFIG, "config during tile");
+      expect_write_refused(ADDR_BIAS + 12'h020, "bias during tile");
+      expect_write_refused(ADDR_SCALE + 12'h03C, "scale during tile");
+      csr_write(ADDR_STATUS, 32'h3, 4'h1, RESP_OKAY, "status during tile");
+      feat_ready_percent = 0;
+      feat_first_valid_cycle = -1;
+      send_voxels(list[list.size() - 1:list.size() - 1], 0, 0, 1);
+      while (feat_first_valid_cycle < 0) begin
+        @(posedge core_clk);
+      end
+      read_status(status);
+      if (status[5:4] != 2'(PHASE_DRAIN)) begin
+        fail($sformatf("STATUS %h during a drain", status));
+      end
+      expect_write_refused(ADDR_CONFIG, "config during drain");
+      expect_write_refused(ADDR_BIAS, "bias during drain");
+      expect_write_refused(ADDR_SCALE + 12'h010, "scale during drain");
+      feat_ready_percent = 100;
+      wait_tile("refused writes");
+      wait_idle("refused writes");
+      check_parameters("refused writes");
+      csr_expect(ADDR_PAIR_COUNT, 32'(tile.pairs), "PAIR_COUNT");
+    endtask
+
+    // Core reset alone in each phase
+    static task test_reset_core();
+      voxel_list_t list;
+      tile_model tile;
+      load_and_overflow_setup("reset_core");
+
+      // Reset during a load, with a voxel waiting
+      send_weights(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), 0, 0);
+      while (weights.count == 0) begin
+        @(posedge core_clk);
+      end
+      send_voxels(stimulus::block_voxels(4, FEATURE_FULL, 0), 0, 0, 1);
+      while (weights.count < 100) begin
+        @(posedge core_clk);
+      end
+      note("core reset during a load");
+      core_reset_pulse(CORE_RESET_CYCLES);
+      voxel_queue.delete();
+      voxel_armed = 0;
+      weight_queue.delete();
+      weight_armed = 0;
+      send_weights(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), 0, 0);
+      check_after_core_reset("reset during load");
+      wait_weights("reload after reset");
+      wait_idle("reload after reset");
+      check_sticky("reset during load");
+      csr_write(ADDR_STATUS, 32'h2, 4'h1, RESP_OKAY, "clear WGT_ERR");
+      run_tile(stimulus::block_voxels(20, FEATURE_FULL, 0), 0, 0, "tile after load reset");
+      wait_idle("tile after load reset");
+
+      // Reset during a tile, next tile offered as the reset ends
+      list = stimulus::block_voxels(40, FEATURE_FULL, 0);
+      expect_tile(list, tile);
+      send_voxels(list, 0, 2, 1);
+      wait_cycles(150);
+      note("core reset during a tile");
+      core_reset_pulse(CORE_RESET_CYCLES);
+      voxel_queue.delete();
+      voxel_armed = 0;
+      list = stimulus::block_voxels(20, FEATURE_FULL, 0);
+      expect_tile(list, tile);
+      send_voxels(list, 0, 0, 1);
+      check_after_core_reset("reset during tile");
+      wait_tile("tile after tile reset");
+      wait_idle("tile after tile reset");
+      check_parameters("reset during tile");
+      check_sticky("reset during tile");
+
+      // Reset during a drain
+      list = stimulus::block_voxels(40, FEATURE_FULL, 0);
+      expect_tile(list, tile);
+      feat_ready_percent = 30;
+      feat_first_valid_cycle = -1;
+      send_voxels(list, 0, 0, 1);
+      while (feat_first_valid_cycle < 0) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(60);
+      note("core reset during a drain");
+      core_reset_pulse(CORE_RESET_CYCLES);
+      feat_ready_percent = 100;
+      list = stimulus::block_voxels(20, FEATURE_FULL, 0);
+      expect_tile(list, tile);
+      send_voxels(list, 0, 0, 1);
+      check_after_core_reset("reset during drain");
+      wait_tile("tile after drain reset");
+      wait_idle("tile after drain reset");
+      check_parameters("reset during drain");
+      check_sticky("reset during drain");
+      if (core_resets != 5) begin
+        fail($sformatf("bench: %0d core resets seen, expected 5", core_resets));
+      end
+    endtask
+
+    // Read STATUS and the pair counters as a core reset ends
+    static task check_after_core_reset(string what);
+      logic [31:0] status;
+      read_status(status);
+      if (status[7:4] != 4'b0100) begin
+        fail($sformatf("%s: STATUS %h right after core reset, expected CLEAR in idle", what,
+                       status));
+      end
+      if (overflow_known && status[0] != overflow_expected) begin
+        fail($sformatf("%s: STATUS.OVERFLOW %0b after core reset", what, status[0]));
+      end
+      csr_expect(ADDR_PAIR_COUNT, 32'd0, {what, ", PAIR_COUNT"});
+      csr_expect(ADDR_PAIR_CYCLES, 32'd0, {what, ", PAIR_CYCLES"});
+    endtask
+
+    // Load, program and leave OVERFLOW set
+    static task load_and_overflow_setup(string what);
+      voxel_list_t list;
+      tile_model tile;
+      bit used [logic [31:0]];
+      power_up();
+      load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), {what, " load"});
+      program_parameters(stimulus::make_setting(SETTING_MIXED));
+      while (list.size() < TABLE_PARENTS + 1) begin
+        logic [31:0] parent;
+        parent = stimulus::random_parent();
+        if (!used.exists(parent)) begin
+          used[parent] = 1;
+          list.push_back(stimulus::voxel_of_parent(parent, FEATURE_FULL));
         end
       end
       tile = model_tile(list, weights);
-      if (tile.longest_probe == 1) begin
-        break;
+      expect_coords(tile);
+      note($sformatf("%s: overflow tile, %0d voxels", what, list.size()));
+      send_voxels(list, 0, 0, 1);
+      wait_tile_coords(what);
+      for (int waited = 0; voxel_queue.size() > 0 && waited < 20000; waited++) begin
+        @(posedge core_clk);
       end
-    end
-    if (tile.longest_probe != 1) begin
-      fail("bench: no first-probe parent set found");
-    end
-    note($sformatf("pair sweep: %0d pairs, %0d same-parent pairs, %0d new parents", tile.pairs,
-                   tile.same_parent_runs, fresh));
-    expect_coords(tile);
-    expect_rows(tile, registers);
-    foreach (list[n]) begin
-      voxel_item_t item;
-      item.data = list[n];
-      item.last = (n == list.size() - 1);
-      item.gap = gaps[n];
-      voxel_queue.push_back(item);
-    end
-    wait_tile("pair sweep");
-    wait_idle("pair sweep");
+      core_overflow_level = 1;
+      overflow_expected = 1;
+      wait_cycles(50);
+      check_sticky({what, " overflow"});
+      core_reset_pulse(CORE_RESET_CYCLES);
+      wait_ready({what, " overflow reset"});
+      check_sticky({what, " overflow reset"});
+    endtask
 
-    // Repeat with every pair in the same parent, then alternating two parents
-    list.delete();
-    parent = stimulus::random_parent();
-    previous[0] = stimulus::random_parent();
-    for (int n = 0; n < 24; n++) begin
-      list.push_back(stimulus::voxel_of_parent((n < 12 || n % 2 == 0) ? parent : previous[0], FEATURE_FULL));
-    end
-    run_tile(list, 0, 0, "same-parent run");
-    wait_idle("same-parent run");
-  endtask
+    // Register reset alone
+    static task test_reset_reg();
+      voxel_list_t list;
+      tile_model tile;
+      int accepted_before;
+      logic [31:0] pair_count;
+      logic [31:0] pair_cycles;
+      logic [1:0] write_resp;
+      logic [31:0] data;
+      logic [1:0] read_resp;
+      bit aborted;
+      power_up();
+      load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "reset_reg load");
+      load_layer(stimulus::make_layer(WEIGHT_FULL, 431), "reset_reg short load");
+      program_parameters(stimulus::make_setting(SETTING_MIXED));
+      check_sticky("before reg reset");
 
-  // ---------------------------------------------------------------------------------------
-  // Register interface
-  task automatic test_csr();
-    logic [31:0] data;
-    logic [31:0] value;
-    logic [1:0] write_resp;
-    logic [1:0] read_resp;
-    bit aborted;
-    logic [11:0] unmapped [7] = '{12'h014, 12'h018, 12'h03C, 12'h03F, 12'h0C0, 12'h100, 12'hFFF};
-    logic [31:0] id_value;
-    int same_cycle;
-    voxel_list_t list;
-    tile_model tile;
-    logic [31:0] status;
-    power_up();
-
-    // Reset values
-    check_parameters("reset values");
-    check_sticky("reset values");
-    read_status(status);
-    if (status[5:4] != 2'(PHASE_IDLE) || status[7:6] != 2'b00) begin
-      fail($sformatf("STATUS %h after reset", status));
-    end
-
-    // Write and read back every parameter
-    response_ready_percent = 40;
-    csr_write(ADDR_CONFIG, 32'hFFFF_FFFF, 4'hF, RESP_OKAY, "config");
-    for (int c = 0; c < CHANNELS; c++) begin
-      csr_write(ADDR_BIAS + 12'(4 * c), $urandom, 4'hF, RESP_OKAY, "bias");
-      csr_write(ADDR_SCALE + 12'(4 * c), $urandom, 4'hF, RESP_OKAY, "scale");
-    end
-    check_parameters("write all");
-
-    // Byte strobes
-    csr_write(ADDR_BIAS + 12'h00C, 32'hA1B2_C3D4, 4'b0101, RESP_OKAY, "bias strobes");
-    csr_write(ADDR_SCALE + 12'h014, 32'h0000_5A5A, 4'b0010, RESP_OKAY, "scale strobes");
-    csr_write(ADDR_CONFIG, 32'h0000_0000, 4'b0010, RESP_OKAY, "config strobes");
-    csr_write(ADDR_BIAS + 12'h03C, 32'h1234_5678, 4'b0000, RESP_OKAY, "no strobes");
-    check_parameters("strobes");
-
-    // Read-only and unmapped addresses
-    csr_read(ADDR_ID, value);
-    csr_write(ADDR_ID, ~value, 4'hF, RESP_SLVERR, "ID write");
-    csr_expect(ADDR_ID, value, "ID write");
-    id_value = value;
-    csr_read(ADDR_PAIR_COUNT, value);
-    csr_write(ADDR_PAIR_COUNT, ~value, 4'hF, RESP_SLVERR, "PAIR_COUNT write");
-    csr_expect(ADDR_PAIR_COUNT, value, "PAIR_COUNT write");
-    csr_read(ADDR_PAIR_CYCLES, value);
-    csr_write(ADDR_PAIR_CYCLES, ~value, 4'hF, RESP_SLVERR, "PAIR_CYCLES write");
-    csr_expect(ADDR_PAIR_CYCLES, value, "PAIR_CYCLES write");
-    foreach (unmapped[n]) begin
-      csr_write(unmapped[n], $urandom, 4'hF, RESP_SLVERR, "unmapped write");
-      csr_read(unmapped[n], data);
-    end
-    check_parameters("read-only and unmapped");
-
-    // Address bits 1:0 are ignored
-    csr_write(ADDR_CONFIG + 12'h3, 32'h0000_012A, 4'hF, RESP_OKAY, "unaligned config");
-    csr_write(ADDR_BIAS + 12'h015, $urandom, 4'hF, RESP_OKAY, "unaligned bias");
-    csr_expect(ADDR_SCALE + 12'h02E, registers.read(ADDR_SCALE + 12'h02C), "unaligned scale");
-    csr_expect(ADDR_ID + 12'h1, id_value, "unaligned ID");
-    check_parameters("unaligned");
-
-    // Write and read issued together, and with AW, W and AR apart
-    // The write goes first when it is pending no later than the read, which the transfer
-    // edges of AW, W and AR tell.
-    same_cycle = 0;
-    for (int n = 0; n < 12; n++) begin
-      logic [11:0] addr;
-      logic [31:0] previous_value;
-      bit write_first;
-      longint write_edge;
-      addr = (n % 3 == 0) ? ADDR_CONFIG
-           : (n % 3 == 1) ? ADDR_BIAS + 12'(4 * stimulus::random_range(0, 15))
-                          : ADDR_SCALE + 12'(4 * stimulus::random_range(0, 15));
-      previous_value = registers.read(addr);
-      value = $urandom;
-      axil_access(1, addr, value, 4'hF, (n < 6) ? 0 : stimulus::random_range(0, 3),
-                  (n < 6) ? 0 : stimulus::random_range(0, 3), 1, addr, (n < 6) ? n % 3 : 0,
-                  write_resp, data, read_resp, aborted);
-      if (write_resp != RESP_OKAY || read_resp != RESP_OKAY) begin
-        fail($sformatf("write and read of %h answered %0d and %0d", addr, write_resp, read_resp));
+      // Reset the registers during a tile with voxels still flowing
+      // Every voxel here has one new parent, so voxels and coordinates move every pair time.
+      list.delete();
+      for (int n = 0; n < 60; n++) begin
+        list.push_back(stimulus::voxel_of_parent(stimulus::random_parent(), FEATURE_FULL));
       end
-      apply_write(addr, value, 4'hF);
-      write_edge = (axil_aw_edge > axil_w_edge) ? axil_aw_edge : axil_w_edge;
-      write_first = axil_ar_edge >= write_edge;
-      if (axil_ar_edge == write_edge) begin
-        same_cycle++;
+      tile = model_tile(list, weights);
+      expect_coords(tile);
+      send_voxels(list[0:list.size() - 2], 4, 8, 0);
+      wait_cycles(100);
+      accepted_before = voxel_transfers + coord_transfers;
+      note("reg reset during a tile");
+      reg_reset_pulse(REG_RESET_CYCLES);
+      wait_cycles(2 * pair_slots);
+      if (voxel_transfers + coord_transfers < accepted_before + 2) begin
+        fail("core stopped taking voxels during a reg reset");
       end
-      if (data != (write_first ? registers.read(addr) : previous_value)) begin
-        fail($sformatf("read of %h with a write (AW %0d, W %0d, AR %0d) returned %h", addr,
-                       axil_aw_edge, axil_w_edge, axil_ar_edge, data));
+
+      // Access in the first reg cycle after the reset
+      axil_access(1, ADDR_CONFIG, 32'h0000_0105, 4'hF, 0, 0, 0, '0, 0, write_resp, data, read_resp,
+                  aborted);
+      if (write_resp != RESP_SLVERR) begin
+        fail($sformatf("CONFIG write right after reg reset during a tile answered %0d",
+                       write_resp));
       end
-    end
-    if (same_cycle == 0) begin
-      fail("no write and read became pending in the same cycle");
-    end
-    check_parameters("write with read");
-    response_ready_percent = 100;
+      check_parameters("reg reset during tile");
+      check_sticky("reg reset during tile");
+      expect_rows(tile, registers);
+      send_voxels(list[list.size() - 1:list.size() - 1], 0, 0, 1);
+      wait_tile("reg reset tile");
+      wait_idle("reg reset tile");
 
-    // Sticky status bits
-    load_layer(stimulus::make_layer(WEIGHT_FULL, 431), "short load");
-    check_sticky("short load");
-    csr_write(ADDR_STATUS, 32'h0, 4'hF, RESP_OKAY, "status write 0");
-    csr_write(ADDR_STATUS, 32'h2, 4'h0, RESP_OKAY, "status write without strobe");
-    csr_write(ADDR_STATUS, 32'h1, 4'h1, RESP_OKAY, "status clear other bit");
-    check_sticky("status writes that clear nothing");
-    csr_write(ADDR_STATUS, 32'h2, 4'h1, RESP_OKAY, "status clear");
-    check_sticky("status cleared");
-
-    // Refused writes during a tile and a drain
-    load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "csr load");
-    program_parameters(stimulus::make_setting(SETTING_MIXED));
-    list = stimulus::block_voxels(40, FEATURE_FULL, 0);
-    expect_tile(list, tile);
-    send_voxels(list[0:list.size() - 2], 0, 0, 0);
-    wait_cycles(40);
-    read_status(status);
-    if (status[5:4] != 2'(PHASE_TILE)) begin
-      fail($sformatf("STATUS %h during a tile", status));
-    end
-    expect_write_refused(ADDR_CONFIG, "config during tile");
-    expect_write_refused(ADDR_BIAS + 12'h020, "bias during tile");
-    expect_write_refused(ADDR_SCALE + 12'h03C, "scale during tile");
-    csr_write(ADDR_STATUS, 32'h3, 4'h1, RESP_OKAY, "status during tile");
-    feat_ready_percent = 0;
-    feat_first_valid_cycle = -1;
-    send_voxels(list[list.size() - 1:list.size() - 1], 0, 0, 1);
-    while (feat_first_valid_cycle < 0) begin
-      @(posedge core_clk);
-    end
-    read_status(status);
-    if (status[5:4] != 2'(PHASE_DRAIN)) begin
-      fail($sformatf("STATUS %h during a drain", status));
-    end
-    expect_write_refused(ADDR_CONFIG, "config during drain");
-    expect_write_refused(ADDR_BIAS, "bias during drain");
-    expect_write_refused(ADDR_SCALE + 12'h010, "scale during drain");
-    feat_ready_percent = 100;
-    wait_tile("refused writes");
-    wait_idle("refused writes");
-    check_parameters("refused writes");
-    csr_expect(ADDR_PAIR_COUNT, 32'(tile.pairs), "PAIR_COUNT");
-  endtask
-
-  // ---------------------------------------------------------------------------------------
-  // Core reset alone in each phase
-  task automatic test_reset_core();
-    voxel_list_t list;
-    tile_model tile;
-    load_and_overflow_setup("reset_core");
-
-    // Reset during a load, with a voxel waiting
-    send_weights(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), 0, 0);
-    while (weights.count == 0) begin
-      @(posedge core_clk);
-    end
-    send_voxels(stimulus::block_voxels(4, FEATURE_FULL, 0), 0, 0, 1);
-    while (weights.count < 100) begin
-      @(posedge core_clk);
-    end
-    note("core reset during a load");
-    core_reset_pulse(CORE_RESET_CYCLES);
-    voxel_queue.delete();
-    voxel_armed = 0;
-    weight_queue.delete();
-    weight_armed = 0;
-    send_weights(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), 0, 0);
-    check_after_core_reset("reset during load");
-    wait_weights("reload after reset");
-    wait_idle("reload after reset");
-    check_sticky("reset during load");
-    csr_write(ADDR_STATUS, 32'h2, 4'h1, RESP_OKAY, "clear WGT_ERR");
-    run_tile(stimulus::block_voxels(20, FEATURE_FULL, 0), 0, 0, "tile after load reset");
-    wait_idle("tile after load reset");
-
-    // Reset during a tile, next tile offered as the reset ends
-    list = stimulus::block_voxels(40, FEATURE_FULL, 0);
-    expect_tile(list, tile);
-    send_voxels(list, 0, 2, 1);
-    wait_cycles(150);
-    note("core reset during a tile");
-    core_reset_pulse(CORE_RESET_CYCLES);
-    voxel_queue.delete();
-    voxel_armed = 0;
-    list = stimulus::block_voxels(20, FEATURE_FULL, 0);
-    expect_tile(list, tile);
-    send_voxels(list, 0, 0, 1);
-    check_after_core_reset("reset during tile");
-    wait_tile("tile after tile reset");
-    wait_idle("tile after tile reset");
-    check_parameters("reset during tile");
-    check_sticky("reset during tile");
-
-    // Reset during a drain
-    list = stimulus::block_voxels(40, FEATURE_FULL, 0);
-    expect_tile(list, tile);
-    feat_ready_percent = 30;
-    feat_first_valid_cycle = -1;
-    send_voxels(list, 0, 0, 1);
-    while (feat_first_valid_cycle < 0) begin
-      @(posedge core_clk);
-    end
-    wait_cycles(60);
-    note("core reset during a drain");
-    core_reset_pulse(CORE_RESET_CYCLES);
-    feat_ready_percent = 100;
-    list = stimulus::block_voxels(20, FEATURE_FULL, 0);
-    expect_tile(list, tile);
-    send_voxels(list, 0, 0, 1);
-    check_after_core_reset("reset during drain");
-    wait_tile("tile after drain reset");
-    wait_idle("tile after drain reset");
-    check_parameters("reset during drain");
-    check_sticky("reset during drain");
-    if (core_resets != 5) begin
-      fail($sformatf("bench: %0d core resets seen, expected 5", core_resets));
-    end
-  endtask
-
-  // Read STATUS and the pair counters as a core reset ends
-  task automatic check_after_core_reset(string what);
-    logic [31:0] status;
-    read_status(status);
-    if (status[7:4] != 4'b0100) begin
-      fail($sformatf("%s: STATUS %h right after core reset, expected CLEAR in idle", what, status));
-    end
-    if (overflow_known && status[0] != overflow_expected) begin
-      fail($sformatf("%s: STATUS.OVERFLOW %0b after core reset", what, status[0]));
-    end
-    csr_expect(ADDR_PAIR_COUNT, 32'd0, {what, ", PAIR_COUNT"});
-    csr_expect(ADDR_PAIR_CYCLES, 32'd0, {what, ", PAIR_CYCLES"});
-  endtask
-
-  // Load, program and leave OVERFLOW set
-  task automatic load_and_overflow_setup(string what);
-    voxel_list_t list;
-    tile_model tile;
-    bit used [logic [31:0]];
-    power_up();
-    load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), {what, " load"});
-    program_parameters(stimulus::make_setting(SETTING_MIXED));
-    while (list.size() < TABLE_PARENTS + 1) begin
-      logic [31:0] parent;
-      parent = stimulus::random_parent();
-      if (!used.exists(parent)) begin
-        used[parent] = 1;
-        list.push_back(stimulus::voxel_of_parent(parent, FEATURE_FULL));
+      // Reset the registers in idle, then access at once
+      program_parameters(stimulus::make_setting(SETTING_ROUNDING));
+      csr_read(ADDR_PAIR_COUNT, pair_count);
+      csr_read(ADDR_PAIR_CYCLES, pair_cycles);
+      if (pair_count != 32'(tile.pairs)) begin
+        fail($sformatf("PAIR_COUNT %0d after the tile, model has %0d", pair_count, tile.pairs));
       end
-    end
-    tile = model_tile(list, weights);
-    expect_coords(tile);
-    note($sformatf("%s: overflow tile, %0d voxels", what, list.size()));
-    send_voxels(list, 0, 0, 1);
-    wait_tile_coords(what);
-    for (int waited = 0; voxel_queue.size() > 0 && waited < 20000; waited++) begin
-      @(posedge core_clk);
-    end
-    core_overflow_level = 1;
-    overflow_expected = 1;
-    wait_cycles(50);
-    check_sticky({what, " overflow"});
-    core_reset_pulse(CORE_RESET_CYCLES);
-    wait_ready({what, " overflow reset"});
-    check_sticky({what, " overflow reset"});
-  endtask
+      note("reg reset in idle");
+      reg_reset_pulse(REG_RESET_CYCLES);
+      axil_access(0, '0, '0, '0, 0, 0, 1, ADDR_SCALE + 12'h008, 0, write_resp, data, read_resp,
+                  aborted);
+      if (read_resp != RESP_OKAY || data != 32'd1) begin
+        fail($sformatf("SCALE[2] right after reg reset reads %h (%0d)", data, read_resp));
+      end
+      csr_write(ADDR_CONFIG, 32'h0000_0103, 4'hF, RESP_OKAY, "config after idle reset");
+      check_parameters("reg reset in idle");
+      csr_expect(ADDR_PAIR_COUNT, pair_count, "PAIR_COUNT across reg reset");
+      csr_expect(ADDR_PAIR_CYCLES, pair_cycles, "PAIR_CYCLES across reg reset");
+      load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "reset_reg load");
+      run_tile(stimulus::block_voxels(30, FEATURE_FULL, 0), 0, 0, "tile after idle reg reset");
+      wait_idle("tile after idle reg reset");
+      if (reg_resets != 3) begin
+        fail($sformatf("bench: %0d reg resets seen, expected 3", reg_resets));
+      end
+    endtask
 
-  // ---------------------------------------------------------------------------------------
-  // Register reset alone
-  task automatic test_reset_reg();
-    voxel_list_t list;
-    tile_model tile;
-    int accepted_before;
-    logic [31:0] pair_count;
-    logic [31:0] pair_cycles;
-    logic [1:0] write_resp;
-    logic [31:0] data;
-    logic [1:0] read_resp;
-    bit aborted;
-    power_up();
-    load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "reset_reg load");
-    load_layer(stimulus::make_layer(WEIGHT_FULL, 431), "reset_reg short load");
-    program_parameters(stimulus::make_setting(SETTING_MIXED));
-    check_sticky("before reg reset");
+    // Both resets from a random start and across clock crossings
+    static task test_reset_both();
+      int kinds [3] = '{0, 1, 2};
+      voxel_list_t list;
+      logic [31:0] status;
 
-    // Reset the registers during a tile with voxels still flowing
-    // Every voxel here has one new parent, so voxels and coordinates move every pair time.
-    list.delete();
-    for (int n = 0; n < 60; n++) begin
-      list.push_back(stimulus::voxel_of_parent(stimulus::random_parent(), FEATURE_FULL));
-    end
-    tile = model_tile(list, weights);
-    expect_coords(tile);
-    send_voxels(list[0:list.size() - 2], 4, 8, 0);
-    wait_cycles(100);
-    accepted_before = voxel_transfers + coord_transfers;
-    note("reg reset during a tile");
-    reg_reset_pulse(REG_RESET_CYCLES);
-    wait_cycles(2 * pair_slots);
-    if (voxel_transfers + coord_transfers < accepted_before + 2) begin
-      fail("core stopped taking voxels during a reg reset");
-    end
-
-    // Access in the first reg cycle after the reset
-    axil_access(1, ADDR_CONFIG, 32'h0000_0105, 4'hF, 0, 0, 0, '0, 0, write_resp, data, read_resp,
-                aborted);
-    if (write_resp != RESP_SLVERR) begin
-      fail($sformatf("CONFIG write right after reg reset during a tile answered %0d", write_resp));
-    end
-    check_parameters("reg reset during tile");
-    check_sticky("reg reset during tile");
-    expect_rows(tile, registers);
-    send_voxels(list[list.size() - 1:list.size() - 1], 0, 0, 1);
-    wait_tile("reg reset tile");
-    wait_idle("reg reset tile");
-
-    // Reset the registers in idle, then access at once
-    program_parameters(stimulus::make_setting(SETTING_ROUNDING));
-    csr_read(ADDR_PAIR_COUNT, pair_count);
-    csr_read(ADDR_PAIR_CYCLES, pair_cycles);
-    if (pair_count != 32'(tile.pairs)) begin
-      fail($sformatf("PAIR_COUNT %0d after the tile, model has %0d", pair_count, tile.pairs));
-    end
-    note("reg reset in idle");
-    reg_reset_pulse(REG_RESET_CYCLES);
-    axil_access(0, '0, '0, '0, 0, 0, 1, ADDR_SCALE + 12'h008, 0, write_resp, data, read_resp,
-                aborted);
-    if (read_resp != RESP_OKAY || data != 32'd1) begin
-      fail($sformatf("SCALE[2] right after reg reset reads %h (%0d)", data, read_resp));
-    end
-    csr_write(ADDR_CONFIG, 32'h0000_0103, 4'hF, RESP_OKAY, "config after idle reset");
-    check_parameters("reg reset in idle");
-    csr_expect(ADDR_PAIR_COUNT, pair_count, "PAIR_COUNT across reg reset");
-    csr_expect(ADDR_PAIR_CYCLES, pair_cycles, "PAIR_CYCLES across reg reset");
-    load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "reset_reg load");
-    run_tile(stimulus::block_voxels(30, FEATURE_FULL, 0), 0, 0, "tile after idle reg reset");
-    wait_idle("tile after idle reg reset");
-    if (reg_resets != 3) begin
-      fail($sformatf("bench: %0d reg resets seen, expected 3", reg_resets));
-    end
-  endtask
-
-  // ---------------------------------------------------------------------------------------
-  // Both resets from a random start and across clock crossings
-  task automatic test_reset_both();
-    int kinds [3] = '{0, 1, 2};
-    voxel_list_t list;
-    logic [31:0] status;
-
-    // Random traffic on every input before any reset
-    engine_drives = 0;
-    repeat (60) begin
-      @(negedge core_clk);
-      vox_valid = $urandom;
-      vox_last = $urandom;
-      vox_data = {$urandom, $urandom, $urandom, $urandom, $urandom};
-      wgt_tvalid = $urandom;
-      wgt_tlast = $urandom;
-      wgt_tdata = {$urandom, $urandom, $urandom, $urandom};
-      feat_ready = $urandom;
-      coord_ready = $urandom;
-      axil_awvalid = $urandom;
-      axil_awaddr = $urandom;
-      axil_wvalid = $urandom;
-      axil_wdata = $urandom;
-      axil_wstrb = $urandom;
-      axil_bready = $urandom;
-      axil_arvalid = $urandom;
-      axil_araddr = $urandom;
-      axil_rready = $urandom;
-      scan_en = $urandom;
-      scan_in = $urandom;
-    end
-    // Keep it random into the reset, then go quiet before the release
-    fork
-      both_reset_pulse();
-      begin
-        repeat (CORE_RESET_CYCLES - 2) begin
-          @(negedge core_clk);
-          vox_valid = 1'($urandom);
-          wgt_tvalid = 1'($urandom);
-          axil_awvalid = 1'($urandom);
-          axil_wvalid = 1'($urandom);
-          axil_arvalid = 1'($urandom);
-          feat_ready = 1'($urandom);
-          coord_ready = 1'($urandom);
-          scan_in = 8'($urandom);
-        end
+      // Random traffic on every input before any reset
+      engine_drives = 0;
+      repeat (60) begin
         @(negedge core_clk);
-        scan_en = 1'b0;
-        scan_in = '0;
-        vox_valid = 1'b0;
-        wgt_tvalid = 1'b0;
-        axil_awvalid = 1'b0;
-        axil_wvalid = 1'b0;
-        axil_arvalid = 1'b0;
-        axil_bready = 1'b0;
-        axil_rready = 1'b0;
+        vox_valid = $urandom;
+        vox_last = $urandom;
+        vox_data = {$urandom, $urandom, $urandom, $urandom, $urandom};
+        wgt_tvalid = $urandom;
+        wgt_tlast = $urandom;
+        wgt_tdata = {$urandom, $urandom, $urandom, $urandom};
+        feat_ready = $urandom;
+        coord_ready = $urandom;
+        axil_awvalid = $urandom;
+        axil_awaddr = $urandom;
+        axil_wvalid = $urandom;
+        axil_wdata = $urandom;
+        axil_wstrb = $urandom;
+        axil_bready = $urandom;
+        axil_arvalid = $urandom;
+        axil_araddr = $urandom;
+        axil_rready = $urandom;
+        scan_en = $urandom;
+        scan_in = $urandom;
       end
-    join
-    engine_drives = 1;
-    check_reset_outputs("random start");
-    wait_ready("random start");
-    check_parameters("random start");
-    check_sticky("random start");
-    lanes_from_id();
-    load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "random start load");
-    run_tile(stimulus::block_voxels(20, FEATURE_FULL, 0), 0, 0, "tile after random start");
-    wait_idle("tile after random start");
 
-    // Resets at each core cycle of a weight-error crossing, with register traffic running
-    for (int offset = 0; offset < 4; offset++) begin
-      foreach (kinds[k]) begin
-        crossing_reset(kinds[k], offset);
-      end
-    end
-
-    // Work after all of it
-    load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "final load");
-    program_parameters(stimulus::make_setting(SETTING_ROUNDING));
-    run_tile(stimulus::block_voxels(30, FEATURE_FULL, 0), 0, 1, "final tile");
-    wait_idle("final tile");
-    check_parameters("final");
-  endtask
-
-  task automatic lanes_from_id();
-    logic [31:0] id;
-    csr_read(ADDR_ID, id);
-    lanes = int'(id[15:8]);
-    if (id[31:16] != 16'h5CD0 || id[7:0] != 8'h01 || (lanes != 16 && lanes != 32)) begin
-      fail($sformatf("ID reads %h", id));
-      lanes = 32;
-    end
-    pair_slots = 256 / lanes;
-  endtask
-
-  // Check every control output in its reset value
-  task automatic check_reset_outputs(string what, bit core_side = 1);
-    @(negedge core_clk);
-    if (core_side && (vox_ready || wgt_tready || feat_valid || coord_valid)) begin
-      fail($sformatf("%s: core outputs not in reset (ready %0b%0b valid %0b%0b)", what, vox_ready,
-                     wgt_tready, feat_valid, coord_valid));
-    end
-    if (axil_bvalid || axil_rvalid) begin
-      fail($sformatf("%s: AXI4-Lite responses valid after reset", what));
-    end
-  endtask
-
-  // One reset during a STATUS crossing
-  // A short load sets WGT_ERR through a core pulse, and the reset lands offset core cycles
-  // after its tlast beat while CONFIG writes and STATUS reads run. Whether that pulse is seen
-  // depends on the cycle, so WGT_ERR is only required to clear afterwards.
-  task automatic crossing_reset(int kind, int offset);
-    bit traffic_stop;
-    string name;
-    name = $sformatf("%s reset %0d cycles after a short load ends",
-                     (kind == 0) ? "core" : (kind == 1) ? "reg" : "both", offset);
-    traffic_stop = 0;
-    weight_last_flag_cycle = -1;
-    send_weights(stimulus::make_layer(WEIGHT_FULL, 5 + offset), 0, 0);
-    fork
-      begin
-        while (!traffic_stop) begin
-          logic [31:0] data;
-          logic [31:0] value;
-          logic [1:0] response;
-          logic [1:0] unused;
-          bit aborted;
-          value = $urandom;
-          axil_access(1, ADDR_CONFIG, value, 4'hF, 0, 0, 0, '0, 0, response, data, unused,
-                      aborted);
-          if (!aborted && response != RESP_OKAY) begin
-            fail($sformatf("%s: CONFIG write outside a tile answered %0d", name, response));
+      // Keep it random into the reset, then go quiet before the release
+      // Drop scan_en first, because a shift edge in place of a reset edge would leave
+      // random state behind.
+      @(negedge core_clk);
+      scan_en = 1'b0;
+      fork
+        both_reset_pulse();
+        begin
+          repeat (CORE_RESET_CYCLES - 2) begin
+            @(negedge core_clk);
+            vox_valid = 1'($urandom);
+            wgt_tvalid = 1'($urandom);
+            axil_awvalid = 1'($urandom);
+            axil_wvalid = 1'($urandom);
+            axil_arvalid = 1'($urandom);
+            feat_ready = 1'($urandom);
+            coord_ready = 1'($urandom);
+            scan_in = 8'($urandom);
           end
-          if (!aborted && response == RESP_OKAY) begin
-            apply_write(ADDR_CONFIG, value, 4'hF);
-          end
-          axil_access(0, '0, '0, '0, 0, 0, 1, ADDR_STATUS, 0, unused, data, response, aborted);
-          if (!aborted && response != RESP_OKAY) begin
-            fail($sformatf("%s: STATUS read answered %0d", name, response));
-          end
-          while (!reg_rst_n) begin
-            @(posedge reg_clk);
-          end
+          @(negedge core_clk);
+          scan_in = '0;
+          vox_valid = 1'b0;
+          wgt_tvalid = 1'b0;
+          axil_awvalid = 1'b0;
+          axil_wvalid = 1'b0;
+          axil_arvalid = 1'b0;
+          axil_bready = 1'b0;
+          axil_rready = 1'b0;
+        end
+      join
+      engine_drives = 1;
+      check_reset_outputs("random start");
+      wait_ready("random start");
+      check_parameters("random start");
+      check_sticky("random start");
+      lanes_from_id();
+      load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "random start load");
+      run_tile(stimulus::block_voxels(20, FEATURE_FULL, 0), 0, 0, "tile after random start");
+      wait_idle("tile after random start");
+
+      // Resets at each core cycle of a weight-error crossing, with register traffic running
+      for (int offset = 0; offset < 4; offset++) begin
+        foreach (kinds[k]) begin
+          crossing_reset(kinds[k], offset);
         end
       end
-      begin
-        while (weight_last_flag_cycle < 0) begin
-          @(posedge core_clk);
-        end
-        repeat (offset) @(posedge core_clk);
-        #0.1;
-        if (kind != 1) begin
-          core_rst_n = 1'b0;
-        end
-        if (kind != 0) begin
-          reg_rst_n = 1'b0;
-        end
-        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
-        #0.1;
-        core_rst_n = 1'b1;
-        reg_rst_n = 1'b1;
-        weight_error_known = (kind == 2);
-        weights.forget();
-        repeat (4) @(posedge core_clk);
-        traffic_stop = 1;
+
+      // Work after all of it
+      load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "final load");
+      program_parameters(stimulus::make_setting(SETTING_ROUNDING));
+      run_tile(stimulus::block_voxels(30, FEATURE_FULL, 0), 0, 1, "final tile");
+      wait_idle("final tile");
+      check_parameters("final");
+    endtask
+
+    static task lanes_from_id();
+      logic [31:0] id;
+      csr_read(ADDR_ID, id);
+      lanes = int'(id[15:8]);
+      if (id[31:16] != 16'h5CD0 || id[7:0] != 8'h01 || (lanes != 16 && lanes != 32)) begin
+        fail($sformatf("ID reads %h", id));
+        lanes = 32;
       end
-    join
-    note(name);
-    check_reset_outputs(name, kind != 1);
-    wait_ready(name);
-    wait_idle(name);
-    check_parameters(name);
-    read_status_clear(name);
-  endtask
+      pair_slots = 256 / lanes;
+    endtask
 
-  // Clear whatever the crossing left in STATUS and expect it gone
-  task automatic read_status_clear(string what);
-    csr_write(ADDR_STATUS, 32'h3, 4'h1, RESP_OKAY, what);
-    check_sticky({what, ", cleared"});
-  endtask
+    // Check every control output in its reset value
+    static task check_reset_outputs(string what, bit core_side = 1);
+      @(negedge core_clk);
+      if (core_side && (vox_ready || wgt_tready || feat_valid || coord_valid)) begin
+        fail($sformatf("%s: core outputs not in reset (ready %0b%0b valid %0b%0b)", what, vox_ready,
+                       wgt_tready, feat_valid, coord_valid));
+      end
+      if (axil_bvalid || axil_rvalid) begin
+        fail($sformatf("%s: AXI4-Lite responses valid after reset", what));
+      end
+    endtask
 
-  // ---------------------------------------------------------------------------------------
+    // One reset during a STATUS crossing
+    // A short load sets WGT_ERR through a core pulse, and the reset lands offset core cycles
+    // after its tlast beat while CONFIG writes and STATUS reads run. Whether that pulse is seen
+    // depends on the cycle, so WGT_ERR is only required to clear afterwards.
+    static task crossing_reset(int kind, int offset);
+      bit traffic_stop;
+      string name;
+      name = $sformatf("%s reset %0d cycles after a short load ends",
+                       (kind == 0) ? "core" : (kind == 1) ? "reg" : "both", offset);
+      traffic_stop = 0;
+      weight_last_flag_cycle = -1;
+      send_weights(stimulus::make_layer(WEIGHT_FULL, 5 + offset), 0, 0);
+      fork
+        begin
+          while (!traffic_stop) begin
+            logic [31:0] data;
+            logic [31:0] value;
+            logic [1:0] response;
+            logic [1:0] unused;
+            bit aborted;
+            value = $urandom;
+            axil_access(1, ADDR_CONFIG, value, 4'hF, 0, 0, 0, '0, 0, response, data, unused,
+                        aborted);
+            if (!aborted && response != RESP_OKAY) begin
+              fail($sformatf("%s: CONFIG write outside a tile answered %0d", name, response));
+            end
+            if (!aborted && response == RESP_OKAY) begin
+              apply_write(ADDR_CONFIG, value, 4'hF);
+            end
+            axil_access(0, '0, '0, '0, 0, 0, 1, ADDR_STATUS, 0, unused, data, response, aborted);
+            if (!aborted && response != RESP_OKAY) begin
+              fail($sformatf("%s: STATUS read answered %0d", name, response));
+            end
+            while (!reg_rst_n) begin
+              @(posedge reg_clk);
+            end
+          end
+        end
+        begin
+          while (weight_last_flag_cycle < 0) begin
+            @(posedge core_clk);
+          end
+          repeat (offset) @(posedge core_clk);
+          #0.1;
+          if (kind != 1) begin
+            core_rst_n = 1'b0;
+          end
+          if (kind != 0) begin
+            reg_rst_n = 1'b0;
+          end
+          repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+          #0.1;
+          core_rst_n = 1'b1;
+          reg_rst_n = 1'b1;
+          weight_error_known = (kind == 2);
+          weights.forget();
+          repeat (4) @(posedge core_clk);
+          traffic_stop = 1;
+        end
+      join
+      note(name);
+      check_reset_outputs(name, kind != 1);
+      wait_ready(name);
+      wait_idle(name);
+      check_parameters(name);
+      read_status_clear(name);
+    endtask
+
+    // Clear whatever the crossing left in STATUS and expect it gone
+    static task read_status_clear(string what);
+      csr_write(ADDR_STATUS, 32'h3, 4'h1, RESP_OKAY, what);
+      check_sticky({what, ", cleared"});
+    endtask
+  endclass
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     note($sformatf("seed %0d, core period %.3f ns", seed, period_ns));
     case (test_name)
-      "workload": test_workload();
-      "basic": test_basic();
-      "backpressure": test_backpressure();
-      "hash": test_hash();
-      "streams": test_streams();
-      "pairs": test_pairs();
-      "csr": test_csr();
-      "reset_core": test_reset_core();
-      "reset_reg": test_reset_reg();
-      "reset_both": test_reset_both();
+      "workload": sequences::test_workload();
+      "basic": sequences::test_basic();
+      "backpressure": sequences::test_backpressure();
+      "hash": sequences::test_hash();
+      "streams": sequences::test_streams();
+      "pairs": sequences::test_pairs();
+      "csr": sequences::test_csr();
+      "reset_core": sequences::test_reset_core();
+      "reset_reg": sequences::test_reset_reg();
+      "reset_both": sequences::test_reset_both();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    wait_cycles(20);
+    sequences::wait_cycles(20);
     if (voxel_queue.size() != 0 || weight_queue.size() != 0 || row_queue.size() != 0
         || coord_queue.size() != 0) begin
       fail("beats left over at the end of the run");
