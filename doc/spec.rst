@@ -171,7 +171,7 @@ Pipeline depth
 --------------
 
 The pipeline depth *D* is the number of cycles from the weight read of a slot to its
-accumulate cycle. **D = 5 is the RTL's figure.** It is stated here only, and every other
+accumulate cycle. **D = 6 is the RTL's figure.** It is stated here only, and every other
 rule in this document refers to *D*.
 
 .. list-table::
@@ -189,19 +189,25 @@ rule in this document refers to *D*.
      - Weight words and feature bytes are registered
    * - 2
      - Multiply
-     - 32 signed 8x8 products
+     - Partial products and the four 4x4 sub-array reductions of each lane, kept as a
+       carry-save pair
    * - 3
-     - Tree stage 1
-     - First compression levels of each 16-input dot product
+     - Lane final add
+     - The split final adder of each lane gives its 16-bit product
    * - 4
-     - Tree stage 2 and final add
-     - Last compression levels and the 20-bit final adder
+     - Tree
+     - Column compression of each 16-input dot product to a carry-save pair
    * - 5
+     - Dot product add
+     - The 20-bit final adder of each dot product
+   * - 6
      - Accumulate
      - 32-bit add with the same-parent bypass select into the row register
 
-A 16-input tree with its final adder takes about 1,100 ps at RVT, so it is split over two
-stages. Every stage keeps slack for the later swap toward RVT.
+A 16-input tree with its final adder takes about 1,100 ps at RVT, and a 20-bit
+carry-propagate add alone about 400 ps in this kit, so the lane product, the tree and
+the dot-product add each take a stage. Every stage keeps slack for the later swap toward
+RVT.
 
 Accumulator
 -----------
@@ -213,8 +219,11 @@ register.
 The next pair's row is read from all four partial-sum SRAMs in accumulate slot -1. In slot
 0 every channel loads its base value, which is zero for a first pair, the row register
 itself when the index equals the previous pair's, and the SRAM data otherwise. Channels
-2\ *k* and 2\ *k* + 1 add their dot products in slot *k*, so channels 0 and 1 add theirs
-to the base in slot 0. Additions wrap in two's complement.
+2\ *k* and 2\ *k* + 1 add their dot products in slot *k*, except channels 0 and 1,
+which take their base in slot 0 and add their dot products in slot 1 from a register.
+This keeps the path from the SRAM's read data through the base select and a 32-bit add
+out of one cycle, and changes no read, write or bypass. The slot -1 read is made only
+when the base comes from the SRAM. Additions wrap in two's complement.
 
 The finished row is written back to all four SRAMs in slot 0 of the following pair.
 Whether a pair follows is decided in accumulate slot 7, and a pair already in the MAC
