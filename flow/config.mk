@@ -9,7 +9,9 @@ export DESIGN_NICKNAME = scd
 export PLATFORM = asap7
 
 export VERILOG_FILES = $(sort $(wildcard $(SCD_ROOT)/rtl/*.sv))
-export SDC_FILE = $(SCD_ROOT)/constraints/func.sdc
+# The flow repairs against the functional timing with scan_en left free, so that the shift
+# paths get hold repair. Sign-off's modes add their case analysis on top.
+export SDC_FILE = $(SCD_ROOT)/constraints/scd.sdc
 
 # Macros
 export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeram_256x128.lef \
@@ -58,12 +60,29 @@ export POST_DETAIL_PLACE_TCL = $(SCD_FLOW)/global_connect.tcl
 export SCD_SCAN_CHAINS = 8
 export SCD_REG_CHAINS = 1
 
+# Clock tree
+# Repair waits for the post-tree hook, which hangs the SRAMs on the register tree, delays the
+# reg_clk root and reads the constraints again so that the port budgets follow the tree.
+export PRE_CTS_TCL = $(SCD_FLOW)/clock_tree_pre.tcl
+export POST_CTS_TCL = $(SCD_FLOW)/clock_tree_post.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export SKIP_CTS_REPAIR_TIMING = 1
+export SCD_FLOW_SDC = $(SCD_ROOT)/constraints/scd.sdc
+export SCD_ROOT_DELAY_CELL = BUFx4_ASAP7_75t_R
+
+# Repair margins (ps)
+# Hold keeps 10 ps because hold inside the macro reads a few ps worse once a top times it flat.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(SCD_FLOW)/global_connect.tcl
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(SCD_FLOW)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(SCD_FLOW)/final_timing.tcl
 
 # Run
 export NUM_CORES = 8

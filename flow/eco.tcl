@@ -1,0 +1,103 @@
+# Routed database repair
+
+source $::env(SCD_FLOW_OBJECTS)/vars.tcl
+source $::env(PLATFORM_TCL)
+set results $::env(SCD_FLOW_RESULTS)
+set eco_results $::env(SCD_ECO_RESULTS)
+set eco_reports $::env(SCD_ECO_REPORTS)
+
+# Load the routed database with its extraction at both corners
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $results/6_final.odb
+read_sdc $results/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(SCD_ROOT)/flow/layer_rc.tcl
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/6_final.spef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc report_state {label} {
+    puts "eco: $label"
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -violators -max_count 5
+}
+report_state "before repair"
+
+# Record every instance, so that only new and changed cells move and get new wires
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair slew, capacitance, setup and hold on the routed parasitics
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_design -slew_margin 0 -cap_margin 0
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Legalize with the unchanged cells locked
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
+        lappend changed $inst
+    }
+}
+utl::info FLW 801 "[llength $changed] cells are new, resized or moved."
+
+# Take the wires off every net on a changed cell and route them again
+set nets [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set nets [$net getName] $net
+    }
+}
+foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 802 "Rerouting [dict size $nets] nets."
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $eco_reports/6_0_eco_drc.rpt -verbose 1
+
+# Fill and tie the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Write the repaired database as the fill stage of the ECO variant
+write_db $eco_results/6_1_fill.odb
+write_sdc -no_timestamp $eco_results/6_1_fill.sdc
+report_state "after repair, on the estimate of the changed nets"

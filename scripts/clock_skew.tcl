@@ -1,0 +1,105 @@
+# Clock tree balance check
+
+source $::env(SCD_FLOW_OBJECTS)/vars.tcl
+source $::env(PLATFORM_TCL)
+set database $::env(SCD_ODB)
+set core_period 943.0
+set limit [expr {[info exists ::env(SCD_SKEW_LIMIT)] ? $::env(SCD_SKEW_LIMIT) : 0.05 * $core_period}]
+set failures 0
+
+# Load the three corners
+set corners {slow typical fast}
+define_corners {*}$corners
+foreach corner $corners files [list $::env(SLOW_LIB_FILES) \
+        [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] $::env(FAST_LIB_FILES)] {
+    foreach lib $files {
+        read_liberty -corner $corner $lib
+    }
+}
+puts "clock_skew: reading $database"
+read_db $database
+
+# Take routed parasitics where they exist, and the flow's estimate otherwise
+if {[info exists ::env(SCD_SPEF)] && $::env(SCD_SPEF) ne ""} {
+    foreach corner $corners {
+        read_spef -corner $corner $::env(SCD_SPEF)
+    }
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
+set ::clock_tree_built 1
+read_sdc $::env(SCD_ROOT)/constraints/func.sdc
+
+# Register clock pins at the far end of every port path
+# scan_en is left out because it reaches every flop and is held by case analysis here.
+proc port_registers {} {
+    set clock_pin {}
+    foreach pin [all_registers -clock_pins] {
+        dict set clock_pin [get_full_name [get_cells -of_objects $pin]] $pin
+    }
+    set pins [list]
+    foreach port [get_ports -filter "direction == input"] {
+        if {[get_full_name $port] in {core_clk reg_clk scan_en}} continue
+        lappend pins {*}[all_fanout -from $port -endpoints_only -flat]
+    }
+    foreach port [get_ports -filter "direction == output"] {
+        lappend pins {*}[all_fanin -to $port -startpoints_only -flat]
+    }
+    set found {}
+    foreach pin $pins {
+        if {[llength [get_ports -quiet [get_full_name $pin]]] > 0} continue
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $clock_pin $name]} {
+            dict set found $name [dict get $clock_pin $name]
+        }
+    }
+    return [dict values $found]
+}
+
+# Insertion of each port register's clock at every corner (ps), as the SDC helper measures it
+set arrivals {}
+foreach pin [port_registers] {
+    set vertex [lindex [$pin vertices] 0]
+    dict for {clock corner_times} [::clock_arrival::at_vertex $vertex rise] {
+        dict for {corner time} $corner_times {
+            dict lappend arrivals $clock $corner [expr {$time * 1e12}]
+        }
+    }
+}
+
+# Compare the tree means and the port registers at each corner
+set periods [dict create core_clk $core_period reg_clk [expr {2 * $core_period}]]
+puts [format "clock_skew: %-8s %10s %10s %10s %8s" corner core_clk reg_clk difference limit]
+foreach corner $corners {
+    set core [mean_clock_arrival core_clk $corner]
+    set register [mean_clock_arrival reg_clk $corner]
+    set difference [expr {$core - $register}]
+    set verdict [expr {abs($difference) <= $limit ? "pass" : "FAIL"}]
+    puts [format "clock_skew: %-8s %10.1f %10.1f %10.1f %8.1f %s" $corner $core $register $difference $limit $verdict]
+    if {$verdict eq "FAIL"} { incr failures }
+
+    foreach clock {core_clk reg_clk} mean [list $core $register] {
+        if {![dict exists $arrivals $clock $corner]} {
+            puts "clock_skew: FAIL $clock has no port registers at $corner"
+            incr failures
+            continue
+        }
+        set times [dict get $arrivals $clock $corner]
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        set offset [expr {max($high - $mean, $mean - $low)}]
+        set port_limit [expr {max(0.05 * [dict get $periods $clock], 30.0)}]
+        set verdict [expr {$offset <= $port_limit ? "pass" : "FAIL"}]
+        puts [format "clock_skew: %-8s %-8s %4d port registers, insertion %.1f to %.1f, skew %.1f, %.1f from the mean (limit %.1f) %s" \
+            $corner $clock [llength $times] $low $high [expr {$high - $low}] $offset $port_limit $verdict]
+        if {$verdict eq "FAIL"} { incr failures }
+    }
+}
+
+if {$failures > 0} {
+    puts "clock_skew: FAIL, $failures checks out of limit"
+    exit 1
+}
+puts "clock_skew: PASS"
