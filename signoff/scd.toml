@@ -1,4 +1,4 @@
-include = "signoff/scd.limits.toml"
+include = ["signoff/scd.limits.toml", "signoff/scd_power.toml"]
 design = "design.json"
 patience = 4
 related_clocks = [["core_clk", "reg_clk"]]
