@@ -10,9 +10,9 @@ SIGNOFF_JOBS ?= 8
 # Run the continuous-integration checks
 ci: ci-function ci-place ci-early
 
-# Check the lock, the design description, the testbench and its mutants
+# Check the lock, the design description, the testbench, its coverage and its mutants
 ci-function:
-	signoff run signoff/scd.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-function
+	signoff run signoff/scd.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-function
 
 # Check the constraints and taps of the placed database
 ci-early: place

@@ -33,7 +33,7 @@
     "files": ["model/scd_model.sv", "tb/scd_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=basic", "+test=backpressure", "+test=hash",
                  "+test=streams", "+test=pairs", "+test=csr", "+test=reset_core",

@@ -25,7 +25,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [get_ports *]
+# Name the signal ports only, because the supply ports that the grid adds have no timing node
+# and a load on them crashes the timer once its graph is built.
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

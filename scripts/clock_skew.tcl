@@ -33,29 +33,49 @@ set ::clock_tree_built 1
 read_sdc $::env(SCD_ROOT)/constraints/func.sdc
 
 # Register clock pins at the far end of every port path
-# scan_en is left out because it reaches every flop and is held by case analysis here.
+# The search follows gates from each port to the first registers, forward from inputs and
+# backward from outputs. The database escapes the brackets in instance names and the timer
+# does not. scan_en is left out because it reaches every flop and is held by case
+# analysis here.
 proc port_registers {} {
     set clock_pin {}
     foreach pin [all_registers -clock_pins] {
         dict set clock_pin [get_full_name [get_cells -of_objects $pin]] $pin
     }
-    set pins [list]
-    foreach port [get_ports -filter "direction == input"] {
-        if {[get_full_name $port] in {core_clk reg_clk scan_en}} continue
-        lappend pins {*}[all_fanout -from $port -endpoints_only -flat]
-    }
-    foreach port [get_ports -filter "direction == output"] {
-        lappend pins {*}[all_fanin -to $port -startpoints_only -flat]
-    }
+    set block [ord::get_db_block]
     set found {}
-    foreach pin $pins {
-        if {[llength [get_ports -quiet [get_full_name $pin]]] > 0} continue
-        set name [get_full_name [get_cells -of_objects $pin]]
-        if {[dict exists $clock_pin $name]} {
-            dict set found $name [dict get $clock_pin $name]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$bterm getName] in {scan_en core_clk reg_clk}} continue
+        set pending [list $net]
+        set seen {}
+        for {set depth 0} {$depth < 16 && [llength $pending] > 0} {incr depth} {
+            set next {}
+            foreach net $pending {
+                if {[dict exists $seen [$net getName]]} continue
+                dict set seen [$net getName] 1
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    set inward [expr {[$bterm getIoType] eq "INPUT"}]
+                    if {$inward != [$iterm isInputSignal]} continue
+                    set name [string map {\\ {}} [$inst getName]]
+                    if {[dict exists $clock_pin $name]} {
+                        dict set found $name 1
+                        continue
+                    }
+                    foreach other [$inst getITerms] {
+                        if {[$other getNet] eq "NULL" || [[$other getMTerm] getSigType] in {POWER GROUND}} continue
+                        if {($inward && [$other isOutputSignal]) || (!$inward && [$other isInputSignal])} {
+                            lappend next [$other getNet]
+                        }
+                    }
+                }
+            }
+            set pending $next
         }
     }
-    return [dict values $found]
+    return [lmap name [dict keys $found] { dict get $clock_pin $name }]
 }
 
 # Insertion of each port register's clock at every corner (ps), as the SDC helper measures it
@@ -64,7 +84,7 @@ foreach pin [port_registers] {
     set vertex [lindex [$pin vertices] 0]
     dict for {clock corner_times} [::clock_arrival::at_vertex $vertex rise] {
         dict for {corner time} $corner_times {
-            dict lappend arrivals $clock $corner [expr {$time * 1e12}]
+            dict lappend arrivals [list $clock $corner] [expr {$time * 1e12}]
         }
     }
 }
@@ -81,12 +101,12 @@ foreach corner $corners {
     if {$verdict eq "FAIL"} { incr failures }
 
     foreach clock {core_clk reg_clk} mean [list $core $register] {
-        if {![dict exists $arrivals $clock $corner]} {
+        if {![dict exists $arrivals [list $clock $corner]]} {
             puts "clock_skew: FAIL $clock has no port registers at $corner"
             incr failures
             continue
         }
-        set times [dict get $arrivals $clock $corner]
+        set times [dict get $arrivals [list $clock $corner]]
         set low [tcl::mathfunc::min {*}$times]
         set high [tcl::mathfunc::max {*}$times]
         set offset [expr {max($high - $mean, $mean - $low)}]

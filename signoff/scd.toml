@@ -43,3 +43,4 @@ reason = "asynchronous reset pins, each synchronized on assertion and release by
 [power]
 mode = "func"
 workload = "test=workload"
+

@@ -192,10 +192,12 @@ module scd_tb;
   localparam int FEATURE_RELU = 0;
   localparam int FEATURE_FULL = 1;
   localparam int FEATURE_EXTREME = 2;
+  localparam int FEATURE_SMALL = 3;
 
   localparam int WEIGHT_NORMAL = 0;
   localparam int WEIGHT_FULL = 1;
   localparam int WEIGHT_EXTREME = 2;
+  localparam int WEIGHT_SMALL = 3;
 
   // Pick a parameter set
   localparam int SETTING_PLAIN = 0;
@@ -227,6 +229,7 @@ module scd_tb;
         case (style)
           FEATURE_RELU: feature[8 * i +: 8] = chance(35) ? 8'd0 : 8'(random_range(1, 100));
           FEATURE_EXTREME: feature[8 * i +: 8] = chance(50) ? 8'h80 : 8'h7F;
+          FEATURE_SMALL: feature[8 * i +: 8] = 8'(random_range(-3, 3));
           default: feature[8 * i +: 8] = 8'($urandom);
         endcase
       end
@@ -240,6 +243,7 @@ module scd_tb;
           WEIGHT_NORMAL: beat[8 * i +: 8] = 8'(random_range(-12, 12) + random_range(-12, 12)
                                               + random_range(-12, 12) + random_range(-12, 12));
           WEIGHT_EXTREME: beat[8 * i +: 8] = chance(50) ? 8'h80 : 8'h7F;
+          WEIGHT_SMALL: beat[8 * i +: 8] = 8'(random_range(-3, 3));
           default: beat[8 * i +: 8] = 8'($urandom);
         endcase
       end
@@ -298,6 +302,22 @@ module scd_tb;
             end
           end
         end
+      end
+      return list;
+    endfunction
+
+    // All 27 voxels that feed one parent, in random order
+    static function voxel_list_t around_parent(int style);
+      voxel_list_t list;
+      int x;
+      int y;
+      int z;
+      x = 2 * random_range(1, 2046);
+      y = 2 * random_range(1, 2046);
+      z = 2 * random_range(1, 126);
+      for (int n = 0; n < OFFSETS; n++) begin
+        list.insert(random_range(0, list.size()),
+                    voxel_at(x + n % 3 - 1, y + (n / 3) % 3 - 1, z + n / 9 - 1, style));
       end
       return list;
     endfunction
@@ -1127,6 +1147,63 @@ module scd_tb;
       expect_rows(tile, registers);
     endtask
 
+    // Pick parameters under which the tile's sums show through the drain
+    // Channels of one parity get the smallest shift that keeps every row unsaturated. Channels
+    // of the other parity get a scale of 2^shift and a bias that cancels one row's sum, so
+    // that row reads 0 exactly and any bit error in its sum is seen.
+    static function parameters sensitive_setting(tile_model tile, int parity);
+      parameters setting;
+      longint largest;
+      int shift;
+      setting = new();
+      largest = 0;
+      for (int r = 0; r < tile.rows(); r++) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          longint value;
+          value = longint'($signed(tile.sums[r][c]));
+          value = (value < 0) ? -value : value;
+          largest = (value > largest) ? value : largest;
+        end
+      end
+      shift = 0;
+      while (shift < 15 && largest + (64'd1 << shift) / 2 >= 64'd127 << shift) begin
+        shift++;
+      end
+      setting.shift = 6'(shift);
+      setting.relu = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (c % 2 == parity) begin
+          setting.bias[c] = '0;
+          setting.scale[c] = 16'd1;
+        end else begin
+          setting.bias[c] = -tile.sums[(c / 2) * tile.rows() / 8][c];
+          setting.scale[c] = 16'(1 << shift);
+        end
+      end
+      return setting;
+    endfunction
+
+    // Run a tile under parameters that expose its sums
+    static task run_exposed_tile(voxel_list_t list, int gap_low, int gap_high, string what);
+      tile_model tile;
+      logic [31:0] pair_count;
+      logic [31:0] pair_cycles;
+      if (!weights.all_known()) begin
+        fail("bench: tile started before a complete weight load");
+      end
+      tile = model_tile(list, weights);
+      program_parameters(sensitive_setting(tile, stimulus::random_range(0, 1)));
+      expect_coords(tile);
+      expect_rows(tile, registers);
+      note($sformatf("%s: %0d voxels, %0d parents, %0d pairs, shift %0d", what, list.size(),
+                     tile.rows(), tile.pairs, registers.shift));
+      voxel_first_cycle = -1;
+      feat_first_valid_cycle = -1;
+      send_voxels(list, gap_low, gap_high, 1);
+      wait_tile(what);
+      check_pair_counters(tile, what, pair_count, pair_cycles);
+    endtask
+
     // Wait until every expected beat has left
     static task wait_tile(string what);
       for (int waited = 0; row_queue.size() > 0 || coord_queue.size() > 0 || voxel_queue.size() > 0;
@@ -1309,6 +1386,19 @@ module scd_tb;
       end
       check_sticky("basic");
 
+      // Expose the sums of small, full-range and extreme tiles
+      // Small operands keep every sum within INT8, so each row and channel is checked exactly.
+      load_layer(stimulus::make_layer(WEIGHT_SMALL, WEIGHT_BEATS), "basic small load");
+      run_exposed_tile(stimulus::block_voxels(40, FEATURE_SMALL, 0), 0, 2, "exposed small tile");
+      wait_idle("basic exposed");
+      load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "basic full load");
+      run_exposed_tile(stimulus::around_parent(FEATURE_FULL), 0, 1, "all 27 offsets of a parent");
+      run_exposed_tile(stimulus::block_voxels(30, FEATURE_FULL, 0), 0, 2, "exposed full tile");
+      wait_idle("basic exposed");
+      load_layer(stimulus::make_layer(WEIGHT_EXTREME, WEIGHT_BEATS), "basic extreme load");
+      run_exposed_tile(stimulus::around_parent(FEATURE_EXTREME), 0, 0, "extreme tile");
+      wait_idle("basic exposed");
+
       // Demand that the drain corners were reached
       note($sformatf("drain: %0d values, ties %0d/%0d, saturated %0d/%0d, ReLU clamps %0d",
                      drain.values, drain.ties_positive, drain.ties_negative, drain.saturated_high,
@@ -1356,8 +1446,8 @@ module scd_tb;
         wait_weights("backpressure reload");
         wait_idle("backpressure reload");
         list = stimulus::block_voxels(stimulus::random_range(20, 50), FEATURE_FULL, 0);
-        run_tile(list, 0, 4, $sformatf("backpressure tile %0d (feat %0d%%, coord %0d%%)", t,
-                                       feat_ready_percent, coord_ready_percent));
+        run_exposed_tile(list, 0, 4, $sformatf("backpressure tile %0d (feat %0d%%, coord %0d%%)", t,
+                         feat_ready_percent, coord_ready_percent));
         wait_idle("backpressure");
       end
       note($sformatf("stalls: %0d feature, %0d coordinate", feat_stalls, coord_stalls));
@@ -1436,26 +1526,39 @@ module scd_tb;
           || tile.first_probe_misses == 0) begin
         fail("bench: long-run tile missed its lookup corners");
       end
-      run_tile(list, 0, 0, "long-run tile");
+      run_exposed_tile(list, 0, 0, "long-run tile");
       wait_idle("long-run tile");
 
-      // Fill one bank pair with 256 parents
+      // Fill one bank pair with 256 parents, look half of them up again, then add a 257th
       list.delete();
       used.delete();
-      while (list.size() < TABLE_PARENTS + 8) begin
+      keys.delete();
+      while (keys.size() < TABLE_PARENTS + 8) begin
         parent = stimulus::random_parent();
         if (((first_bank(parent) == 0 && second_bank(parent) == 1)
              || (first_bank(parent) == 1 && second_bank(parent) == 0))
-                 && !used.exists(parent)) begin
+            && !used.exists(parent)) begin
           used[parent] = 1;
-          list.push_back(stimulus::voxel_of_parent(parent, FEATURE_FULL));
+          keys.push_back(parent);
         end
       end
+      for (int n = 0; n < TABLE_PARENTS; n++) begin
+        list.push_back(stimulus::voxel_of_parent(keys[n], FEATURE_FULL));
+      end
+      for (int n = 0; n < TABLE_PARENTS / 2; n++) begin
+        list.push_back(stimulus::voxel_of_parent(keys[stimulus::random_range(0, TABLE_PARENTS - 1)],
+                                                 FEATURE_FULL));
+      end
+      for (int n = TABLE_PARENTS; n < keys.size(); n++) begin
+        list.push_back(stimulus::voxel_of_parent(keys[n], FEATURE_FULL));
+      end
       tile = model_tile(list, weights);
-      if (!tile.overflow || tile.rows() != TABLE_PARENTS || tile.voxels != TABLE_PARENTS + 1) begin
+      if (!tile.overflow || tile.rows() != TABLE_PARENTS
+          || tile.voxels != list.size() - keys.size() + TABLE_PARENTS + 1) begin
         fail("bench: overflow tile did not overflow at the 257th parent");
       end
-      note("overflow tile: 256 parents in banks 0 and 1, then a 257th");
+      note($sformatf("overflow tile: 256 parents in banks 0 and 1, 128 of them again, longest %s",
+                     $sformatf("lookup %0d probes, then a 257th", tile.longest_probe)));
       expect_coords(tile);
       send_voxels(list, 0, 0, 0);
       wait_tile_coords("overflow tile");
@@ -1475,7 +1578,7 @@ module scd_tb;
       overflow_expected = 1;
       note($sformatf("overflow: voxel stream stalled after %0d of %0d voxels", list.size()
                      - voxel_queue.size(), list.size()));
-      if (voxel_queue.size() > list.size() - TABLE_PARENTS - 1) begin
+      if (voxel_queue.size() > keys.size() - TABLE_PARENTS - 1) begin
         fail("257th voxel not taken");
       end
       if (voxel_queue.size() == 0) begin
@@ -1501,7 +1604,7 @@ module scd_tb;
       csr_write(ADDR_STATUS, 32'h1, 4'h1, RESP_OKAY, "clear overflow");
       check_sticky("overflow cleared");
       list = stimulus::block_voxels(40, FEATURE_FULL, 0);
-      run_tile(list, 0, 1, "tile after overflow");
+      run_exposed_tile(list, 0, 1, "tile after overflow");
       wait_idle("after overflow");
       check_parameters("after overflow");
     endtask
@@ -1715,7 +1818,7 @@ module scd_tb;
       end
       csr_write(ADDR_STATUS, 32'h2, 4'h1, RESP_OKAY, "clear WGT_ERR");
       load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "reload after cut");
-      run_tile(stimulus::block_voxels(20, FEATURE_FULL, 0), 0, 2, "tile after cut load");
+      run_exposed_tile(stimulus::block_voxels(20, FEATURE_FULL, 0), 0, 2, "tile after cut load");
       wait_idle("tile after cut load");
       check_sticky("after reload");
     endtask
@@ -1792,8 +1895,8 @@ module scd_tb;
       if (weight_error_expected != error) begin
         fail("bench: weight error reference wrong");
       end
-      run_tile(stimulus::block_voxels(24, FEATURE_FULL, 0), 0, 0,
-               $sformatf("tile after %0d-beat load", count));
+      run_exposed_tile(stimulus::block_voxels(24, FEATURE_FULL, 0), 0, 0,
+                       $sformatf("tile after %0d-beat load", count));
       wait_idle("weight lengths");
       if (error) begin
         csr_write(ADDR_STATUS, 32'h2, 4'h1, RESP_OKAY, "clear WGT_ERR");
@@ -1815,20 +1918,17 @@ module scd_tb;
       logic [31:0] parent;
       logic [31:0] previous [2];
       int gaps [$];
-      int kinds [4];
       int fresh;
       power_up();
-      load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "pairs load");
-      program_parameters(stimulus::make_setting(SETTING_MIXED));
+      load_layer(stimulus::make_layer(WEIGHT_SMALL, WEIGHT_BEATS), "pairs load");
 
       for (int attempt = 0; attempt < 200; attempt++) begin
         list.delete();
         parents.delete();
         gaps.delete();
-        kinds = '{0, 0, 0, 0};
         for (int n = 0; n < 4; n++) begin
           parents.push_back(stimulus::random_parent());
-          list.push_back(stimulus::voxel_of_parent(parents[n], FEATURE_FULL));
+          list.push_back(stimulus::voxel_of_parent(parents[n], FEATURE_SMALL));
           gaps.push_back(2 * pair_slots);
         end
         previous[0] = parents[3];
@@ -1848,8 +1948,7 @@ module scd_tb;
                 fresh++;
               end
             endcase
-            kinds[kind]++;
-            list.push_back(stimulus::voxel_of_parent(parent, FEATURE_FULL));
+            list.push_back(stimulus::voxel_of_parent(parent, FEATURE_SMALL));
             gaps.push_back((pair_slots - 1 + gap < 0) ? 0 : pair_slots - 1 + gap);
             if (parent != previous[0]) begin
               previous[1] = previous[0];
@@ -1865,8 +1964,9 @@ module scd_tb;
       if (tile.longest_probe != 1) begin
         fail("bench: no first-probe parent set found");
       end
-      note($sformatf("pair sweep: %0d pairs, %0d same-parent pairs, %0d new parents", tile.pairs,
-                     tile.same_parent_runs, fresh));
+      note($sformatf("pair sweep: %0d pairs, %0d repeating the parent before, %0d new parents",
+                     tile.pairs, tile.same_parent_runs, fresh));
+      program_parameters(sensitive_setting(tile, 0));
       expect_coords(tile);
       expect_rows(tile, registers);
       foreach (list[n]) begin
@@ -1885,9 +1985,9 @@ module scd_tb;
       previous[0] = stimulus::random_parent();
       for (int n = 0; n < 24; n++) begin
         list.push_back(stimulus::voxel_of_parent((n < 12 || n % 2 == 0) ? parent : previous[0],
-                                                 FEATURE_FULL));
+                                                 FEATURE_SMALL));
       end
-      run_tile(list, 0, 0, "same-parent run");
+      run_exposed_tile(list, 0, 0, "same-parent run");
       wait_idle("same-parent run");
     endtask
 
@@ -2070,7 +2170,7 @@ module scd_tb;
       wait_idle("reload after reset");
       check_sticky("reset during load");
       csr_write(ADDR_STATUS, 32'h2, 4'h1, RESP_OKAY, "clear WGT_ERR");
-      run_tile(stimulus::block_voxels(20, FEATURE_FULL, 0), 0, 0, "tile after load reset");
+      run_exposed_tile(stimulus::block_voxels(20, FEATURE_FULL, 0), 0, 0, "tile after load reset");
       wait_idle("tile after load reset");
 
       // Reset during a tile, next tile offered as the reset ends
@@ -2235,8 +2335,44 @@ module scd_tb;
       load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "reset_reg load");
       run_tile(stimulus::block_voxels(30, FEATURE_FULL, 0), 0, 0, "tile after idle reg reset");
       wait_idle("tile after idle reg reset");
-      if (reg_resets != 3) begin
-        fail($sformatf("bench: %0d reg resets seen, expected 3", reg_resets));
+
+      // Offer requests through a reset, then expect them gone with it
+      note("reg reset with requests offered");
+      fork
+        reg_reset_pulse(REG_RESET_CYCLES);
+        begin
+          while (reg_rst_n) begin
+            @(negedge core_clk);
+          end
+          axil_awvalid = 1'b1;
+          axil_awaddr = ADDR_CONFIG;
+          axil_wvalid = 1'b1;
+          axil_wdata = $urandom;
+          axil_wstrb = 4'hF;
+          axil_arvalid = 1'b1;
+          axil_araddr = ADDR_BIAS;
+          axil_bready = 1'b1;
+          axil_rready = 1'b1;
+          while (!reg_rst_n) begin
+            @(negedge core_clk);
+          end
+          axil_awvalid = 1'b0;
+          axil_wvalid = 1'b0;
+          axil_arvalid = 1'b0;
+          axil_bready = 1'b0;
+          axil_rready = 1'b0;
+        end
+      join
+      repeat (8) begin
+        reg_tick();
+        if (axil_bvalid || axil_rvalid) begin
+          fail("AXI4-Lite response to a request offered during reg reset");
+        end
+      end
+      csr_write(ADDR_BIAS + 12'h004, 32'h1357_9BDF, 4'hF, RESP_OKAY, "write after reset");
+      check_parameters("requests offered during reg reset");
+      if (reg_resets != 4) begin
+        fail($sformatf("bench: %0d reg resets seen, expected 4", reg_resets));
       end
     endtask
 
@@ -2308,7 +2444,7 @@ module scd_tb;
       check_sticky("random start");
       lanes_from_id();
       load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "random start load");
-      run_tile(stimulus::block_voxels(20, FEATURE_FULL, 0), 0, 0, "tile after random start");
+      run_exposed_tile(stimulus::block_voxels(20, FEATURE_FULL, 0), 0, 0, "tile after random start");
       wait_idle("tile after random start");
 
       // Resets at each core cycle of a weight-error crossing, with register traffic running
@@ -2321,7 +2457,7 @@ module scd_tb;
       // Work after all of it
       load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "final load");
       program_parameters(stimulus::make_setting(SETTING_ROUNDING));
-      run_tile(stimulus::block_voxels(30, FEATURE_FULL, 0), 0, 1, "final tile");
+      run_exposed_tile(stimulus::block_voxels(30, FEATURE_FULL, 0), 0, 1, "final tile");
       wait_idle("final tile");
       check_parameters("final");
     endtask
