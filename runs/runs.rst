@@ -27,3 +27,12 @@ macros. A dash means that the stage was not reached.
      - \-
      - 7,276
      - ``run01_first_placement.rst``
+   * - 2
+     - Detailed placement
+     - -22.0 (all on ``scan_en``; +27.1 register to register)
+     - -3,471
+     - not run
+     - \-
+     - \-
+     - 7,735
+     - ``run02_placement.rst``
