@@ -53,9 +53,11 @@ Open:
 - Leakage recovery and the Vt mix, the scan shift simulation through every chain and the
   four-state reset simulation.
 - Mutants are not drawn yet. The run with no mutant fails `test=csr` on the RTL as Yosys
-  reads it, where a B response drops while `axil_bready` is low. An equivalent rewrite of
-  the B-channel register fails the same way on the RTL itself, so the test depends on the
-  simulator's process order and must be made robust (`signoff/pending`).
+  reads it. At a `reg_clk` edge with `axil_bready` low the B register clears, because the
+  testbench changes `axil_bready` from a class task and Verilator does not evaluate the
+  continuous assignments that depend on it again. The RTL itself passes only because it
+  reads `axil_bready` inside its clocked process. The testbench must drive the design's
+  inputs from module-level processes (`signoff/pending`).
 - The design is flat, so flat timing across a hierarchy does not apply.
 - RTL freeze has not been declared.
 
