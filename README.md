@@ -53,11 +53,12 @@ Open:
 - Leakage recovery and the Vt mix, the scan shift simulation through every chain and the
   four-state reset simulation.
 - Mutants are not drawn yet. The run with no mutant fails `test=csr` on the RTL as Yosys
-  reads it. At a `reg_clk` edge with `axil_bready` low the B register clears, because the
-  testbench changes `axil_bready` from a class task and Verilator does not evaluate the
-  continuous assignments that depend on it again. The RTL itself passes only because it
-  reads `axil_bready` inside its clocked process. The testbench must drive the design's
-  inputs from module-level processes (`signoff/pending`).
+  reads it. A monitor shows `axil_bready` low at the `reg_clk` edge at which the B register
+  clears, so the logic that depends on `axil_bready` was not evaluated again after the
+  testbench changed it. The testbench drives that input from a class task, and the same
+  netlist passes when Verilator builds it with `--public-flat-rw`. The RTL passes only
+  because it reads `axil_bready` inside its clocked process. The testbench must drive the
+  design's inputs from module-level processes (`signoff/pending`).
 - The design is flat, so flat timing across a hierarchy does not apply.
 - RTL freeze has not been declared.
 
