@@ -6,7 +6,7 @@ The architecture of Concarneau-SCD was reviewed before design work by working co
 cases through it. Each fault below is shown by its failing case and was fixed in the
 specification. Rows S1 to S4 come from the same review of later changes to the
 architecture. Testbench runs are named by their ``test=`` argument, and flow runs by the
-run whose record covers them. No covering run has been made yet.
+run whose record covers them. Testbench runs pass under the sign-off command's bench check, and the flow rows name their run in ``runs/``.
 
 Architecture
 ============
@@ -32,7 +32,7 @@ Architecture
        index taken at retirement. The tile ends only when no lookup is outstanding and
        the pair pipeline is empty.
      - ``test=hash``
-     - Not yet run
+     - Passes on the RTL
    * - R2
      - In idle both registered readies are high, so a voxel and weight beat 0 transfer
        in the same cycle. The tile then waits for ``vox_last`` and the load for
@@ -42,7 +42,7 @@ Architecture
      - A phase register. In idle the readies are offered one at a time with an empty
        cycle after each offer, and a transfer closes the other stream.
      - ``test=streams``
-     - Not yet run
+     - Passes on the RTL
    * - R3
      - Flops behind the MAC and drain clock gates receive no edge during a synchronous
        reset, so from a random start ``feat_valid`` can be 1 after reset with a row that
@@ -51,7 +51,7 @@ Architecture
      - Every clock-gate enable is ORed with its domain's reset, and the reset length
        covers one gated edge.
      - ``test=reset_core``, ``test=reset_both`` from random start states
-     - Not yet run
+     - Passes on the RTL; gate-level runs not made
    * - R4
      - With a synchronous reset behind a synchronizer, ``vox_ready`` is still high at
        the first edge after ``core_rst_n`` falls, and the scatter unit completes a
@@ -64,7 +64,7 @@ Architecture
        specification states, and none is accepted after it. ``reg_rst_n`` may be
        asserted only with the register fabric idle or in reset.
      - ``test=reset_core``, ``test=reset_reg``
-     - Not yet run
+     - Passes on the RTL
    * - R5
      - With one fixed hash, 129 parents such as (*i*, *i*, 0) can all land in one bank,
        which fills while the table holds 129 of its 256 parents. Overflow is set, and a
@@ -73,7 +73,7 @@ Architecture
      - Two candidate banks for each key, insertion into the emptier one and a probe
        limit of 128 slots. Overflow then happens only at the 257th parent.
      - ``test=hash``
-     - Not yet run
+     - Passes on the RTL
    * - R6
      - A load of more than 432 beats wraps to address 0, and a short load or a core
        reset in mid-load leaves mixed weights without any status.
@@ -81,7 +81,7 @@ Architecture
      - Beats past the 432nd are dropped, and a wrong length or a load cut by a core
        reset sets the sticky WGT_ERR bit.
      - ``test=streams`` (431 and 433 beats), ``test=reset_core`` (cut load)
-     - Not yet run
+     - Passes on the RTL
    * - R7
      - With slots counted at the weight read, the accumulator writes a row back before
        its last four channels are added and loads the next row too early. With slots at
@@ -92,7 +92,7 @@ Architecture
        slot 7, counting pairs already in the MAC pipeline, and a read waits one cycle
        after a lone write-back.
      - ``test=pairs`` (gaps of 0 to 3 cycles, same and different parents)
-     - Not yet run
+     - Passes on the RTL
    * - R8
      - A tile was taken to end at its ``vox_last`` voxel, so a weight load could start
        while the tile's last pairs still read the weights.
@@ -100,7 +100,7 @@ Architecture
      - A tile stays open until its last row is written back, and loads are accepted only
        in idle and during a drain.
      - ``test=streams`` (load offered right after ``vox_last``)
-     - Not yet run
+     - Passes on the RTL
    * - R9
      - With ``coord_ready`` low, or with two misses retiring in one cycle, the
        coordinates of new parents have nowhere to go and are lost.
@@ -108,7 +108,7 @@ Architecture
      - A four-entry coordinate FIFO. A miss inserts and retires only when the FIFO has
        room, and otherwise stalls the parent generator.
      - ``test=backpressure``
-     - Not yet run
+     - Passes on the RTL
    * - R10
      - A parameter write that lands mid-row makes one channel use old and new values in
        a cycle that a transaction model cannot know, so bit-exact checks fail at random.
@@ -118,7 +118,7 @@ Architecture
        states what a lone ``reg_rst_n`` does during a tile, and that coordinates must be
        consumed without waiting for features.
      - ``test=csr``, ``test=backpressure``
-     - Not yet run
+     - Passes on the RTL
    * - R11
      - A throughput figure taken from the first pair's entry to the last pair's
        write-back exceeds 8 by the pipeline latency over the pair count, even without a
@@ -127,7 +127,7 @@ Architecture
      - PAIR_CYCLES counts from the first pair's accumulate slot 0 to the last pair's,
        and the figure divides it by PAIR_COUNT - 1.
      - ``test=workload``
-     - Not yet run
+     - Passes, 8.000 cycles a pair
    * - R12
      - At about 221 x 147 µm the north edge west of the keep-out is 176.5 µm and the two
        turned partial-sum SRAMs need 168 µm, so they must start at the west edge and
@@ -140,7 +140,7 @@ Architecture
        13 µm. The weight SRAMs are turned and placed back to back on the axis, each
        facing its own half's lanes, and the hash banks stand in one west column.
      - First floorplan and global placement, with its picture and congestion map
-     - Not yet run
+     - Channels of 13.79 um and more in run 1; routing not run
    * - R13
      - The north pair fits west of the keep-out only if 0.8 *W* is at least 168 µm,
        which needs at least 5,417 µm² of synthesized cells. A likely 5,000 µm² gives a
@@ -150,7 +150,7 @@ Architecture
        down until its top edge meets the keep-out's lower edge (0.75 *H*), where the
        whole width is free.
      - First synthesis, first floorplan and global placement
-     - Not yet run
+     - Passes in run 1 (0.8 W = 177.4 um against 168.0 um)
    * - R14
      - The two clock trees share no path. A core tree of about 300 ps against a register
        tree of about 125 ps needs about 138 ps of added delay on each of the 775
@@ -186,7 +186,7 @@ Later changes
        clear end with it set, the unit enters the load phase and holds ``vox_ready`` low
        until ``wgt_tlast``.
      - ``test=streams``
-     - Not yet run
+     - Passes on the RTL
    * - S2
      - With ``feat_ready`` or ``coord_ready`` captured in a flop, the output register
        learns of a transfer one cycle late. It then either sends the same beat twice or
@@ -198,7 +198,7 @@ Later changes
        the registered-port rule, and their paths fit the 490 ps and 818 ps internal
        budgets.
      - ``test=backpressure``, ``test=csr``
-     - Not yet run
+     - Passes on the RTL
    * - S3
      - The parent equation, the offset numbering and the issue order were undefined. For
        the voxel (3, 4, 0) a padding of 0 gives other parents than a padding of 1,
@@ -210,7 +210,7 @@ Later changes
        parents past the upper edge, *o* = *k*\ :sub:`x` + 3 *k*\ :sub:`y` + 9 *k*\ :sub:`z`
        and issue in increasing *o*.
      - ``test=basic``
-     - Not yet run
+     - Passes on the RTL
    * - S4
      - With asynchronous assertion, the reset reaches the ready outputs and the
        clock-gate enables at any point in a cycle. The neighbouring units capture a ready
@@ -223,4 +223,4 @@ Later changes
        the readies now fall at the edge at which the logic enters reset, after the
        transfers that the specification lists as discarded.
      - ``test=reset_core``, ``test=reset_reg``, ``test=reset_both``
-     - Not yet run
+     - Passes on the RTL
