@@ -443,7 +443,6 @@ module scd_tb;
   end
 
   // Engine state
-  bit engine_drives = 1;
   bit core_checks = 0;
   bit reg_checks = 0;
   bit core_rst_now = 0;
@@ -499,6 +498,56 @@ module scd_tb;
   bit core_reset_marked = 0;
   bit reg_reset_marked = 0;
 
+  // Pin requests from the test sequences
+  // Class tasks never write a DUT input themselves, because the simulator does not evaluate
+  // again the logic behind a pin that a class method writes. Module processes apply these
+  // requests at fixed points after the clock edges instead.
+  logic core_rst_drive = 1'b1;
+  logic reg_rst_drive = 1'b1;
+  logic master_awvalid = 1'b0;
+  logic [11:0] master_awaddr = '0;
+  logic master_wvalid = 1'b0;
+  logic [31:0] master_wdata = '0;
+  logic [3:0] master_wstrb = '0;
+  logic master_bready = 1'b0;
+  logic master_arvalid = 1'b0;
+  logic [11:0] master_araddr = '0;
+  logic master_rready = 1'b0;
+  int random_traffic = 0;
+
+  // Apply reset requests just after each rising edge
+  always @(posedge core_clk) begin
+    #0.1;
+    core_rst_n = core_rst_drive;
+    reg_rst_n = reg_rst_drive;
+  end
+
+  // Apply register requests just after each falling edge, or random values before a reset
+  always @(negedge core_clk) begin
+    #0.05;
+    if (random_traffic != 0) begin
+      axil_awvalid = 1'($urandom);
+      axil_awaddr = 12'($urandom);
+      axil_wvalid = 1'($urandom);
+      axil_wdata = $urandom;
+      axil_wstrb = 4'($urandom);
+      axil_bready = 1'($urandom);
+      axil_arvalid = 1'($urandom);
+      axil_araddr = 12'($urandom);
+      axil_rready = 1'($urandom);
+    end else begin
+      axil_awvalid = master_awvalid;
+      axil_awaddr = master_awaddr;
+      axil_wvalid = master_wvalid;
+      axil_wdata = master_wdata;
+      axil_wstrb = master_wstrb;
+      axil_bready = master_bready;
+      axil_arvalid = master_arvalid;
+      axil_araddr = master_araddr;
+      axil_rready = master_rready;
+    end
+  end
+
   // Core-domain stream engine
   // Inputs change at the falling edge, and a transfer is decided there from the values that
   // the next rising edge samples, because every ready and valid output comes from a flop.
@@ -530,12 +579,16 @@ module scd_tb;
       release_count++;
     end
 
-    if (engine_drives) begin
+    if (random_traffic == 0) begin
       voxels_open_before = voxels_open;
       drive_voxels();
       drive_weights();
       monitor_features();
       monitor_coords();
+      scan_en = 1'b0;
+      scan_in = '0;
+    end else begin
+      drive_random();
     end
 
     // Check reset and idle rules
@@ -582,6 +635,22 @@ module scd_tb;
     vox_ready_before = vox_ready;
     wgt_ready_before = wgt_tready;
   end
+
+  // Drive random values on every core-domain input, scan_en only in the first mode
+  function automatic void drive_random();
+    vox_valid = 1'($urandom);
+    vox_last = 1'($urandom);
+    vox_data = {$urandom, $urandom, $urandom, $urandom, $urandom};
+    wgt_tvalid = 1'($urandom);
+    wgt_tlast = 1'($urandom);
+    wgt_tdata = {$urandom, $urandom, $urandom, $urandom};
+    feat_ready = 1'($urandom);
+    coord_ready = 1'($urandom);
+    scan_en = (random_traffic == 1) ? 1'($urandom) : 1'b0;
+    scan_in = 8'($urandom);
+    voxel_fire = 0;
+    weight_fire = 0;
+  endfunction
 
   // Drop model state when the core reset acts
   function automatic void core_reset_acted();
@@ -901,42 +970,42 @@ module scd_tb;
         end
 
         // Drive requests
-        axil_awvalid = aw_pending && tick >= aw_delay;
-        axil_awaddr = write_addr;
-        axil_wvalid = w_pending && tick >= w_delay;
-        axil_wdata = write_data;
-        axil_wstrb = write_strobe;
-        axil_arvalid = ar_pending && tick >= ar_delay;
-        axil_araddr = read_addr;
-        axil_bready = b_pending && stimulus::chance(response_ready_percent);
-        axil_rready = r_pending && stimulus::chance(response_ready_percent);
+        master_awvalid = aw_pending && tick >= aw_delay;
+        master_awaddr = write_addr;
+        master_wvalid = w_pending && tick >= w_delay;
+        master_wdata = write_data;
+        master_wstrb = write_strobe;
+        master_arvalid = ar_pending && tick >= ar_delay;
+        master_araddr = read_addr;
+        master_bready = b_pending && stimulus::chance(response_ready_percent);
+        master_rready = r_pending && stimulus::chance(response_ready_percent);
 
         // Decide transfers at the next reg_clk edge
-        if (axil_awvalid && axil_awready) begin
+        if (master_awvalid && axil_awready) begin
           aw_pending = 0;
           activity = tick;
           axil_aw_edge = reg_edges + 1;
         end
-        if (axil_wvalid && axil_wready) begin
+        if (master_wvalid && axil_wready) begin
           w_pending = 0;
           activity = tick;
           axil_w_edge = reg_edges + 1;
         end
-        if (axil_arvalid && axil_arready) begin
+        if (master_arvalid && axil_arready) begin
           ar_pending = 0;
           activity = tick;
           axil_ar_edge = reg_edges + 1;
         end
-        b_stalled = axil_bvalid && !axil_bready;
+        b_stalled = axil_bvalid && !master_bready;
         b_held = axil_bresp;
-        r_stalled = axil_rvalid && !axil_rready;
+        r_stalled = axil_rvalid && !master_rready;
         r_held = {axil_rresp, axil_rdata};
-        if (axil_bvalid && axil_bready) begin
+        if (axil_bvalid && master_bready) begin
           write_resp = axil_bresp;
           b_pending = 0;
           activity = tick;
         end
-        if (axil_rvalid && axil_rready) begin
+        if (axil_rvalid && master_rready) begin
           read_resp = axil_rresp;
           read_data = axil_rdata;
           r_pending = 0;
@@ -951,11 +1020,11 @@ module scd_tb;
           break;
         end
       end
-      axil_awvalid = 1'b0;
-      axil_wvalid = 1'b0;
-      axil_arvalid = 1'b0;
-      axil_bready = 1'b0;
-      axil_rready = 1'b0;
+      master_awvalid = 1'b0;
+      master_wvalid = 1'b0;
+      master_arvalid = 1'b0;
+      master_bready = 1'b0;
+      master_rready = 1'b0;
       if (!aborted && do_write && axil_bvalid) begin
         fail("B response repeated after its transfer");
       end
@@ -1255,31 +1324,25 @@ module scd_tb;
     // Reset pulses, driven just after a rising edge
     static task core_reset_pulse(int length);
       @(posedge core_clk);
-      #0.1;
-      core_rst_n = 1'b0;
+      core_rst_drive = 1'b0;
       repeat (length) @(posedge core_clk);
-      #0.1;
-      core_rst_n = 1'b1;
+      core_rst_drive = 1'b1;
     endtask
 
     static task reg_reset_pulse(int length);
       @(posedge reg_clk);
-      #0.1;
-      reg_rst_n = 1'b0;
+      reg_rst_drive = 1'b0;
       repeat (length) @(posedge reg_clk);
-      #0.1;
-      reg_rst_n = 1'b1;
+      reg_rst_drive = 1'b1;
     endtask
 
     static task both_reset_pulse();
       @(posedge reg_clk);
-      #0.1;
-      core_rst_n = 1'b0;
-      reg_rst_n = 1'b0;
+      core_rst_drive = 1'b0;
+      reg_rst_drive = 1'b0;
       repeat (REG_RESET_CYCLES) @(posedge reg_clk);
-      #0.1;
-      core_rst_n = 1'b1;
-      reg_rst_n = 1'b1;
+      core_rst_drive = 1'b1;
+      reg_rst_drive = 1'b1;
     endtask
 
     // Wait for the first ready after the table clear
@@ -1295,12 +1358,11 @@ module scd_tb;
 
     static task power_up();
       logic [31:0] id;
-      core_rst_n = 1'b0;
-      reg_rst_n = 1'b0;
-      wait_cycles(2 * CORE_RESET_CYCLES);
-      #0.1;
-      core_rst_n = 1'b1;
-      reg_rst_n = 1'b1;
+      core_rst_drive = 1'b0;
+      reg_rst_drive = 1'b0;
+      wait_cycles(2 * CORE_RESET_CYCLES + 1);
+      core_rst_drive = 1'b1;
+      reg_rst_drive = 1'b1;
       wait_ready("power-up");
       csr_read(ADDR_ID, id);
       lanes = int'(id[15:8]);
@@ -2344,23 +2406,23 @@ module scd_tb;
           while (reg_rst_n) begin
             @(negedge core_clk);
           end
-          axil_awvalid = 1'b1;
-          axil_awaddr = ADDR_CONFIG;
-          axil_wvalid = 1'b1;
-          axil_wdata = $urandom;
-          axil_wstrb = 4'hF;
-          axil_arvalid = 1'b1;
-          axil_araddr = ADDR_BIAS;
-          axil_bready = 1'b1;
-          axil_rready = 1'b1;
+          master_awvalid = 1'b1;
+          master_awaddr = ADDR_CONFIG;
+          master_wvalid = 1'b1;
+          master_wdata = $urandom;
+          master_wstrb = 4'hF;
+          master_arvalid = 1'b1;
+          master_araddr = ADDR_BIAS;
+          master_bready = 1'b1;
+          master_rready = 1'b1;
           while (!reg_rst_n) begin
             @(negedge core_clk);
           end
-          axil_awvalid = 1'b0;
-          axil_wvalid = 1'b0;
-          axil_arvalid = 1'b0;
-          axil_bready = 1'b0;
-          axil_rready = 1'b0;
+          master_awvalid = 1'b0;
+          master_wvalid = 1'b0;
+          master_arvalid = 1'b0;
+          master_bready = 1'b0;
+          master_rready = 1'b0;
         end
       join
       repeat (8) begin
@@ -2383,61 +2445,20 @@ module scd_tb;
       logic [31:0] status;
 
       // Random traffic on every input before any reset
-      engine_drives = 0;
-      repeat (60) begin
-        @(negedge core_clk);
-        vox_valid = $urandom;
-        vox_last = $urandom;
-        vox_data = {$urandom, $urandom, $urandom, $urandom, $urandom};
-        wgt_tvalid = $urandom;
-        wgt_tlast = $urandom;
-        wgt_tdata = {$urandom, $urandom, $urandom, $urandom};
-        feat_ready = $urandom;
-        coord_ready = $urandom;
-        axil_awvalid = $urandom;
-        axil_awaddr = $urandom;
-        axil_wvalid = $urandom;
-        axil_wdata = $urandom;
-        axil_wstrb = $urandom;
-        axil_bready = $urandom;
-        axil_arvalid = $urandom;
-        axil_araddr = $urandom;
-        axil_rready = $urandom;
-        scan_en = $urandom;
-        scan_in = $urandom;
-      end
+      random_traffic = 1;
+      wait_cycles(60);
 
       // Keep it random into the reset, then go quiet before the release
       // Drop scan_en first, because a shift edge in place of a reset edge would leave
       // random state behind.
-      @(negedge core_clk);
-      scan_en = 1'b0;
+      random_traffic = 2;
       fork
         both_reset_pulse();
         begin
-          repeat (CORE_RESET_CYCLES - 2) begin
-            @(negedge core_clk);
-            vox_valid = 1'($urandom);
-            wgt_tvalid = 1'($urandom);
-            axil_awvalid = 1'($urandom);
-            axil_wvalid = 1'($urandom);
-            axil_arvalid = 1'($urandom);
-            feat_ready = 1'($urandom);
-            coord_ready = 1'($urandom);
-            scan_in = 8'($urandom);
-          end
-          @(negedge core_clk);
-          scan_in = '0;
-          vox_valid = 1'b0;
-          wgt_tvalid = 1'b0;
-          axil_awvalid = 1'b0;
-          axil_wvalid = 1'b0;
-          axil_arvalid = 1'b0;
-          axil_bready = 1'b0;
-          axil_rready = 1'b0;
+          wait_cycles(CORE_RESET_CYCLES - 2);
+          random_traffic = 0;
         end
       join
-      engine_drives = 1;
       check_reset_outputs("random start");
       wait_ready("random start");
       check_parameters("random start");
@@ -2528,17 +2549,15 @@ module scd_tb;
             @(posedge core_clk);
           end
           repeat (offset) @(posedge core_clk);
-          #0.1;
           if (kind != 1) begin
-            core_rst_n = 1'b0;
+            core_rst_drive = 1'b0;
           end
           if (kind != 0) begin
-            reg_rst_n = 1'b0;
+            reg_rst_drive = 1'b0;
           end
           repeat (CORE_RESET_CYCLES) @(posedge core_clk);
-          #0.1;
-          core_rst_n = 1'b1;
-          reg_rst_n = 1'b1;
+          core_rst_drive = 1'b1;
+          reg_rst_drive = 1'b1;
           weight_error_known = (kind == 2);
           weights.forget();
           repeat (4) @(posedge core_clk);
