@@ -63,59 +63,96 @@ foreach entry $::sram_clock_pins {
 # Read the constraints again with the tree in place
 set ::clock_tree_built 1
 source $::env(SCD_FLOW_SDC)
+
+# Leave scan_en out of setup repair
+# scan_en changes only in shift mode at 5 ns, and against the functional clock it misses the
+# clock gates' SE pins, which sit at the top of the tree, by about 100 ps that no repair can
+# recover. Its hold checks stay, as do the shift paths through SI.
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
-# Largest difference of the tree means over the corners, with its sign
-proc tree_difference {} {
-    set worst 0.0
-    foreach corner [sta::scenes] {
-        set core [mean_clock_arrival core_clk $corner]
-        set register [mean_clock_arrival reg_clk $corner]
-        set difference [expr {$core - $register}]
+# Difference of the tree means at each corner (ps)
+proc tree_differences {} {
+    lassign [::clock_arrival::measure core_clk] name pins core
+    lassign [::clock_arrival::measure reg_clk] name pins register
+    set differences {}
+    dict for {corner time} $core {
+        set difference [expr {($time - [dict get $register $corner]) * 1e12}]
+        dict set differences $corner $difference
         utl::info FLW 604 [format "Corner %s: core_clk mean %.1f, reg_clk mean %.1f, difference %.1f" \
-            $corner $core $register $difference]
-        if {abs($difference) > abs($worst)} { set worst $difference }
+            $corner [expr {$time * 1e12}] [expr {[dict get $register $corner] * 1e12}] $difference]
     }
-    return $worst
+    return $differences
+}
+
+proc worst {differences} {
+    return [tcl::mathfunc::max {*}[lmap value [dict values $differences] { expr {abs($value)} }]]
+}
+
+# Add one buffer at the reg_clk root, ahead of the chain
+proc add_delay {} {
+    set block [ord::get_db_block]
+    set root_net [[$block findBTerm reg_clk] getNet]
+    lassign [[lindex [$root_net getBTerms] 0] getFirstPinLocation] found x y
+    set scale [expr {double([$block getDbUnitsPerMicron])}]
+    set inst [insert_buffer -buffer_cell $::env(SCD_ROOT_DELAY_CELL) -net [$root_net getName] \
+        -location [list [expr {$x / $scale}] [expr {$y / $scale + 2.0}]] \
+        -buffer_name reg_clk_root_delay -net_name reg_clk_root]
+    set inst [$block findInst [get_full_name $inst]]
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+    lappend ::root_delay $inst
+}
+
+# Take out the buffer next to the reg_clk port
+proc remove_delay {} {
+    set inst [lindex $::root_delay end]
+    set ::root_delay [lrange $::root_delay 0 end-1]
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    foreach load [$output getITerms] {
+        if {[$load getInst] ne $inst} { $load connect $input }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+proc set_delay {count} {
+    while {[llength $::root_delay] < $count} { add_delay }
+    while {[llength $::root_delay] > $count} { remove_delay }
+    estimate_parasitics -placement
+    return [tree_differences]
 }
 
 # Delay the register clock at its root to the mean of the core tree
-# A chain of the tree's own buffer scales with the tree across corners. Buffers are added one at
-# a time while the worst difference over the corners shrinks, and the last one is taken out
-# again if it overshot.
-set delay_cell $::env(SCD_ROOT_DELAY_CELL)
-set root_net [[$block findBTerm reg_clk] getNet]
-lassign [[lindex [$root_net getBTerms] 0] getFirstPinLocation] found root_x root_y
-set scale [expr {double([$block getDbUnitsPerMicron])}]
-set difference [tree_difference]
-set chain {}
-while {$difference > 0 && [llength $chain] < 40} {
-    set inst [insert_buffer -buffer_cell $delay_cell -net [$root_net getName] \
-        -location [list [expr {$root_x / $scale}] [expr {$root_y / $scale + 2.0}]] \
-        -buffer_name reg_clk_root_delay -net_name reg_clk_root]
-    set inst [$block findInst [get_full_name $inst]]
-    lappend chain $inst
-    [[$inst findITerm Y] getNet] setSigType CLOCK
-    estimate_parasitics -placement
-    set previous $difference
-    set difference [tree_difference]
-    if {abs($difference) > abs($previous)} {
-        set output [[$inst findITerm Y] getNet]
-        set input [[$inst findITerm A] getNet]
-        foreach load [$output getITerms] {
-            if {[$load getInst] eq $inst} continue
-            $load connect $input
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        set chain [lrange $chain 0 end-1]
-        estimate_parasitics -placement
-        set difference [tree_difference]
-        break
+# A chain of one buffer type tracks the tree across corners. The first buffer mostly takes the
+# port driver's load off the tree, so the second gives the delay of a stage at each corner. The
+# count that best balances the worst corner follows from it, and the counts either side are
+# then measured.
+set ::root_delay {}
+tree_differences
+set one [set_delay 1]
+set two [set_delay 2]
+set best_count 2
+set best_worst [worst $two]
+for {set count 3} {$count <= 40} {incr count} {
+    set predicted [dict map {corner difference} $one {
+        expr {$difference - ($count - 1) * ($difference - [dict get $two $corner])}
+    }]
+    if {[worst $predicted] < $best_worst} {
+        set best_count $count
+        set best_worst [worst $predicted]
     }
 }
+set results [dict create $best_count [set_delay $best_count]]
+foreach count [list [expr {$best_count - 1}] [expr {$best_count + 1}]] {
+    dict set results $count [set_delay $count]
+}
+set best_count [lindex [lsort -real -index 1 [lmap count [dict keys $results] {
+    list $count [worst [dict get $results $count]]
+}]] 0 0]
+set differences [set_delay $best_count]
 utl::info FLW 605 [format "Delayed reg_clk by %d %s, worst tree difference %.1f ps" \
-    [llength $chain] $delay_cell $difference]
+    $best_count $::env(SCD_ROOT_DELAY_CELL) [worst $differences]]
 
 # Repair setup and hold at both corners
 repair_timing_helper

@@ -1,4 +1,4 @@
-# Worst placed paths
+# Worst paths before routing
 
 source $::env(SCD_FLOW_OBJECTS)/vars.tcl
 source $::env(PLATFORM_TCL)
@@ -8,8 +8,15 @@ foreach corner {slow fast} {
         read_liberty -corner $corner $lib
     }
 }
-read_db $::env(SCD_FLOW_RESULTS)/3_place.odb
+set stage [expr {[info exists ::env(SCD_STAGE)] ? $::env(SCD_STAGE) : "3_place"}]
+read_db $::env(SCD_FLOW_RESULTS)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Time the built tree with its clock wires on M5
+if {$stage ne "3_place"} {
+    set ::clock_tree_built 1
+    set_wire_rc -clock -layer M5
+}
 read_sdc $::env(SCD_ROOT)/constraints/func.sdc
 estimate_parasitics -placement
 

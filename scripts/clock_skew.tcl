@@ -79,6 +79,7 @@ proc port_registers {} {
 }
 
 # Insertion of each port register's clock at every corner (ps), as the SDC helper measures it
+report_worst_slack -max
 set arrivals {}
 foreach pin [port_registers] {
     set vertex [lindex [$pin vertices] 0]
