@@ -2,16 +2,14 @@
 
 import pya
 
-# Read the layout, with the flow's technology for a DEF
-view = pya.LayoutView()
+# Read the layout, with the cell and macro abstracts for a DEF
+options = pya.LoadLayoutOptions()
 if source.endswith(".def"):
-    technology = pya.Technology.create_technology("scd")
-    technology.load(tech)
-    view.load_layout(source, technology.load_layout_options, "scd", True)
-else:
-    view.load_layout(source, True)
+    options.lefdef_config.read_lef_with_def = False
+    options.lefdef_config.lef_files = lefs.split()
+view = pya.LayoutView()
+view.load_layout(source, options, True)
 
-# Show every level and leave the fill and the supply mesh faint
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
