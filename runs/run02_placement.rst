@@ -55,7 +55,9 @@ Every failing endpoint of run 2 is a scan-enable pin reached from ``scan_en``::
 period with the 40% scan budget. In sign-off's ``func`` mode it is held at 0 by case
 analysis, and in ``shift`` mode the period is 5 ns, so these paths do not exist at the
 functional rate. They stay in the flow's view on purpose, because the same SDC must give
-the shift paths their hold repair. The clock tree run is the next step.
+the shift paths their hold repair. Timed with ``constraints/func.sdc``, where ``scan_en``
+is held at 0, the same database meets setup with +5.5 ps, on ``coord_ready`` into the
+coordinate FIFO's count, ten cells from the pin.
 
 .. image:: run02_placed.png
    :width: 600

@@ -36,3 +36,12 @@ macros. A dash means that the stage was not reached.
      - \-
      - 7,735
      - ``run02_placement.rst``
+   * - 3
+     - Clock tree, global routing stopped at pin access
+     - +0.2 (flow view)
+     - 0
+     - -0.7
+     - not reached
+     - \-
+     - \-
+     - ``run03_clock_tree.rst``

@@ -10,16 +10,20 @@ register clock, built with OpenROAD-flow-scripts and the project's own Tcl hooks
 
 ![Placed layout, run 2](runs/run02_placed.png)
 
-The design is **not signed off**. It has been taken through global and detailed
-placement at the real clock. Clock trees, routing, GDS and the full sign-off run are
-open. The figures below come from the runs named in the table, made on the RTL of commit `81c48a3`.
+The design is **not signed off**. It has been taken through placement and the clock
+tree at the real clock. Global routing stops because the router finds no access to the
+pins of the six turned 256x128 SRAMs, so routing, GDS and the full sign-off run are open.
+The figures below come from the runs named in the table, on the RTL of commit `81c48a3`
+(runs 2 and 3) and the testbench of commit `4bfba96`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, setup met | -22.0 ps at placement with ideal clocks, all on `scan_en` into scan-enable pins; +27.1 ps register to register | run 2 |
-| Hold at FF | met | not measured after the tree | open |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, setup met | +5.5 ps at placement in the `func` mode (ideal clocks); +0.2 ps after the tree, flow view; not routed | runs 2 and 3 |
+| Hold at FF | met | -0.7 ps after the tree, flow view | run 3 |
+| Difference between the two clock trees | within 47 ps at every corner | 38.2 ps at SS, 14.3 at TT, 0.3 at FF | run 3 |
+| Port registers from their clock's mean arrival | within 5% of the period (47 ps) or 30 ps | 51.9 ps at SS on `core_clk`, missed | run 3 |
 | Register clock | 1,886 ps | met at placement | run 2 |
 | Sustained rate within a tile | at most 8.0 cycles a pair | 8.000 | bench `test=workload` |
 | Placed cells | about 50,000 | 55,488 and 3,337 taps | run 2 |
@@ -29,7 +33,7 @@ open. The figures below come from the runs named in the table, made on the RTL o
 | SLVT share after recovery | at most 35% | not recovered yet (0% SLVT at placement) | open |
 | RVT share after recovery | at least 30% | not recovered yet (94.1% RVT at placement) | open |
 | Coverage of lines and branches | 90% | passed | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | not drawn: the run with no mutant fails `test=csr` | open, `signoff/pending` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off `mutants` |
 
 ## What is closed and what is open
 
@@ -45,22 +49,23 @@ Closed:
   scan rule check (`scripts/check_floorplan.tcl`).
 
 Open:
-- Clock trees, the balance of the two trees (`scripts/clock_skew.tcl`), routing, fill,
-  GDS, the ECO stage and the hand-off views. The hooks and make targets exist but no
-  complete routed run has been recorded.
+- Global routing: every 256x128 SRAM is turned, and its M4 pins then lie along a
+  horizontal edge that no horizontal M4 track enters (DRT-0073, run 3). Keeping these
+  macros upright changes the floorplan of review finding R12 and needs the same review.
+- Routing, fill, GDS, the ECO stage and the hand-off views. Their hooks and make targets
+  exist (`flow/`) but have not run.
+- The `core_clk` port registers lie up to 51.9 ps from their mean arrival at SS, over the
+  47 ps limit (run 3).
 - The full `signoff run signoff/scd.toml`, so timing with extracted parasitics, gate-level
   simulation, equivalence, crossings, IR drop, DRC and LVS are not judged yet.
 - Leakage recovery and the Vt mix, the scan shift simulation through every chain and the
   four-state reset simulation.
-- Mutants are not drawn yet. The run with no mutant fails `test=csr` on the RTL as Yosys
-  reads it. A monitor shows `axil_bready` low at the `reg_clk` edge at which the B register
-  clears, so the logic that depends on `axil_bready` was not evaluated again after the
-  testbench changed it. The testbench drives that input from a class task, and the same
-  netlist passes when Verilator builds it with `--public-flat-rw`. The RTL passes only
-  because it reads `axil_bready` inside its clocked process. The testbench must drive the
-  design's inputs from module-level processes (`signoff/pending`).
+- Three mutants survive and need better tests: `u_mac_array.resolve_slot[3]` (used only
+  with 16 lanes, which the bench cannot select), `u_csr.w_seen` and
+  `u_accumulator.row_index`.
 - The design is flat, so flat timing across a hierarchy does not apply.
 - RTL freeze has not been declared.
+- The flow part of CI takes about 35 minutes, over its 20-minute aim.
 
 ## Using the repository
 
