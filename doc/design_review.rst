@@ -140,7 +140,7 @@ Architecture
        13 µm. The weight SRAMs are turned and placed back to back on the axis, each
        facing its own half's lanes, and the hash banks stand in one west column.
      - First floorplan and global placement, with its picture and congestion map
-     - Channels of 13.79 um and more in run 1; routing not run
+     - Open: channels of 13.79 um and more in run 1, but global routing finds no access to the pins of the turned SRAMs (run 3)
    * - R13
      - The north pair fits west of the keep-out only if 0.8 *W* is at least 168 µm,
        which needs at least 5,417 µm² of synthesized cells. A likely 5,000 µm² gives a
@@ -160,7 +160,7 @@ Architecture
        delay, and a project script holds the difference within 47 ps (5% of the core
        period) at every corner.
      - Clock tree run
-     - Not yet run
+     - Passes in run 3 (38.2 ps at SS)
 
 Later changes
 =============
