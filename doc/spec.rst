@@ -632,23 +632,67 @@ overlap it, since both only keep cells out.
 Placement
 ---------
 
-The die is folded about its horizontal axis. The north half holds the even channels
-(``u_wgt_even``, lanes 0 to 15, the even accumulator half and the even drain lane beside
-``u_psum[0..1]``), and the south half holds the odd ones.
+Every SRAM stands upright, with its signal pins on a vertical edge. A 256x128 macro has all
+of its pins on one 84 µm edge on M4, which runs east to west in this kit, so only an upright
+macro lets an M4 track enter each pin. Turned on its side, the same pins lie on an edge
+that no M4 track enters, and the router finds no access point.
 
-Each partial-sum pair is turned so that its long edges run east to west, lies flush with
-its core edge and starts at the west core edge, running 2 x 84.0 = 168 µm east. The north
-pair's pins face south and the south pair's face north, so the 512-bit row runs straight
-across their pin edges into the accumulator. Each pair is 16.72 µm tall.
+Two upright 256x128 macros cannot share a column, since 2 x 84 µm exceeds *H*. The seven
+macro columns therefore run west to east:
 
-The two weight SRAMs are turned and placed back to back on the axis, 33.4 µm tall
-together, with the even one's pins facing north and the odd one's facing south, so each
-feeds its own half's lanes. The lanes and adder trees of each half lie between its weight
-SRAM and its partial-sum pair, and the feature bytes cross the weight pair on M5 to M7.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
 
-The four hash banks stand stacked in one column, 86.4 µm tall, at the west end between the
-partial-sum pairs. The column sits a channel's width from the west edge, so that the voxel
-and weight pins reach the logic, and its pins face east.
+   * - Column
+     - Macros
+     - Pins face
+   * - Hash column
+     - ``u_hash_bank[0..3]``, stacked
+     - East
+   * - Weight pair
+     - ``u_wgt_even``, ``u_wgt_odd``
+     - West, east
+   * - First partial-sum pair
+     - ``u_psum[0]``, ``u_psum[1]``
+     - West, east
+   * - Second partial-sum pair
+     - ``u_psum[2]``, ``u_psum[3]``
+     - West, east
+
+The hash column is 86.4 µm tall, centered on the horizontal axis, and sits a 14 µm channel
+from the west edge, so that the voxel and weight pins reach the logic past it. The two
+macros of each pair stand back to back, the west one facing west and the east one facing
+east. The width east of the hash column is shared equally among four pin channels and the
+three pairs, so that each channel faces two pin edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Channel
+     - Pin edges
+     - Logic
+   * - A
+     - Hash banks, ``u_wgt_even``
+     - Voxel input, parent generator, hash unit, pair queue, weight loader, lanes 0 to 15
+   * - B
+     - ``u_wgt_odd``, ``u_psum[0]``
+     - Lanes 16 to 31, accumulator
+   * - C
+     - ``u_psum[1]``, ``u_psum[2]``
+     - Accumulator, drain
+   * - D
+     - ``u_psum[3]``, east pins
+     - Drain lanes and output registers
+
+The pairs are centered on the axis, but their 2 µm halos end a row below the keep-out's
+south edge, so the second partial-sum pair passes under the keep-out and the last row under
+it still runs unbroken to the straps west of the keep-out. At the run-4 outline the pairs
+span 25.9 to 109.9 µm above the core's south edge and leave a 25.9 µm strip below and a
+39.7 µm strip above them. Both strips
+join every channel, so the feature broadcast and the products reach the accumulator without
+crossing a macro, and signals may also cross the macros on M5 to M7.
 
 The drain output register and the coordinate output register sit at the east edge below
 the keep-out, and the register interface at the south edge. Macros are placed by queries
@@ -657,68 +701,45 @@ on instance names, never by coordinates copied from a run.
 Pin channels
 ------------
 
-A partial-sum pin channel must be at least 13 µm wide. Beside the hash column about 190
-signals of a partial-sum macro turn along the channel on M2 and M4, which offer 25.9 and
-20.8 tracks per µm (46.7 together). Keeping them to a third of those tracks, which leaves
-the rest for the power rails, the cells' own wiring and detours, takes
-190 x 3 / 46.7 = 12.2 µm, rounded up to 13 µm.
+A pin channel must be at least 13 µm wide. About 190 signals of a partial-sum macro leave
+its pin edge and run north or south along the channel on M2 and M4 to logic outside it,
+and M2 and M4 offer 25.9 and 20.8 tracks per µm (46.7 together). Keeping them to a third of
+those tracks, which leaves the rest for the power rails, the cells' own wiring and
+detours, takes 190 x 3 / 46.7 = 12.2 µm, rounded up to 13 µm.
 
 Floorplan checks
 ----------------
 
-The first synthesis decides which arrangement is used. Every threshold below is the cell
-area at which the condition just holds.
+The arrangement holds while every channel keeps its 13 µm and the partial-sum pairs fit
+under the keep-out:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 30 14 14 18
+   :widths: 30 40 15 15
 
    * - Check
      - Condition
      - Holds from
-     - At 7,000 µm²
-     - Where it fails
-   * - North pair west of the keep-out
-     - 0.8 *W* ≥ 168 µm
-     - 5,417 µm²
-     - 176.5 µm
-     - Lowered north pair
-   * - One hash column with 13 µm channels
-     - *H* ≥ 2 x 16.72 + 86.4 + 2 x 13 = 145.8 µm
-     - 6,719 µm²
-     - 147.1 µm, channels 13.6 µm
-     - Two hash columns
-   * - Two hash columns under a lowered north pair
-     - 0.75 *H* ≥ 2 x 16.72 + 43.2 + 2 x 13 = 102.6 µm
-     - 4,737 µm²
-     - Not needed
-     - New floorplan
+     - At run 2
+   * - Four 13 µm channels
+     - *W* ≥ 14 + 16.72 + 3 x 33.49 + 4 x 13 = 183.2 µm
+     - 1,764 µm²
+     - 224.7 µm, channels 23.4 µm
+   * - Pairs under the keep-out
+     - 0.75 *H* ≥ 84 + 2.27 µm
+     - 449 µm² (*H* = 115.0 µm)
+     - 112.2 µm
 
-Lowered north pair
-   When 0.8 *W* is below 168 µm, the north pair moves down until its top edge meets the
-   keep-out's lower edge at 0.75 *H*, where the whole width is free. The weight pair then
-   lies midway between the two partial-sum pairs, at 0.375 *H*, so that both halves keep
-   room for their lanes. The strip above the north pair holds the even drain lane, which
-   reaches the row over M5 to M7. A design at 5,000 µm² gives a 207.1 x 138.1 µm core
-   with only 165.7 µm west of the keep-out, so it needs this arrangement.
-
-Two hash columns
-   When the single column does not fit, and always under a lowered north pair, the four
-   banks stand as two columns of two (43.2 µm tall), both with their pins facing east and
-   13 µm apart, the gap being the western column's pin channel. The stretch of
-   partial-sum pins that turn beside the block widens to about 72 µm, about 250 signals,
-   which still use less than half the channel's tracks.
-
-New floorplan
-   Below 4,737 µm² the outline at 52% cannot hold the macros in this arrangement, and
-   the floorplan has to be designed and reviewed again.
+A pair is 33.49 µm wide, two macros and one site between them. Below 1,764 µm² of cells
+the outline at 52% cannot hold the macros in this arrangement, and the floorplan has to be
+designed and reviewed again.
 
 Pins
 ----
 
 Pins on the west and east edges use M4 and pins on the south edge use M5, both at a
-0.048 µm track pitch. Pins are kept off the stretches where a macro lies flush with the
-edge, because the macros block M1 to M4.
+0.048 µm track pitch. No macro lies flush with an edge, so each side is free along its whole
+length except 2 µm at each corner and the east edge beside the keep-out.
 
 .. list-table::
    :header-rows: 1
@@ -727,23 +748,23 @@ edge, because the macros block M1 to M4.
    * - Edge
      - Ports
      - Pins
-     - Usable length at 7,000 µm²
+     - Usable length at run 2
      - Pitch
    * - West
      - Voxel stream (163), weight stream (131)
      - 294
-     - 113.7 µm between the partial-sum pairs
-     - 0.39 µm
+     - 149.9 µm
+     - 0.51 µm
    * - East
      - Feature stream (139), coordinate stream (42)
      - 181
-     - 110.3 µm below the keep-out
-     - 0.61 µm
+     - 112.2 µm below the keep-out
+     - 0.62 µm
    * - South
      - AXI4-Lite (106), clocks and resets (4), scan (17)
      - 127
-     - 52.6 µm east of the south pair
-     - 0.41 µm
+     - 224.8 µm
+     - 1.77 µm
    * - North
      - None
      - 0

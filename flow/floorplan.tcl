@@ -71,12 +71,6 @@ proc place_on_grid {inst orient x y expected_side} {
         [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] $side]
 }
 
-proc channel_blockage {x0 y0 x1 y1} {
-    if {$x1 <= $x0 || $y1 <= $y0} return
-    set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1]
-    $blockage setSoft
-}
-
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -89,8 +83,6 @@ set height [expr {$core_y1 - $core_y0}]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-set halo [dbu [expr {max($halo_x, $halo_y)}]]
 set channel [dbu 14.0]
 set min_channel [dbu 13.0]
 
@@ -141,35 +133,16 @@ foreach index {0 1 2 3} {
 set weight_even [find_macro {u_wgt_even}]
 set weight_odd [find_macro {u_wgt_odd}]
 
-# Measure the turned and upright macro outlines
-set psum_master [[lindex $psum 0] getMaster]
-set long_edge [$psum_master getHeight]
-set short_edge [$psum_master getWidth]
+# Measure the macro outlines
+set sram_master [[lindex $psum 0] getMaster]
+set sram_width [$sram_master getWidth]
+set sram_height [$sram_master getHeight]
 set hash_master [[lindex $hash 0] getMaster]
 set hash_width [$hash_master getWidth]
 set hash_height [$hash_master getHeight]
 
-# Keep the north pair west of the keep-out, or lower it to the keep-out's south edge
-set pair_length [expr {[snap_up [expr {$core_x0 + $long_edge}] $core_x0 $site_width] + $long_edge - $core_x0}]
-set north_top $core_y1
-if {$keepout_x0 - $core_x0 < $pair_length + $halo} {
-    set north_top $keepout_y0
-}
-utl::info FLW 105 [format "0.8 W is %.3f um against %.3f um of partial-sum pair and halo, north pair top at %.3f" \
-    [microns [expr {$keepout_x0 - $core_x0}]] [microns [expr {$pair_length + $halo}]] [microns $north_top]]
-
-# Place the partial-sum pairs flush with the north and south edges
-set north_y [expr {$north_top - $short_edge}]
-set second_x [snap_up [expr {$core_x0 + $long_edge}] $core_x0 $site_width]
-place_on_grid [lindex $psum 0] R90 $core_x0 $north_y S
-place_on_grid [lindex $psum 1] R90 $second_x $north_y S
-place_on_grid [lindex $psum 2] R270 $core_x0 $core_y0 N
-place_on_grid [lindex $psum 3] R270 $second_x $core_y0 N
-set north_bottom [[[lindex $psum 0] getBBox] yMin]
-set south_top [[[lindex $psum 2] getBBox] yMax]
-
 # Stack the hash banks in one column on the axis, a channel from the west edge
-set axis [snap_down [expr {($north_bottom + $south_top) / 2}] $core_y0 $row_height]
+set axis [snap_down [expr {($core_y0 + $core_y1) / 2}] $core_y0 $row_height]
 set hash_x [expr {$core_x0 + $channel}]
 set hash_top [expr {$axis + 2 * $hash_height}]
 foreach inst $hash {
@@ -177,33 +150,47 @@ foreach inst $hash {
     set hash_top [[$inst getBBox] yMin]
 }
 set column [[lindex $hash 0] getBBox]
-set column_top [$column yMax]
-set column_bottom [[[lindex $hash 3] getBBox] yMin]
 set column_east [$column xMax]
 
-# Place the weight SRAMs back to back on the axis, each facing its own half
-set weight_x [expr {$column_east + $channel}]
-place_on_grid $weight_even R270 $weight_x $axis N
-place_on_grid $weight_odd R90 $weight_x [expr {$axis - $short_edge}] S
-set weight_box [$weight_even getBBox]
-set weight_bottom [[$weight_odd getBBox] yMin]
+# Share the width east of the column among four equal pin channels and three pairs
+# The 256x128 SRAMs stay upright, because their M4 pins on a turned macro lie on an edge that
+# no M4 track enters, and global routing then finds no access point.
+set pair_width [expr {2 * $sram_width + $site_width}]
+set gap [snap_down [expr {($core_x1 - $column_east - 3 * $pair_width) / 4}] 0 $site_width]
+
+# Center the pairs on the axis, but keep their halos a row below the keep-out
+# A halo that reaches the last row under the keep-out cuts the supply rail along its south
+# edge, and the piece east of the second partial-sum pair then has no strap to connect to.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set sram_top [expr {min($axis + $sram_height / 2, $keepout_y0 - [dbu $halo_y] - $row_height)}]
+set sram_y [snap_down [expr {$sram_top - $sram_height}] $core_y0 $row_height]
+utl::info FLW 105 [format "SRAM pairs from %.3f to %.3f um, channels %.3f um" \
+    [microns $sram_y] [microns [expr {$sram_y + $sram_height}]] [microns $gap]]
+
+# Place each pair back to back, the west SRAM facing west and the east one facing east
+set pairs [list \
+    [list $weight_even $weight_odd] \
+    [list [lindex $psum 0] [lindex $psum 1]] \
+    [list [lindex $psum 2] [lindex $psum 3]]]
+set pair_x [expr {$column_east + $gap}]
+foreach pair $pairs {
+    lassign $pair west_sram east_sram
+    place_on_grid $west_sram R0 $pair_x $sram_y W
+    place_on_grid $east_sram MY [snap_up [[$west_sram getBBox] xMax] $core_x0 $site_width] $sram_y E
+    set pair_x [expr {[[$east_sram getBBox] xMax] + $gap}]
+}
+set last_east [[[lindex $psum 3] getBBox] xMax]
 
 # Check the pin channels
 set channels [list \
     "west edge to hash column" [expr {[$column xMin] - $core_x0}] \
-    "north pair to hash column" [expr {$north_bottom - $column_top}] \
-    "hash column to south pair" [expr {$column_bottom - $south_top}] \
-    "hash column to weight pair" [expr {[$weight_box xMin] - $column_east}] \
-    "north pair to even weights" [expr {$north_bottom - [$weight_box yMax]}] \
-    "odd weights to south pair" [expr {$weight_bottom - $south_top}]]
+    "hash column to even weights" [expr {[[$weight_even getBBox] xMin] - $column_east}] \
+    "odd weights to u_psum\[0\]" [expr {[[[lindex $psum 0] getBBox] xMin] - [[$weight_odd getBBox] xMax]}] \
+    "u_psum\[1\] to u_psum\[2\]" [expr {[[[lindex $psum 2] getBBox] xMin] - [[[lindex $psum 1] getBBox] xMax]}] \
+    "u_psum\[3\] to east edge" [expr {$core_x1 - $last_east}]]
 foreach {name gap} $channels {
     utl::info FLW 106 [format "Channel %-28s %.3f um" $name [microns $gap]]
     if {$gap < $min_channel} {
         utl::error FLW 107 [format "Channel %s is %.3f um, under 13 um." $name [microns $gap]]
     }
 }
-
-# Keep logic out of the channels that macros close on two sides
-channel_blockage [$column xMin] $column_top [$column xMax] $north_bottom
-channel_blockage [$column xMin] $south_top [$column xMax] $column_bottom
-channel_blockage $column_east $weight_bottom [$weight_box xMin] [$weight_box yMax]

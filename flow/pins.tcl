@@ -22,12 +22,10 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set pin_halo [dbu 2.0]
 
-# Keep west pins between the partial-sum pairs
-set north_bottom [[[find_macro {u_psum\\?\[0\\?\]}] getBBox] yMin]
-set south_top [[[find_macro {u_psum\\?\[2\\?\]}] getBBox] yMax]
+# Spread the stream inputs along the whole west edge, which no macro touches
 set west [port_names {vox_* wgt_*}]
 set_io_pin_constraint -pin_names $west \
-    -region left:[span [expr {$south_top + $pin_halo}] [expr {$north_bottom - $pin_halo}]]
+    -region left:[span [expr {[$die yMin] + $pin_halo}] [expr {[$die yMax] - $pin_halo}]]
 
 # Keep east pins below the keep-out
 set keepout_south [$die yMax]
@@ -40,11 +38,10 @@ set east [port_names {feat_* coord_*}]
 set_io_pin_constraint -pin_names $east \
     -region right:[span [$die yMin] [expr {$keepout_south - $pin_halo}]]
 
-# Put the register, clock, reset and scan pins east of the south pair
-set south_east [[[find_macro {u_psum\\?\[3\\?\]}] getBBox] xMax]
+# Put the register, clock, reset and scan pins along the south edge
 set south [port_names {axil_* core_clk reg_clk core_rst_n reg_rst_n scan_*}]
 set_io_pin_constraint -pin_names $south \
-    -region bottom:[span [expr {$south_east + $pin_halo}] [$die xMax]]
+    -region bottom:[span [expr {[$die xMin] + $pin_halo}] [expr {[$die xMax] - $pin_halo}]]
 
 utl::info FLW 110 "Pins constrained: [llength $west] west, [llength $east] east, [llength $south] south."
 set unplaced [expr {[llength [port_names *]] - [llength $west] - [llength $east] - [llength $south]}]

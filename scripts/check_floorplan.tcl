@@ -248,39 +248,28 @@ set weight_odd [find_macro {u_wgt_odd}]
 set channel [expr {13 * [$block getDbUnitsPerMicron]}]
 set near $row_height
 
-# The north pair moves down to the keep-out's edge only when it cannot pass west of it
-set north_box [[lindex $psum 1] getBBox]
-set halo [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
-if {$keepout ne "" && [$north_box xMax] + $halo > [$keepout xMin]} {
-    set north_top [$keepout yMin]
-} else {
-    set north_top [$core yMax]
+# Pairs of upright 256x128 SRAMs, back to back, the west one facing west
+set pairs [list [list $weight_even $weight_odd] [lrange $psum 0 1] [lrange $psum 2 3]]
+set sram_y [[$weight_even getBBox] yMin]
+set previous_east ""
+foreach pair $pairs {
+    lassign $pair west_sram east_sram
+    set west_box [$west_sram getBBox]
+    set east_box [$east_sram getBBox]
+    set west_name [$west_sram getName]
+    set east_name [$east_sram getName]
+    check {[$west_box getDY] > [$west_box getDX] && [$east_box getDY] > [$east_box getDX]} "$west_name and $east_name stand upright"
+    check {[pin_side $west_sram] eq "W" && [pin_side $east_sram] eq "E"} "$west_name faces west and $east_name east ([pin_side $west_sram], [pin_side $east_sram])"
+    check {[$east_box xMin] >= [$west_box xMax] && [$east_box xMin] - [$west_box xMax] < $site_width} "$east_name stands back to back with $west_name"
+    check {[$west_box yMin] == $sram_y && [$east_box yMin] == $sram_y} "$west_name and $east_name share one row"
+    if {$keepout ne ""} {
+        check {[$east_box xMax] <= [$keepout xMin] || [$east_box yMax] <= [$keepout yMin]} "$east_name stays clear of the keep-out"
+    }
+    if {$previous_east ne ""} {
+        check {[$west_box xMin] > [$previous_east xMax]} "$west_name lies east of the pair before it"
+    }
+    set previous_east $east_box
 }
-foreach index {0 1} side {S S} {
-    set box [[lindex $psum $index] getBBox]
-    check {[pin_side [lindex $psum $index]] eq $side} "u_psum\[$index\] faces south ([pin_side [lindex $psum $index]])"
-    check {abs([$box yMax] - $north_top) < $near} [format "u_psum\[%d\] top at %.3f um meets %.3f um" $index [um [$box yMax]] [um $north_top]]
-}
-foreach index {2 3} {
-    set box [[lindex $psum $index] getBBox]
-    check {[pin_side [lindex $psum $index]] eq "N"} "u_psum\[$index\] faces north ([pin_side [lindex $psum $index]])"
-    check {abs([$box yMin] - [$core yMin]) < $near} "u_psum\[$index\] is flush with the south edge"
-}
-foreach pair {{0 1} {2 3}} {
-    lassign $pair west east
-    set west_box [[lindex $psum $west] getBBox]
-    set east_box [[lindex $psum $east] getBBox]
-    check {[$west_box xMin] - [$core xMin] < $site_width} "u_psum\[$west\] starts at the west core edge"
-    check {[$east_box xMin] - [$west_box xMax] < $site_width && [$east_box xMin] >= [$west_box xMax]} "u_psum\[$east\] abuts u_psum\[$west\]"
-}
-
-set even_box [$weight_even getBBox]
-set odd_box [$weight_odd getBBox]
-set axis [expr {([[[lindex $psum 0] getBBox] yMin] + [[[lindex $psum 2] getBBox] yMax]) / 2}]
-check {[pin_side $weight_even] eq "N" && [pin_side $weight_odd] eq "S"} "weight SRAMs face their own halves ([pin_side $weight_even], [pin_side $weight_odd])"
-check {[$even_box getDX] > [$even_box getDY] && [$odd_box getDX] > [$odd_box getDY]} "weight SRAMs are turned"
-check {[$even_box yMin] - [$odd_box yMax] >= 0 && [$even_box yMin] - [$odd_box yMax] < $near && [$even_box xMin] == [$odd_box xMin]} "weight SRAMs stand back to back"
-check {abs([$even_box yMin] - $axis) < $near} "weight SRAMs straddle the axis"
 
 set column_x [[[lindex $hash 0] getBBox] xMin]
 set previous ""
@@ -298,11 +287,10 @@ set column_bottom [[[lindex $hash 3] getBBox] yMin]
 set column_east [[[lindex $hash 0] getBBox] xMax]
 foreach {name gap} [list \
     "west edge to hash column" [expr {$column_x - [$core xMin]}] \
-    "north pair to hash column" [expr {[[[lindex $psum 0] getBBox] yMin] - $column_top}] \
-    "hash column to south pair" [expr {$column_bottom - [[[lindex $psum 2] getBBox] yMax]}] \
-    "hash column to weight pair" [expr {[$even_box xMin] - $column_east}] \
-    "north pair to even weights" [expr {[[[lindex $psum 0] getBBox] yMin] - [$even_box yMax]}] \
-    "odd weights to south pair" [expr {[$odd_box yMin] - [[[lindex $psum 2] getBBox] yMax]}]] {
+    "hash column to even weights" [expr {[[$weight_even getBBox] xMin] - $column_east}] \
+    "odd weights to u_psum\[0\]" [expr {[[[lindex $psum 0] getBBox] xMin] - [[$weight_odd getBBox] xMax]}] \
+    "u_psum\[1\] to u_psum\[2\]" [expr {[[[lindex $psum 2] getBBox] xMin] - [[[lindex $psum 1] getBBox] xMax]}] \
+    "u_psum\[3\] to east edge" [expr {[$core xMax] - [[[lindex $psum 3] getBBox] xMax]}]] {
     check {$gap >= $channel} [format "channel %s is %.3f um" $name [um $gap]]
 }
 
