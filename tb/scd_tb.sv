@@ -886,6 +886,8 @@ module scd_tb;
   longint axil_aw_edge = 0;
   longint axil_w_edge = 0;
   longint axil_ar_edge = 0;
+  int w_waits_after_aw = 0;
+  int aw_waits_after_w = 0;
 
   always @(posedge reg_clk) begin
     reg_edges = reg_edges + 1;
@@ -963,6 +965,12 @@ module scd_tb;
         if (!r_pending && axil_rvalid) begin
           fail("R response without a read, or repeated");
         end
+        if (axil_bvalid && (aw_pending || w_pending)) begin
+          fail("B response before both AW and W transferred");
+        end
+        if (axil_rvalid && ar_pending) begin
+          fail("R response before AR transferred");
+        end
         if (!late && !axil_bvalid && !axil_rvalid && tick > activity + RESPONSE_EDGES + 1
             && ((b_pending && !aw_pending && !w_pending) || (r_pending && !ar_pending))) begin
           late = 1;
@@ -979,6 +987,12 @@ module scd_tb;
         master_araddr = read_addr;
         master_bready = b_pending && stimulus::chance(response_ready_percent);
         master_rready = r_pending && stimulus::chance(response_ready_percent);
+        if (master_wvalid && !axil_wready && !aw_pending && do_write) begin
+          w_waits_after_aw++;
+        end
+        if (master_awvalid && !axil_awready && !w_pending && do_write) begin
+          aw_waits_after_w++;
+        end
 
         // Decide transfers at the next reg_clk edge
         if (master_awvalid && axil_awready) begin
@@ -1862,7 +1876,7 @@ module scd_tb;
 
       // Short, long and cut loads
       weight_lengths(431);
-      weight_lengths(433);
+      weight_lengths(434);
       weight_lengths(432);
       send_weights(stimulus::make_layer(WEIGHT_FULL, 200), 0, 0);
       while (weights.count < 150) begin
@@ -2089,6 +2103,7 @@ module scd_tb;
       csr_write(ADDR_BIAS + 12'h00C, 32'hA1B2_C3D4, 4'b0101, RESP_OKAY, "bias strobes");
       csr_write(ADDR_SCALE + 12'h014, 32'h0000_5A5A, 4'b0010, RESP_OKAY, "scale strobes");
       csr_write(ADDR_CONFIG, 32'h0000_0000, 4'b0010, RESP_OKAY, "config strobes");
+      csr_write(ADDR_CONFIG, 32'h0000_0115, 4'b0001, RESP_OKAY, "config shift strobe");
       csr_write(ADDR_BIAS + 12'h03C, 32'h1234_5678, 4'b0000, RESP_OKAY, "no strobes");
       check_parameters("strobes");
 
@@ -2152,6 +2167,33 @@ module scd_tb;
       end
       check_parameters("write with read");
       response_ready_percent = 100;
+
+      // Write with AW and W apart, in both phases of the ready offers
+      // A beat held while its ready is low must be taken exactly once. Each write is read back
+      // before the next, because a second copy of a W beat would be served with the next AW.
+      w_waits_after_aw = 0;
+      aw_waits_after_w = 0;
+      for (int n = 0; n < 32; n++) begin
+        logic [11:0] addr;
+        addr = ADDR_BIAS + 12'(4 * (n % CHANNELS));
+        value = $urandom;
+        if (n >= 16) begin
+          reg_tick();
+        end
+        axil_access(1, addr, value, 4'hF, n % 4, (n / 4) % 4, 0, '0, 0, write_resp, data,
+                    read_resp, aborted);
+        if (write_resp != RESP_OKAY) begin
+          fail($sformatf("write to %h with AW and W apart answered %0d", addr, write_resp));
+        end
+        apply_write(addr, value, 4'hF);
+        csr_expect(addr, value, $sformatf("write %0d with AW and W apart", n));
+      end
+      note($sformatf("AW and W apart: W waited after AW %0d times, AW after W %0d times",
+                     w_waits_after_aw, aw_waits_after_w));
+      if (w_waits_after_aw == 0 || aw_waits_after_w == 0) begin
+        fail("stimulus never held AW or W waiting for its ready after the other transferred");
+      end
+      check_parameters("AW and W apart");
 
       // Sticky status bits, and the load phase on the way
       send_weights(stimulus::make_layer(WEIGHT_FULL, 431), 1, 3);
