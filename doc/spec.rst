@@ -690,22 +690,30 @@ The pairs are centered on the axis, but their 2 µm halos end a row below the ke
 south edge, so the second partial-sum pair passes under the keep-out and the last row under
 it still runs unbroken to the straps west of the keep-out. At the run-4 outline the pairs
 span 25.9 to 109.9 µm above the core's south edge and leave a 25.9 µm strip below and a
-39.7 µm strip above them. Both strips
-join every channel, so the feature broadcast and the products reach the accumulator without
-crossing a macro, and signals may also cross the macros on M5 to M7.
+39.7 µm strip above them. Both strips join channels A, B and C, so the feature broadcast
+and the products reach the accumulator without crossing a macro. Channel D meets the keep-out at its north end and joins the rest
+only through the south strip, or over the second partial-sum pair on M5 to M7, which every
+signal may cross.
 
-The drain output register and the coordinate output register sit at the east edge below
-the keep-out, and the register interface at the south edge. Macros are placed by queries
+No output register is fenced. The placer keeps most of the drain's output register near
+the east pins (mean x 198 µm in run 4), but the coordinate output register stays in
+channel B (mean x 104 µm), between the hash unit and the pins, so ``coord_ready`` crosses
+half the die to reach it (review row S7). Macros are placed by queries
 on instance names, never by coordinates copied from a run.
 
 Pin channels
 ------------
 
-A pin channel must be at least 13 µm wide. About 190 signals of a partial-sum macro leave
-its pin edge and run north or south along the channel on M2 and M4 to logic outside it,
-and M2 and M4 offer 25.9 and 20.8 tracks per µm (46.7 together). Keeping them to a third of
-those tracks, which leaves the rest for the power rails, the cells' own wiring and
-detours, takes 190 x 3 / 46.7 = 12.2 µm, rounded up to 13 µm.
+A pin channel between macros must be at least 17 µm wide. A 256x128 macro has 266 signal
+pins on its edge besides its clock (128 read data, 128 write data, 8 address bits, chip
+enable and write enable), so a channel that faces two such edges carries about 532
+signals. Most of them run north or south to logic beyond the macro row, on the vertical
+layers M3, M5 and M7, which offer 27.8, 20.8 and 15.6 tracks per µm (64.2 together).
+Keeping them to half of those tracks, which leaves the rest for the M5 and M7 straps, the
+clock and the cells' own wiring, takes 532 x 2 / 64.2 = 16.6 µm, rounded up to 17 µm.
+
+The west channel carries the input pins past the hash column, about 170 signals beside
+it, and keeps 14 µm, well above the 5.3 µm that the same rule gives.
 
 Floorplan checks
 ----------------
@@ -721,16 +729,16 @@ under the keep-out:
      - Condition
      - Holds from
      - At run 2
-   * - Four 13 µm channels
-     - *W* ≥ 14 + 16.72 + 3 x 33.49 + 4 x 13 = 183.2 µm
-     - 1,764 µm²
+   * - Four 17 µm channels
+     - *W* ≥ 14 + 16.72 + 3 x 33.49 + 4 x 17 = 199.2 µm
+     - 3,885 µm²
      - 224.7 µm, channels 23.4 µm
    * - Pairs under the keep-out
      - 0.75 *H* ≥ 84 + 2.27 µm
      - 449 µm² (*H* = 115.0 µm)
      - 112.2 µm
 
-A pair is 33.49 µm wide, two macros and one site between them. Below 1,764 µm² of cells
+A pair is 33.49 µm wide, two macros and one site between them. Below 3,885 µm² of cells
 the outline at 52% cannot hold the macros in this arrangement, and the floorplan has to be
 designed and reviewed again.
 
@@ -739,7 +747,8 @@ Pins
 
 Pins on the west and east edges use M4 and pins on the south edge use M5, both at a
 0.048 µm track pitch. No macro lies flush with an edge, so each side is free along its whole
-length except 2 µm at each corner and the east edge beside the keep-out.
+length. The west and south pins keep 2 µm from each corner, and the east pins run from the
+south-east corner to 2 µm below the keep-out.
 
 .. list-table::
    :header-rows: 1

@@ -79,6 +79,10 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(SCD_FLOW)/global_connect.tcl
+# Leave timing repair to the ECO stage on the extracted routing. Repair after global routing
+# routes the touched nets again after every step, and on 303 hold endpoints it took about
+# 75 s an iteration.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(SCD_FLOW)/layer_rc.tcl

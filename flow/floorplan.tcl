@@ -84,7 +84,6 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 set channel [dbu 14.0]
-set min_channel [dbu 13.0]
 
 # Size the keep-out on the site and row grid
 set keepout_x0 [expr {$core_x1 - ($width / 5 / $site_width) * $site_width}]
@@ -181,16 +180,16 @@ foreach pair $pairs {
 }
 set last_east [[[lindex $psum 3] getBBox] xMax]
 
-# Check the pin channels
+# Check the channels against their minimum widths
 set channels [list \
-    "west edge to hash column" [expr {[$column xMin] - $core_x0}] \
-    "hash column to even weights" [expr {[[$weight_even getBBox] xMin] - $column_east}] \
-    "odd weights to u_psum\[0\]" [expr {[[[lindex $psum 0] getBBox] xMin] - [[$weight_odd getBBox] xMax]}] \
-    "u_psum\[1\] to u_psum\[2\]" [expr {[[[lindex $psum 2] getBBox] xMin] - [[[lindex $psum 1] getBBox] xMax]}] \
-    "u_psum\[3\] to east edge" [expr {$core_x1 - $last_east}]]
-foreach {name gap} $channels {
+    "west edge to hash column" [expr {[$column xMin] - $core_x0}] 13.0 \
+    "hash column to even weights" [expr {[[$weight_even getBBox] xMin] - $column_east}] 17.0 \
+    "odd weights to u_psum\[0\]" [expr {[[[lindex $psum 0] getBBox] xMin] - [[$weight_odd getBBox] xMax]}] 17.0 \
+    "u_psum\[1\] to u_psum\[2\]" [expr {[[[lindex $psum 2] getBBox] xMin] - [[[lindex $psum 1] getBBox] xMax]}] 17.0 \
+    "u_psum\[3\] to east edge" [expr {$core_x1 - $last_east}] 17.0]
+foreach {name gap minimum} $channels {
     utl::info FLW 106 [format "Channel %-28s %.3f um" $name [microns $gap]]
-    if {$gap < $min_channel} {
-        utl::error FLW 107 [format "Channel %s is %.3f um, under 13 um." $name [microns $gap]]
+    if {$gap < [dbu $minimum]} {
+        utl::error FLW 107 [format "Channel %s is %.3f um, under %.1f um." $name [microns $gap] $minimum]
     }
 }

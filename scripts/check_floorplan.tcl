@@ -245,7 +245,6 @@ set hash {}
 foreach index {0 1 2 3} { lappend hash [find_macro [format {u_hash_bank\\?\[%d\\?\]} $index]] }
 set weight_even [find_macro {u_wgt_even}]
 set weight_odd [find_macro {u_wgt_odd}]
-set channel [expr {13 * [$block getDbUnitsPerMicron]}]
 set near $row_height
 
 # Pairs of upright 256x128 SRAMs, back to back, the west one facing west
@@ -285,13 +284,14 @@ foreach inst $hash {
 set column_top [[[lindex $hash 0] getBBox] yMax]
 set column_bottom [[[lindex $hash 3] getBBox] yMin]
 set column_east [[[lindex $hash 0] getBBox] xMax]
-foreach {name gap} [list \
-    "west edge to hash column" [expr {$column_x - [$core xMin]}] \
-    "hash column to even weights" [expr {[[$weight_even getBBox] xMin] - $column_east}] \
-    "odd weights to u_psum\[0\]" [expr {[[[lindex $psum 0] getBBox] xMin] - [[$weight_odd getBBox] xMax]}] \
-    "u_psum\[1\] to u_psum\[2\]" [expr {[[[lindex $psum 2] getBBox] xMin] - [[[lindex $psum 1] getBBox] xMax]}] \
-    "u_psum\[3\] to east edge" [expr {[$core xMax] - [[[lindex $psum 3] getBBox] xMax]}]] {
-    check {$gap >= $channel} [format "channel %s is %.3f um" $name [um $gap]]
+set micron [$block getDbUnitsPerMicron]
+foreach {name gap minimum} [list \
+    "west edge to hash column" [expr {$column_x - [$core xMin]}] 13.0 \
+    "hash column to even weights" [expr {[[$weight_even getBBox] xMin] - $column_east}] 17.0 \
+    "odd weights to u_psum\[0\]" [expr {[[[lindex $psum 0] getBBox] xMin] - [[$weight_odd getBBox] xMax]}] 17.0 \
+    "u_psum\[1\] to u_psum\[2\]" [expr {[[[lindex $psum 2] getBBox] xMin] - [[[lindex $psum 1] getBBox] xMax]}] 17.0 \
+    "u_psum\[3\] to east edge" [expr {[$core xMax] - [[[lindex $psum 3] getBBox] xMax]}] 17.0] {
+    check {$gap >= $minimum * $micron} [format "channel %s is %.3f um, at least %.1f" $name [um $gap] $minimum]
 }
 
 # Scan chains
