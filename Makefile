@@ -1,11 +1,13 @@
 # Concarneau-SCD
 
 include flow/Makefile.flow
+-include mk/scan.mk
+-include mk/checks.mk
 
 SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-early bench signoff
+.PHONY: ci ci-function ci-early bench signoff signoff-checks
 
 # Run the continuous-integration checks
 ci: ci-function ci-place ci-early
@@ -37,3 +39,18 @@ picture:
 	  openroad -no_init -no_splash -exit $(SCD_ROOT)/scripts/placement_dump.tcl
 	DUMP=$(FLOW_WORK)/placement.dump PNG=$(FLOW_WORK)/reports/placed.png \
 	  klayout -zz -r $(SCD_ROOT)/scripts/placement_picture.py
+
+# Rebuild the design to GDS with its ECO stage and views, then run the sign-off command and
+# the project's own checks
+# Every check runs even after a failure, so that one run lists every miss.
+signoff: eco views
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks:
+	status=0; \
+	signoff run signoff/scd.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
+	for check in scan-shift reset-xcheck targets clock-skew; do \
+	  echo "signoff: running $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
