@@ -1,8 +1,8 @@
 # Concarneau-SCD
 
 include flow/Makefile.flow
--include mk/scan.mk
--include mk/checks.mk
+include mk/scan.mk
+include mk/checks.mk
 
 SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 8

@@ -4,8 +4,8 @@ Design review
 
 The architecture of Concarneau-SCD was reviewed before design work by working concrete
 cases through it. Each fault below is shown by its failing case and was fixed in the
-specification. Rows S1 to S4 come from the same review of later changes to the
-architecture. Testbench runs are named by their ``test=`` argument, and flow runs by the
+specification. Rows S1 to S9 come from the same review of later changes to the
+architecture, S5 to S9 from the review of the upright-SRAM floorplan. Testbench runs are named by their ``test=`` argument, and flow runs by the
 run whose record covers them. Testbench runs pass under the sign-off command's bench check, and the flow rows name their run in ``runs/``.
 
 Architecture
@@ -140,7 +140,7 @@ Architecture
        13 µm. The weight SRAMs are turned and placed back to back on the axis, each
        facing its own half's lanes, and the hash banks stand in one west column.
      - First floorplan and global placement, with its picture and congestion map
-     - Open: channels of 13.79 um and more in run 1, but global routing finds no access to the pins of the turned SRAMs (run 3)
+     - Replaced by S5: the turned SRAMs gave global routing no access to their pins (run 3)
    * - R13
      - The north pair fits west of the keep-out only if 0.8 *W* is at least 168 µm,
        which needs at least 5,417 µm² of synthesized cells. A likely 5,000 µm² gives a
@@ -150,7 +150,7 @@ Architecture
        down until its top edge meets the keep-out's lower edge (0.75 *H*), where the
        whole width is free.
      - First synthesis, first floorplan and global placement
-     - Passes in run 1 (0.8 W = 177.4 um against 168.0 um)
+     - Passed in run 1 (0.8 W = 177.4 um against 168.0 um), then replaced by S5
    * - R14
      - The two clock trees share no path. A core tree of about 300 ps against a register
        tree of about 125 ps needs about 138 ps of added delay on each of the 775
@@ -224,3 +224,56 @@ Later changes
        transfers that the specification lists as discarded.
      - ``test=reset_core``, ``test=reset_reg``, ``test=reset_both``
      - Passes on the RTL
+   * - S5
+     - Turned on its side, a 256x128 SRAM has all of its M4 pins on an edge that runs
+       east to west, parallel to the M4 tracks, so no track enters a pin. Global routing
+       stops with DRT-0073 on the pins of all six turned macros (run 3).
+     - Serious
+     - Every SRAM stands upright. The hash column stays, and the weight pair and both
+       partial-sum pairs stand east of it, each pair back to back with the west macro
+       facing west, in four equal pin channels. The pairs are centered on the axis
+       with their halos a row below the keep-out.
+     - Floorplan and global routing of run 4, ``check-floorplan``
+     - Passes in run 4 (pin access, and global routing without overflow)
+   * - S6
+     - The pin-channel rule counted 190 signals of one macro on the horizontal layers M2
+       and M4. A channel between two upright macros carries 2 x 266 signals north and
+       south, on the vertical layers M3, M5 and M7, so a 13 µm channel offers 835 such
+       tracks for 532 signals and many more crossings from the logic.
+     - Moderate
+     - The rule counts both pin edges on M3, M5 and M7 at half their tracks and asks
+       for 17 µm. The channels are 23.3 µm at the run-4 outline, and the arrangement
+       holds from 3,885 µm² of cells.
+     - ``check-floorplan``, global routing of run 4
+     - Passes in run 4
+   * - S7
+     - ``coord_ready`` feeds the coordinate output register's load enable directly,
+       within 490 ps. Nothing fences that register at the east edge, and the placer
+       keeps it beside the hash unit, so the input crosses about 120 µm of the die and
+       leaves a few ps of slack at placement and nothing for a later RVT swap. At global
+       routing of run 4 it misses setup by 96 ps, partly because the port's input buffer
+       sits far from its pin.
+     - Moderate
+     - Port buffers are moved to their pins before detailed placement (run 5). The
+       register itself is not fenced yet. A fence in channel D, or a skid register at
+       the east edge, would make the crossing an internal 943 ps path.
+     - Setup of the ``func`` mode at sign-off
+     - Open
+   * - S8
+     - On the east-facing macros the last M5 strap of the macro grid lies over the M4
+       pin edge. pdngen inserts no M4 to M5 via under it (421 PDN-0110 warnings in run
+       4), and detailed routing cannot reach the pins beneath it: run 4 stopped with
+       DRT-0255 along the whole east edge of the hash column.
+     - Serious
+     - The macro straps start 1.2 um in from the west edge, so the last pair ends
+       1.7 um short of the east edge in either orientation.
+     - Power grid and detailed routing of run 5
+     - Fixed in the power grid of run 5 (no M4 to M5 via missing); routing in run 5
+   * - S9
+     - Channel D meets the keep-out at its north end, so it joins the rest of the logic
+       only through the south strip or over the second partial-sum pair.
+     - Minor
+     - The specification says so. The signals that leave channel D cross the pair on
+       M5 to M7.
+     - Global routing of run 4
+     - Passes in run 4

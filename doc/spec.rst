@@ -605,21 +605,31 @@ at RTL freeze:
    * - Figure
      - Value
      - Source
-   * - Synthesized cell area *A*\ :sub:`cells`
-     - **Pending**
-     - First synthesis
-   * - Planned cell area
-     - 7,000 µm² (about 50,000 cells)
-     - Estimate
-   * - Core at the planned area
-     - 220.6 x 147.1 µm
-     - Formula above
-   * - Keep-out at the planned area
-     - 44.1 x 36.8 µm
-     - *W* / 5 by *H* / 4
+   * - Synthesized cell area, plain flops
+     - 6,799.6 µm²
+     - Synthesis of the frozen RTL
+   * - Cell area *A*\ :sub:`cells` with the scan flops swapped in
+     - 7,662.1 µm²
+     - Floorplan of run 4
+   * - Core
+     - 224.802 x 149.580 µm, 33,625.9 µm²
+     - Floorplan of run 4
+   * - Die, with a 2 µm margin snapped to the site and row grid
+     - 228.894 x 153.929 µm, 35,233.4 µm²
+     - Floorplan of run 4
+   * - Keep-out
+     - 44.928 x 37.260 µm
+     - *W* / 5 by *H* / 4 on the site and row grid
 
-The planned figures are replaced by those of the first synthesis, and every check below
-is repeated with them.
+The outline is fixed with the RTL freeze below. The scan flops are swapped in before the
+core is sized, so the 52% counts the cells that are placed.
+
+RTL freeze
+----------
+
+The RTL is frozen. A later change to ``rtl/`` needs a reason from a report, a review
+finding or a failing test, and its commit names that reason. The outline above stays fixed
+unless such a change moves the cell area by more than the floorplan checks allow.
 
 Keep-out
 --------
@@ -633,9 +643,10 @@ Placement
 ---------
 
 Every SRAM stands upright, with its signal pins on a vertical edge. A 256x128 macro has all
-of its pins on one 84 µm edge on M4, which runs east to west in this kit, so only an upright
-macro lets an M4 track enter each pin. Turned on its side, the same pins lie on an edge
-that no M4 track enters, and the router finds no access point.
+of its pins on one 84 µm edge on M4, which runs east to west in this kit. Turned on its
+side, the same pins lie on an edge parallel to the M4 tracks, and the router found no
+access point for them (run 3). Upright, every pin is reached from the channel in front of
+its edge.
 
 Two upright 256x128 macros cannot share a column, since 2 x 84 µm exceeds *H*. The seven
 macro columns therefore run west to east:

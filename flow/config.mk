@@ -56,6 +56,7 @@ export PLACE_DENSITY = 0.60
 # after legalization.
 export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCD_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(SCD_FLOW)/io_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(SCD_FLOW)/global_connect.tcl
 export SCD_SCAN_CHAINS = 8
 export SCD_REG_CHAINS = 1
@@ -77,6 +78,9 @@ export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2
+# Route the clock from M5 up, where the tree was estimated. From M4 the routed tree came out
+# about 60 ps slower than its estimate, and the early port registers lost that much setup.
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(SCD_FLOW)/global_connect.tcl
 # Leave timing repair to the ECO stage on the extracted routing. Repair after global routing

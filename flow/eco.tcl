@@ -14,12 +14,19 @@ foreach corner {slow fast} {
     }
 }
 read_db $results/6_final.odb
-read_sdc $results/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(SCD_ROOT)/flow/layer_rc.tcl
 foreach corner {slow fast} {
     read_spef -corner $corner $results/6_final.spef
 }
+
+# Read the flow constraints on the extracted tree
+# Sourced after the extraction, the port budgets follow the routed tree's mean arrival, as
+# they do at sign-off. scan_en stays free for the shift paths' hold repair and leaves setup
+# repair for the reason given in the clock-tree hook.
+set ::clock_tree_built 1
+source $::env(SCD_ROOT)/constraints/scd.sdc
+set_false_path -setup -from [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc report_state {label} {

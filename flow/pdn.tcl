@@ -27,17 +27,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Turned SRAMs
-# Their M4 supply pins run north to south once turned, so M6 straps cross them.
-define_pdn_grid -name turned_sram -voltage_domains CORE -macro -default -orient {R90 R270 MXR90 MYR90} \
+# SRAMs
+# Start the straps 1.2 um in, so that the last pair ends 1.7 um short of the far edge. From
+# 0.3 um the last VDD strap covered the M4 pins of every east-facing macro, and the router
+# could not reach them.
+define_pdn_grid -name sram -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} \
     -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid turned_sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
-add_pdn_connect -grid turned_sram -layers {M4 M6}
-add_pdn_connect -grid turned_sram -layers {M6 M7} -cut_pitch 0.078
-
-# Upright SRAMs
-define_pdn_grid -name upright_sram -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} \
-    -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid upright_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_connect -grid upright_sram -layers {M4 M5}
-add_pdn_connect -grid upright_sram -layers {M5 M6}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.2
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

@@ -6,7 +6,7 @@ CHECKS_WORK = $(SCD_ROOT)/build/checks
 
 # Reset X check on the RTL and on the synthesized netlist
 RESET_WORK = $(CHECKS_WORK)/reset
-RESET_BENCH = $(SCD_ROOT)/tests/reset/reset_xcheck_tb.sv $(SCD_ROOT)/tests/reset/icg_cell.v
+RESET_BENCH = $(SCD_ROOT)/tests/reset/reset_xcheck_tb.sv $(SCD_ROOT)/sim/icg_model.v
 RESET_RTL = $(sort $(wildcard $(SCD_ROOT)/rtl/*.sv))
 RESET_SRAMS = $(sort $(wildcard $(SCD_ROOT)/sim/fakeram*.v))
 RESET_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
@@ -16,7 +16,7 @@ RESET_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, 
              $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
 
 # Build the cell models from the Liberty and compile both models
-# Yosys skips the ICG cells, whose Liberty has no function, so tests/reset/icg_cell.v
+# Yosys skips the ICG cells, whose Liberty has no function, so sim/icg_model.v
 # stands in for the one that the netlist uses.
 reset-models:
 	mkdir -p $(RESET_WORK)

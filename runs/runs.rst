@@ -45,3 +45,12 @@ macros. A dash means that the stage was not reached.
      - \-
      - \-
      - ``run03_clock_tree.rst``
+   * - 4
+     - Detailed routing stopped in its first iteration (DRT-0255)
+     - -96.0 (global-route parasitics, no repair after the tree)
+     - -11,286
+     - -77.1
+     - 0
+     - not reached
+     - 8,102 after the tree
+     - ``run04_upright_srams.rst``

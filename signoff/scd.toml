@@ -5,8 +5,8 @@ related_clocks = [["core_clk", "reg_clk"]]
 
 [files]
 synth = "build/flow/results/asap7/scd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/scd/base/6_final.odb"
-gds = "build/flow/results/asap7/scd/base/6_final.gds"
+odb = "build/flow/results/asap7/scd/eco/6_final.odb"
+gds = "build/flow/results/asap7/scd/eco/6_final.gds"
 
 # kit macros with the project's simulation models
 [[macro]]

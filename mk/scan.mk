@@ -1,0 +1,39 @@
+# Scan shift targets
+
+SCAN_DESIGN ?= $(ECO_RESULTS)/6_final.v
+SCAN_WORK = $(SCD_ROOT)/build/scan
+# Prefer Verilator, because Icarus takes about 13 minutes to shift the full netlist
+SCAN_SIMULATOR ?= verilator
+SCAN_SEED ?= 1
+
+# Shift at 200 MHz with reg_clk at half that rate, as the divider outside the block gives it.
+# SCAN_REG_PERIOD=5000 runs reg_clk at the rate that the shift constraints assume.
+SCAN_CORE_PERIOD ?= 5000
+SCAN_REG_PERIOD ?= 10000
+
+SCAN_RUN = SCD_ROOT=$(SCD_ROOT) FLOW_HOME=$(FLOW_HOME) SCAN_SIMULATOR=$(SCAN_SIMULATOR) SCAN_SEED=$(SCAN_SEED) \
+           SCAN_CORE_PERIOD=$(SCAN_CORE_PERIOD) SCAN_REG_PERIOD=$(SCAN_REG_PERIOD) $(SCD_ROOT)/scripts/scan_shift.sh
+
+.PHONY: scan-shift scan-shift-faults
+
+# Shift two patterns through every chain of the repaired netlist, or of the netlist or
+# database named by SCAN_DESIGN
+scan-shift:
+	$(SCAN_RUN) $(SCAN_DESIGN) $(SCAN_WORK)/shift
+
+# Show that the shift check fails on each committed fault
+SCAN_FAULTS = $(wildcard $(SCD_ROOT)/tests/cases/scan/*.tcl)
+scan-shift-faults:
+	mkdir -p $(SCAN_WORK)/faults
+	for fault in $(SCAN_FAULTS); do \
+	  name=$$(basename $$fault .tcl); \
+	  echo "fault $$name: applying $$fault"; \
+	  SCD_ROOT=$(SCD_ROOT) FLOW_HOME=$(FLOW_HOME) SCD_SCAN_DESIGN=$(SCAN_DESIGN) SCD_SCAN_FAULT=$(SCAN_WORK)/faults/$$name.v \
+	    openroad -no_init -no_splash -exit $$fault >$(SCAN_WORK)/faults/$$name.apply.log 2>&1 \
+	    || { tail -5 $(SCAN_WORK)/faults/$$name.apply.log; exit 1; }; \
+	  sed -n "s/^$$name: /fault $$name: /p" $(SCAN_WORK)/faults/$$name.apply.log; \
+	  if $(SCAN_RUN) $(SCAN_WORK)/faults/$$name.v $(SCAN_WORK)/faults/$$name >$(SCAN_WORK)/faults/$$name.log 2>&1; then \
+	    echo "fault $$name: the check passed a bad netlist"; exit 1; \
+	  fi; \
+	  grep -E "FAIL|bit [0-9]+ of pattern|[1-9][0-9]* mismatches" $(SCAN_WORK)/faults/$$name.log | sed "s/^/fault $$name: /"; \
+	done
