@@ -7,10 +7,10 @@ include mk/checks.mk
 SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-early bench signoff signoff-checks
+.PHONY: ci ci-function ci-early ci-checks bench signoff signoff-checks
 
 # Run the continuous-integration checks
-ci: ci-function ci-place ci-early
+ci: ci-function ci-place ci-early ci-checks
 
 # Check the lock, the design description, the testbench, its coverage and its mutants
 ci-function:
@@ -19,6 +19,13 @@ ci-function:
 # Check the constraints and taps of the placed database
 ci-early: place
 	signoff run signoff/scd.toml --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-early
+
+# Run the project's own checks on the placed database, each with its bad inputs
+CI_PLACED = $(FLOW_RESULTS)/3_place.odb
+ci-checks: place
+	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-faults
+	$(MAKE) --no-print-directory scan-shift scan-shift-faults SCAN_DESIGN=$(CI_PLACED)
+	$(MAKE) --no-print-directory targets targets-faults TARGETS_ODB=$(CI_PLACED) TARGETS_SPEF=
 
 # Run the testbench alone
 bench:
