@@ -60,7 +60,24 @@ proc place_on_grid {inst orient x y expected_side} {
     set row [lindex [$block getRows] 0]
     set site [$row getSite]
     $inst setOrient $orient
-    $inst setLocation [snap_down $x [$core xMin] [$site getWidth]] [snap_down $y [$core yMin] [$site getHeight]]
+    set x [snap_down $x [$core xMin] [$site getWidth]]
+    $inst setLocation $x $y
+
+    # Lower the macro onto the M4 track grid
+    # Its M4 pins are 24 nm tall and M4 wires must stay on their tracks. Pins 6 nm off the
+    # tracks can only be left by a via, and a column of such vias stopped detailed routing
+    # along the hash column (DRT-0255).
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+    lassign [$grid getGridY] track_origin next_track
+    set pitch [expr {$next_track - $track_origin}]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        set center [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set offset [expr {($center - $track_origin) % $pitch}]
+        $inst setLocation $x [expr {$y - $offset}]
+        break
+    }
     $inst setPlacementStatus LOCKED
     set side [pin_side $inst]
     if {$side ne $expected_side} {

@@ -3,10 +3,14 @@ design = "design.json"
 patience = 4
 related_clocks = [["core_clk", "reg_clk"]]
 
+# The ECO stage's database is signed off; -D variant=base judges the routed one before it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/scd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/scd/eco/6_final.odb"
-gds = "build/flow/results/asap7/scd/eco/6_final.gds"
+odb = "build/flow/results/asap7/scd/$variant/6_final.odb"
+gds = "build/flow/results/asap7/scd/$variant/6_final.gds"
 
 # kit macros with the project's simulation models
 [[macro]]
