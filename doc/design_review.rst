@@ -261,14 +261,13 @@ Later changes
      - Open
    * - S8
      - On the east-facing macros the last M5 strap of the macro grid lies over the M4
-       pin edge. pdngen inserts no M4 to M5 via under it (421 PDN-0110 warnings in run
-       4), and detailed routing cannot reach the pins beneath it: run 4 stopped with
-       DRT-0255 along the whole east edge of the hash column.
-     - Serious
+       pin edge, so pdngen inserts no M4 to M5 via under it (421 PDN-0110 warnings in
+       run 4), and those macros lose one strap's worth of supply vias.
+     - Minor
      - The macro straps start 1.2 um in from the west edge, so the last pair ends
        1.7 um short of the east edge in either orientation.
-     - Power grid and detailed routing of run 5
-     - Fixed in the power grid of run 5 (no M4 to M5 via missing); routing in run 5
+     - Power grid of run 5, static IR drop at sign-off
+     - Fixed in the power grid of run 5 (no M4 to M5 via missing)
    * - S9
      - Channel D meets the keep-out at its north end, so it joins the rest of the logic
        only through the south strip or over the second partial-sum pair.

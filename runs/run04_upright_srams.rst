@@ -79,13 +79,22 @@ Detailed routing then stopped in its first iteration:
    [ERROR DRT-0255] Maze Route cannot find path of net clknet_leaf_187_core_clk_regs in worker of routeBox ( 31920 119700 ) ( 35910 123690 ).
    Error: detail_route.tcl, 54 DRT-0255
 
-All twelve failures lie along the east edge of the hash column. On every east-facing macro
-the last M5 strap of the macro grid lay over the M4 pin edge, which also cost 421 M4 to M5
-vias (PDN-0110). The macro straps now start 1.2 um in, so the last pair ends 1.7 um short
-of the far edge, and the grid builds with no M4 to M5 via missing (review row S8).
+All twelve failures lie along the east edge of the hash column. Two faults were found
+there. On every east-facing macro the last M5 strap of the macro grid lay over the M4 pin
+edge, which also cost 421 M4 to M5 vias (PDN-0110, review row S8). The straps now start
+1.2 um in, and the grid builds with no M4 to M5 via missing. Run 5 with that change alone
+stopped in the same way, so the strap was not the cause of the stop. The hash banks stand
+6 nm off the M4 track grid (bank 0 at y = 98.550 um, tracks at 0.012 + 0.048 n), while the
+256x128 macros, at y = 28.080 um, have every pin on a track. M4 wires must stay on their
+tracks, so each hash-bank pin could only be left by a via, and about 140 such vias a bank stand
+in one column. Every macro is now lowered onto the track grid after it is placed.
 
 Changes for run 5
 =================
+
+The first attempt at run 5 had the first, third, fourth and fifth changes below and
+stopped in detailed routing with the same DRT-0255 errors. The second attempt has all
+five.
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +103,8 @@ Changes for run 5
      - Change
    * - Macro strap over the pins of east-facing SRAMs
      - Macro straps from 1.2 um (``flow/pdn.tcl``)
+   * - Hash-bank pins 6 nm off the M4 tracks
+     - Macros lowered onto the M4 track grid (``flow/floorplan.tcl``)
    * - Port buffers left between pin and logic
      - ``flow/io_buffers.tcl`` moves them to their pins before detailed placement
    * - Routed clock tree slower than its estimate on M5
