@@ -671,11 +671,12 @@ macro columns therefore run west to east:
      - ``u_psum[2]``, ``u_psum[3]``
      - West, east
 
-The hash column is 86.4 µm tall, centered on the horizontal axis, and sits a 14 µm channel
-from the west edge, so that the voxel and weight pins reach the logic past it. The two
-macros of each pair stand back to back, the west one facing west and the east one facing
-east. The width east of the hash column is shared equally among four pin channels and the
-three pairs, so that each channel faces two pin edges:
+The hash column is 86.7 µm tall, with two M4 tracks (0.096 µm) between its banks. It is
+centered on the horizontal axis and sits a 14 µm channel from the west edge, so that the
+voxel and weight pins reach the logic past it. The two macros of each pair stand back to
+back, the west one facing west and the east one facing east. The width east of the hash
+column is shared equally among four pin channels and the three pairs, so that each channel
+faces two pin edges:
 
 .. list-table::
    :header-rows: 1

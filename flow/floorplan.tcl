@@ -160,10 +160,13 @@ set hash_height [$hash_master getHeight]
 # Stack the hash banks in one column on the axis, a channel from the west edge
 set axis [snap_down [expr {($core_y0 + $core_y1) / 2}] $core_y0 $row_height]
 set hash_x [expr {$core_x0 + $channel}]
-set hash_top [expr {$axis + 2 * $hash_height}]
+# Leave two M4 tracks between banks, because a bank's lowest pin lies 48 nm above its edge and
+# its wire broke the M4 spacing to the bank below when they abutted (run 5).
+set bank_gap [dbu 0.096]
+set hash_top [expr {$axis + 2 * $hash_height + $bank_gap}]
 foreach inst $hash {
     place_on_grid $inst MY $hash_x [expr {$hash_top - $hash_height}] E
-    set hash_top [[$inst getBBox] yMin]
+    set hash_top [expr {[[$inst getBBox] yMin] - $bank_gap}]
 }
 set column [[lindex $hash 0] getBBox]
 set column_east [$column xMax]

@@ -39,3 +39,7 @@ foreach bterm [$block getBTerms] {
 
 utl::info FLW 701 [format "Moved %d port buffers to their pins, the farthest by %.1f um." \
     $moved [expr {$longest / double([$block getDbUnitsPerMicron])}]]
+
+# Size the moved buffers and buffer their long wires before legalization
+estimate_parasitics -placement
+repair_design
