@@ -233,8 +233,8 @@ Later changes
        partial-sum pairs stand east of it, each pair back to back with the west macro
        facing west, in four equal pin channels. The pairs are centered on the axis
        with their halos a row below the keep-out.
-     - Floorplan and global routing of run 4, ``check-floorplan``
-     - Passes in run 4 (pin access, and global routing without overflow)
+     - Floorplan and routing of runs 4 and 5, ``check-floorplan``
+     - Passes in run 5 (routed to GDS, LVS clean)
    * - S6
      - The pin-channel rule counted 190 signals of one macro on the horizontal layers M2
        and M4. A channel between two upright macros carries 2 x 266 signals north and
@@ -258,7 +258,7 @@ Later changes
        register itself is not fenced yet. A fence in channel D, or a skid register at
        the east edge, would make the crossing an internal 943 ps path.
      - Setup of the ``func`` mode at sign-off
-     - Open
+     - Open: two ``coord_data`` outputs miss setup by up to 73.1 ps at sign-off (run 5)
    * - S8
      - On the east-facing macros the last M5 strap of the macro grid lies over the M4
        pin edge, so pdngen inserts no M4 to M5 via under it (421 PDN-0110 warnings in
@@ -267,7 +267,8 @@ Later changes
      - The macro straps start 1.2 um in from the west edge, so the last pair ends
        1.7 um short of the east edge in either orientation.
      - Power grid of run 5, static IR drop at sign-off
-     - Fixed in the power grid of run 5 (no M4 to M5 via missing)
+     - Fixed in the power grid of run 5 (no M4 to M5 via missing). The drop at the hash
+       column is still 2.37% (run 5)
    * - S9
      - Channel D meets the keep-out at its north end, so it joins the rest of the logic
        only through the south strip or over the second partial-sum pair.

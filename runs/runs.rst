@@ -54,3 +54,12 @@ macros. A dash means that the stage was not reached.
      - not reached
      - 8,102 after the tree
      - ``run04_upright_srams.rst``
+   * - 5
+     - GDS, sign-off (two ``--only`` runs covering every check)
+     - -73.1 (2 outputs; -2.3 on registers), sign-off
+     - -119.5 (setup at SS, sign-off)
+     - -68.0 (FF, sign-off)
+     - 0
+     - 3 (M4 spacing between hash banks); kit deck clean on its sampled windows
+     - 8,449 routed
+     - ``run05_first_full_pass.rst``
