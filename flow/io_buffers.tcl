@@ -41,5 +41,7 @@ utl::info FLW 701 [format "Moved %d port buffers to their pins, the farthest by 
     $moved [expr {$longest / double([$block getDbUnitsPerMicron])}]]
 
 # Size the moved buffers and buffer their long wires before legalization
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design
