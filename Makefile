@@ -53,10 +53,10 @@ picture:
 	DUMP=$(FLOW_WORK)/placement.dump PNG=$(FLOW_WORK)/reports/placed.png \
 	  klayout -zz -r $(SCD_ROOT)/scripts/placement_picture.py
 
-# Rebuild the design to GDS with its ECO stage and views, then run the sign-off command and
-# the project's own checks
+# Rebuild the design to GDS with its ECO stage and views, write the bump feed points for its
+# straps, then run the sign-off command and the project's own checks
 # Every check runs even after a failure, so that one run lists every miss.
-signoff: eco views
+signoff: eco views power-sources
 	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks:

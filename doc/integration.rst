@@ -161,26 +161,26 @@ above.
    * - M8
      - East to west
      - 1.6 µm
-     - 21.6 µm for each rail, the two rails alternating 10.8 µm apart
+     - 10.8 µm for each rail, the two rails alternating 5.4 µm apart
    * - M9
      - North to south
      - 1.6 µm
-     - 21.6 µm for each rail, the two rails alternating 10.8 µm apart
+     - 10.8 µm for each rail, the two rails alternating 5.4 µm apart
 
 The M9 straps run the full height of the core, the keep-out included.
 
 For the static IR-drop analysis, ``flow/power_sources.tcl`` assumes that the chip feeds
-each rail from bumps, 16 µm pads on a 43.2 µm lattice, which is twice the M9 pitch of one
-rail. Every pad is centered on an M9 strap of its own rail, on every second strap of that
+each rail from bumps, 16 µm pads on a 43.2 µm lattice, which is four times the M9 pitch of
+one rail. Every pad is centered on an M9 strap of its own rail, on every fourth strap of that
 rail counted from the west. The rows of pads start 21.6 µm above the die's south edge for
 ``VDD`` and 43.2 µm above it for ``VSS``, and repeat every 43.2 µm. Under each pad the
 current enters at points 2 µm apart on the strap's centerline, eight for each pad. If the
 chip feeds the macro more sparsely than this, the 2% limit of this level no longer holds.
 
-The script computes the feed points from the placed database. No make target runs it yet,
-and the sign-off configuration does not list the points. Until they are listed there, a
-sign-off run feeds each rail along the whole length of its M9 pins, which gives a lower
-drop than the bumps would.
+The script computes the feed points from the placed database, and ``make power-sources``
+writes them into ``signoff/scd_power.toml``, which the sign-off configuration includes;
+``make signoff`` writes that file again before it signs off, so that the points follow the
+straps of the database that is judged.
 
 Clocks
 ======

@@ -15,8 +15,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
 
 # Top mesh
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
+# A strap of each rail every 10.8 um. At 21.6 um the worst drop was 2.32% on VDD and 2.37% on
+# VSS, at the hash banks between two rows of bumps, and most of it lay along the M9 and M8
+# straps from the bumps (run 5, sign-off's ir report). M8 and M9 carry no signals here.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 
 # Vias
 # The V6 and V8 cut pitches keep pdngen's via arrays inside the deck's cut spacing.

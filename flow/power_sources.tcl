@@ -1,9 +1,9 @@
 # Bump feed points for static IR drop
 
-# The integrator's bumps are 16 um pads on a 43.2 um lattice for each rail, twice the M9 strap
-# pitch. The VSS lattice sits one strap (10.8 um) east and half a lattice step north of the VDD
-# one. Each pad is centered on an M9 strap of its own rail, and the feed points lie on that
-# strap's centerline under the pad every 2 um.
+# The integrator's bumps are 16 um pads on a 43.2 um lattice for each rail, four times the M9
+# strap pitch of one rail. Each pad is centered on an M9 strap of its own rail, on every fourth
+# strap counted from the west, and the feed points lie on that strap's centerline under the pad
+# every 2 um. The VSS rows sit half a lattice step north of the VDD rows.
 set pad 16.0
 set lattice 43.2
 set step 2.0
@@ -28,11 +28,14 @@ foreach net {VDD VSS} shift {0.0 0.5} {
     }
     set straps [lsort -real -index 0 $straps]
 
-    # Put a pad on every second strap and one lattice step apart along it
+    # Put a pad on the straps one lattice step apart, and one lattice step apart along each
     set points {}
     set pads 0
-    for {set index 0} {$index < [llength $straps]} {incr index 2} {
-        lassign [lindex $straps $index] x low high
+    set first [lindex $straps 0 0]
+    foreach strap $straps {
+        lassign $strap x low high
+        set steps [expr {($x - $first) / $lattice}]
+        if {abs($steps - round($steps)) > 0.001} continue
         for {set center [expr {$die_y0 + $lattice * (0.5 + $shift)}]} {$center < $die_y1} {set center [expr {$center + $lattice}]} {
             incr pads
             for {set y [expr {$center - $pad / 2 + $step / 2}]} {$y < $center + $pad / 2} {set y [expr {$y + $step}]} {
