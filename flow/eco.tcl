@@ -96,8 +96,8 @@ foreach net [dict values $nets] {
 }
 utl::info FLW 802 "Rerouting [dict size $nets] nets."
 global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $eco_reports/6_0_eco_drc.rpt -verbose 1
+# The routing layers come from the global-routing settings read above.
+detailed_route -output_drc $eco_reports/6_0_eco_drc.rpt -verbose 1
 
 # Fill and tie the supplies
 filler_placement $::env(FILL_CELLS)
