@@ -809,6 +809,20 @@ database. Leakage recovery is its own scripted stage on the closed database. The
 has one level, ``scd``, with the configuration ``signoff/scd.toml``, and the recovered
 database has its own configuration, ``signoff/scd_recovered.toml``, on the same RTL.
 
+The flow repairs timing after the clock tree on placement parasitics and not after global
+routing (``SKIP_INCREMENTAL_REPAIR``). The ECO stage, ``make eco``, repairs the routed
+database instead. ``flow/eco.tcl`` loads it with its extraction at the slow and fast
+corners, reads the constraints again on the extracted tree, and runs ``repair_design``
+and setup and hold ``repair_timing``. New and resized cells are legalized with every other
+cell locked and a free site on each side of them, and the nets on changed or moved cells
+lose their wires and are routed again globally. ``flow/eco_route.tcl`` then routes in
+detail, in a session of its own that starts from the database written after global
+routing. Where the router stops on a pin without an access point (DRT-1231), the make rule
+records the pin and starts again, and the next attempt routes that pin's net from scratch;
+after four attempts the stage fails. The result is the fill stage of the flow variant
+``eco``, whose final report, extraction and GDS the flow writes as usual, and which
+sign-off judges.
+
 Verification
 ============
 

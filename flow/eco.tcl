@@ -67,7 +67,16 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
+# New and resized cells keep a site free on each side, so that they take no pin access from
+# the routed cells around them (the router stopped with DRT-1231 on an untouched scan enable
+# pin beside a new hold buffer).
+foreach inst $changed {
+    dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $changed {
+    dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -88,6 +97,27 @@ foreach inst $changed {
         dict set nets [$net getName] $net
     }
 }
+
+# Route again, too, every net that the flow's detailed route left with a violation
+set drc_report $::env(SCD_FLOW_REPORTS)/5_route_drc.rpt
+if {![file exists $drc_report]} {
+    utl::error FLW 807 "The detailed route's violation report $drc_report is missing."
+}
+set input [open $drc_report]
+set violations [read $input]
+close $input
+set violating {}
+foreach {match name} [regexp -all -inline {net:(\S+)} $violations] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 808 "No net $name, named in $drc_report."
+    }
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+    lappend violating [$net getName]
+}
+utl::info FLW 809 "[llength [lsort -unique $violating]] nets with routing violations: [lsort -unique $violating]"
+
 foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -96,15 +126,10 @@ foreach net [dict values $nets] {
 }
 utl::info FLW 802 "Rerouting [dict size $nets] nets."
 global_route -end_incremental
-# The routing layers come from the global-routing settings read above.
-detailed_route -output_drc $eco_reports/6_0_eco_drc.rpt -verbose 1
 
-# Fill and tie the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# Write the repaired database as the fill stage of the ECO variant
-write_db $eco_results/6_1_fill.odb
-write_sdc -no_timestamp $eco_results/6_1_fill.sdc
+# Write the repaired and globally routed database, which flow/eco_route.tcl routes in detail
+# in a session of its own. A detailed route that stops takes the wires of the whole database
+# with it, so each attempt starts again from this database.
+write_db $eco_results/6_0_eco_grt.odb
+write_sdc -no_timestamp $eco_results/6_0_eco_grt.sdc
 report_state "after repair, on the estimate of the changed nets"
