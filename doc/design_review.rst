@@ -234,7 +234,8 @@ Later changes
        facing west, in four equal pin channels. The pairs are centered on the axis
        with their halos a row below the keep-out.
      - Floorplan and routing of runs 4 and 5, ``check-floorplan``
-     - Passes in run 5 (routed to GDS, LVS clean)
+     - Passes in runs 5 and 6 (routed to GDS, LVS clean; run 6 with no router
+       violation after its ECO stage)
    * - S6
      - The pin-channel rule counted 190 signals of one macro on the horizontal layers M2
        and M4. A channel between two upright macros carries 2 x 266 signals north and
@@ -258,7 +259,10 @@ Later changes
        register itself is not fenced yet. A fence in channel D, or a skid register at
        the east edge, would make the crossing an internal 943 ps path.
      - Setup of the ``func`` mode at sign-off
-     - Open: two ``coord_data`` outputs miss setup by up to 73.1 ps at sign-off (run 5)
+     - Setup of the ``func`` mode passes at sign-off in run 6 (+5.4 ps at SS) after the
+       port-buffer repair and the ECO stage; in run 5 two ``coord_data`` outputs missed
+       by up to 73.1 ps. The register is still not fenced, so the margin for a later
+       RVT swap on this path is small
    * - S8
      - On the east-facing macros the last M5 strap of the macro grid lies over the M4
        pin edge, so pdngen inserts no M4 to M5 via under it (421 PDN-0110 warnings in
@@ -267,8 +271,9 @@ Later changes
      - The macro straps start 1.2 um in from the west edge, so the last pair ends
        1.7 um short of the east edge in either orientation.
      - Power grid of run 5, static IR drop at sign-off
-     - Fixed in the power grid of run 5 (no M4 to M5 via missing). The drop at the hash
-       column is still 2.37% (run 5)
+     - Fixed in the power grid of run 5 (no M4 to M5 via missing). With the M8 and M9
+       straps at half the pitch, static IR drop passes at 1.68% in run 6 (2.37% in
+       run 5)
    * - S9
      - Channel D meets the keep-out at its north end, so it joins the rest of the logic
        only through the south strip or over the second partial-sum pair.

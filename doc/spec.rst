@@ -606,23 +606,28 @@ at RTL freeze:
      - Value
      - Source
    * - Synthesized cell area, plain flops
-     - 6,799.6 µm²
-     - Synthesis of the frozen RTL
+     - 6,820.5 µm²
+     - ``make synth`` of the frozen RTL (55,502 cells, all RVT)
    * - Cell area *A*\ :sub:`cells` with the scan flops swapped in
-     - 7,662.1 µm²
-     - Floorplan of run 4
+     - 7,683.0 µm²
+     - Floorplan of run 6
    * - Core
-     - 224.802 x 149.580 µm, 33,625.9 µm²
-     - Floorplan of run 4
+     - 224.964 x 149.850 µm, 33,710.9 µm²
+     - Floorplan of run 6
    * - Die, with a 2 µm margin snapped to the site and row grid
-     - 228.894 x 153.929 µm, 35,233.4 µm²
-     - Floorplan of run 4
+     - 229.028 x 154.019 µm, 35,274.7 µm²
+     - Floorplan of run 6
    * - Keep-out
-     - 44.928 x 37.260 µm
+     - 44.982 x 37.260 µm
      - *W* / 5 by *H* / 4 on the site and row grid
 
 The outline is fixed with the RTL freeze below. The scan flops are swapped in before the
-core is sized, so the 52% counts the cells that are placed.
+core is sized, so the 52% counts the cells that are placed. The outline first stated at
+the freeze, 228.894 x 153.929 µm, came from the netlist of runs 4 and 5, which was
+synthesized outside ``make synth`` with LVT and SLVT cells allowed; ``make synth`` maps to
+RVT alone and gives the figures above, the same in two synthesis runs. The flow still sizes
+the core from synthesis through ``CORE_UTILIZATION``; setting the die and core to this
+outline explicitly is open.
 
 RTL freeze
 ----------

@@ -63,3 +63,12 @@ macros. A dash means that the stage was not reached.
      - 3 (M4 spacing between hash banks); kit deck clean on its sampled windows
      - 8,449 routed
      - ``run05_first_full_pass.rst``
+   * - 6
+     - ``make signoff`` from a clean checkout: GDS, ECO stage, views, sign-off in one run
+     - +5.4 (SS, sign-off; -210.1 before the ECO stage)
+     - 0
+     - -11.2 (FF, sign-off, 2 SRAM inputs)
+     - 0
+     - 0 router violations after the ECO stage; kit deck clean on its sampled windows
+     - 8,416 routed
+     - ``run06_clean_signoff.rst``
