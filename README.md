@@ -102,7 +102,7 @@ Open:
   every cycle, which differs from the design only after a core reset and, in a probe over
   all twelve bench runs, never in a cycle that uses `row_index`. No test at the ports was
   found to tell either apart, and the design is not changed to remove them.
-- The flow part of CI takes about 45 minutes, over its 20-minute aim.
+- CI takes 38 minutes on a clean clone (`.ci/run` on commit `247e801`), most of it the flow through placement, over its 20-minute aim.
 - Run 6 was one clean clone, but two invocations of `make signoff`: the first was stopped
   as it entered the ECO stage, whose scripts had changed after make read its rules, and
   the second found the earlier stages up to date and went on from there.
