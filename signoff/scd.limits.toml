@@ -67,3 +67,8 @@ max = 8.0
 [[goal]]
 figure = "macro_area_um2"          # six 256x128 and four 128x64 SRAMs
 min = 9870
+
+[[goal]]
+figure = "die_area_um2"            # 3:2 outline at 52% starting utilization, fixed at RTL freeze: 229.028 x 154.019 um
+min = 35200
+max = 35350
