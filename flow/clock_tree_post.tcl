@@ -60,6 +60,19 @@ foreach entry $::sram_clock_pins {
         [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Move registers off branch nets and far leaves
+source [file join [file dirname [info script]] clock_sinks.tcl]
+set roots {}
+foreach name {core_clk reg_clk} {
+    lappend roots [[$block findBTerm $name] getNet]
+}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend roots [[$inst findITerm GCLK] getNet]
+    }
+}
+rehang_far_sinks $roots 45.0
+
 # Read the constraints again with the tree in place
 set ::clock_tree_built 1
 source $::env(SCD_FLOW_SDC)
@@ -70,6 +83,10 @@ source $::env(SCD_FLOW_SDC)
 # recover. Its hold checks stay, as do the shift paths through SI.
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
+
+# Hang the clock gates where their registers meet the clock mean
+source [file join [file dirname [info script]] clock_gate_balance.tcl]
+balance_clock_gates core_clk
 
 # Difference of the tree means at each corner (ps)
 proc tree_differences {} {

@@ -35,13 +35,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SCD_MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SCD_MACRO_LIBS)
 
 # Floorplan
-# Swap in the scan flops before the core is sized, so that the 52% counts the cells that are
-# placed. Sized on the plain flops, the core is 145.4 um tall and leaves 12.8 um channels above
-# and below the hash column, under the 13 um rule.
+# The outline is fixed at RTL freeze: 52% of the core holds the make-synth netlist's cells
+# with the scan flops swapped in (7,683.0 um2) and the macros (9,871.5 um2), at a 3:2 core
+# with a 2 um margin, on the site and row grid.
 export PRE_FLOORPLAN_TCL = $(SCD_FLOW)/scan_swap.tcl
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.666667
-export CORE_MARGIN = 2
+export DIE_AREA = 0 0 229.028 154.019
+export CORE_AREA = 2.052 2.160 227.016 152.010
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -82,11 +81,14 @@ export MIN_ROUTING_LAYER = M2
 # about 60 ps slower than its estimate, and the early port registers lost that much setup.
 export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
-export POST_GLOBAL_ROUTE_TCL = $(SCD_FLOW)/global_connect.tcl
-# Leave timing repair to the ECO stage on the extracted routing. Repair after global routing
-# routes the touched nets again after every step, and on 303 hold endpoints it took about
-# 75 s an iteration.
+# Repair slew, setup and hold on global-route parasitics in the project's hook, which reads the
+# constraints again so that the port budgets follow the routed tree. The stock repair at this
+# step is skipped because it times against the constraints written after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(SCD_FLOW)/global_route_repair.tcl
+export SCD_GRT_SLEW_MARGIN = 10
+export SCD_GRT_CAP_MARGIN = 10
+export SCD_GRT_SETUP_MARGIN = 20
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(SCD_FLOW)/layer_rc.tcl

@@ -1,0 +1,51 @@
+# Repair on global-route parasitics
+
+# Report slack and electrical violations
+proc report_route_state {label} {
+    puts "grt_repair: $label"
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 5
+}
+
+# Route the nets of moved and new cells again
+proc reroute_changes {} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
+# Read the constraints again on the routed tree
+# The port budgets then follow the clock means on global-route parasitics, as they do at
+# sign-off. scan_en stays out of setup repair for the reason given in the clock-tree hook.
+set ::clock_tree_built 1
+estimate_parasitics -global_routing
+source $::env(SCD_FLOW_SDC)
+set_false_path -setup -from [get_ports scan_en]
+set_dont_use $::env(DONT_USE_CELLS)
+report_route_state "before repair"
+
+# Fix slew, capacitance and fanout first
+# Placement estimates miss the long nets that global routing finds, such as the drain's
+# partial-product nets (a NOR2x1 at 352 ps into 22 fF in run 6).
+repair_design -slew_margin $::env(SCD_GRT_SLEW_MARGIN) -cap_margin $::env(SCD_GRT_CAP_MARGIN) -verbose
+reroute_changes
+report_route_state "after design repair"
+
+# Repair setup, then hold
+# Setup keeps a margin at this stage, because detailed routing lost 24 ps against global
+# routing in run 6.
+repair_timing -setup -setup_margin $::env(SCD_GRT_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+reroute_changes
+report_route_state "after timing repair"
+
+# Fix the slew that the timing repair left on rerouted nets
+repair_design -slew_margin $::env(SCD_GRT_SLEW_MARGIN) -cap_margin $::env(SCD_GRT_CAP_MARGIN) -verbose
+reroute_changes
+report_route_state "after the last design repair"
+
+# Tie the supplies of new cells
+global_connect
