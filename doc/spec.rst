@@ -621,13 +621,14 @@ at RTL freeze:
      - 44.982 x 37.260 µm
      - *W* / 5 by *H* / 4 on the site and row grid
 
-The outline is fixed with the RTL freeze below. The scan flops are swapped in before the
-core is sized, so the 52% counts the cells that are placed. The outline first stated at
-the freeze, 228.894 x 153.929 µm, came from the netlist of runs 4 and 5, which was
-synthesized outside ``make synth`` with LVT and SLVT cells allowed; ``make synth`` maps to
-RVT alone and gives the figures above, the same in two synthesis runs. The flow still sizes
-the core from synthesis through ``CORE_UTILIZATION``; setting the die and core to this
-outline explicitly is open.
+The outline is fixed with the RTL freeze below, and the flow sets the die and core to it
+(``DIE_AREA``, ``CORE_AREA``) instead of sizing the core from synthesis. The scan flops
+were swapped in before the outline was computed, so the 52% counts the cells that are
+placed. ``scripts/check_floorplan.tcl`` measures the starting utilization on the placed
+database. The outline first stated at the freeze, 228.894 x 153.929 µm, came from the
+netlist of runs 4 and 5, which was synthesized outside ``make synth`` with LVT and SLVT
+cells allowed. ``make synth`` maps to RVT alone and gives the figures above, the same in
+two synthesis runs.
 
 RTL freeze
 ----------
@@ -814,8 +815,12 @@ database. Leakage recovery is its own scripted stage on the closed database. The
 has one level, ``scd``, with the configuration ``signoff/scd.toml``, and the recovered
 database has its own configuration, ``signoff/scd_recovered.toml``, on the same RTL.
 
-The flow repairs timing after the clock tree on placement parasitics and not after global
-routing (``SKIP_INCREMENTAL_REPAIR``). The ECO stage, ``make eco``, repairs the routed
+The flow repairs timing after the clock tree on placement parasitics and again after
+global routing on its parasitics (``flow/global_route_repair.tcl``), so that detailed
+routing starts with slew, capacitance and setup met. The global-route repair reads the
+constraints again on the routed tree, fixes slew and capacitance with a 10% margin, repairs
+setup with a 20 ps margin, because detailed routing lost 24 ps against global routing in
+run 6, and repairs hold. The ECO stage, ``make eco``, repairs the routed
 database instead. ``flow/eco.tcl`` loads it with its extraction at the slow and fast
 corners, reads the constraints again on the extracted tree, and runs ``repair_design``
 and setup and hold ``repair_timing``. New and resized cells are legalized with every other

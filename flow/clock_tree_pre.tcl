@@ -1,5 +1,12 @@
 # Clock tree preparation
 
+# Release the registers that placement kept FIRM, so that later legalization may move them
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # Estimate clock wires on M5, where the tree is routed, instead of the platform's 51 ohm/um.
 set_wire_rc -clock -layer M5
 

@@ -214,30 +214,3 @@ foreach {name gap minimum} $channels {
     }
 }
 
-# Fence the coordinate output queue in channel D, below the keep-out
-# coord_ready drives the load enable of the coordinate output register and the queue's read
-# side directly, within 490 ps. Placed freely, the queue stays beside the hash column about
-# 120 um from the pins (review row S7), so the queue and its register are kept at the east
-# edge and the crossing becomes the queue's write, a register-to-register path. The fence
-# leaves the strip along the edge to the port buffers and the drain's output register.
-set fence_x0 [snap_up [expr {$last_east + [dbu $halo_x] + [dbu 1.0]}] $core_x0 $site_width]
-set fence_x1 [snap_down [expr {$fence_x0 + [dbu 9.0]}] $core_x0 $site_width]
-set fence_y1 [snap_down [expr {$keepout_y0 - $row_height}] $core_y0 $row_height]
-set fence_y0 [snap_down [expr {$fence_y1 - [dbu 22.0]}] $core_y0 $row_height]
-set region [odb::dbRegion_create $block coord_queue]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region $fence_x0 $fence_y0 $fence_x1 $fence_y1
-set group [odb::dbGroup_create $region coord_queue]
-set fenced 0
-foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^u_hash_unit\.coord_(entry|data|valid|read|write|count)(\[|\$)} $name]} {
-        $group addInst $inst
-        incr fenced
-    }
-}
-utl::info FLW 108 [format "Fence coord_queue (%.3f %.3f) to (%.3f %.3f) holds %d registers" \
-    [microns $fence_x0] [microns $fence_y0] [microns $fence_x1] [microns $fence_y1] $fenced]
-if {$fenced == 0} {
-    utl::error FLW 109 "No register of the coordinate output queue was found for its fence."
-}

@@ -1,5 +1,8 @@
 # Scan chain stitch
 
+# Place the coordinate output queue first, so that the chains follow its registers
+source [file join [file dirname [info script]] coord_queue.tcl]
+
 # Follow a net back through buffers, inverters and clock gates to the port that drives it
 proc driving_port {net} {
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
