@@ -28,8 +28,8 @@ foreach blockage [$block getBlockages] {
         set keepout_y0 [expr {min($keepout_y0, [[$blockage getBBox] yMin])}]
     }
 }
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-set x0 [expr {$last_east + round(($halo_x + 1.0) * $scale)}]
+# Stay 3 um from the SRAM, clear of its 2 um halo
+set x0 [expr {$last_east + round(3.0 * $scale)}]
 set x1 [expr {$x0 + round(9.0 * $scale)}]
 set y1 [expr {$keepout_y0 - $row_height}]
 set y0 [expr {$y1 - round(22.0 * $scale)}]
