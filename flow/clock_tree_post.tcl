@@ -171,6 +171,9 @@ set differences [set_delay $best_count]
 utl::info FLW 605 [format "Delayed reg_clk by %d %s, worst tree difference %.1f ps" \
     $best_count $::env(SCD_ROOT_DELAY_CELL) [worst $differences]]
 
+# Stitch the scan chains again along the tree's leaves
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Repair setup and hold at both corners
 repair_timing_helper
 
