@@ -314,7 +314,8 @@ Scan
 Scan is full, and every flop is an ``SDFH`` or ``SDFL`` scan flop. ``scan_en`` high selects
 the scan input of every flop, and the clock gates of the MAC lanes and the drain are
 enabled by it too, so every gated flop shifts. In functional operation ``scan_en`` must be
-0. The chains are stitched after the first global placement.
+0. The chains are stitched after the first global placement and stitched again along the
+clock tree once it is built.
 
 .. list-table::
    :header-rows: 1
@@ -325,18 +326,19 @@ enabled by it too, so every gated flop shifts. In functional operation ``scan_en
      - Flops
    * - 0 to 6
      - ``core_clk``
-     - The ``core_clk`` flops, cut into seven strips of equal count by x position
+     - The ``core_clk`` flops in clock-tree order, cut into seven chains of equal count
    * - 7
      - ``reg_clk``
      - Every ``reg_clk`` flop
 
 Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes the two clocks.
-Within its strip a chain runs north through the west half of the flops and back south
-through the east half. The first stage of each reset synchronizer is moved to just ahead of
-its second stage, so that no chain ends on it. The order depends on placement and is
-written to no separate file, so you trace it through the ``SI`` connections in ``scd.v``.
-``make check-floorplan`` traces every chain on the placed database and reports its length
-and clock.
+After the tree is built, the flops of each clock are listed tree by tree (the drain's gated
+tree, the free tree, the MAC array's gated tree), and within a tree leaf by leaf, nearest
+flop first, so that consecutive flops share a clock leaf and the shift path needs no hold
+buffer. The first stage of each reset synchronizer stays just ahead of its second stage, so
+that no chain ends on it. The order depends on placement and the tree and is written to no
+separate file, so you trace it through the ``SI`` connections in ``scd.v``. ``make
+check-floorplan`` traces every chain and reports its length and clock.
 
 The kit's scan flops have only a ``QN`` output, and each flop takes its scan input from the
 ``QN`` of the flop before it. A bit is therefore inverted at every stage:

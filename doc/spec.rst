@@ -540,7 +540,9 @@ Scan is full. Every flop is a scan flop, stitched into eight chains from ``scan_
 ``scan_out[i]``. No chain mixes the two clocks. Chains 0 to 6 hold the ``core_clk``
 flops and chain 7 the ``reg_clk`` flops. The MAC lanes and the drain are gated by ICG cells (wrapper
 ``clock_gate``) whose test enable is tied to ``scan_en``, so every gated flop shifts. The
-RTL ties ``scan_out`` low, and the chains are stitched after placement.
+RTL ties ``scan_out`` low. The chains are stitched by location after global placement and
+stitched again in clock-tree order once the tree is built, so that consecutive flops share
+a clock leaf and the shift paths need no hold buffers.
 
 Power and threshold voltages
 ============================
