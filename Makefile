@@ -4,6 +4,7 @@ include flow/Makefile.flow
 include mk/scan.mk
 include mk/checks.mk
 include mk/hold.mk
+include mk/views.mk
 
 SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 8

@@ -3,156 +3,181 @@ Concarneau-SCD integration
 ==============================
 
 Concarneau-SCD is delivered as one flat ASAP7 macro, ``scd``, which contains ten SRAMs and
-about 52,000 cells. Its data path runs on ``core_clk`` at 1.06 GHz and its AXI4-Lite
-register slave on ``reg_clk`` at 530 MHz. The behaviour at the ports and registers is
-described in *Concarneau-SCD interface*, and the clocking, resets, floorplan and power grid
-in *Concarneau-SCD specification*. The macro has so far been built through detailed
-placement only, so several figures below are marked as not yet measured.
+about 62,600 placed logic cells. Its data path runs on ``core_clk`` at 1.06 GHz and its
+AXI4-Lite register slave on ``reg_clk`` at 530 MHz. The behaviour at the ports and registers
+is described in *Concarneau-SCD interface*, and the clocking, resets, floorplan and power
+grid in *Concarneau-SCD specification*.
+
+The figures below come from run 6 (*Run 6: make signoff from a clean checkout, with ECO*),
+and each one names the report or script that gave it, so that you can take them again from
+a later run. The macro is not signed off. What run 6 missed is listed under What is
+measured.
 
 Hand-off views
 ==============
 
-``make eco`` runs the flow from synthesis through routing, the final report and the repair
-of the routed database. ``make views`` then writes the views into ``build/views``. It has no
-prerequisites of its own, so you run it after ``make eco``. It reads the repaired database
-by default, and ``VIEW_SOURCE`` can name another results folder of the flow, such as that of
-the base variant.
+``make views`` writes the views into ``build/views``. Every view comes from the
+leakage-recovered database in ``build/flow/results/asap7/scd/recover``, and ``VIEW_SOURCE``
+can name another results folder of the flow. Run 6 had no recovery stage, so its views come
+from the repaired database of the ECO stage, ``build/flow/results/asap7/scd/eco``. The
+target has no prerequisites of its own, so you run it after the stage that writes its
+database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 46
+   :widths: 12 38 50
 
    * - View
      - File in ``build/views``
      - Contents
    * - GDS
      - ``scd.gds``
-     - Layout of the repaired database
+     - Layout of the database, as the flow writes it
    * - LEF
      - ``scd.lef``
-     - Abstract with the pins and obstructions
+     - Abstract with the pins, the supply straps and the obstructions
    * - Liberty
      - ``scd_slow.lib``, ``scd_typical.lib``, ``scd_fast.lib``
-     - Timing models at SS, TT and FF in functional mode
+     - Timing models at SS, TT and FF in the functional mode
    * - Netlist
      - ``scd.v``
-     - Final Verilog netlist with the stitched scan chains
+     - Final Verilog netlist with the stitched scan chains, without filler and tap cells
    * - SPEF
      - ``scd_slow.spef``, ``scd_typical.spef``, ``scd_fast.spef``
      - Parasitics of the routed layout
    * - SDC
-     - ``func.sdc``, ``scd.sdc``
-     - Functional constraints, where ``func.sdc`` reads ``scd.sdc``
+     - ``func.sdc``, ``shift.sdc``, ``scd.sdc``
+     - Constraints of the functional and the shift mode, each of which reads ``scd.sdc``
 
 The three SPEF files are copies of one extraction, because the ASAP7 kit has a single RC
-set. The Liberty models are written with ``func.sdc``, so ``scan_en`` is held at 0 and the
-shift mode is not modelled. Its constraints stay in ``constraints/shift.sdc``. The models
-are written with the clock trees propagated and without the port driving cells, so your
-own drivers are timed against them.
+set. Run 6's views were written before ``shift.sdc`` was added to them.
+
+Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its own,
+with only that corner's libraries loaded, because with several corners loaded the fast
+model took the slow clock-to-output. The session reads ``func.sdc`` with every
+``set_driving_cell`` dropped, propagates the clocks and sets their source latency to 0.
+With the driving cell kept on the clock ports, the model counted that cell into every arc
+and read hold about 25 ps better than the layout has. ``func.sdc`` holds ``scan_en`` at 0,
+so the shift mode is not modelled and ``scan_en`` has no arc.
 
 ``scd.sdc`` sources the installed sign-off tool's ``sdc.tcl``, which counts the port delays
-from the mean clock arrival, so you read the constraints in a session where that tool is
-installed.
+from the mean clock arrival at the registers, so you read the constraints in a session
+where that tool is installed.
 
-The following are not produced yet:
+Figures of the views
+--------------------
 
-* None of the views above has been written, because the flow has not reached routing.
-* No target reports the Vt mix and the TT leakage of the closed and the recovered
-  databases.
-* The leakage recovery stage has no target yet, so there is no recovered database to take
-  views from.
+``make view-figures`` reads the views and prints the outline, the pins by edge and layer,
+and the worst port arcs of each stream at each corner from the Liberty models. It fails
+when a view file is missing or empty, and ``make view-figures-faults`` shows that with
+``scd_fast.lib`` left out. ``FIGURE_VIEWS`` names another folder of views, and the table
+is also written to ``build/checks/views/figures.txt``. On the views of run 6 it printed:
+
+.. code-block:: text
+
+   view_figures: outline 229.028 x 154.019 um, 35274.7 um2 (LEF SIZE)
+   view_figures: edge     layer    pins   from um     to um
+   view_figures: west     M4        294    65.196   125.388
+   view_figures: east     M4        181     5.964   112.716
+   view_figures: south    M5        127     2.028   226.476
+   view_figures: total              602
+   view_figures: VDD      M9         21 shapes
+   view_figures: VSS      M9         21 shapes
+   view_figures: obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 RVTN RVTP SLVTN SLVTP
+
+The port arcs are given under Port timing of the models, and the clock insertion delays
+under Clocks.
 
 Outline and pins
 ================
 
-The figures in this section come from run 1 (*Run 1: first synthesis and placement*), the
-only run recorded so far. The outline is fixed at RTL freeze and follows the synthesized
-cell area until then, so treat the figures as provisional. Coordinates are in µm from the
-die's lower-left corner.
+The outline is fixed at RTL freeze. Coordinates are in µm from the die's lower-left
+corner, from the floorplan of run 6.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 30 70
 
    * - Figure
-     - Run 1
+     - Run 6
    * - Die
-     - 225.787 x 151.858 µm
+     - 229.028 x 154.019 µm, 35,274.7 µm²
    * - Core
-     - 221.724 x 147.690 µm, from (2.052, 2.160)
-   * - Utilization
-     - 52.09%
+     - 224.964 x 149.850 µm, from (2.052, 2.160)
    * - Keep-out
-     - (179.442, 113.130) to (223.776, 149.850), 44.334 x 36.720 µm
-   * - Routing obstruction of the keep-out
-     - From (179.442, 113.130) to the die's north-east corner on M1 to M7, with M1 and M2
-       starting half a row higher
+     - (182.034, 114.750) to (227.016, 152.010), 44.982 x 37.260 µm
+   * - Cells and macros in the core
+     - 54.65% (``make targets``)
 
 Pins are placed by edge. The pin script gives each group its stretch of the edge and the
 placer orders the pins within it, so you take the exact positions from the LEF. The spans
-below follow from the pin script and the macro positions of run 1.
+in the table are the lowest and highest pin centers along each edge, from the LEF of run 6.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 34 10 8 38
+   :widths: 10 40 8 8 34
 
    * - Edge
      - Ports
      - Pins
      - Layer
-     - Span in run 1
+     - Pin centers in run 6
    * - West
      - ``vox_*``, ``wgt_*``
      - 294
      - M4
-     - Between the partial-sum pairs with 2 µm clearance, y from 20.88 to 131.11 µm
+     - y from 65.196 to 125.388 µm
    * - East
      - ``feat_*``, ``coord_*``
      - 181
      - M4
-     - From the die's south edge to 2 µm below the keep-out, y up to 111.13 µm
+     - y from 5.964 to 112.716 µm, below the keep-out
    * - South
      - ``axil_*``, ``core_clk``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``, ``scan_*``
      - 127
      - M5
-     - From 2 µm east of the south partial-sum pair to the die's east edge, x from 172.08
-       to 225.79 µm
+     - x from 2.028 to 226.476 µm
    * - North
      - None
      - 0
      -
      -
 
-Signal routing inside the macro uses M2 to M7, and M8 and M9 carry only the supply mesh.
+Signals inside the macro route on M2 to M7, and M8 and M9 carry only the supply mesh.
 
 Keep-out
 ========
 
 The north-east corner of the core, a fifth of the width by a quarter of the height, is
 reserved for the NPU's thermal and process monitor, which the chip places beside its
-hottest logic. The macro keeps the corner clear. It has a hard placement blockage there,
-routing obstructions on M1 to M7 up to the die edge, and no supply shape below M8, which
-the flow checks after building the grid. Only the macro's own M8 and M9 mesh crosses it.
+hottest logic. The macro keeps the corner clear:
 
-The chip may run M8 and M9 power straps across the keep-out. It must place no cells there
-other than the monitor, and it must route no signal across it on M1 to M7.
+* A hard placement blockage covers the keep-out, and the rows are cut back to its west edge.
+* Routing obstructions on M1 to M7 run from the keep-out's south-west corner to the die's
+  north-east corner. The M1 and M2 obstructions start half a row higher, so that the rail
+  along the keep-out's south edge still feeds the row below it.
+* No supply shape below M8 enters it, which the flow checks after building the grid. The
+  macro's own M8 and M9 straps cross it.
 
-Note that the LEF written by ``make views`` obstructs every occupied layer over the whole
-core (``write_abstract_lef -bloat_occupied_layers``), and that obstruction covers the
-keep-out too. The abstract therefore does not show the keep-out as free, and a placer that
-reads it will not put the monitor there.
+You must place no cells there other than the monitor, and you must route no signal across
+it on M1 to M7.
 
-Supplies
-========
+Note that the abstract obstructs every occupied layer, M1 to M9, over the whole outline
+(``write_abstract_lef -bloat_occupied_layers``), and that obstruction covers the keep-out
+too. The LEF therefore does not show the keep-out as free, so a placer that reads it will
+not put the monitor there, and it leaves no room for straps of your own over the macro.
+Take the keep-out from the table above and connect your grid to the M9 pins.
+
+Supplies and static IR drop
+===========================
 
 The macro has one supply pair, ``VDD`` and ``VSS``, in a single voltage domain. The grid
-is described in the specification, section Power grid. Its top two layers form a mesh, and
-the M9 straps are the macro's supply pins, so you connect the chip's grid to them from
-above.
+has M1 and M2 rails, M5 to M7 straps that stop at the keep-out, and an M8 and M9 mesh over
+the whole core. The M9 straps are the supply pins, 21 for each rail in the LEF of run 6.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 18 48
+   :widths: 12 22 14 52
 
    * - Layer
      - Direction
@@ -165,22 +190,41 @@ above.
    * - M9
      - North to south
      - 1.6 µm
-     - 10.8 µm for each rail, the two rails alternating 5.4 µm apart
+     - 10.8 µm for each rail, the two rails alternating 5.4 µm apart, running the full
+       height of the core
 
-The M9 straps run the full height of the core, the keep-out included.
-
-For the static IR-drop analysis, ``flow/power_sources.tcl`` assumes that the chip feeds
-each rail from bumps, 16 µm pads on a 43.2 µm lattice, which is four times the M9 pitch of
-one rail. Every pad is centered on an M9 strap of its own rail, on every fourth strap of that
-rail counted from the west. The rows of pads start 21.6 µm above the die's south edge for
+For the static IR-drop analysis ``flow/power_sources.tcl`` assumes that you feed each rail
+from bumps, 16 µm pads on a 43.2 µm lattice, which is four times the M9 pitch of one rail.
+Every pad is centered on an M9 strap of its own rail, on every fourth strap of that rail
+counted from the west. The rows of pads start 21.6 µm above the die's south edge for
 ``VDD`` and 43.2 µm above it for ``VSS``, and repeat every 43.2 µm. Under each pad the
-current enters at points 2 µm apart on the strap's centerline, eight for each pad. If the
-chip feeds the macro more sparsely than this, the 2% limit of this level no longer holds.
+current enters at points 2 µm apart on the strap's centerline. ``make power-sources``
+writes the points into ``signoff/scd_power.toml`` from the placed database. In run 6 it
+placed 24 pads with 168 feed points on ``VDD`` and 18 pads with 144 feed points on ``VSS``.
 
-The script computes the feed points from the placed database, and ``make power-sources``
-writes them into ``signoff/scd_power.toml``, which the sign-off configuration includes;
-``make signoff`` writes that file again before it signs off, so that the points follow the
-straps of the database that is judged.
+The specification limits the static drop to 2% of the supply on each rail, measured from
+the macro's M9 pins down to its cells. In a hierarchy the drops of the levels add, so the
+2% is this macro's own share. Your grid and bumps above the M9 pins add their own drop,
+which you budget on top of it. If you feed the macro more sparsely than the pattern above,
+the measured figure no longer holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Rail
+     - Drop in run 6
+     - Worst point
+   * - ``VDD``
+     - 1.68% (11.7 mV)
+     - ``u_hash_unit.u_hash_bank[1]``, at (24.398, 87.744)
+   * - ``VSS``
+     - 1.61% (11.2 mV)
+     - ``u_hash_unit.u_hash_bank[2]``, at (24.398, 65.664)
+
+These come from sign-off's ``ir`` check at 0.70 V, with 3.5 mW for each 256x128 SRAM, 1.5
+mW for each 128x64 SRAM and the logic's power from the activity of the workload run. Both
+are estimates, because the power rests on the SRAM models.
 
 Clocks
 ======
@@ -203,20 +247,65 @@ Clocks
      - The same source divided by two
 
 You derive ``reg_clk`` from the source of ``core_clk`` with a divide-by-two and deliver the
-divided clock itself to the ``reg_clk`` port, because the macro contains no divider. Each
-rising edge of ``reg_clk`` comes with every second rising edge of ``core_clk``, and the two
-must arrive with their rising edges aligned at the pins. The paths between the clocks are
-timed as single cycles of 943 ps with the edges aligned at the pins, as the specification
+divided clock itself to the ``reg_clk`` port, because the macro contains no divider. The
+two clocks are synchronous. Each rising edge of ``reg_clk`` comes with every second rising
+edge of ``core_clk``, and the two must arrive with their rising edges aligned at the pins.
+The paths between the clocks are timed as single cycles of 943 ps, as the specification
 describes under Clocks. These paths are internal, so they do not appear in the Liberty
-models and the chip's own timing cannot see them. No allowance for skew between the two
-clock pins has been set aside yet.
+models and your timing cannot see them. No allowance for skew between the two clock pins
+has been set aside.
 
-Inside the macro the two trees share no path. The ``reg_clk`` tree is delayed at its root
-by a chain of ``BUFx4_ASAP7_75t_R`` cells, so that the mean insertion delay of its sinks is
-within 47 ps (5% of the core period) of the mean of the ``core_clk`` sinks at every corner.
-The SRAMs hang on leaves of the ``core_clk`` tree. ``make clock-skew`` checks the balance
-and the port registers on the routed database. No tree has been built yet, so neither has been
-measured.
+Inside the macro the two trees share no path, and the SRAMs hang on leaves of the
+``core_clk`` tree. The tree hook delays the ``reg_clk`` tree at its root by a chain of
+``BUFx4_ASAP7_75t_R`` cells, so that the mean insertion delay of its sinks is within 47 ps
+(5% of the core period) of the mean of the ``core_clk`` sinks at every corner. In run 6
+the chain has 8 buffers (``Delayed reg_clk by 8 BUFx4_ASAP7_75t_R`` in the tree step's
+log), and the netlist holds the same 8.
+
+The insertion delays below are the mean clock arrival at the registers from sign-off's
+``clock_arrival`` figures, and the spread over the port registers from ``make
+clock-skew``, both on the routed database of run 6 (ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 20 20 20
+
+   * - Corner
+     - ``core_clk`` mean
+     - ``reg_clk`` mean
+     - Difference of the means
+     - ``core_clk`` port registers
+     - ``reg_clk`` port registers
+   * - SS
+     - 422.1
+     - 450.4
+     - 28.3
+     - 384.4 to 477.5
+     - 444.3 to 460.7
+   * - TT
+     - 302.0
+     - 310.2
+     - 8.1
+     - 274.8 to 346.6
+     - 305.6 to 319.5
+   * - FF
+     - 233.4
+     - 230.6
+     - 2.8
+     - 212.0 to 271.2
+     - 226.8 to 239.4
+
+The Liberty models carry the insertion delay of each clock pin as a minimum and maximum
+clock-tree path, so that your tree builder can balance the macro against its neighbours.
+From the views of run 6, for the rising edge (``make view-figures``, ps):
+
+.. code-block:: text
+
+   view_figures: ports            dir  arc              clock                           slow  typical     fast
+   view_figures: core_clk         in   insertion, min                                  326.1    236.8    185.3
+   view_figures: core_clk         in   insertion, max                                  454.8    334.3    264.6
+   view_figures: reg_clk          in   insertion, min                                  399.6    278.1    208.4
+   view_figures: reg_clk          in   insertion, max                                  431.4    302.6    228.8
 
 In the shift mode both clocks run at 5 ns (200 MHz) with their rising edges together.
 
@@ -264,11 +353,43 @@ cycle is derived in the specification, section Port budgets.
      -
 
 Every delay counts from the mean arrival of the clock at the macro's registers rather than
-from the clock pin. The budgets therefore hold when the chip clocks the neighbouring
-registers at the same time as the macro's own, on average. Hold is checked with an external
-delay of 0 ps on every port. Each input is timed from a ``BUFx2_ASAP7_75t_R`` driver and
-each output into a 5 fF load, so a weaker driver or a larger load takes time from the
-budget.
+from the clock pin. The budgets therefore hold when you clock the neighbouring registers at
+the same time as the macro's own, on average. Hold is checked with an external delay of 0 ps
+on every port. Each input is timed from a ``BUFx2_ASAP7_75t_R`` driver and each output into
+a 5 fF load, so a weaker driver or a larger load takes time from the budget.
+
+Port timing of the models
+-------------------------
+
+``make view-figures`` takes the worst port of each group at each corner, over the rise and
+fall tables, with the outputs loaded by 5 fF. The arcs are referred to the clock pin, so
+they contain the clock insertion delay. A negative setup means that the data may arrive
+after the clock edge at the pin. The large hold figures are met when your launching
+registers are clocked no earlier than the macro's mean arrival, which the budgets above
+assume. From the views of run 6 (ps):
+
+.. code-block:: text
+
+   view_figures: ports            dir  arc              clock    port at slow           slow  typical     fast
+   view_figures: vox_*            in   setup            core_clk vox_data[116]        -149.3   -129.5   -111.1
+   view_figures: vox_*            in   hold             core_clk vox_valid             322.0    231.8    181.5
+   view_figures: wgt_*            in   setup            core_clk wgt_tdata[89]        -168.7   -139.1   -117.7
+   view_figures: wgt_*            in   hold             core_clk wgt_tdata[51]         321.5    233.3    182.2
+   view_figures: feat_*,coord_*   in   setup            core_clk coord_ready           -10.7     10.8     26.8
+   view_figures: feat_*,coord_*   in   hold             core_clk feat_ready            287.4    206.4    159.6
+   view_figures: vox_*,wgt_*      out  clock-to-output  core_clk vox_ready             709.8    499.4    379.9
+   view_figures: feat_*           out  clock-to-output  core_clk feat_valid            744.2    541.7    420.4
+   view_figures: coord_*          out  clock-to-output  core_clk coord_data[36]        771.7    544.6    426.1
+   view_figures: axil_*           in   setup            reg_clk  axil_araddr[5]       -267.4   -189.4   -141.4
+   view_figures: axil_*           in   hold             reg_clk  axil_wdata[22]        345.7    243.4    182.2
+   view_figures: axil_*           out  clock-to-output  reg_clk  axil_awready          704.2    476.2    347.5
+
+The named port is the worst of its group at SS, and the other corners give the worst of the
+group at that corner. The ready inputs of the output streams (``feat_ready``,
+``coord_ready``) have the tightest setup, because each drives the load enable of its output
+register. Each output has one clock-to-output arc in each model, with no separate early
+arc. The 5 fF load lies below the first index of some output tables, where the figure is
+extrapolated from the first two points.
 
 Resets
 ======
@@ -352,14 +473,53 @@ The kit's scan flops have only a ``QN`` output, and each flop takes its scan inp
 A flush test shifts a known sequence through each chain and expects it back after as many
 cycles as the chain has flops, inverted for an odd length.
 
-Static IR drop
-==============
+Threshold voltages and leakage
+==============================
 
-The specification limits the static drop to 2% of the supply on each rail, measured from
-the macro's M9 pins down to its cells. That is the whole share of this level. The chip's
-grid and bumps above the M9 pins add their own drop, which the chip has to budget
-separately. The analysis uses 3.5 mW for each 256x128 SRAM, 1.5 mW for each 128x64 SRAM and
-the logic power from the activity of the workload run. The drop has not been measured yet.
+RVT is the primary threshold voltage, and repair may use LVT and SLVT. ``make targets``
+reports the Vt mix of the logic cells (filler, tap and decap cells left out) and the TT
+leakage of the database that the views are written from. The specification's limits apply
+to the recovered database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Figure
+     - Limit
+     - Closed, run 6 (repaired database)
+     - Recovered
+   * - RVT share of the logic cells
+     - At least 30%
+     - 94.87%
+     - Not measured, the recovery stage has not run
+   * - LVT share
+     -
+     - 4.93%
+     - Not measured
+   * - SLVT share
+     - At most 35%
+     - 0.20%
+     - Not measured
+   * - Logic cells
+     -
+     - 62,618
+     - Not measured
+   * - TT leakage
+     -
+     - 1,300.7 µW
+     - Not measured
+   * - Of which standard cells
+     -
+     - 11.7 µW
+     - Not measured
+   * - Of which SRAMs, from their Liberty
+     -
+     - 1,289.0 µW
+     - Not measured
+
+The SRAM part of the leakage is the figure of the kit's typical-only SRAM Liberty, so the
+total is an estimate.
 
 SRAM models and estimates
 =========================
@@ -367,33 +527,48 @@ SRAM models and estimates
 The kit's SRAM Liberty is typical-only. The flow uses the same typical file at the slow
 and the fast corner, with a 10% derate on the SRAMs, and the three Liberty models of the
 macro are built the same way. Every figure that rests on the SRAM models is therefore an
-estimate, which includes timing on paths into and out of the SRAMs at every corner, the
-power and the IR drop. The port arcs themselves start or end at flops and pass through no
-SRAM.
+estimate: timing on paths into and out of the SRAMs at every corner, the power (77.6 mW at
+TT in run 6's sign-off), the IR drop and the leakage. The port arcs start or end at flops
+and pass through no SRAM, so the figures of the Liberty models above do not rest on the
+SRAM arcs.
 
 What is measured
 ================
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 30 70
 
    * - Item
-     - State
-   * - Timing at placement
-     - Run 1, with ideal clocks: -67.5 ps WNS and -4,376 ps TNS at SS, -5.0 ps hold before
-       repair
-   * - Clock trees, routed timing at SS and FF
-     - Not run
-   * - Tree balance and port registers
-     - Not measured
-   * - Static IR drop and power
-     - Not measured
-   * - Vt mix and TT leakage
-     - Not measured
-   * - DRC, LVS and antennas
-     - Not run
+     - Run 6
+   * - Setup at SS, 5% OCV
+     - Met, +5.4 ps in the functional and the shift mode (sign-off)
+   * - Hold at SS, TT and FF
+     - +20.9 ps at SS and +14.2 ps at TT, -11.2 ps at FF on two SRAM data inputs: missed
+       (sign-off)
+   * - Difference of the tree means
+     - Within 47 ps at every corner (``make clock-skew``)
+   * - Port registers from their clock's mean
+     - ``core_clk`` 55.4 ps at SS against 47.2 ps: missed. 44.6 ps at TT and 37.8 ps at FF
+       pass, and ``reg_clk`` is within 10.3 ps (``make clock-skew`` and sign-off)
+   * - Slew
+     - 16 pins over 320 ps at SS, and one clock pin at 92.7 ps against 60 ps at TT: missed
+       (sign-off)
+   * - Static IR drop
+     - 1.68% on ``VDD`` and 1.61% on ``VSS``, an estimate (sign-off)
+   * - DRC, LVS
+     - No router violation. The kit's deck ran on 74 of the die's 368 windows with no judged
+       violation, and left 48,673 markers in 16 rules that stock blocks also break. LVS
+       passed (sign-off)
    * - Scan shift through every chain
-     - Not run
+     - Passed on the ECO netlist, eight chains (``make scan-shift``)
+   * - Vt mix and TT leakage
+     - Closed database as above. The recovered database has not been built
    * - Hand-off views
-     - Not written
+     - Written from the repaired database (``make views``), and read by ``make
+       view-figures``
+
+The following were not measured. The Liberty models were not checked against the layout by
+timing a wrapper of the macro at chip level, the GDS and the netlist were checked only
+through sign-off's DRC and LVS of the database that they come from, and no skew between the
+two clock pins has been budgeted.

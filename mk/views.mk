@@ -1,0 +1,34 @@
+# Figures of the hand-off views
+
+FIGURE_VIEWS ?= $(SCD_ROOT)/build/views
+FIGURE_LOAD ?= 5
+FIGURES_OUT ?= $(SCD_ROOT)/build/checks/views/figures.txt
+VIEW_FILES = scd.gds scd.lef scd_slow.lib scd_typical.lib scd_fast.lib scd.v \
+             scd_slow.spef scd_typical.spef scd_fast.spef func.sdc shift.sdc scd.sdc
+
+FIGURES_RUN = SCD_FLOW_OBJECTS=$(FLOW_OBJECTS) SCD_VIEW_FILES='$(VIEW_FILES)' SCD_FIGURES_LOAD=$(FIGURE_LOAD) \
+              openroad -no_init -no_splash -exit -threads 2 $(SCD_ROOT)/scripts/view_figures.tcl
+
+.PHONY: view-figures view-figures-faults
+
+# Print the outline, pins and port arcs of the views in build/views, or in FIGURE_VIEWS
+view-figures:
+	$(ORFS) vars >/dev/null
+	mkdir -p $(dir $(FIGURES_OUT))
+	SCD_VIEWS=$(FIGURE_VIEWS) SCD_FIGURES_OUT=$(FIGURES_OUT) $(FIGURES_RUN) >$(FIGURES_OUT).log 2>&1 \
+	  || { grep "^view_figures:\|ERROR" $(FIGURES_OUT).log; exit 1; }
+	cat $(FIGURES_OUT)
+
+# Show that the figures fail with one view missing
+FIGURES_FAULT = $(SCD_ROOT)/build/checks/views/missing_fast_lib
+view-figures-faults:
+	$(ORFS) vars >/dev/null
+	rm -rf $(FIGURES_FAULT)
+	mkdir -p $(FIGURES_FAULT)
+	for name in $(filter-out scd_fast.lib,$(VIEW_FILES)); do ln -s $(FIGURE_VIEWS)/$$name $(FIGURES_FAULT)/$$name; done
+	if SCD_VIEWS=$(FIGURES_FAULT) SCD_FIGURES_OUT=$(FIGURES_FAULT)/figures.txt $(FIGURES_RUN) >$(FIGURES_FAULT)/figures.log 2>&1; then \
+	  echo "fault missing_fast_lib: the figures passed without scd_fast.lib"; exit 1; \
+	fi
+	grep -q "^view_figures: FAIL scd_fast.lib is missing" $(FIGURES_FAULT)/figures.log \
+	  || { echo "fault missing_fast_lib: failed for another reason"; tail -5 $(FIGURES_FAULT)/figures.log; exit 1; }
+	grep FAIL $(FIGURES_FAULT)/figures.log | sed "s/^/fault missing_fast_lib: /"
