@@ -47,7 +47,7 @@ database.
      - Parasitics of the routed layout
    * - SDC
      - ``func.sdc``, ``shift.sdc``, ``scd.sdc``
-     - Constraints of the functional and the shift mode, each of which reads ``scd.sdc``
+     - Constraints of the functional mode (``func.sdc``, which reads ``scd.sdc``) and of the shift mode
 
 The three SPEF files are copies of one extraction, because the ASAP7 kit has a single RC
 set. Run 6's views were written before ``shift.sdc`` was added to them.
