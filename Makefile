@@ -9,24 +9,64 @@ include mk/views.mk
 SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-early ci-checks bench signoff signoff-checks
+.PHONY: ci ci-stream-function ci-stream-flow ci-stream-layout ci-stream-checks ci-function ci-early ci-checks ci-targets bench signoff signoff-checks
 
-# Run the continuous-integration checks
-ci: ci-function ci-place ci-early ci-checks
+# Continuous integration
+# CI's flow stops at global placement with the chains stitched, and every check runs on that
+# database. The function checks run beside the flow, and after it the layout checks beside the
+# early sign-off and the simulations. Only the layout stream reads the flow's variables file,
+# because ORFS rewrites it in place on every vars call and another stream could read it half
+# written.
+CI_PLACED = $(GLOBAL_PLACED)
+CI_SIGNOFF_JOBS = 4
+CI_LOGS = build/ci
+
+# Run one part into its own log and report its time
+ci_part = @start=$$(date +%s); echo "ci: $(1) started"; \
+  if $(MAKE) --no-print-directory -j 1 $(1) >$(CI_LOGS)/$(1).log 2>&1; then \
+    echo "ci: $(1) passed in $$(( $$(date +%s) - start )) s"; \
+  else \
+    echo "ci: $(1) FAILED after $$(( $$(date +%s) - start )) s, log in $(CI_LOGS)/$(1).log"; \
+    tail -40 $(CI_LOGS)/$(1).log; exit 1; \
+  fi
+
+ci:
+	@mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 3 ci-stream-function ci-stream-layout ci-stream-checks; \
+	status=$$?; \
+	echo "ci: $$(( $$(date +%s) - start )) s in all"; \
+	exit $$status
+
+ci-stream-function:
+	$(call ci_part,ci-function)
+
+ci-stream-flow:
+	$(call ci_part,global-place)
+
+ci-stream-layout: ci-stream-flow
+	$(call ci_part,ci-place)
+	$(call ci_part,ci-targets)
+
+ci-stream-checks: ci-stream-flow
+	$(call ci_part,ci-early)
+	$(call ci_part,ci-checks)
 
 # Check the lock, the design description, the testbench, its coverage and its mutants
 ci-function:
-	signoff run signoff/scd.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-function
+	signoff run signoff/scd.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-function
 
-# Check the constraints and taps of the placed database
-ci-early: place
-	signoff run signoff/scd.toml --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-early
+# Check the constraints and taps of the global placement
+ci-early: global-place
+	signoff run signoff/scd.toml --early $(CI_PLACED) -j $(CI_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-early
 
-# Run the project's own checks on the placed database, each with its bad inputs
-CI_PLACED = $(FLOW_RESULTS)/3_place.odb
-ci-checks: place
+# Run the reset and scan shift checks with their bad inputs, on the global placement
+ci-checks: global-place
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-faults
 	$(MAKE) --no-print-directory scan-shift scan-shift-faults SCAN_DESIGN=$(CI_PLACED)
+
+# Run the target figures with their bad input on the global placement
+ci-targets: global-place
 	$(MAKE) --no-print-directory targets targets-faults TARGETS_ODB=$(CI_PLACED) TARGETS_SPEF=
 
 # Run the testbench alone

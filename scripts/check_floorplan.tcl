@@ -3,6 +3,7 @@
 source $::env(SCD_FLOW_OBJECTS)/vars.tcl
 set results $::env(SCD_FLOW_RESULTS)
 set placed [expr {[info exists ::env(SCD_PLACED_ODB)] ? $::env(SCD_PLACED_ODB) : "$results/3_place.odb"}]
+set stage [expr {[info exists ::env(SCD_PLACEMENT)] ? $::env(SCD_PLACEMENT) : "detailed"}]
 set failures 0
 set checks 0
 
@@ -93,8 +94,12 @@ proc scan_loads {net} {
 
 # Flow settings
 puts "check_floorplan: settings from $::env(SCD_FLOW_OBJECTS)/vars.tcl"
-check {$::env(CORE_UTILIZATION) == 52} "CORE_UTILIZATION is 52 ($::env(CORE_UTILIZATION))"
-check {abs($::env(CORE_ASPECT_RATIO) - 2.0 / 3.0) < 0.001} "CORE_ASPECT_RATIO gives a 3:2 outline ($::env(CORE_ASPECT_RATIO))"
+set outline {}
+foreach name {DIE_AREA CORE_AREA} {
+    set value [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+    check {[llength $value] == 4} "$name fixes the outline ($value)"
+    dict set outline $name $value
+}
 check {$::env(MAX_ROUTING_LAYER) eq "M7"} "MAX_ROUTING_LAYER is M7 ($::env(MAX_ROUTING_LAYER))"
 check {$::env(SCD_SCAN_CHAINS) == 8} "eight scan chains are stitched ($::env(SCD_SCAN_CHAINS))"
 
@@ -115,9 +120,17 @@ set utilization [expr {100.0 * $cell_area / $core_area}]
 check {abs($utilization - 52.0) < 1.0} [format "utilization at the floorplan is %.2f%% of %.1f um2" $utilization $core_area]
 
 # Placed database
-puts "check_floorplan: reading $placed"
+puts "check_floorplan: reading $placed, $stage placement"
 read_db $placed
 set block [ord::get_db_block]
+
+# Legalize a global placement in memory
+# Global placement leaves cells across the keep-out's edge, and detailed placement moves them
+# out because no row enters it. Fixed cells stay where they are.
+if {$stage eq "global"} {
+    puts "check_floorplan: legalizing the global placement in memory"
+    detailed_placement
+}
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set width [$core dx]
@@ -127,6 +140,10 @@ set row_height [$site getHeight]
 set site_width [$site getWidth]
 puts [format "check_floorplan: core %.3f x %.3f um, die %.3f x %.3f um" \
     [um $width] [um $height] [um [$die dx]] [um [$die dy]]]
+foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+    set corners [lmap value [dict get $outline $name] { expr {round($value * [$block getDbUnitsPerMicron])} }]
+    check {$corners eq [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} "the database keeps $name"
+}
 check {abs(double($width) / $height - 1.5) < 0.01} [format "core outline is 3:2 (%.4f)" [expr {double($width) / $height}]]
 check {abs(double([$die dx]) / [$die dy] - 1.5) < 0.02} [format "die outline is 3:2 within 2%% (%.4f)" [expr {double([$die dx]) / [$die dy]}]]
 
