@@ -19,8 +19,12 @@ foreach corner $corners files [list $::env(SLOW_LIB_FILES) \
 puts "clock_skew: reading $database"
 read_db $database
 
-# Take routed parasitics where they exist, and the flow's estimate otherwise
-if {[info exists ::env(SCD_SPEF)] && $::env(SCD_SPEF) ne ""} {
+# Take routed parasitics where they exist, the global routes' estimate when asked, and the
+# placement estimate otherwise
+if {[info exists ::env(SCD_SPEF)] && $::env(SCD_SPEF) eq "global_route"} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -global_routing
+} elseif {[info exists ::env(SCD_SPEF)] && $::env(SCD_SPEF) ne ""} {
     foreach corner $corners {
         read_spef -corner $corner $::env(SCD_SPEF)
     }
