@@ -1,5 +1,29 @@
 # Clock gate balance
 
+source [file join [file dirname [info script]] .. scripts port_registers.tcl]
+
+# Nets of a tree from its root through buffers and inverters, stopping at clock gates
+proc tree_nets {root} {
+    set found {}
+    set pending [list $root]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|CLKBUF)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
 # Registers below each clock gate, by instance name without escapes
 proc gated_registers {gate} {
     set names {}
@@ -14,17 +38,33 @@ proc gated_registers {gate} {
     return $names
 }
 
-# Mean arrival of each gate's registers and of the ungated ones, less the clock mean (ps)
+# Parasitics of the stage: placement estimates at the tree, global routes after routing
+# After global routing the estimate is made from placement first, because only that clears
+# the estimator's record of nets edited in the database, and the next repair otherwise stops
+# with EST-0104.
+proc estimate_stage {} {
+    if {$::balance_estimate eq "global_routing"} {
+        estimate_parasitics -placement
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
+# Offsets from the clock mean (ps): each gate's registers and the free ones by their mean,
+# and the port registers one by one, at every corner
 proc gate_offsets {clock gates} {
-    estimate_parasitics -placement
+    estimate_stage
     lassign [::clock_arrival::measure $clock] name pins means
     set members {}
     foreach gate $gates {
         dict set members [$gate getName] [gated_registers $gate]
     }
     set sums {}
+    set offsets {}
     dict for {pin corners} $pins {
         set owner free
+        set pin_name [get_full_name $pin]
         set inst [get_full_name [get_cells -of_objects $pin]]
         dict for {gate names} $members {
             if {[dict exists $names $inst]} {
@@ -34,9 +74,15 @@ proc gate_offsets {clock gates} {
         }
         dict for {corner time} $corners {
             dict lappend sums [list $owner $corner] $time
+            if {[dict exists $::balance_ports $pin_name]} {
+                set offset [expr {($time - [dict get $means $corner]) * 1e12}]
+                set key [list ports $corner]
+                if {![dict exists $offsets $key] || abs($offset) > abs([dict get $offsets $key])} {
+                    dict set offsets $key $offset
+                }
+            }
         }
     }
-    set offsets {}
     dict for {key times} $sums {
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         dict set offsets $key [expr {($mean - [dict get $means [lindex $key 1]]) * 1e12}]
@@ -44,8 +90,26 @@ proc gate_offsets {clock gates} {
     return $offsets
 }
 
+# The worst port register, which the port budgets bound
 proc worst_offset {offsets} {
-    return [tcl::mathfunc::max {*}[lmap value [dict values $offsets] { expr {abs($value)} }]]
+    set worst 0.0
+    dict for {key value} $offsets {
+        if {[lindex $key 0] eq "ports"} {
+            set worst [expr {max($worst, abs($value))}]
+        }
+    }
+    return $worst
+}
+
+# Move a clock pin, routing both nets again after global routing
+proc move_clock_pin {pin net} {
+    if {$::balance_estimate eq "global_routing"} {
+        global_route -start_incremental
+        $pin connect $net
+        global_route -end_incremental
+    } else {
+        $pin connect $net
+    }
 }
 
 # Tree nets from the gate's own net up to the tree's root buffer
@@ -62,12 +126,37 @@ proc upstream_nets {gate} {
     return $found
 }
 
-# Hang each clock gate on the tree level that best centres its registers
+# Remove the tree buffers up from a net that no longer has a load
+proc remove_dead_buffers {net} {
+    if {$::balance_estimate eq "global_routing"} {
+        global_route -start_incremental
+    }
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} break
+        set inst [$driver getInst]
+        set input [[$inst findITerm A] getNet]
+        utl::info FLW 616 "Removed [$inst getName], which no longer drives a load."
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
+    if {$::balance_estimate eq "global_routing"} {
+        global_route -end_incremental
+    }
+}
+
+# Hang each clock gate on the tree level that best centres the port registers
 # The tree builder puts the gates on a macro tree of their own, two buffers below the root,
 # while the free registers hang from the root net, so a gated tree can arrive 50 ps after
 # the clock mean. Each gate is tried on every net between its own and the root, and kept
-# where the worst offset of any group at any corner is least.
-proc balance_clock_gates {clock} {
+# where the port register farthest from the clock mean, at any corner, is nearest.
+proc balance_clock_gates {clock estimate} {
+    set ::balance_estimate $estimate
+    set ::balance_ports {}
+    foreach pin [port_registers] {
+        dict set ::balance_ports [get_full_name $pin] 1
+    }
     set block [ord::get_db_block]
     set gates {}
     foreach inst [$block getInsts] {
@@ -76,8 +165,8 @@ proc balance_clock_gates {clock} {
         }
     }
     set best_offsets [gate_offsets $clock $gates]
-    utl::info FLW 611 [format "Clock gates of %s before balance: worst group offset %.1f ps" \
-        $clock [worst_offset $best_offsets]]
+    utl::info FLW 611 [format "Clock gates of %s before balance on %s parasitics: worst port register %.1f ps" \
+        $clock $estimate [worst_offset $best_offsets]]
     dict for {key value} $best_offsets {
         utl::info FLW 612 [format "  %s at %s: %.1f ps" {*}$key $value]
     }
@@ -88,9 +177,9 @@ proc balance_clock_gates {clock} {
         lappend original_nets $best_net
         foreach net [upstream_nets $gate] {
             if {$net eq $best_net} continue
-            $clock_pin connect $net
+            move_clock_pin $clock_pin $net
             set offsets [gate_offsets $clock $gates]
-            utl::info FLW 613 [format "  %s on %s: worst group offset %.1f ps" \
+            utl::info FLW 613 [format "  %s on %s: worst port register %.1f ps" \
                 [$gate getName] [$net getName] [worst_offset $offsets]]
             dict for {key value} $offsets {
                 utl::info FLW 612 [format "    %s at %s: %.1f ps" {*}$key $value]
@@ -99,7 +188,7 @@ proc balance_clock_gates {clock} {
                 set best_net $net
                 set best_offsets $offsets
             } else {
-                $clock_pin connect $best_net
+                move_clock_pin $clock_pin $best_net
             }
         }
         utl::info FLW 614 "[$gate getName] hangs on [$best_net getName]."
@@ -107,21 +196,154 @@ proc balance_clock_gates {clock} {
 
     # Take out buffers that the moves left without a load
     foreach net $original_nets {
-        while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} break
-            set inst [$driver getInst]
-            set input [[$inst findITerm A] getNet]
-            utl::info FLW 616 "Removed [$inst getName], which no longer drives a load."
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $net
-            set net $input
-        }
+        remove_dead_buffers $net
     }
-    estimate_parasitics -placement
-    utl::info FLW 615 [format "Clock gates of %s after balance: worst group offset %.1f ps" \
+    estimate_stage
+    utl::info FLW 615 [format "Clock gates of %s after balance: worst port register %.1f ps" \
         $clock [worst_offset $best_offsets]]
     dict for {key value} $best_offsets {
         utl::info FLW 612 [format "  %s at %s: %.1f ps" {*}$key $value]
     }
+}
+
+# Registers and clock pins by instance name without escapes
+proc clock_pin_of {pin_name} {
+    set block [ord::get_db_block]
+    regsub {/CLK$} $pin_name {} name
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+        return NULL
+    }
+    return [$inst findITerm CLK]
+}
+
+# Delay a leaf by one buffer ahead of its leaf buffer, or take that buffer out again
+proc add_leaf_delay {buffer_pin} {
+    set block [ord::get_db_block]
+    set scale [expr {double([$block getDbUnitsPerMicron])}]
+    lassign [$buffer_pin getAvgXY] found x y
+    set name [string map {/ _} [[$buffer_pin getInst] getName]]_delay
+    if {$::balance_estimate eq "global_routing"} {
+        global_route -start_incremental
+    }
+    set inst [insert_buffer -buffer_cell $::env(SCD_ROOT_DELAY_CELL) -net [[$buffer_pin getNet] getName] \
+        -load_pins [list [get_pins [string map {\\ {}} [[$buffer_pin getInst] getName]]/A]] \
+        -location [list [expr {$x / $scale}] [expr {$y / $scale + 0.27}]] -buffer_name $name -net_name ${name}_net]
+    set inst [$block findInst [get_full_name $inst]]
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+    if {$::balance_estimate eq "global_routing"} {
+        global_route -end_incremental
+    }
+    return $inst
+}
+
+proc remove_leaf_delay {inst} {
+    if {$::balance_estimate eq "global_routing"} {
+        global_route -start_incremental
+    }
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    foreach load [$output getITerms] {
+        if {[$load getInst] ne $inst} {
+            $load connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    if {$::balance_estimate eq "global_routing"} {
+        global_route -end_incremental
+    }
+}
+
+# Move the leaves of the port registers farthest from the clock mean
+# A leaf far from its branch buffer can lag the clock mean by more than the port limit (the
+# drain's output register, 120 ps late on run 7's global routes, behind a 73 um leaf wire).
+# In each round the port register farthest from the mean at the slow corner is taken. A late
+# one's leaf buffer is tried on each of the next two nets up its tree, and an early one's
+# leaf gets a buffer ahead of it. A change is kept where the worst port register at any
+# corner comes nearer the mean.
+proc balance_port_leaves {clock estimate leaves} {
+    set ::balance_estimate $estimate
+    set ::balance_ports {}
+    foreach pin [port_registers] {
+        dict set ::balance_ports [get_full_name $pin] 1
+    }
+    set done {}
+    set best_offsets [gate_offsets $clock {}]
+    utl::info FLW 631 [format "Port registers of %s before leaf balance: worst %.1f ps" $clock [worst_offset $best_offsets]]
+    for {set round 0} {$round < $leaves} {incr round} {
+        lassign [farthest_port $clock $done] pin_name offset
+        if {$pin_name eq ""} break
+        set iterm [clock_pin_of $pin_name]
+        if {$iterm eq "NULL"} break
+        set leaf [$iterm getNet]
+        lappend done [$leaf getName]
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+        set leaf_buffer [[$driver getInst] getName]
+        set buffer_pin [[$driver getInst] findITerm A]
+        set original [$buffer_pin getNet]
+        if {$offset < 0} {
+            set delay [add_leaf_delay $buffer_pin]
+            set offsets [gate_offsets $clock {}]
+            utl::info FLW 632 [format "  %s (%s %.1f ps) delayed by one buffer: worst port register %.1f ps" \
+                $leaf_buffer $pin_name $offset [worst_offset $offsets]]
+            if {[worst_offset $offsets] < [worst_offset $best_offsets] - 1.0} {
+                set best_offsets $offsets
+            } else {
+                remove_leaf_delay $delay
+            }
+            continue
+        }
+        set best_net $original
+        set candidates {}
+        set net $original
+        foreach level {1 2} {
+            set upper [$net getFirstOutput]
+            if {$upper eq "NULL" || ![string match clkbuf_* [[$upper getInst] getName]]} break
+            set net [[[$upper getInst] findITerm A] getNet]
+            lappend candidates $net
+        }
+        foreach net $candidates {
+            move_clock_pin $buffer_pin $net
+            set offsets [gate_offsets $clock {}]
+            utl::info FLW 632 [format "  %s (%s %.1f ps) from %s to %s: worst port register %.1f ps" \
+                $leaf_buffer $pin_name $offset [$original getName] [$net getName] [worst_offset $offsets]]
+            if {[worst_offset $offsets] < [worst_offset $best_offsets] - 1.0} {
+                set best_net $net
+                set best_offsets $offsets
+            } else {
+                move_clock_pin $buffer_pin $best_net
+            }
+        }
+        if {$best_net ne $original} {
+            remove_dead_buffers $original
+        }
+    }
+    estimate_stage
+    utl::info FLW 633 [format "Port registers of %s after leaf balance: worst %.1f ps" $clock [worst_offset $best_offsets]]
+    dict for {key value} $best_offsets {
+        if {[lindex $key 0] eq "ports"} {
+            utl::info FLW 634 [format "  %s at %s: %.1f ps" {*}$key $value]
+        }
+    }
+}
+
+# The port register farthest from the clock mean at the slow corner, apart from those on the
+# given leaves, with its signed offset (ps)
+proc farthest_port {clock skip} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set best ""
+    set best_offset 0.0
+    dict for {pin corners} $pins {
+        set pin_name [get_full_name $pin]
+        if {![dict exists $::balance_ports $pin_name] || ![dict exists $corners slow]} continue
+        set offset [expr {([dict get $corners slow] - [dict get $means slow]) * 1e12}]
+        if {abs($offset) <= abs($best_offset)} continue
+        set iterm [clock_pin_of $pin_name]
+        if {$iterm eq "NULL" || [[$iterm getNet] getName] in $skip} continue
+        set best $pin_name
+        set best_offset $offset
+    }
+    return [list $best $best_offset]
 }

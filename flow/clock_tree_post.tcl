@@ -2,27 +2,8 @@
 
 set block [ord::get_db_block]
 
-# Nets of a tree from its root through buffers and inverters, stopping at clock gates
-proc tree_nets {root} {
-    set found {}
-    set pending [list $root]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        lappend found $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
-            set inst [$iterm getInst]
-            if {![regexp {^(BUF|INV|CLKBUF)} [[$inst getMaster] getName]]} continue
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            }
-        }
-    }
-    return $found
-}
+# Tree tracing and clock gate balance
+source [file join [file dirname [info script]] clock_gate_balance.tcl]
 
 # Hang each SRAM on the nearest leaf net that clocks registers
 foreach entry $::sram_clock_pins {
@@ -84,9 +65,8 @@ source $::env(SCD_FLOW_SDC)
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
-# Hang the clock gates where their registers meet the clock mean
-source [file join [file dirname [info script]] clock_gate_balance.tcl]
-balance_clock_gates core_clk
+# Hang the clock gates where the port registers meet the clock mean
+balance_clock_gates core_clk placement
 
 # Difference of the tree means at each corner (ps)
 proc tree_differences {} {

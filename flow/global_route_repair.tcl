@@ -25,6 +25,15 @@ estimate_parasitics -global_routing
 source $::env(SCD_FLOW_SDC)
 set_false_path -setup -from [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Hang the clock gates again on the global routes
+# The placement estimate put the drain's gated tree 30 ps earlier than the routed tree in
+# run 6, where the global routes came within 4 ps of sign-off's port skew.
+source [file join [file dirname [info script]] clock_gate_balance.tcl]
+balance_clock_gates core_clk global_routing
+balance_port_leaves core_clk global_routing 6
+source $::env(SCD_FLOW_SDC)
+set_false_path -setup -from [get_ports scan_en]
 report_route_state "before repair"
 
 # Fix slew, capacitance and fanout first
