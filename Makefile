@@ -5,9 +5,11 @@ include mk/scan.mk
 include mk/checks.mk
 include mk/hold.mk
 include mk/views.mk
+include mk/recover.mk
 
 SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_SHARED_JOBS ?= 6
 
 .PHONY: ci ci-stream-function ci-stream-flow ci-stream-layout ci-stream-checks ci-function ci-early ci-checks ci-targets bench signoff signoff-checks
 
@@ -104,16 +106,25 @@ PLACED_PICTURE_ODB ?= $(FLOW_RESULTS)/3_place.odb
 picture:
 	$(call draw-picture,$(PLACED_PICTURE_ODB),$(FLOW_WORK)/reports/placed.png)
 
-# Rebuild the design to GDS with its ECO stage and views, write the bump feed points for its
-# straps, then run the sign-off command and the project's own checks
-# Every check runs even after a failure, so that one run lists every miss.
-signoff: eco views power-sources
+# Rebuild the closed design to GDS with its ECO stage, recover it for leakage, write the views
+# of the recovered database and the bump feed points for its straps, then sign off both
+# databases and run the project's own checks
+# Every check runs even after a failure, so that one run lists every miss. The two sign-off
+# runs share the machine, six jobs each.
+signoff: eco recover views power-sources
 	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks:
 	status=0; \
-	signoff run signoff/scd.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
-	for check in scan-shift reset-xcheck targets clock-skew; do \
+	signoff run signoff/scd.toml -j $(SIGNOFF_SHARED_JOBS) --out $(SIGNOFF_OUT)/full >$(SIGNOFF_OUT)/full.log 2>&1 & closed=$$!; \
+	signoff run signoff/scd_recovered.toml -j $(SIGNOFF_SHARED_JOBS) --out $(SIGNOFF_OUT)/recovered \
+	  >$(SIGNOFF_OUT)/recovered.log 2>&1 & recovered=$$!; \
+	wait $$closed || status=1; \
+	wait $$recovered || status=1; \
+	for run in full recovered; do \
+	  echo "signoff: $$run"; tail -40 $(SIGNOFF_OUT)/$$run.log; \
+	done; \
+	for check in scan-shift reset-xcheck targets-recovered clock-skew; do \
 	  echo "signoff: running $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \

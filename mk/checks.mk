@@ -2,7 +2,7 @@
 
 CHECKS_WORK = $(SCD_ROOT)/build/checks
 
-.PHONY: reset-models reset-xcheck reset-xcheck-faults targets targets-faults
+.PHONY: reset-models reset-xcheck reset-xcheck-faults targets targets-recovered targets-faults
 
 # Reset X check on the RTL and on the synthesized netlist
 RESET_WORK = $(CHECKS_WORK)/reset
@@ -71,6 +71,23 @@ targets:
 	mkdir -p $(TARGETS_WORK) $(dir $(TARGETS_OUT))
 	SCD_FLOW_OBJECTS=$(FLOW_OBJECTS) SCD_ROOT=$(SCD_ROOT) SCD_ODB=$(TARGETS_ODB) SCD_SPEF=$(TARGETS_SPEF) \
 	  SCD_TARGETS_OUT=$(TARGETS_OUT) \
+	  openroad -no_init -no_splash -exit -threads 4 $(SCD_ROOT)/scripts/targets.tcl
+
+# Report the same figures of the closed and the recovered databases, and compare them
+TARGETS_CLOSED_ODB ?= $(ECO_RESULTS)/6_final.odb
+TARGETS_CLOSED_SPEF ?= $(ECO_RESULTS)/6_final.spef
+TARGETS_RECOVERED_ODB ?= $(RECOVER_RESULTS)/6_final.odb
+TARGETS_RECOVERED_SPEF ?= $(RECOVER_RESULTS)/6_final.spef
+targets-recovered:
+	$(ORFS) vars >/dev/null
+	mkdir -p $(TARGETS_WORK)
+	@echo "targets: closed database"
+	SCD_FLOW_OBJECTS=$(FLOW_OBJECTS) SCD_ROOT=$(SCD_ROOT) SCD_ODB=$(TARGETS_CLOSED_ODB) SCD_SPEF=$(TARGETS_CLOSED_SPEF) \
+	  SCD_TARGETS_OUT=$(TARGETS_WORK)/closed.txt \
+	  openroad -no_init -no_splash -exit -threads 4 $(SCD_ROOT)/scripts/targets.tcl
+	@echo "targets: recovered database"
+	SCD_FLOW_OBJECTS=$(FLOW_OBJECTS) SCD_ROOT=$(SCD_ROOT) SCD_ODB=$(TARGETS_RECOVERED_ODB) SCD_SPEF=$(TARGETS_RECOVERED_SPEF) \
+	  SCD_TARGETS_OUT=$(TARGETS_WORK)/recovered.txt SCD_TARGETS_CLOSED=$(TARGETS_WORK)/closed.txt \
 	  openroad -no_init -no_splash -exit -threads 4 $(SCD_ROOT)/scripts/targets.tcl
 
 # Show that the Vt check fails with the logic swapped to SLVT

@@ -214,6 +214,54 @@ puts "targets: the macro leakage is the figure of the SRAM Liberty, which is typ
 lappend summary leakage_tt_uw [format %.3f $leakage] leakage_tt_cells_uw [format %.3f $cell_leakage] \
     leakage_tt_macros_uw [format %.3f $macro_leakage]
 
+# Compare with the summary of the closed database, when one is named
+if {[info exists ::env(SCD_TARGETS_CLOSED)] && $::env(SCD_TARGETS_CLOSED) ne ""} {
+    set closed_file $::env(SCD_TARGETS_CLOSED)
+    set closed [dict create]
+    if {[file exists $closed_file]} {
+        set input [open $closed_file]
+        foreach line [split [read $input] "\n"] {
+            if {[regexp {^(\S+) = (.*)$} $line -> key value]} {
+                dict set closed $key $value
+            }
+        }
+        close $input
+    }
+    set current [dict create {*}$summary]
+    set rows {
+        rvt_cells "RVT cells" rvt_pct "RVT share (%)"
+        lvt_cells "LVT cells" lvt_pct "LVT share (%)"
+        slvt_cells "SLVT cells" slvt_pct "SLVT share (%)"
+        cells "logic cells"
+        leakage_tt_cells_uw "TT leakage, cells (uW)"
+        leakage_tt_macros_uw "TT leakage, SRAMs (uW)"
+        leakage_tt_uw "TT leakage, total (uW)"
+    }
+    if {![dict exists $closed database]} {
+        puts "targets: FAIL no summary of the closed database in $closed_file"
+        incr failures
+    } else {
+        puts "targets: closed database [dict get $closed database]"
+        puts [format "targets: %-24s %12s %12s %12s %9s" "" closed recovered change change%]
+        foreach {key label} $rows {
+            if {![dict exists $closed $key]} {
+                puts "targets: FAIL $key is missing from $closed_file"
+                incr failures
+                continue
+            }
+            set before [dict get $closed $key]
+            set after [dict get $current $key]
+            set change [expr {$after - $before}]
+            set relative -
+            if {$before != 0} {
+                set relative [format %+.2f [expr {100.0 * $change / $before}]]
+            }
+            puts [format "targets: %-24s %12s %12s %+12.3f %9s" $label $before $after $change $relative]
+            lappend summary ${key}_closed $before
+        }
+    }
+}
+
 # Write the summary
 lappend summary result [expr {$failures == 0 ? "PASS" : "FAIL"}]
 set channel [open $summary_file w]
