@@ -224,6 +224,7 @@ proc add_leaf_delay {buffer_pin} {
     lassign [$buffer_pin getAvgXY] found x y
     set name [string map {/ _} [[$buffer_pin getInst] getName]]_delay
     if {$::balance_estimate eq "global_routing"} {
+        estimate_stage
         global_route -start_incremental
     }
     set inst [insert_buffer -buffer_cell $::env(SCD_ROOT_DELAY_CELL) -net [[$buffer_pin getNet] getName] \
