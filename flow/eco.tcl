@@ -1,40 +1,29 @@
 # Routed database repair
 
-source $::env(SCD_FLOW_OBJECTS)/vars.tcl
-source $::env(PLATFORM_TCL)
-set results $::env(SCD_FLOW_RESULTS)
+set round $::env(SCD_ECO_ROUND)
 set eco_results $::env(SCD_ECO_RESULTS)
 set eco_reports $::env(SCD_ECO_REPORTS)
 
-# Load the routed database with its extraction at both corners
-define_corners slow fast
-foreach corner {slow fast} {
-    foreach lib $::env([string toupper $corner]_LIB_FILES) {
-        read_liberty -corner $corner $lib
-    }
-}
-read_db $results/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(SCD_ROOT)/flow/layer_rc.tcl
-foreach corner {slow fast} {
-    read_spef -corner $corner $results/6_final.spef
-}
+# Load the routed database of the flow or of the last round, with its extraction
+set eco_odb $::env(SCD_ECO_ODB)
+set eco_spef $::env(SCD_ECO_SPEF)
+set eco_extract 0
+source $::env(SCD_ROOT)/flow/eco_load.tcl
 
-# Read the flow constraints on the extracted tree
-# Sourced after the extraction, the port budgets follow the routed tree's mean arrival, as
-# they do at sign-off. scan_en stays free for the shift paths' hold repair and leaves setup
-# repair for the reason given in the clock-tree hook.
-set ::clock_tree_built 1
-source $::env(SCD_ROOT)/constraints/scd.sdc
-set_false_path -setup -from [get_ports scan_en]
-set_dont_use $::env(DONT_USE_CELLS)
+# Take out the fillers first, because an edit after the estimate leaves it invalid (EST-0104)
+remove_fillers
+
+# Estimate the nets that repair changes from their placement
+# Without an estimate (EST-0027) a driver whose net repair splits keeps the extracted load of
+# the whole old net, and the new net has no wire. Run 6 so timed two flops behind new buffers
+# 34 ps slow at the fast corner, met hold on the estimate and missed it by 11 ps once routed.
+# The extraction, read again after the estimate, stays on every net that repair leaves alone.
+estimate_parasitics -placement
+read_extraction $eco_spef
 
 proc report_state {label} {
-    puts "eco: $label"
-    report_worst_slack -max
-    report_tns -max
-    report_worst_slack -min
-    report_check_types -max_slew -max_capacitance -violators -max_count 5
+    eco_figures "round $::round $label"
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 5
 }
 report_state "before repair"
 
@@ -46,12 +35,58 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, capacitance, setup and hold on the routed parasitics
-remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Buffer the loads that repair left over the slew limit, halfway along their wire
+# repair_design spaces its repeaters by the platform's wire estimate, and on a few long nets
+# the extraction reads far more wire than that (run 6: net5429 drove 16 loads 50 um away,
+# 32.4 fF of extracted wire, 349 ps at the loads), so that it inserts nothing. The step comes
+# after the last repair, so that no repair times the new buffers on a stale estimate. The
+# round's own extraction judges them.
+sta::redirect_string_begin
+report_check_types -max_slew -violators -no_line_splits
+set slew_report [sta::redirect_string_end]
+set far_loads [dict create]
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^((\S+)/(\S+))\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name inst_name term_name]} continue
+    # The database keeps the brackets of a register's name escaped, the timer does not.
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $term_name]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    dict lappend far_loads [$net getName] [list $iterm [string map {[ \\[ ] \\]} $pin_name]]
+}
+set dbu [$block getDbUnitsPerMicron]
+dict for {net_name loads} $far_loads {
+    set driver [[$block findNet $net_name] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] placed driver_x driver_y
+    set pins {}
+    set load_x 0.0
+    set load_y 0.0
+    foreach load $loads {
+        lassign $load iterm pin
+        lassign [$iterm getAvgXY] placed x y
+        set load_x [expr {$load_x + $x / double([llength $loads])}]
+        set load_y [expr {$load_y + $y / double([llength $loads])}]
+        lappend pins $pin
+    }
+    set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pins] -location [list $x $y] \
+        -buffer_name slew_repair -net_name slew_repair_net
+}
+utl::info FLW 803 "Buffered the far loads of [dict size $far_loads] nets over the slew limit:\
+    [dict keys $far_loads]"
 
 # Legalize with the unchanged cells locked
 set changed {}
@@ -98,8 +133,8 @@ foreach inst $changed {
     }
 }
 
-# Route again, too, every net that the flow's detailed route left with a violation
-set drc_report $::env(SCD_FLOW_REPORTS)/5_route_drc.rpt
+# Route again, too, every net that the last detailed route left with a violation
+set drc_report $::env(SCD_ECO_DRC)
 if {![file exists $drc_report]} {
     utl::error FLW 807 "The detailed route's violation report $drc_report is missing."
 }
@@ -130,6 +165,6 @@ global_route -end_incremental
 # Write the repaired and globally routed database, which flow/eco_route.tcl routes in detail
 # in a session of its own. A detailed route that stops takes the wires of the whole database
 # with it, so each attempt starts again from this database.
-write_db $eco_results/6_0_eco_grt.odb
-write_sdc -no_timestamp $eco_results/6_0_eco_grt.sdc
+write_db $eco_results/6_0_eco_${round}_grt.odb
+write_sdc -no_timestamp $eco_results/6_0_eco_${round}_grt.sdc
 report_state "after repair, on the estimate of the changed nets"

@@ -4,8 +4,9 @@ source $::env(SCD_FLOW_OBJECTS)/vars.tcl
 source $::env(PLATFORM_TCL)
 set eco_results $::env(SCD_ECO_RESULTS)
 set eco_reports $::env(SCD_ECO_REPORTS)
+set round $::env(SCD_ECO_ROUND)
 
-read_db $eco_results/6_0_eco_grt.odb
+read_db $eco_results/6_0_eco_${round}_grt.odb
 # The routing layers come from the global-routing settings.
 source $::env(FASTROUTE_TCL)
 
@@ -14,7 +15,7 @@ source $::env(FASTROUTE_TCL)
 # The router can stop with DRT-1231 on an untouched pin whose access points the wires around
 # it now cover (seen on a scan enable pin beside the hash column). Routed from scratch, the
 # net reaches the pin.
-set stuck_file $eco_reports/6_0_eco_stuck_pins.txt
+set stuck_file $eco_reports/6_0_eco_${round}_stuck_pins.txt
 if {[file exists $stuck_file]} {
     set block [ord::get_db_block]
     set nets [dict create]
@@ -42,13 +43,12 @@ if {[file exists $stuck_file]} {
     utl::info FLW 812 "Rerouting [dict size $nets] nets of pins that the router could not reach."
 }
 
-detailed_route -output_drc $eco_reports/6_0_eco_drc.rpt -verbose 1
+detailed_route -output_drc $eco_reports/6_0_eco_${round}_drc.rpt -verbose 1
 
 # Fill and tie the supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Write the routed database as the fill stage of the ECO variant
-write_db $eco_results/6_1_fill.odb
-file copy -force $eco_results/6_0_eco_grt.sdc $eco_results/6_1_fill.sdc
+# Write the round's routed database, which the make rule extracts and times
+write_db $eco_results/6_0_eco_${round}_route.odb
