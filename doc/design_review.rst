@@ -256,13 +256,16 @@ Later changes
        sits far from its pin.
      - Moderate
      - Port buffers are moved to their pins before detailed placement (run 5). The
-       register itself is not fenced yet. A fence in channel D, or a skid register at
-       the east edge, would make the crossing an internal 943 ps path.
-     - Setup of the ``func`` mode at sign-off
-     - Setup of the ``func`` mode passes at sign-off in run 6 (+5.4 ps at SS) after the
-       port-buffer repair and the ECO stage; in run 5 two ``coord_data`` outputs missed
-       by up to 73.1 ps. The register is still not fenced, so the margin for a later
-       RVT swap on this path is small
+       coordinate output queue (its entries, output register, valid, pointers and count,
+       193 registers) is set on legal sites in channel D below the keep-out after the
+       first global placement and held FIRM until the clock tree, so the crossing from
+       the hash unit is the queue's write, an internal 943 ps path. A placement region
+       was tried first and stopped the global placer (GPL-0305), which counted the
+       keep-out's blockage inside the region.
+     - Setup of the ``func`` mode at global routing and sign-off
+     - Queue placed in channel D in runs 7 and 8 (``flow/coord_queue.tcl``). Setup at
+       global routing of run 7 met with +20.1 ps after repair. Not yet signed off on a
+       routed database with the queue in place
    * - S8
      - On the east-facing macros the last M5 strap of the macro grid lies over the M4
        pin edge, so pdngen inserts no M4 to M5 via under it (421 PDN-0110 warnings in

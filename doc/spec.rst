@@ -835,6 +835,39 @@ after four attempts the stage fails. The result is the fill stage of the flow va
 ``eco``, whose final report, extraction and GDS the flow writes as usual, and which
 sign-off judges.
 
+Cell count
+----------
+
+The plan estimated about 50,000 placed cells at 32 lanes, before any synthesis. The frozen
+RTL synthesizes to 55,502 cells, all RVT, and the placed macro holds more, because the
+clock tree, timing repair and hold repair add their own buffers. The counts below are
+those of run 8 after the clock tree, without the 4,644 tap cells and the ten SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Cells
+     - Count
+   * - Logic from synthesis, after placement repair
+     - 44,016
+   * - Scan flops and clock gates
+     - 8,543
+   * - Clock tree buffers
+     - 1,997
+   * - Repair buffers (port buffers, slew, setup)
+     - 2,932
+   * - Hold buffers
+     - 3,417
+   * - Total
+     - 60,905
+
+The hold buffers serve the SRAM inputs, which need about 50 ps of hold in the kit, and the
+input ports, whose external hold delay is 0 ps against registers clocked near the clock
+mean. Scan shift paths took 749 of run 6's 4,655 hold buffers and need about five since the
+chains follow the tree's leaves. 16 lanes would make a pair take 16 cycles, twice the
+specified rate, so the count is not reduced by that means.
+
 Verification
 ============
 
