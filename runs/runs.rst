@@ -72,3 +72,21 @@ macros. A dash means that the stage was not reached.
      - 0 router violations after the ECO stage; kit deck clean on its sampled windows
      - 8,416 routed
      - ``run06_clean_signoff.rst``
+   * - 7
+     - ``make signoff`` from a clean checkout, stopped in detailed routing
+     - +20.1 (global-route parasitics, after repair; -141.5 before)
+     - 0
+     - +8.8 (flow view, after repair)
+     - 0
+     - not reached
+     - 8,402 at global routing, before its repair
+     - ``run07_closure.rst``
+   * - 8
+     - Tree and global routing again on run 7's placement; detailed routing running
+     - +6.9 (global-route parasitics, after repair; -182.8 before)
+     - 0
+     - +9.9 (flow view, after repair)
+     - 0
+     - not reached
+     - 8,402 at global routing, before its repair
+     - ``run07_closure.rst``

@@ -1,0 +1,238 @@
+==================================================
+Runs 7 and 8: closure, class by class
+==================================================
+
+Run 6 signed off OPEN. Its routed database missed setup by 210 ps before the ECO stage,
+hold by 11.2 ps at FF after it, 16 data pins broke the slew limit, one clock pin had
+92.7 ps of slew and the ``core_clk`` port registers lay up to 55.4 ps from their mean.
+Runs 7 and 8 take these classes at their causes. Each fix was tried first on run 6's
+databases, then in a new build. Neither run has reached sign-off yet. The figures of each
+class below name the database that gave them.
+
+.. image:: run08_global_route.png
+   :width: 600
+
+The picture shows run 8 at global routing: the hash column on the west, the weight pair
+and the two partial-sum pairs, the keep-out in the north-east, and the coordinate output
+queue (``u_hash_unit``, brown) in channel D below the keep-out.
+
+How they ran
+============
+
+Run 7 is ``make signoff`` on a clean clone. It was started three times. At commit
+``b7331db`` the global placer stopped on the fence of the coordinate queue; at ``050c49b``
+the queue script read ``MACRO_PLACE_HALO``, which the placement stage does not carry; at
+``b97ce9b`` it ran through synthesis, placement, the tree and global routing, and was
+stopped 24 minutes into detailed routing, because a second detailed route on the machine
+left 7 GB free and its port skew already needed the next fix.
+
+Run 8 reuses run 7's placement in the working checkout and rebuilds the tree at commit
+``1b28f55`` and global routing at ``bf9d694``. Its first global-route attempt stopped with
+EST-0104 when a leaf delay buffer went in after other edits; the estimate is now made
+again before it. Detailed routing of run 8 started at 19:12 and had not finished when this
+record was written.
+
+Routing entry
+=============
+
+Nothing repaired between the tree and detailed routing, so run 6 entered detailed routing
+186.5 ps short on global-route parasitics, with long nets such as a NOR2x1 in
+``u_drain.u_lane[1]`` at a 352 ps slew into 22 fF. ``flow/global_route_repair.tcl`` now
+reads the constraints again on the routed tree, repairs slew and capacitance with a 10%
+margin, setup with a 20 ps margin and hold with the flow's 10 ps, rerouting the changed
+nets after each step.
+
+.. code-block:: text
+
+   grt_repair: before repair           worst slack max -186.53   (run 6's global routes)
+   [INFO RSZ-0034] Found 55 slew violations.
+   grt_repair: after design repair     worst slack max -127.18
+   grt_repair: after timing repair     worst slack max 19.13     worst slack min -2.82
+
+.. list-table:: Setup (SS) and hold (FF) in the flow's own view, ps
+   :header-rows: 1
+
+   * - Stage
+     - Run 6
+     - Run 7
+     - Run 8
+   * - Tree, after repair (placement estimate)
+     - +0.0 / +10.0
+     - +4.1 / +10.0
+     - +2.4 / +10.0
+   * - Global routing, before repair
+     - -186.5 / -2.9
+     - -141.5 / -51.4
+     - -182.8 / -12.9
+   * - Global routing, after repair
+     - not repaired
+     - +20.1 / +8.8
+     - +6.9 / +9.9
+   * - Detailed routing
+     - -210.1
+     - stopped
+     - running
+   * - ECO stage, at sign-off
+     - +5.4 / -11.2
+     - \-
+     - \-
+
+No slew, capacitance or fanout violation is left after run 7's and run 8's global-route
+repair, and global routing has no overflow (17.31% of the resources in run 7, 17.37% in run 8). Run 8's
+setup repair ended at +6.9 ps, 13 ps short of its 20 ps margin.
+
+The coordinate output queue of review row S7 now sits in channel D. A placement region was
+tried first, and the global placer diverged, because it counted the keep-out's blockage
+inside the 198 µm² region:
+
+.. code-block:: text
+
+   [INFO GPL-0015] Region area:                   198.463 um^2
+   [INFO GPL-0017] Fixed instances area:         1676.029 um^2
+   [INFO GPL-0019] Utilization:                    -4.287 %
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation ...
+
+``flow/coord_queue.tcl`` instead sets the queue's 193 registers on legal sites in channel D
+after the first global placement and holds them FIRM until the tree.
+
+Hold and data slew after the ECO stage
+======================================
+
+The ECO stage of run 6 met hold on its own estimate and missed it by 11.2 ps at FF on
+``wd_in[115]`` and ``wd_in[121]`` of ``u_psum[3]``. ``repair_design`` had buffered the QN
+outputs of ``u_accumulator.row[15][19]`` and ``row[15][25]``, but with no parasitics
+estimated each flop's QN kept the extracted 18.8 fF of its old net, so the repair timed
+QN at 72.0 ps where sign-off measures 37.9 ps with 1.5 fF, and the data arrived 26 ps
+earlier than the repair assumed. The stage now estimates the changed nets from placement,
+and repairs in rounds, each extracted again with RCX and timed at the three corners.
+
+.. list-table:: ECO rounds on run 6's routed database (ps)
+   :header-rows: 1
+
+   * - Round
+     - Setup SS, repair's estimate
+     - Setup SS, extracted
+     - Hold FF / TT / SS, extracted
+     - Slew pins
+   * - Before
+     - \-
+     - -210.1
+     - -6.4 / 2.7 / 7.0
+     - 254
+   * - 1
+     - +0.4
+     - -50.8
+     - +4.9 / 14.4 / 20.8
+     - 16
+   * - 2
+     - +2.4
+     - -24.1
+     - +9.4 / 15.7 / 21.6
+     - 2
+
+Sign-off of round 2 (``--only slack,electrical,clocks``) gave setup -24.077 ps, hold
++9.395 ps at FF and +15.543 ps at TT, and the same 2 slew pins, within 0.2 ps of the
+stage's own figures. Hold passes. The setup does not settle, because the nets that repair
+rebuilds come out longer when routed than their estimate; a third round was not run. Run 6
+entered the ECO stage 210 ps short, and runs 7 and 8 enter it met, so the rounds have not
+been seen on the database they were built for.
+
+Port skew
+=========
+
+The tree builder hangs both clock gates on a tree of their own, one level-1 buffer below
+the root, while the free registers hang from the root net. ``flow/clock_gate_balance.tcl``
+tries each gate on every net up to the tree's root buffer and keeps the one where the port
+register farthest from the ``core_clk`` mean is nearest. On placement estimates this
+misjudges the routed tree: run 6's drain registers read +18.6 ps there and its port
+registers 55.4 ps at sign-off. The global routes came within 4 ps of sign-off (51.9 ps on
+run 6's global routes, read by ``make clock-skew SKEW_SPEF=global_route``), so the balance
+runs again after global routing, where it took run 6's worst port register from 51.9 to
+35.4 ps by hanging the drain's gate on the root net.
+
+Run 7's tree, with the queue now in channel D, put the drain's output register 119.9 ps
+after the mean at SS on its global routes. Its leaf buffer hangs 73 µm from its level-5
+branch buffer, and the leaf stage takes 143.3 ps. The balance therefore also moves the
+leaf buffers of the farthest port registers, a late one up the tree and an early one behind
+a BUFx4.
+
+.. list-table:: Worst core_clk port register from the mean at SS (ps, limit 47.2)
+   :header-rows: 1
+
+   * - Attempt
+     - Database
+     - Result
+   * - 1. Gates balanced on placement estimates after the tree
+     - Run 7, global routes
+     - 119.9
+   * - 2. Gates and ten leaves balanced on the global routes
+     - Run 8, global routes
+     - 80.8 before, 52.7 after
+   * - Run 6 for comparison
+     - Sign-off
+     - 55.4
+
+In run 8 the late leaves moved up (80.8 to 52.7 ps), and the worst register is then early:
+``u_vox_in.capture_data`` leaves sit about 40 ps before the mean, and delaying any one of
+them leaves the others as early, so the step kept none. The next attempt delays such leaves
+together, at their common branch.
+
+Clock slew
+==========
+
+``flow/clock_sinks.tcl`` moves every register that the tree builder left on a branch net,
+or more than 45 µm from its leaf driver, to the nearest leaf of its own tree. On run 6's
+tree it moved 5 registers, ``u_mac_array.issue_feature[127]`` among them (97.5 µm from its
+driver, now 40.8 µm); in runs 7 and 8 it moved 2. The clock slew has not been measured on a
+routed database since.
+
+Hold buffers and size
+=====================
+
+The chains were stitched by location before the tree, so consecutive flops sat on
+different leaves and the shift path needed hold buffers. ``flow/scan_reorder.tcl`` now
+stitches them again in tree order after the tree. ``make hold-classes`` counts the hold
+buffers by the endpoint they serve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - SRAM inputs
+     - Scan SI
+     - Input ports
+     - Other
+     - Total
+   * - Run 6, after the tree
+     - 2,736
+     - 749
+     - 1,104
+     - 66
+     - 4,655
+   * - Run 8, after the tree
+     - 2,300
+     - 17
+     - 1,042
+     - 58
+     - 3,417
+
+The SRAM inputs need the kit's 50 ps of hold. The input ports have an external hold delay
+of 0 ps, the specification's, against capture registers clocked near the clock mean, so
+they need their buffers too. No class between the clocks needs one. The placed count at
+32 lanes is given in the specification, section Cell count.
+
+Leakage recovery
+================
+
+``make recover`` was tried on run 6's ECO database: 3,102 swaps took the logic from 94.87%
+to 99.81% RVT and the cells' TT leakage from 11.713 to 7.644 µW (1,300.7 to 1,296.6 µW with
+the SRAMs). Sign-off of that recovered database passed the frozen check and failed on the
+closed database's own misses; its IR-drop check read the stale feed points of the
+committed ``signoff/scd_power.toml``, which ``make signoff`` writes again.
+
+Not run
+=======
+
+Detailed routing, the ECO rounds, recovery, the views and sign-off on run 8's database;
+``signoff run --record``; a single ``make signoff`` from a clean checkout with these
+stages.
