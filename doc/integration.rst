@@ -488,38 +488,43 @@ to the recovered database.
    * - Figure
      - Limit
      - Closed, run 6 (repaired database)
-     - Recovered
+     - Recovered from run 6
    * - RVT share of the logic cells
      - At least 30%
      - 94.87%
-     - Not measured, the recovery stage has not run
+     - 99.81%
    * - LVT share
      -
      - 4.93%
-     - Not measured
+     - 0.15%
    * - SLVT share
      - At most 35%
      - 0.20%
-     - Not measured
+     - 0.04%
    * - Logic cells
      -
      - 62,618
-     - Not measured
+     - 62,618
    * - TT leakage
      -
      - 1,300.7 µW
-     - Not measured
+     - 1,296.6 µW
    * - Of which standard cells
      -
      - 11.7 µW
-     - Not measured
+     - 7.6 µW
    * - Of which SRAMs, from their Liberty
      -
      - 1,289.0 µW
-     - Not measured
+     - 1,289.0 µW
 
-The SRAM part of the leakage is the figure of the kit's typical-only SRAM Liberty, so the
-total is an estimate.
+The recovered column is ``make recover`` on run 6's closed database, which swapped 3,006
+LVT and 85 SLVT cells to RVT and 11 SLVT cells to LVT (``make targets-recovered``). Run 6
+was already 94.87% RVT, so the recovery could gain at most about 4.3 µW of cell leakage,
+and it gained 4.1 µW, 34.7% of the cells' leakage and 0.31% of the total. That recovered
+database has not passed sign-off, because run 6's own misses remain in it. The SRAM part
+of the leakage is the figure of the kit's typical-only SRAM Liberty, so the total is an
+estimate.
 
 SRAM models and estimates
 =========================
@@ -563,7 +568,7 @@ What is measured
    * - Scan shift through every chain
      - Passed on the ECO netlist, eight chains (``make scan-shift``)
    * - Vt mix and TT leakage
-     - Closed database as above. The recovered database has not been built
+     - Both databases as above (``make targets-recovered``)
    * - Hand-off views
      - Written from the repaired database (``make views``), and read by ``make
        view-figures``
