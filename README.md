@@ -8,59 +8,52 @@ multiply lanes, and at the end of a tile scales every row back to INT8 and sends
 index order. It is one flat ASAP7 macro with ten SRAMs, a 943 ps core clock and a 1,886 ps
 register clock, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Layout, run 6](runs/run06_layout.png)
+![Layout of run 8 at global routing: macros, keep-out and cells by unit](runs/run08_global_route.png)
 
-The design is **not signed off**. The RTL is frozen (see below). Run 6 is a full `make
-signoff` from a clean checkout: synthesis, placement, the clock tree and routing to GDS,
-the ECO stage on the routed database, the hand-off views, `signoff run signoff/scd.toml`
-with every check, and the project's checks. With its misses listed in `signoff/pending`,
-sign-off of that database gives SIGNOFF OPEN: hold misses on two SRAM inputs, port skew,
-clock slew on one pin and data slew on 16 pins, and `make clock-skew` fails on the port
-skew too. The figures below come from run 6, on the RTL of commit
-`0f8c189`, with the flow stages of commit `cb12e8b` and the ECO stage of commit `aee10cf`
-(`runs/run06_clean_signoff.rst`).
+The design is **not signed off**. The last sign-off is that of run 6, a full `make signoff`
+from a clean checkout (RTL of commit `0f8c189`, flow stages of `cb12e8b`, ECO stage of
+`aee10cf`), which gave SIGNOFF OPEN with its misses in `signoff/pending`. Runs 7 and 8 fix
+those misses at their causes and have reached global routing: run 7 from a clean clone at
+commit `b97ce9b`, run 8 on run 7's placement with the tree at `1b28f55` and global routing
+at `bf9d694` (`runs/run07_closure.rst`). The leakage recovery stage has run on run 6's
+closed database only, with the scripts of commit `debecd7`.
 
 ## Targets
 
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, setup met in every mode | +5.4 ps in `func` and `shift` | run 6, sign-off |
-| Hold at SS, TT and FF | met | +20.9 ps at SS, +14.2 at TT, -11.2 at FF on 2 SRAM data inputs: missed | run 6, sign-off |
-| Register clock | 1,886 ps | met (+512 ps setup at SS in the flow's final report) | run 6 |
-| Difference between the two clock trees | within 47 ps at every corner | 28.3 ps at SS, 8.1 at TT, 2.8 at FF | run 6, `make clock-skew` |
-| Port registers from their clock's mean arrival | within 5% of the period (47 ps) or 30 ps | `core_clk`: 55.4 ps at SS (missed), 44.6 at TT, 37.8 at FF; `reg_clk` within 10.3 ps | run 6, `make clock-skew` and sign-off |
-| Sustained rate within a tile | at most 8.0 cycles a pair | 8.000 | run 6, sign-off `bench` |
-| Placed cells | about 50,000 | 62,618 logic cells | run 6, sign-off and `make targets` |
-| Macro area | at least 9,870 um2 | 9,871.5 um2 | run 6 |
-| Starting utilization, 3:2 outline | 52% | 52.1% at the floorplan, 54.65% routed | run 6 |
-| Static IR drop per rail | 2% | 1.68% (11.7 mV) | run 6, sign-off |
-| DRC | clean | no router violation; kit deck clean on its sampled windows | run 6, sign-off |
-| LVS | clean | passed | run 6, sign-off |
-| Electrical | slew, capacitance, fanout within limits | 16 pins over the 320 ps slew limit at SS (worst 356 ps); clock slew 92.7 ps on one pin against 60: missed | run 6, sign-off |
-| SLVT share after recovery | at most 35% | not recovered yet; 0.20% of logic cells closed | run 6, `make targets` |
-| RVT share after recovery | at least 30% | not recovered yet; 94.87% of logic cells closed | run 6, `make targets` |
-| TT leakage | reported | 1,300.7 uW closed (11.7 uW cells, 1,289.0 uW SRAM Liberty figures); recovery not run | run 6, `make targets` |
-| Coverage of lines and branches | 90% | 100% and 100% | run 6, sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | run 6, sign-off `mutants` |
+| Target | Specification | Closed database | Recovered database | Run |
+| --- | --- | --- | --- | --- |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, setup met in every mode | +5.4 ps in `func` and `shift` at sign-off; +20.1 ps (run 7) and +6.9 ps (run 8) at global routing | +5.45 ps (recovery's own timing) | run 6 sign-off; runs 7, 8 |
+| Hold at SS, TT and FF | met | -11.2 ps at FF on 2 SRAM inputs (+14.2 TT, +20.9 SS): missed | -0.35 ps at FF: missed | run 6 sign-off |
+| Register clock | 1,886 ps | met (+512 ps setup at SS) | met | run 6 |
+| Difference between the two clock trees | within 47 ps at every corner | 28.3 ps at SS, 8.1 at TT, 2.8 at FF | same tree | run 6, `make clock-skew` |
+| Port registers from their clock's mean arrival | within 47 ps (5% of the period) or 30 ps | `core_clk` 55.4 ps at SS: missed (52.7 ps on run 8's global routes); `reg_clk` within 10.3 ps | 55.2 ps: missed | run 6 sign-off; run 8 |
+| Sustained rate within a tile | at most 8.0 cycles a pair | 8.000 | same RTL | run 6, sign-off `bench` |
+| Placed cells | about 50,000 | 60,905 after the tree (run 8), 62,618 routed (run 6) | same cells | runs 6, 8 |
+| Macro area | at least 9,870 um2 | 9,871.5 um2 | same | run 6 |
+| Outline, 3:2 at 52% | 35,200 to 35,350 um2 | 229.028 x 154.019 um = 35,274.7 um2, 52.1% at the floorplan | same | runs 6, 7 |
+| Static IR drop per rail | 2% | 1.68% (11.7 mV) | 1.68%, with the feed points of run 6's grid | run 6 sign-off |
+| DRC, LVS | clean | no router violation, kit deck clean on its sampled windows; LVS passed | DRC and LVS passed | run 6 sign-off |
+| Electrical | slew, capacitance, fanout within limits | 16 pins over 320 ps at SS; clock slew 92.7 ps against 60: missed | same: missed | run 6 sign-off |
+| SLVT share after recovery | at most 35% | 0.20% | 0.04% | run 6, `make targets-recovered` |
+| RVT share after recovery | at least 30% | 94.87% | 99.81% | run 6, `make targets-recovered` |
+| TT leakage | reported | 1,300.7 uW (11.7 uW cells, 1,289.0 uW SRAM Liberty) | 1,296.6 uW (7.6 uW cells) | run 6, `make targets-recovered` |
+| Coverage of lines and branches | 90% | 100% and 100% | same RTL | run 6, sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | same RTL | run 6, sign-off `mutants` |
+
+Figures that rest on the SRAM Liberty, which the kit gives at a typical corner only, are
+estimates: timing into and out of the SRAMs, power, IR drop and SRAM leakage.
 
 ## RTL freeze and outline
 
 The RTL is frozen at commit `0f8c189`, the last commit that changed `rtl/`. A later change
 to the RTL needs a reason from a report, a review finding or a failing test, named in its
-commit. The outline that the 52% starting utilization gives with the scan flops swapped in
-(7,683.0 um2 of cells from `make synth` and 9,871.5 um2 of macros) is fixed with it:
+commit. The outline fixed with it is set in the flow (`DIE_AREA`, `CORE_AREA`):
 
 | Outline | Width (um) | Height (um) | Area (um2) |
 | --- | --- | --- | --- |
 | Die | 229.028 | 154.019 | 35,274.7 |
 | Core | 224.964 | 149.850 | 33,710.9 |
 | Keep-out, north-east | 44.982 | 37.260 | 1,676.0 |
-
-The outline first stated at the freeze (die 228.894 x 153.929 um) came from the netlist of
-runs 4 and 5, which was synthesized outside `make synth` with LVT and SLVT cells allowed.
-`make synth` maps to RVT alone and gave the outline above in run 6 and in a second
-synthesis. The flow still derives the core from `CORE_UTILIZATION`; setting it to this
-outline explicitly is open.
 
 ## What is closed and what is open
 
@@ -72,40 +65,42 @@ Closed:
   the self-checking testbench (`tb/`), whose twelve runs pass under sign-off with 100% of
   lines and branches covered.
 - Constraints for the `func` and `shift` modes (`constraints/`) and the flow hooks for
-  scan, floorplan, pins, power grid, port buffers, clock tree, ECO and views (`flow/`).
-- `make signoff` from a clean checkout runs to its verdict (run 6). Sign-off passes
-  setup, IR drop, routing, DRC, LVS, power, equivalence, gate-level simulation, crossings,
-  structure and the function checks on the ECO database.
-- The ECO stage (`make eco`): repair of slew, setup and hold on the extracted routing,
-  legalization with the other cells locked, global routing of the changed nets, and
-  detailed routing in sessions of its own that restart on pins without access points.
-- The hand-off views (`make views`, in `build/views`): abstract LEF, Liberty at SS, TT and
-  FF, each written in a session with one corner loaded, netlist, SPEF, GDS and SDC.
-- The project's checks, each shown failing on committed bad inputs and run in CI:
-  floorplan and scan rules, constraints and supplies, scan shift through all eight chains,
-  the four-state reset simulation, utilization with the Vt mix and TT leakage, and the
-  clock-tree balance.
+  scan, floorplan, pins, power grid, port buffers, clock tree, repair at global routing,
+  ECO, leakage recovery and views (`flow/`).
+- The outline set to the frozen figures; the coordinate output queue placed in channel D
+  (review row S7).
+- Repair of slew, setup and hold on global-route parasitics: detailed routing of runs 7
+  and 8 starts with no overflow, no electrical violation and setup met (run 6: -186.5 ps).
+- Scan chains stitched again in clock-tree order after the tree: 3,417 hold buffers
+  after the tree in run 8 against 4,655 in run 6, 17 of them on shift paths against 749.
+- The ECO stage repairs in rounds on fresh extractions, and its figures equal sign-off's
+  within 0.2 ps (on run 6's database).
+- The project's checks, each shown failing on committed bad inputs: floorplan and scan
+  rules, constraints and supplies, scan shift through all eight chains, the four-state
+  reset simulation, utilization with the Vt mix and TT leakage of both databases, clock
+  skew, hold classes and the figures read from the views.
 
 Open:
-- Hold at FF misses by 11.2 ps on two data inputs of `u_psum[3]`, and 16 pins exceed the
-  320 ps slew limit at SS. The ECO stage repairs both on an estimate in which the nets that
-  it changes have no wire yet; a second repair on the re-extracted database has not run.
-- `core_clk` port registers lie up to 55.4 ps from their clock's mean at SS (limit 47.2
-  ps): the drain's gated tree arrives about 50 ps after the free tree, because its clock
-  gate hangs one buffer lower than it needs to.
-- Clock slew of 92.7 ps at TT on `u_mac_array.issue_feature[127]`, which the tree builder
-  hung on a level-5 net 98 um from its driver.
-- The outline is derived from synthesis, not set (see above).
-- Leakage recovery (the Vt swap stage and `signoff/scd_recovered.toml`) has not started.
+- No database with these fixes has been signed off. Run 8's detailed routing, its ECO
+  rounds, recovery, views and sign-off have not run to completion, and one `make signoff`
+  from a clean checkout that runs them all in a single invocation is still to come.
+- Port skew: the worst `core_clk` port register is 52.7 ps from the mean on run 8's global
+  routes (limit 47.2 ps). The clock gates and late leaves are balanced; the early leaves of
+  `u_vox_in`'s capture registers, about 40 ps before the mean, are not yet delayed
+  together.
+- The ECO rounds did not settle setup on run 6's routed database (-24.1 ps after two
+  rounds), which entered the stage 210 ps short; they have not run on a database that
+  enters the stage met.
+- Clock slew and data slew since the fixes, and the recovered database's sign-off on a
+  closed database.
+- `runs/signoff.csv` still holds run 6's record; `signoff run --record` and `--release`
+  have not run on a new database.
 - Two mutants survive: `u_mac_array.resolve_slot[3]` stuck at 0 is only reachable with 16
   lanes, and `u_accumulator.slot_start` stuck at 1 makes `row_index` follow `dot_index` in
   every cycle, which differs from the design only after a core reset and, in a probe over
   all twelve bench runs, never in a cycle that uses `row_index`. No test at the ports was
   found to tell either apart, and the design is not changed to remove them.
-- CI takes 38 minutes on a clean clone (`.ci/run` on commit `247e801`), most of it the flow through placement, over its 20-minute aim.
-- Run 6 was one clean clone, but two invocations of `make signoff`: the first was stopped
-  as it entered the ECO stage, whose scripts had changed after make read its rules, and
-  the second found the earlier stages up to date and went on from there.
+- Nothing else: CI passed in 14.6 minutes on a clean clone with an empty HOME (`.ci/run` on commit `44de470`, while a detailed route of 8 threads shared the machine), under its 20-minute aim.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -117,11 +112,11 @@ the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the lock, design, testbench, coverage and mutant checks, the flow through placement with its constraint, supply and floorplan checks, `signoff run --early` on the placed database, and the reset, scan shift and target checks with their bad inputs |
-| `make signoff` | Synthesis to GDS, the ECO stage and the hand-off views, then `signoff run signoff/scd.toml` and the project's checks (scan shift through every chain, four-state reset simulation, utilization, Vt mix and TT leakage, clock skew) |
+| `make ci` | The test command: the lock, design, testbench, coverage and mutant checks, the flow through global placement with the chains stitched, its constraint, supply and floorplan checks, `signoff run --early` on that database, and the reset, scan shift and target checks with their bad inputs, in three parallel streams |
+| `make signoff` | Synthesis to GDS, the ECO rounds, leakage recovery and the hand-off views of the recovered database, then `signoff run` on `signoff/scd.toml` and `signoff/scd_recovered.toml` side by side and the project's checks (scan shift through every chain, four-state reset simulation, utilization, Vt mix and TT leakage of both databases, clock skew) |
 | `make bench` | The testbench alone under sign-off |
-| `make place`, `make route`, `make final`, `make eco`, `make views` | The flow up to one stage, in `build/flow` |
-| `make scan-shift`, `make reset-xcheck`, `make targets`, `make clock-skew` | One project check; each has a `-faults` target (`check-floorplan-faults`, `clock-skew-faults`, ...) that shows it failing on a bad input |
+| `make place`, `make route`, `make final`, `make eco`, `make recover`, `make views` | The flow up to one stage, in `build/flow` |
+| `make scan-shift`, `make reset-xcheck`, `make targets`, `make targets-recovered`, `make clock-skew`, `make hold-classes`, `make view-figures` | One project check; each has a `-faults` target (`check-floorplan-faults`, `clock-skew-faults`, ...) that shows it failing on a bad input |
 | `make power-sources` | The bump feed points of `signoff/scd_power.toml` from the placed database |
 | `make picture`, `make layout-picture` | The placement and layout pictures of `runs/` |
 
