@@ -100,7 +100,8 @@ Open:
   every cycle, which differs from the design only after a core reset and, in a probe over
   all twelve bench runs, never in a cycle that uses `row_index`. No test at the ports was
   found to tell either apart, and the design is not changed to remove them.
-- Nothing else: CI passed in 14.6 minutes on a clean clone with an empty HOME (`.ci/run` on commit `44de470`, while a detailed route of 8 threads shared the machine), under its 20-minute aim.
+
+CI passed in 14.6 minutes on a clean clone with an empty HOME (`.ci/run` on commit `44de470`, while a detailed route of 8 threads shared the machine), under its 20-minute aim.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
