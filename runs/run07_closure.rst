@@ -29,8 +29,9 @@ left 7 GB free and its port skew already needed the next fix.
 Run 8 reuses run 7's placement in the working checkout and rebuilds the tree at commit
 ``1b28f55`` and global routing at ``bf9d694``. Its first global-route attempt stopped with
 EST-0104 when a leaf delay buffer went in after other edits; the estimate is now made
-again before it. Detailed routing of run 8 started at 19:12 and had not finished when this
-record was written.
+again before it. Detailed routing took 68.7 minutes (22.9 GB) and left one violation, an M3
+short of ``net4919`` into the keep-out's obstruction at its south edge, as in run 6, which
+the ECO stage routes again. The flow's final report then ran; the ECO stage has not.
 
 Routing entry
 =============
@@ -68,10 +69,10 @@ nets after each step.
      - not repaired
      - +20.1 / +8.8
      - +6.9 / +9.9
-   * - Detailed routing
-     - -210.1
+   * - Detailed routing, extracted
+     - -210.1 / -6.4
      - stopped
-     - running
+     - +1.7 / -1.3
    * - ECO stage, at sign-off
      - +5.4 / -11.2
      - \-
@@ -233,6 +234,6 @@ committed ``signoff/scd_power.toml``, which ``make signoff`` writes again.
 Not run
 =======
 
-Detailed routing, the ECO rounds, recovery, the views and sign-off on run 8's database;
+The ECO rounds, recovery, the views and sign-off on run 8's routed database;
 ``signoff run --record``; a single ``make signoff`` from a clean checkout with these
 stages.

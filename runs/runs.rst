@@ -82,11 +82,11 @@ macros. A dash means that the stage was not reached.
      - 8,402 at global routing, before its repair
      - ``run07_closure.rst``
    * - 8
-     - Tree and global routing again on run 7's placement; detailed routing running
-     - +6.9 (global-route parasitics, after repair; -182.8 before)
+     - Tree and routing again on run 7's placement, final report
+     - +1.7 (SS, flow's final report; +6.9 at global routing after repair, -182.8 before)
      - 0
-     - +9.9 (flow view, after repair)
+     - -1.3 (FF, flow's final report)
      - 0
-     - not reached
+     - 1 router violation (M3 short at the keep-out edge)
      - 8,402 at global routing, before its repair
      - ``run07_closure.rst``

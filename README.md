@@ -14,15 +14,17 @@ The design is **not signed off**. The last sign-off is that of run 6, a full `ma
 from a clean checkout (RTL of commit `0f8c189`, flow stages of `cb12e8b`, ECO stage of
 `aee10cf`), which gave SIGNOFF OPEN with its misses in `signoff/pending`. Runs 7 and 8 fix
 those misses at their causes and have reached global routing: run 7 from a clean clone at
-commit `b97ce9b`, run 8 on run 7's placement with the tree at `1b28f55` and global routing
-at `bf9d694` (`runs/run07_closure.rst`). The leakage recovery stage has run on run 6's
+commit `b97ce9b`, run 8 on run 7's placement with the tree at `1b28f55` and routing at
+`bf9d694` (`runs/run07_closure.rst`). Run 8's routed database meets setup by 1.7 ps at SS
+in the flow's final report (run 6: -210.1 ps) and misses hold by 1.3 ps at FF, before any
+ECO stage. The leakage recovery stage has run on run 6's
 closed database only, with the scripts of commit `debecd7`.
 
 ## Targets
 
 | Target | Specification | Closed database | Recovered database | Run |
 | --- | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, setup met in every mode | +5.4 ps in `func` and `shift` at sign-off; +20.1 ps (run 7) and +6.9 ps (run 8) at global routing | +5.45 ps (recovery's own timing) | run 6 sign-off; runs 7, 8 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, setup met in every mode | +5.4 ps in `func` and `shift` at sign-off; +20.1 ps (run 7) and +6.9 ps (run 8) at global routing; +1.7 ps routed (run 8, flow final report) | +5.45 ps (recovery's own timing) | run 6 sign-off; runs 7, 8 |
 | Hold at SS, TT and FF | met | -11.2 ps at FF on 2 SRAM inputs (+14.2 TT, +20.9 SS): missed | -0.35 ps at FF: missed | run 6 sign-off |
 | Register clock | 1,886 ps | met (+512 ps setup at SS) | met | run 6 |
 | Difference between the two clock trees | within 47 ps at every corner | 28.3 ps at SS, 8.1 at TT, 2.8 at FF | same tree | run 6, `make clock-skew` |
@@ -81,8 +83,8 @@ Closed:
   skew, hold classes and the figures read from the views.
 
 Open:
-- No database with these fixes has been signed off. Run 8's detailed routing, its ECO
-  rounds, recovery, views and sign-off have not run to completion, and one `make signoff`
+- No database with these fixes has been signed off. Run 8's ECO rounds, recovery, views
+  and sign-off have not run, and one `make signoff`
   from a clean checkout that runs them all in a single invocation is still to come.
 - Port skew: the worst `core_clk` port register is 52.7 ps from the mean on run 8's global
   routes (limit 47.2 ps). The clock gates and late leaves are balanced; the early leaves of
