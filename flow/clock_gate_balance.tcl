@@ -62,6 +62,7 @@ proc gate_offsets {clock gates} {
     }
     set sums {}
     set offsets {}
+    set excess 0.0
     dict for {pin corners} $pins {
         set owner free
         set pin_name [get_full_name $pin]
@@ -80,15 +81,20 @@ proc gate_offsets {clock gates} {
                 if {![dict exists $offsets $key] || abs($offset) > abs([dict get $offsets $key])} {
                     dict set offsets $key $offset
                 }
+                set excess [expr {$excess + max(0.0, abs($offset) - $::balance_band)}]
             }
         }
     }
+    dict set offsets {excess all} $excess
     dict for {key times} $sums {
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         dict set offsets $key [expr {($mean - [dict get $means [lindex $key 1]]) * 1e12}]
     }
     return $offsets
 }
+
+# Port registers within this band of the clock mean (ps) count as centred in the sum below
+set ::balance_band 30.0
 
 # The worst port register, which the port budgets bound
 proc worst_offset {offsets} {
@@ -99,6 +105,21 @@ proc worst_offset {offsets} {
         }
     }
     return $worst
+}
+
+# Whether a change of the tree is kept: the worst port register comes nearer the clock mean,
+# or stays where it was while the port registers outside the band come nearer in sum
+# The sum lets a group of leaves that lag or lead together move one at a time, when no
+# single move changes the worst of the group (the input capture leaves of run 8, each
+# about 40 ps early).
+proc better_offsets {offsets best} {
+    set worst [worst_offset $offsets]
+    set best_worst [worst_offset $best]
+    if {$worst < $best_worst - 1.0} {
+        return 1
+    }
+    return [expr {$worst <= $best_worst + 0.5
+        && [dict get $offsets {excess all}] < [dict get $best {excess all}] - 2.0}]
 }
 
 # Move a clock pin, routing both nets again after global routing
@@ -261,38 +282,51 @@ proc remove_leaf_delay {inst} {
 # drain's output register, 120 ps late on run 7's global routes, behind a 73 um leaf wire).
 # In each round the port register farthest from the mean at the slow corner is taken. A late
 # one's leaf buffer is tried on each of the next two nets up its tree, and an early one's
-# leaf gets a buffer ahead of it. A change is kept where the worst port register at any
-# corner comes nearer the mean.
+# leaf gets a buffer ahead of it. A change is kept where better_offsets says so. A leaf that
+# was changed may be taken again, since one level up can overshoot (run 8: the drain's leaf
+# went from 80.8 ps late to 52.7 ps early) and one buffer may not be enough; a leaf where
+# nothing was kept, or that was taken three times, is not taken again.
 proc balance_port_leaves {clock estimate leaves} {
     set ::balance_estimate $estimate
     set ::balance_ports {}
     foreach pin [port_registers] {
         dict set ::balance_ports [get_full_name $pin] 1
     }
-    set done {}
+    set visits {}
+    set closed {}
     set best_offsets [gate_offsets $clock {}]
-    utl::info FLW 631 [format "Port registers of %s before leaf balance: worst %.1f ps" $clock [worst_offset $best_offsets]]
+    utl::info FLW 631 [format "Port registers of %s before leaf balance: worst %.1f ps, %.1f ps outside %.0f ps" \
+        $clock [worst_offset $best_offsets] [dict get $best_offsets {excess all}] $::balance_band]
     for {set round 0} {$round < $leaves} {incr round} {
-        lassign [farthest_port $clock $done] pin_name offset
+        lassign [farthest_port $clock $closed] pin_name offset
         if {$pin_name eq ""} break
+        if {abs($offset) <= $::balance_band} break
         set iterm [clock_pin_of $pin_name]
         if {$iterm eq "NULL"} break
         set leaf [$iterm getNet]
-        lappend done [$leaf getName]
+        set leaf_name [$leaf getName]
+        dict incr visits $leaf_name
+        if {[dict get $visits $leaf_name] >= 3} {
+            lappend closed $leaf_name
+        }
         set driver [$leaf getFirstOutput]
-        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+            lappend closed $leaf_name
+            continue
+        }
         set leaf_buffer [[$driver getInst] getName]
         set buffer_pin [[$driver getInst] findITerm A]
         set original [$buffer_pin getNet]
         if {$offset < 0} {
             set delay [add_leaf_delay $buffer_pin]
             set offsets [gate_offsets $clock {}]
-            utl::info FLW 632 [format "  %s (%s %.1f ps) delayed by one buffer: worst port register %.1f ps" \
-                $leaf_buffer $pin_name $offset [worst_offset $offsets]]
-            if {[worst_offset $offsets] < [worst_offset $best_offsets] - 1.0} {
+            utl::info FLW 632 [format "  %s (%s %.1f ps) delayed by one buffer: worst port register %.1f ps, %.1f ps outside" \
+                $leaf_buffer $pin_name $offset [worst_offset $offsets] [dict get $offsets {excess all}]]
+            if {[better_offsets $offsets $best_offsets]} {
                 set best_offsets $offsets
             } else {
                 remove_leaf_delay $delay
+                lappend closed $leaf_name
             }
             continue
         }
@@ -308,9 +342,10 @@ proc balance_port_leaves {clock estimate leaves} {
         foreach net $candidates {
             move_clock_pin $buffer_pin $net
             set offsets [gate_offsets $clock {}]
-            utl::info FLW 632 [format "  %s (%s %.1f ps) from %s to %s: worst port register %.1f ps" \
-                $leaf_buffer $pin_name $offset [$original getName] [$net getName] [worst_offset $offsets]]
-            if {[worst_offset $offsets] < [worst_offset $best_offsets] - 1.0} {
+            utl::info FLW 632 [format "  %s (%s %.1f ps) from %s to %s: worst port register %.1f ps, %.1f ps outside" \
+                $leaf_buffer $pin_name $offset [$original getName] [$net getName] [worst_offset $offsets] \
+                [dict get $offsets {excess all}]]
+            if {[better_offsets $offsets $best_offsets]} {
                 set best_net $net
                 set best_offsets $offsets
             } else {
@@ -319,10 +354,13 @@ proc balance_port_leaves {clock estimate leaves} {
         }
         if {$best_net ne $original} {
             remove_dead_buffers $original
+        } else {
+            lappend closed $leaf_name
         }
     }
     estimate_stage
-    utl::info FLW 633 [format "Port registers of %s after leaf balance: worst %.1f ps" $clock [worst_offset $best_offsets]]
+    utl::info FLW 633 [format "Port registers of %s after leaf balance in %d rounds: worst %.1f ps, %.1f ps outside %.0f ps" \
+        $clock $round [worst_offset $best_offsets] [dict get $best_offsets {excess all}] $::balance_band]
     dict for {key value} $best_offsets {
         if {[lindex $key 0] eq "ports"} {
             utl::info FLW 634 [format "  %s at %s: %.1f ps" {*}$key $value]

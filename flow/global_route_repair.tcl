@@ -31,7 +31,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # run 6, where the global routes came within 4 ps of sign-off's port skew.
 source [file join [file dirname [info script]] clock_gate_balance.tcl]
 balance_clock_gates core_clk global_routing
-balance_port_leaves core_clk global_routing 10
+balance_port_leaves core_clk global_routing 16
 source $::env(SCD_FLOW_SDC)
 set_false_path -setup -from [get_ports scan_en]
 report_route_state "before repair"
