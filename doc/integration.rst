@@ -70,7 +70,8 @@ Figures of the views
 ``make view-figures`` reads the views and prints the outline, the pins by edge and layer,
 and the worst port arcs of each stream at each corner from the Liberty models. It fails
 when a view file is missing or empty, and ``make view-figures-faults`` shows that with
-``scd_fast.lib`` left out. ``FIGURE_VIEWS`` names another folder of views, and the table
+``scd_fast.lib`` left out. It also checks the abstract against the keep-out, as described
+under Keep-out. ``FIGURE_VIEWS`` names another folder of views, and the table
 is also written to ``build/checks/views/figures.txt``. On the views of run 6 it printed:
 
 .. code-block:: text
@@ -162,11 +163,39 @@ hottest logic. The macro keeps the corner clear:
 You must place no cells there other than the monitor, and you must route no signal across
 it on M1 to M7.
 
-Note that the abstract obstructs every occupied layer, M1 to M9, over the whole outline
-(``write_abstract_lef -bloat_occupied_layers``), and that obstruction covers the keep-out
-too. The LEF therefore does not show the keep-out as free, so a placer that reads it will
-not put the monitor there, and it leaves no room for straps of your own over the macro.
-Take the keep-out from the table above and connect your grid to the M9 pins.
+The abstract shows the keep-out as free. On each layer the LEF obstructs the outline less
+the area from the keep-out's south-west corner to the die's north-east corner, and inside
+that area only the shapes that the database has there on the same layer. In run 6's
+recovered database these are the M8 and M9 straps with their vias and, on M1 and M2, the
+9 nm of the rail along the keep-out's south edge. A placer that reads the LEF can therefore
+put the monitor in the keep-out, and you can route to it on M1 to M7 across the die's
+north and east edges. Elsewhere the obstruction covers the whole outline, so you connect
+your grid to the M9 pins and add no straps of your own over the macro.
+
+``make view-figures`` finds the keep-out in the database that the views come from
+(``FIGURE_SOURCE``, by default the recovered database) and compares it with the
+obstructions of ``scd.lef``. It fails when an obstruction on M1 to M7 covers any part of
+the keep-out where the database has no shape, or when the database has no placement
+blockage at the core's north-east corner. M8 and M9 are reported and not judged, because
+the straps may cross the keep-out. ``make view-figures-faults`` shows the failure on an
+abstract written by ``write_abstract_lef -bloat_occupied_layers`` alone, which obstructs
+all 1,845.4 µm² on every layer. On the abstract of run 6's recovered database it printed
+(µm²):
+
+.. code-block:: text
+
+   view_figures: keep-out (182.034 114.750) to (229.028 154.019) um, from the placement blockage to the die corner
+   view_figures: 0 instances in the keep-out
+   view_figures: layer     obstruction     database       excess
+   view_figures: M1              0.405        0.405        0.000
+   view_figures: M2              0.405        0.405        0.000
+   view_figures: M3              0.000        0.000        0.000
+   view_figures: M4              0.000        0.000        0.000
+   view_figures: M5              0.000        0.000        0.000
+   view_figures: M6              0.000        0.000        0.000
+   view_figures: M7              0.000        0.000        0.000
+   view_figures: M8            469.322      469.322        0.000
+   view_figures: M9            514.983      514.983        0.000
 
 Supplies and static IR drop
 ===========================

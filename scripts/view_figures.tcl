@@ -30,9 +30,9 @@ foreach name $::env(SCD_VIEW_FILES) {
     say [format "%-18s %12d bytes" $name [file size $path]]
 }
 
-# Read the abstract
-read_lef $::env(TECH_LEF)
-read_lef [file join $views scd.lef]
+# Read the database of the views and the abstract
+read_db [file join $::env(SCD_VIEW_SOURCE) 6_final.odb]
+read_lef -library [file join $views scd.lef]
 set master [[ord::get_db] findMaster scd]
 if {$master eq "NULL"} {
     fail "scd.lef holds no macro scd"
@@ -98,6 +98,120 @@ foreach box [$master getObstructions] {
     lappend layers [[$box getTechLayer] getName]
 }
 say "obstructions on [join [lsort -unique $layers] { }]"
+
+# Find the keep-out in the database
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set keepout ""
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] == [$core xMax] && [$box yMax] == [$core yMax]} {
+        set keepout [list [$box xMin] [$box yMin] [$die xMax] [$die yMax]]
+    }
+}
+if {$keepout eq ""} {
+    fail "no placement blockage at the core's north-east corner in [$block getName]"
+}
+say [format "keep-out (%.3f %.3f) to (%.3f %.3f) um, from the placement blockage to the die corner" \
+    {*}[lmap value $keepout {expr {$value / $scale}}]]
+
+# Collect the database's shapes in the keep-out by layer
+set inside [dict create]
+proc keep_shape {layer x0 y0 x1 y1} {
+    lassign $::keepout keep_x0 keep_y0 keep_x1 keep_y1
+    if {$x1 <= $keep_x0 || $y1 <= $keep_y0 || $x0 >= $keep_x1 || $y0 >= $keep_y1} return
+    dict lappend ::inside $layer [odb::newSetFromRect [expr {max($x0, $keep_x0)}] \
+        [expr {max($y0, $keep_y0)}] [expr {min($x1, $keep_x1)}] [expr {min($y1, $keep_y1)}]]
+}
+proc keep_via {via x y} {
+    foreach box [$via getBoxes] {
+        keep_shape [[$box getTechLayer] getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+            [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]
+    }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getBlockVia]
+                }
+                keep_via $via {*}[$sbox getViaXY]
+            } else {
+                keep_shape [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+            }
+        }
+    }
+}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set walker [odb::dbWirePathItr]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    $walker begin $wire
+    while {[$walker getNextPath $path]} {
+        while {[$walker getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                keep_via $via {*}[$shape getViaXY]
+            } else {
+                keep_shape [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            }
+        }
+    }
+}
+set cells 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > [lindex $keepout 0] && [$box yMax] > [lindex $keepout 1]} {
+        incr cells
+        foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+            keep_shape $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+}
+say "$cells instances in the keep-out"
+
+# Compare the abstract's obstructions with those shapes
+# Signal routing is kept out on M1 to M7 only, so M8 and M9 are reported and not judged.
+proc area {shapes} {
+    set total 0
+    foreach rect [odb::getRectangles $shapes] {
+        set total [expr {$total + double([$rect dx]) * [$rect dy]}]
+    }
+    return [expr {$total / $::scale / $::scale}]
+}
+set region [odb::newSetFromRect {*}$keepout]
+set obstructions [dict create]
+foreach box [$master getObstructions] {
+    dict lappend obstructions [[$box getTechLayer] getName] [odb::newSetFromRect \
+        [expr {[$box xMin] + [$die xMin]}] [expr {[$box yMin] + [$die yMin]}] \
+        [expr {[$box xMax] + [$die xMin]}] [expr {[$box yMax] + [$die yMin]}]]
+}
+say "keep-out [format %.1f [area $region]] um2, by layer (um2)"
+say [format "%-8s %12s %12s %12s" layer obstruction database excess]
+set excessive {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    dict lappend obstructions $layer
+    dict lappend inside $layer
+    set blocked [odb::andSet [odb::orSets [dict get $obstructions $layer]] $region]
+    set real [odb::orSets [dict get $inside $layer]]
+    set excess [area [odb::subtractSet $blocked $real]]
+    say [format "%-8s %12.3f %12.3f %12.3f" $layer [area $blocked] [area $real] $excess]
+    if {$excess > 0 && $layer ni {M8 M9}} {
+        lappend excessive $layer
+    }
+}
+if {[llength $excessive] > 0} {
+    fail "scd.lef obstructs the keep-out beyond the database's shapes on [join $excessive { }]"
+}
 
 # Read the arcs of every port from one Liberty model
 # The models are written by write_timing_model, one attribute or group opener to a line.

@@ -95,8 +95,6 @@ Open:
   enters the stage met.
 - Clock slew and data slew since the fixes, and the recovered database's sign-off on a
   closed database.
-- The abstract LEF obstructs every layer over the whole outline, the keep-out included, so
-  a placer that reads it cannot put the monitor there.
 - `runs/signoff.csv` still holds run 6's record; `signoff run --record` and `--release`
   have not run on a new database.
 - Two mutants survive: `u_mac_array.resolve_slot[3]` stuck at 0 is only reachable with 16
