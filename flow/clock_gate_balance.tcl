@@ -370,7 +370,10 @@ proc balance_port_leaves {clock estimate leaves} {
 
 # The port register farthest from the clock mean at the slow corner, apart from those on the
 # given leaves, with its signed offset (ps)
+# The parasitics are estimated again first, because an undone change leaves the nets that it
+# touched with the estimate of the change.
 proc farthest_port {clock skip} {
+    estimate_stage
     lassign [::clock_arrival::measure $clock] name pins means
     set best ""
     set best_offset 0.0
