@@ -46,8 +46,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 read_extraction $eco_spef
 
 # Report the figures that decide whether a round repairs again, in ps
-# The margins are the flow's own, so that a round with hold below HOLD_SLACK_MARGIN repairs
-# again although it passes sign-off.
+# A round is clean once setup and hold at every corner are at least SCD_ECO_ACCEPT_SLACK
+# and no limit is broken. The repair itself keeps the flow's margins, but routing takes
+# back part of them (hold 10.0 ps on the estimate, about 9 ps extracted), so judging the
+# round by those margins ran every round to the end. On run 6 the extracted figures of a
+# round agreed with sign-off's within 0.2 ps, and the 1 ps floor covers that.
 proc worst_path_slack {corner side} {
     set worst {}
     foreach path [find_timing_paths -corner $corner -path_delay $side] {
@@ -90,10 +93,10 @@ proc eco_figures {label} {
 
     set misses {}
     foreach corner $::eco_corners {
-        if {[dict get $figures setup_$corner] < $::env(SETUP_SLACK_MARGIN)} {
+        if {[dict get $figures setup_$corner] < $::env(SCD_ECO_ACCEPT_SLACK)} {
             lappend misses "setup $corner"
         }
-        if {[dict get $figures hold_$corner] < $::env(HOLD_SLACK_MARGIN)} {
+        if {[dict get $figures hold_$corner] < $::env(SCD_ECO_ACCEPT_SLACK)} {
             lappend misses "hold $corner"
         }
     }
