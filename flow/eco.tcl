@@ -34,12 +34,67 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Record the hold misses on the extraction, with the pins and nets of each path
+# repair_timing can leave a miss whose path it never changed: a move that it tries and undoes
+# on a net of the path leaves that net with its placement estimate. Run 8's worst endpoint,
+# u_psum[3] wd_in[110], so read +10.2 ps after repair on a QN net estimated at 12.6 fF
+# (extracted 9.2 fF), and -1.3 ps again once routed and extracted.
+proc path_signature {pins} {
+    set signature {}
+    foreach pin_name $pins {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            lappend signature $pin_name
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set net [get_nets -quiet -of_objects $pin]
+        set net_pins {}
+        if {$net ne ""} {
+            set net_pins [lsort [lmap net_pin [get_pins -of_objects $net] { get_full_name $net_pin }]]
+        }
+        lappend signature [list $pin_name [get_property $cell ref_name] $net_pins]
+    }
+    return $signature
+}
+
+proc hold_misses {margin} {
+    set misses [dict create]
+    foreach corner $::eco_corners {
+        foreach path [find_timing_paths -corner $corner -path_delay min -group_path_count 10000 \
+                          -endpoint_path_count 1 -slack_max $margin] {
+            set endpoint [get_full_name [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            if {[dict exists $misses $endpoint] && [lindex [dict get $misses $endpoint] 0] <= $slack} continue
+            set pins [lmap point [get_property $path points] { get_full_name [get_property $point pin] }]
+            dict set misses $endpoint [list $slack $corner [path_signature $pins] $pins]
+        }
+    }
+    return $misses
+}
+set misses_before [hold_misses $::env(HOLD_SLACK_MARGIN)]
+utl::info FLW 811 "[dict size $misses_before] endpoints below the hold margin before repair."
+
 # Repair slew, capacitance, setup and hold on the routed parasitics
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Delay the hold misses whose paths repair left as they were
+# Their extracted slack still holds, whatever the estimate now says, so each endpoint gets
+# one hold buffer ahead of it, the cell that repair_timing uses for hold.
+set hold_cell BUFx2_ASAP7_75t_R
+set delayed {}
+dict for {endpoint miss} $misses_before {
+    lassign $miss slack corner signature pins
+    set pin [get_pins -quiet $endpoint]
+    if {$pin eq "" || [path_signature $pins] ne $signature} continue
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name hold_eco -net_name hold_eco_net
+    lappend delayed [format "%s (%.1f ps at %s)" $endpoint $slack $corner]
+}
+utl::info FLW 812 "Delayed [llength $delayed] hold misses that repair left unchanged: $delayed"
 
 # Buffer the loads that repair left over the slew limit, halfway along their wire
 # repair_design spaces its repeaters by the platform's wire estimate, and on a few long nets
