@@ -138,6 +138,60 @@ rebuilds come out longer when routed than their estimate; a third round was not 
 entered the ECO stage 210 ps short, and runs 7 and 8 enter it met, so the rounds have not
 been seen on the database they were built for.
 
+Run 8's routed database entered the stage with setup met and hold 1.3 ps short at FF on
+``wd_in[110]`` of ``u_psum[3]``. Round 1 inserted 13 hold buffers and read hold +10.0 ps on
+its estimate, and after routing and extraction the same endpoint missed by the same 1.3 ps.
+None of the 13 buffers was on its path. Timed again in a session of its own, the path
+before and after ``repair_timing -hold`` differs only in the launching flop's QN net:
+
+.. code-block:: text
+
+   before repair  9.2 fF  65.8 ps slew  59.1 ps  row[15][14]/QN    slack  -1.3
+   after repair  12.6 fF  86.3 ps slew  67.6 ps  row[15][14]/QN    slack +10.2
+
+The repair tried a move on that net and undid it, and the net kept the placement estimate
+of the undone move in place of its extraction, so the repair counted 11.5 ps of delay that
+the layout does not have. Two more changes followed. A round now ends the stage once every
+corner's extracted setup and hold reach 1 ps, since the 10 ps repair margin itself was
+taken back by routing and would run every round. Each round also records its hold misses on
+the extraction, with the cells and nets of each path, and after repair puts one BUFx2 ahead
+of every endpoint whose path repair left unchanged, because the extraction still holds for
+such a path whatever the estimate says.
+
+.. list-table:: ECO rounds on run 8's routed database (ps)
+   :header-rows: 1
+
+   * - Round
+     - Hold misses delayed directly
+     - Setup SS / TT / FF, extracted
+     - Hold FF / TT / SS, extracted
+     - Slew pins
+     - Router violations
+   * - Before
+     - \-
+     - +1.7 / 144.1 / 200.3
+     - -1.3 / 1.6 / 0.3
+     - 0
+     - 1
+   * - 1
+     - (not yet in the stage)
+     - +2.0 / 143.5 / 199.8
+     - -1.3 / 11.6 / 12.5
+     - 0
+     - 0
+   * - 2
+     - ``wd_in[110]`` (-1.3), ``wd_in[100]`` (+8.9)
+     - +1.9 / 143.9 / 200.2
+     - +10.1 / 11.4 / 12.2
+     - 0
+     - 0
+
+Round 1 ran in ``make eco`` at commit ``9ec07ae``; its check was run again by hand at
+``b7c55d1``, because the stage stopped on the new floor setting that the running make did not
+pass. Round 2 ran by hand at ``5562697`` through the stage's own scripts (``flow/eco.tcl``,
+``eco_route.tcl``, ``eco_check.tcl``). Each round's
+detailed route took about 35 minutes, 15 of them in the first pass.
+
 Port skew
 =========
 
@@ -173,10 +227,47 @@ a BUFx4.
      - Sign-off
      - 55.4
 
-In run 8 the late leaves moved up (80.8 to 52.7 ps), and the worst register is then early:
-``u_vox_in.capture_data`` leaves sit about 40 ps before the mean, and delaying any one of
-them leaves the others as early, so the step kept none. The next attempt delays such leaves
-together, at their common branch.
+In run 8 the first move took the drain's leaf from 80.8 ps late to 52.2 ps early (one
+level up saves a buffer and the 73 µm wire's stage), and the step never took that leaf
+again, so it stayed the worst register. The early ``u_vox_in.capture_data`` leaves, about
+40 ps before the mean, were then tried one at a time, and none was kept, because no single
+delay changed the worst register.
+
+Attempt 3 keeps a change when the worst register comes nearer the mean, or stays within
+0.5 ps while the sum of the port registers' offsets beyond a 30 ps band falls, and it takes
+a changed leaf again (up to three times). Before each choice the parasitics are estimated
+again, because an undone change left its nets with the change's estimate and the choice
+then read stale offsets. It was tried on run 8's ``5_1_grt.odb`` (after that run's own
+balance and repair), for ten rounds:
+
+.. code-block:: text
+
+   Port registers of core_clk before leaf balance: worst 52.2 ps, 186.4 ps outside 30 ps
+     clkbuf_leaf_213_u_drain.gated_clk (u_drain.feat_data[71]$_DFFE_PP_/CLK -52.2 ps)
+       delayed by one buffer: worst port register 34.2 ps, 77.3 ps outside
+     ...
+     clkbuf_leaf_208_core_clk_regs (u_vox_in.capture_data[122]$_DFF_P_/CLK -41.6 ps)
+       delayed by one buffer: worst port register 33.3 ps, 57.1 ps outside
+
+.. list-table:: Attempt 3 on run 8's global routes (ps, limit 47.2)
+   :header-rows: 1
+
+   * - Step
+     - Worst port register at SS
+     - Sum beyond 30 ps
+   * - Before
+     - 52.2
+     - 186.4
+   * - Drain leaf delayed by one BUFx4
+     - 34.2
+     - 77.3
+   * - Two ``u_mac_array`` leaves up one level, five input capture leaves delayed
+     - 33.3
+     - 57.1
+
+The flow now runs up to 16 such rounds at global routing and stops early once the farthest port
+register that it may still change is within the band. Each round took about 100 s on four
+threads.
 
 Clock slew
 ==========
