@@ -46,6 +46,46 @@ proc clock_port {net} {
     return ""
 }
 
+# The pin or port where the scan-only path from a chain's last flop to its scan output starts
+# Repair can buffer the last flop's output for functional loads and the scan output
+# together, and moving that buffer moved them all: run 8's restitch hung place5828, which
+# carries u_drain.feed_pair[1] to the drain's lanes, on another flop. The entry is the input
+# of the first cell from which every net up to the port has one sink, or the port itself.
+proc single_sink {net} {
+    set sinks [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr sinks }
+    }
+    return [expr {$sinks == 1}]
+}
+
+proc scan_entry {cells port} {
+    set entry $port
+    foreach cell [lreverse $cells] {
+        set output [[$cell findITerm Y] getNet]
+        if {$output eq "NULL" || ![single_sink $output]} break
+        set entry [$cell findITerm A]
+    }
+    return $entry
+}
+
+# Drivers of every functional input, to show that the restitch moved none
+proc input_drivers {block} {
+    set drivers [dict create]
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set driver [$net getFirstOutput]
+            set source [expr {$driver eq "NULL" ? [lmap bterm [$net getBTerms] { $bterm getName }] \
+                : "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
+            dict set drivers "[$inst getName]/[[$iterm getMTerm] getName]" $source
+        }
+    }
+    return $drivers
+}
+
 # Trace the chains that the placement stitch made
 set chain_count $::env(SCD_SCAN_CHAINS)
 set chains {}
@@ -66,7 +106,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
             if {[$target getName] ne "scan_out\[$index\]"} {
                 utl::error FLW 902 "Chain $index ends on [$target getName]."
             }
-            set tail $hop
+            set tail [scan_entry $cells $target]
             break
         }
         if {[llength $flops] == 0} {
@@ -290,6 +330,7 @@ foreach port {core_clk reg_clk} {
 }
 
 # Take every chain apart before any is stitched again, because flops change chains
+set drivers_before [input_drivers $block]
 foreach chain $chains {
     lassign $chain clock head tail old
     foreach inst $old {
@@ -327,6 +368,25 @@ for {set index 0} {$index < $chain_count} {incr index} {
     $tail connect $net
     utl::info FLW 905 [format "Chain %d: %d flops on %s, from %s to %s" $index [llength $flops] $clock \
         [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+}
+
+# Check that only scan inputs and the chains' scan-only output paths changed drivers
+set entries {}
+foreach chain $chains {
+    set tail [lindex $chain 2]
+    if {[string match *dbITerm $tail]} {
+        lappend entries "[[$tail getInst] getName]/[[$tail getMTerm] getName]"
+    }
+}
+set moved {}
+dict for {pin source} [input_drivers $block] {
+    if {$pin in $entries} continue
+    if {![dict exists $drivers_before $pin] || [dict get $drivers_before $pin] ne $source} {
+        lappend moved $pin
+    }
+}
+if {[llength $moved] > 0} {
+    utl::error FLW 908 "The restitch changed the drivers of [llength $moved] functional inputs: [lrange $moved 0 9]"
 }
 
 # Remove the buffers and inverters that drove only scan inputs
