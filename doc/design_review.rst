@@ -263,9 +263,9 @@ Later changes
        was tried first and stopped the global placer (GPL-0305), which counted the
        keep-out's blockage inside the region.
      - Setup of the ``func`` mode at global routing and sign-off
-     - Queue placed in channel D in runs 7 and 8 (``flow/coord_queue.tcl``). Setup at
-       global routing of run 7 met with +20.1 ps after repair. Not yet signed off on a
-       routed database with the queue in place
+     - Queue placed in channel D in runs 7 to 10 (``flow/coord_queue.tcl``). Setup at
+       global routing of run 7 met with +20.1 ps after repair, and run 8's routed
+       database met setup at sign-off with +1.86 ps at SS
    * - S8
      - On the east-facing macros the last M5 strap of the macro grid lies over the M4
        pin edge, so pdngen inserts no M4 to M5 via under it (421 PDN-0110 warnings in

@@ -322,9 +322,96 @@ the SRAMs). Sign-off of that recovered database passed the frozen check and fail
 closed database's own misses; its IR-drop check read the stale feed points of the
 committed ``signoff/scd_power.toml``, which ``make signoff`` writes again.
 
-Not run
-=======
+Sign-off of run 8
+=================
 
-The ECO rounds, recovery, the views and sign-off on run 8's routed database;
-``signoff run --record``; a single ``make signoff`` from a clean checkout with these
-stages.
+After round 2 the ECO stage's final report, ``make recover``, ``make views``,
+``make power-sources`` and ``make signoff-checks`` ran on run 8 in the working checkout
+(commit ``5562697``, four sign-off jobs each). Both sign-offs failed.
+
+.. list-table:: Run 8, closed (``eco``) and recovered databases at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Closed
+     - Recovered
+     - Run 6, closed
+   * - Setup, ``func`` at SS
+     - +1.86 ps
+     - +1.98 ps (recovery's own timing)
+     - +5.4 ps
+   * - Hold at FF / TT / SS
+     - +9.98 / +11.27 / +12.22 ps
+     - +10.11 / +13.61 / +13.61 ps (recovery's own timing)
+     - -11.2 ps at FF
+   * - Data pins over the slew limit
+     - 0
+     - 0
+     - 16
+   * - Worst clock pin slew
+     - 57.2 ps (limit 60)
+     - passes
+     - 92.7 ps
+   * - ``core_clk`` port registers from the mean at SS
+     - 47.5 ps (limit 47.15): missed
+     - 47.4 ps: missed
+     - 55.4 ps
+   * - Router violations, DRC
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - ``equiv``
+     - 63 registers differ: failed
+     - failed
+     - passed
+   * - Gate-level tests, ``power``, ``ir``
+     - every test mismatches on output rows: failed
+     - failed
+     - passed, IR drop 1.68%
+   * - RVT / SLVT share of logic cells
+     - 94.71% / 0.32%
+     - 99.74% / 0.05%
+     - 94.87% / 0.20%
+   * - TT leakage, cells (total with SRAMs)
+     - 12.578 uW (1,301.6 uW)
+     - 7.447 uW (1,296.4 uW)
+     - 11.713 uW (1,300.7 uW)
+
+The recovery swapped 2,943 cells from LVT to RVT, 134 from SLVT to RVT and 27 from SLVT
+to LVT, and recovered 4.749 uW (39.1%) of the cells' TT leakage. ``make scan-shift``,
+``make reset-xcheck`` and ``make view-figures`` passed; ``make clock-skew`` read the same
+47.5 ps as sign-off.
+
+Hold, data slew and clock slew, three of run 6's classes, now pass at sign-off. The port
+skew misses by 0.36 ps on a tree balanced by attempt 2.
+
+The ``equiv`` check found 63 registers of the drain's lanes (``select_bias`` and
+``select_scale`` of ``u_lane[0]`` and ``u_lane[1]``) whose next state differs from the
+synthesized netlist, and every gate-level test mismatched on output rows:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed
+         fail registers: 63 of 8541 registers' next states differ from the synthesised
+         netlist: u_drain.u_lane[0].select_bias[0], ...
+   FAIL  gatesim      14 of 24 items passed
+         fail final/test=workload: ... BENCH FAIL row mismatch: got row 0 last 0
+         004c0000006c7f007f7f547f00000049, expected row 0 last 0 7f4c2638...
+
+``signoff run --only equiv`` on run 8's stage databases passed up to ``3_place`` and failed
+from ``4_cts`` on. The fanin of ``select_bias[0]`` differs between the two in one pin:
+
+.. code-block:: text
+
+   3_place  place5828 BUFx5_ASAP7_75t_L A<-u_drain.feed_pair[1]$_SDFFE_PP0P_/QN
+   4_cts    place5828 BUFx5_ASAP7_75t_L A<-u_drain.range_mask[3]$_DFF_P_/QN
+
+``place5828`` is a placement repair buffer on ``feed_pair[1]``, the last flop of a chain,
+and it drives the lanes' select logic and the chain's scan output. ``flow/scan_reorder.tcl``
+took its input as the chain's tail and hung it on the new last flop, and the lanes' loads
+went with it. The step now moves only the scan-only part of the path, the input of the
+first cell from which every net up to the port has one sink, or the port itself, and it
+stops with FLW-0908 if any functional input has a new driver. The tree stage run again on
+run 8's placement at commit ``85a791e`` passes ``equiv`` on its ``4_cts`` database. That
+FLW-0908 fires on a bad restitch has not been shown.
+

@@ -82,11 +82,30 @@ macros. A dash means that the stage was not reached.
      - 8,402 at global routing, before its repair
      - ``run07_closure.rst``
    * - 8
-     - Tree and routing again on run 7's placement, final report
-     - +1.7 (SS, flow's final report; +6.9 at global routing after repair, -182.8 before)
+     - Tree and routing again on run 7's placement, two ECO rounds, recovery, views,
+       sign-off (SIGNOFF FAIL: ``equiv`` and gate-level tests, port skew)
+     - +1.86 (SS, sign-off; +6.9 at global routing after repair, -182.8 before)
      - 0
-     - -1.3 (FF, flow's final report)
+     - +9.98 (FF, sign-off; -1.3 before the ECO stage)
      - 0
-     - 1 router violation (M3 short at the keep-out edge)
-     - 8,402 at global routing, before its repair
+     - 0 router violations after the ECO stage (1 before); DRC 0
+     - 8,306 routed
      - ``run07_closure.rst``
+   * - 9
+     - ``make signoff`` from a clean checkout, detailed routing killed (out of memory)
+     - +4.2 (global-route parasitics, after repair; -182.8 before)
+     - 0
+     - +3.0 (flow view, after repair)
+     - 0
+     - not reached
+     - \-
+     - ``run09_release.rst``
+   * - 10
+     - Tree again on run 8's placement with the restitch fixed; in progress
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``run09_release.rst``

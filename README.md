@@ -10,37 +10,39 @@ register clock, built with OpenROAD-flow-scripts and the project's own Tcl hooks
 
 ![Layout of run 8 at global routing: macros, keep-out and cells by unit](runs/run08_global_route.png)
 
-The design is **not signed off**. The last sign-off is that of run 6, a full `make signoff`
-from a clean checkout (RTL of commit `0f8c189`, flow stages of `cb12e8b`, ECO stage of
-`aee10cf`), which gave SIGNOFF OPEN with its misses in `signoff/pending`. Runs 7 and 8 fix
-those misses at their causes and have reached global routing: run 7 from a clean clone at
-commit `b97ce9b`, run 8 on run 7's placement with the tree at `1b28f55` and routing at
-`bf9d694` (`runs/run07_closure.rst`). Run 8's routed database meets setup by 1.7 ps at SS
-in the flow's final report (run 6: -210.1 ps) and misses hold by 1.3 ps at FF, before any
-ECO stage. The leakage recovery stage has run on run 6's
-closed database only, with the scripts of commit `debecd7`.
+The design is **not signed off**. The last sign-off ran on run 8 (`runs/run07_closure.rst`),
+built in the working checkout from run 7's placement (clean clone of `b97ce9b`), the tree at
+`1b28f55`, routing at `bf9d694`, ECO rounds at `9ec07ae` and `5562697`, and recovery,
+views and sign-off at `5562697`. It gave SIGNOFF FAIL on both databases: setup, hold, data
+slew, clock slew, DRC and LVS pass, the `core_clk` port registers miss their limit by
+0.36 ps, and the `equiv` check and every gate-level test fail, because the scan restitch
+after the tree moved a buffer that also carried functional loads. That fault is fixed at
+commit `85a791e` (equiv passes on the tree stage rebuilt from run 8's placement). Run 10
+continues from that tree; run 9, a clean-checkout `make signoff`, stopped in detailed
+routing (`runs/run09_release.rst`). There is no release 1.0 yet.
 
 ## Targets
 
 | Target | Specification | Closed database | Recovered database | Run |
 | --- | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, setup met in every mode | +5.4 ps in `func` and `shift` at sign-off; +20.1 ps (run 7) and +6.9 ps (run 8) at global routing; +1.7 ps routed (run 8, flow final report) | +5.45 ps (recovery's own timing) | run 6 sign-off; runs 7, 8 |
-| Hold at SS, TT and FF | met | -11.2 ps at FF on 2 SRAM inputs (+14.2 TT, +20.9 SS): missed | -0.35 ps at FF: missed | run 6 sign-off |
-| Register clock | 1,886 ps | met (+512 ps setup at SS) | met | run 6 |
-| Difference between the two clock trees | within 47 ps at every corner | 28.3 ps at SS, 8.1 at TT, 2.8 at FF | same tree | run 6, `make clock-skew` |
-| Port registers from their clock's mean arrival | within 47 ps (5% of the period) or 30 ps | `core_clk` 55.4 ps at SS: missed (52.7 ps on run 8's global routes); `reg_clk` within 10.3 ps | 55.2 ps: missed | run 6 sign-off; run 8 |
-| Sustained rate within a tile | at most 8.0 cycles a pair | 8.000 | same RTL | run 6, sign-off `bench` |
-| Placed cells | about 50,000 | 60,905 after the tree (run 8), 62,618 routed (run 6) | same cells | runs 6, 8 |
-| Macro area | at least 9,870 um2 | 9,871.5 um2 | same | run 6 |
-| Outline, 3:2 at 52% | 35,200 to 35,350 um2 | 229.028 x 154.019 um = 35,274.7 um2, 52.1% at the floorplan | same | runs 6, 7 |
-| Static IR drop per rail | 2% | 1.68% (11.7 mV) | 1.68%, with the feed points of run 6's grid | run 6 sign-off |
-| DRC, LVS | clean | no router violation, kit deck clean on its sampled windows; LVS passed | DRC and LVS passed | run 6 sign-off |
-| Electrical | slew, capacitance, fanout within limits | 16 pins over 320 ps at SS; clock slew 92.7 ps against 60: missed | same: missed | run 6 sign-off |
-| SLVT share after recovery | at most 35% | 0.20% | 0.04% | run 6, `make targets-recovered` |
-| RVT share after recovery | at least 30% | 94.87% | 99.81% | run 6, `make targets-recovered` |
-| TT leakage | reported | 1,300.7 uW (11.7 uW cells, 1,289.0 uW SRAM Liberty) | 1,296.6 uW (7.6 uW cells) | run 6, `make targets-recovered` |
-| Coverage of lines and branches | 90% | 100% and 100% | same RTL | run 6, sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | same RTL | run 6, sign-off `mutants` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, setup met in every mode | +1.86 ps in `func`, +2,506 ps in `shift` | +1.98 ps (recovery's own timing) | run 8 sign-off |
+| Hold at SS, TT and FF | met | +12.2, +11.3, +10.0 ps | +13.6, +13.6, +10.1 ps (recovery's own timing); sign-off hold passes | run 8 sign-off |
+| Register clock | 1,886 ps | met | met | run 8 sign-off |
+| Difference between the two clock trees | within 47 ps at every corner | 21.0 ps at SS, 4.2 at TT, 5.6 at FF | same tree | run 8, `make clock-skew` |
+| Port registers from their clock's mean arrival | within 47 ps (5% of the period) or 30 ps | `core_clk` 47.5 ps at SS: missed by 0.36 ps (33.2 ps on run 9's global routes with the newer balance); `reg_clk` within 11.4 ps | 47.4 ps: missed | run 8 sign-off; run 9 |
+| Function of the final netlist | equal to synthesis, testbench passes at gate level | 63 drain registers differ; gate-level tests fail: missed (restitch fault, fixed since) | same: missed | run 8 sign-off |
+| Sustained rate within a tile | at most 8.0 cycles a pair | 8.000 (RTL) | same RTL | run 8, sign-off `bench` |
+| Placed cells | about 50,000 | 61,233 routed | same cells | run 8 sign-off |
+| Macro area | at least 9,870 um2 | 9,871.5 um2 | same | run 8 |
+| Outline, 3:2 at 52% | 35,200 to 35,350 um2 | 229.028 x 154.019 um = 35,274.7 um2, 52.1% at the floorplan | same | runs 7, 8 |
+| Static IR drop per rail | 2% | not computed: the workload fails on the final netlist (run 6: 1.68%) | not computed | run 8 sign-off; run 6 |
+| DRC, LVS | clean | no router violation, DRC 0; LVS passed | DRC and LVS passed | run 8 sign-off |
+| Electrical | slew, capacitance, fanout within limits | passes; worst clock pin slew 57.2 ps against 60 | passes | run 8 sign-off |
+| SLVT share after recovery | at most 35% | 0.32% | 0.05% | run 8, `make targets-recovered` |
+| RVT share after recovery | at least 30% | 94.71% | 99.74% | run 8, `make targets-recovered` |
+| TT leakage | reported | 1,301.6 uW (12.578 uW cells, 1,289.0 uW SRAM Liberty) | 1,296.4 uW (7.447 uW cells, 4.749 uW or 39.1% recovered) | run 8, `make targets-recovered` |
+| Coverage of lines and branches | 90% | 100% and 100% | same RTL | run 8, sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | same RTL | run 8, sign-off `mutants` |
 
 Figures that rest on the SRAM Liberty, which the kit gives at a typical corner only, are
 estimates: timing into and out of the SRAMs, power, IR drop and SRAM leakage.
@@ -69,39 +71,41 @@ Closed:
 - Constraints for the `func` and `shift` modes (`constraints/`) and the flow hooks for
   scan, floorplan, pins, power grid, port buffers, clock tree, repair at global routing,
   ECO, leakage recovery and views (`flow/`).
-- The outline set to the frozen figures; the coordinate output queue placed in channel D
-  (review row S7).
-- Repair of slew, setup and hold on global-route parasitics: detailed routing of runs 7
-  and 8 starts with no overflow, no electrical violation and setup met (run 6: -186.5 ps).
+- Setup and hold at every corner, data slew and clock slew at sign-off (run 8), with the
+  coordinate output queue placed in channel D (review row S7).
+- Repair of slew, setup and hold on global-route parasitics: detailed routing of runs 7 to
+  9 starts with no overflow, no electrical violation and setup met (run 6: -186.5 ps).
+- ECO rounds on fresh extractions, ending when every corner's extracted setup and hold
+  reach 1 ps; hold misses whose paths repair left unchanged get a buffer directly. On run 8
+  the second round extracted clean (setup +1.9 ps, hold +10.1 ps), and sign-off read
+  +1.86 and +9.98 ps.
 - Scan chains stitched again in clock-tree order after the tree: 3,417 hold buffers
   after the tree in run 8 against 4,655 in run 6, 17 of them on shift paths against 749.
-- The ECO stage repairs in rounds on fresh extractions, and its figures equal sign-off's
-  within 0.2 ps (on run 6's database).
+- The abstract LEF leaves the keep-out free on M1 to M7 (only the rail edge on M1 and M2
+  and the M8 and M9 straps are obstructed there), checked by `make view-figures`.
 - The project's checks, each shown failing on committed bad inputs: floorplan and scan
   rules, constraints and supplies, scan shift through all eight chains, the four-state
   reset simulation, utilization with the Vt mix and TT leakage of both databases, clock
   skew, hold classes and the figures read from the views.
 
 Open:
-- No database with these fixes has been signed off. Run 8's ECO rounds, recovery, views
-  and sign-off have not run, and one `make signoff`
-  from a clean checkout that runs them all in a single invocation is still to come.
-- Port skew: the worst `core_clk` port register is 52.7 ps from the mean on run 8's global
-  routes (limit 47.2 ps). The clock gates and late leaves are balanced; the early leaves of
-  `u_vox_in`'s capture registers, about 40 ps before the mean, are not yet delayed
-  together.
-- The ECO rounds did not settle setup on run 6's routed database (-24.1 ps after two
-  rounds), which entered the stage 210 ps short; they have not run on a database that
-  enters the stage met.
-- Clock slew and data slew since the fixes, and the recovered database's sign-off on a
-  closed database.
-- `runs/signoff.csv` still holds run 6's record; `signoff run --record` and `--release`
-  have not run on a new database.
+- Function of the routed netlist: run 8's restitch fault is fixed at `85a791e` and checked
+  at the tree stage only; no routed database with the fix has been signed off.
+- Port skew: 47.5 ps against 47.15 ps at sign-off of run 8; the newer leaf balance reached
+  33.2 ps on run 9's global routes, not yet measured routed.
+- IR drop and power at sign-off, which need the gate-level workload to pass.
+- A single `make signoff` from a clean checkout to sign-off, `signoff run --record` and
+  `--release`, and release 1.0. Run 9 lost its detailed route to the out-of-memory killer
+  when other sign-off runs shared the machine; such a run needs the machine to itself.
+- FLW-0908, the restitch's own guard, has not been seen failing on a bad input.
+- `runs/signoff.csv` still holds run 6's record.
 - Two mutants survive: `u_mac_array.resolve_slot[3]` stuck at 0 is only reachable with 16
   lanes, and `u_accumulator.slot_start` stuck at 1 makes `row_index` follow `dot_index` in
   every cycle, which differs from the design only after a core reset and, in a probe over
   all twelve bench runs, never in a cycle that uses `row_index`. No test at the ports was
   found to tell either apart, and the design is not changed to remove them.
+- Small repeated net-tracing code between `flow/scan_reorder.tcl`, `flow/scan_stitch.tcl`
+  and `scripts/hold_classes.tcl`.
 
 CI passed in 14.6 minutes on a clean clone with an empty HOME (`.ci/run` on commit `44de470`, while a detailed route of 8 threads shared the machine), under its 20-minute aim.
 
