@@ -124,7 +124,7 @@ signoff-checks:
 	for run in full recovered; do \
 	  echo "signoff: $$run"; tail -40 $(SIGNOFF_OUT)/$$run.log; \
 	done; \
-	for check in scan-shift reset-xcheck targets-recovered clock-skew view-figures; do \
+	for check in scan-shift reset-xcheck targets-recovered clock-skew view-figures scan-reorder-faults; do \
 	  echo "signoff: running $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \

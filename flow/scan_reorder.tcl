@@ -69,21 +69,55 @@ proc scan_entry {cells port} {
     return $entry
 }
 
-# Drivers of every functional input, to show that the restitch moved none
-proc input_drivers {block} {
-    set drivers [dict create]
+# Source of every functional input through buffers and inverters, to show that the restitch
+# moved none
+proc input_sources {block} {
+    set sources [dict create]
     foreach inst [$block getInsts] {
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-            set driver [$net getFirstOutput]
-            set source [expr {$driver eq "NULL" ? [lmap bterm [$net getBTerms] { $bterm getName }] \
-                : "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
-            dict set drivers "[$inst getName]/[[$iterm getMTerm] getName]" $source
+            set inverted 0
+            set source ""
+            for {set depth 0} {$depth < 64} {incr depth} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} {
+                    set source [lmap bterm [$net getBTerms] { $bterm getName }]
+                    break
+                }
+                set driving [$driver getInst]
+                set master [[$driving getMaster] getName]
+                if {![regexp {^(BUF|INV|HB)} $master]} {
+                    set source "[$driving getName]/[[$driver getMTerm] getName]"
+                    break
+                }
+                if {[string match INV* $master]} { set inverted [expr {!$inverted}] }
+                set net [[$driving findITerm A] getNet]
+                if {$net eq "NULL"} break
+            }
+            dict set sources "[$inst getName]/[[$iterm getMTerm] getName]" [list $source $inverted]
         }
     }
-    return $drivers
+    return $sources
+}
+
+# Inputs on the path from a chain's tail entry to its scan output port
+proc port_path {iterm} {
+    set inst [$iterm getInst]
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} { return {} }
+    if {[llength [$output getBTerms]] > 0} {
+        return [list "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+    foreach load [$output getITerms] {
+        if {![$load isInputSignal] || ![regexp {^(BUF|INV|HB)} [[[$load getInst] getMaster] getName]]} continue
+        set rest [port_path $load]
+        if {[llength $rest] > 0} {
+            return [linsert $rest 0 "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return {}
 }
 
 # Trace the chains that the placement stitch made
@@ -330,7 +364,7 @@ foreach port {core_clk reg_clk} {
 }
 
 # Take every chain apart before any is stitched again, because flops change chains
-set drivers_before [input_drivers $block]
+set sources_before [input_sources $block]
 foreach chain $chains {
     lassign $chain clock head tail old
     foreach inst $old {
@@ -370,23 +404,23 @@ for {set index 0} {$index < $chain_count} {incr index} {
         [[lindex $flops 0] getName] [[lindex $flops end] getName]]
 }
 
-# Check that only scan inputs and the chains' scan-only output paths changed drivers
-set entries {}
+# Check that only scan inputs and the chains' scan-only output paths changed sources
+set scan_path {}
 foreach chain $chains {
     set tail [lindex $chain 2]
     if {[string match *dbITerm $tail]} {
-        lappend entries "[[$tail getInst] getName]/[[$tail getMTerm] getName]"
+        foreach pin [port_path $tail] { dict set scan_path $pin 1 }
     }
 }
 set moved {}
-dict for {pin source} [input_drivers $block] {
-    if {$pin in $entries} continue
-    if {![dict exists $drivers_before $pin] || [dict get $drivers_before $pin] ne $source} {
+dict for {pin source} [input_sources $block] {
+    if {[dict exists $scan_path $pin]} continue
+    if {![dict exists $sources_before $pin] || [dict get $sources_before $pin] ne $source} {
         lappend moved $pin
     }
 }
 if {[llength $moved] > 0} {
-    utl::error FLW 908 "The restitch changed the drivers of [llength $moved] functional inputs: [lrange $moved 0 9]"
+    utl::error FLW 908 "The restitch changed the sources of [llength $moved] functional inputs: [lrange $moved 0 9]"
 }
 
 # Remove the buffers and inverters that drove only scan inputs

@@ -14,7 +14,7 @@ SCAN_REG_PERIOD ?= 10000
 SCAN_RUN = SCD_ROOT=$(SCD_ROOT) FLOW_HOME=$(FLOW_HOME) SCAN_SIMULATOR=$(SCAN_SIMULATOR) SCAN_SEED=$(SCAN_SEED) \
            SCAN_CORE_PERIOD=$(SCAN_CORE_PERIOD) SCAN_REG_PERIOD=$(SCAN_REG_PERIOD) $(SCD_ROOT)/scripts/scan_shift.sh
 
-.PHONY: scan-shift scan-shift-faults
+.PHONY: scan-shift scan-shift-faults scan-reorder-faults
 
 # Shift two patterns through every chain of the repaired netlist, or of the netlist or
 # database named by SCAN_DESIGN
@@ -37,3 +37,14 @@ scan-shift-faults:
 	  fi; \
 	  grep -E "FAIL|bit [0-9]+ of pattern|[1-9][0-9]* mismatches" $(SCAN_WORK)/faults/$$name.log | sed "s/^/fault $$name: /"; \
 	done
+
+# Show that the restitch after the tree stops when a chain's tail buffer also drives logic
+SCAN_REORDER_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+scan-reorder-faults:
+	$(ORFS) vars >/dev/null
+	mkdir -p $(SCAN_WORK)/faults
+	FLOW_HOME=$(FLOW_HOME) SCD_FLOW_OBJECTS=$(FLOW_OBJECTS) SCD_ROOT=$(SCD_ROOT) SCD_REORDER_ODB=$(SCAN_REORDER_ODB) \
+	  openroad -no_init -no_splash -exit -threads 4 $(SCD_ROOT)/tests/cases/scan/shared_tail.tcl \
+	  >$(SCAN_WORK)/faults/shared_tail.log 2>&1 \
+	  || { grep "^shared_tail:" $(SCAN_WORK)/faults/shared_tail.log; tail -5 $(SCAN_WORK)/faults/shared_tail.log; exit 1; }
+	grep "^shared_tail:" $(SCAN_WORK)/faults/shared_tail.log | sed "s/^/fault shared_tail: /"
