@@ -411,7 +411,18 @@ and it drives the lanes' select logic and the chain's scan output. ``flow/scan_r
 took its input as the chain's tail and hung it on the new last flop, and the lanes' loads
 went with it. The step now moves only the scan-only part of the path, the input of the
 first cell from which every net up to the port has one sink, or the port itself, and it
-stops with FLW-0908 if any functional input has a new driver. The tree stage run again on
-run 8's placement at commit ``85a791e`` passes ``equiv`` on its ``4_cts`` database. That
-FLW-0908 fires on a bad restitch has not been shown.
+stops with FLW-0908 if the source of any functional input, traced back through buffers
+and inverters, has changed. The tree stage run again on run 8's placement at commit
+``85a791e`` passes ``equiv`` on its ``4_cts`` database. ``make scan-reorder-faults`` builds
+the bad input on such a database, one buffer driving chain 0's scan path and a functional
+load, and restitches it with the old tail rule:
+
+.. code-block:: text
+
+   shared_tail: u_mac_array.u_lane\[28\].u_mac_lane.product\[5\]$_DFF_P_ drives output709/A and _73709_/A through one buffer
+   [ERROR FLW-0908] The restitch changed the sources of 1 functional inputs: _73709_/A
+
+The current rule restitched the same database without a change of source. A first version
+of the guard compared only immediate drivers, and it passed the bad input, because the
+loads behind a moved buffer keep that buffer as their driver.
 

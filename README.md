@@ -97,7 +97,6 @@ Open:
 - A single `make signoff` from a clean checkout to sign-off, `signoff run --record` and
   `--release`, and release 1.0. Run 9 lost its detailed route to the out-of-memory killer
   when other sign-off runs shared the machine; such a run needs the machine to itself.
-- FLW-0908, the restitch's own guard, has not been seen failing on a bad input.
 - `runs/signoff.csv` still holds run 6's record.
 - Two mutants survive: `u_mac_array.resolve_slot[3]` stuck at 0 is only reachable with 16
   lanes, and `u_accumulator.slot_start` stuck at 1 makes `row_index` follow `dot_index` in
