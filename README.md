@@ -106,7 +106,7 @@ Open:
 - Small repeated net-tracing code between `flow/scan_reorder.tcl`, `flow/scan_stitch.tcl`
   and `scripts/hold_classes.tcl`.
 
-CI passed in 14.6 minutes on a clean clone with an empty HOME (`.ci/run` on commit `44de470`, while a detailed route of 8 threads shared the machine), under its 20-minute aim.
+CI passed in 19.3 minutes (1,159 s) on a clean clone of commit `55abd12` with an empty HOME (`.ci/run`, while global routing of run 10 shared the machine), under its 20-minute aim; it was 14.6 minutes on commit `44de470`. The later commits change no step that CI runs.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
