@@ -59,6 +59,33 @@ restitch fault fixed. Its ``4_cts`` database passes ``signoff run --only equiv``
 routing, detailed routing (14 threads), the ECO stage, recovery, the views and sign-off
 follow in the working checkout. It is not a clean-checkout release.
 
+Global routing took 55.5 minutes. The leaf balance took the worst port register from
+50.3 ps to 33.0 ps (62.9 ps outside the 30 ps band), and the repair ended with setup met
+and no electrical violation left:
+
+.. list-table:: Run 10 at global routing (ps)
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS at SS
+     - Setup TNS
+     - Hold WNS at FF
+   * - Before repair
+     - -258.5
+     - -6,063.5
+     - -12.7
+   * - After slew and capacitance repair
+     - -132.9
+     - -3,577.8
+     - -12.7
+   * - After setup and hold repair
+     - +10.1
+     - 0
+     - +3.5
+
+Detailed routing started at 01:46 on 14 threads. The later stages had not run when this
+record was written.
+
 Not run
 =======
 
