@@ -8,7 +8,7 @@ multiply lanes, and at the end of a tile scales every row back to INT8 and sends
 index order. It is one flat ASAP7 macro with ten SRAMs, a 943 ps core clock and a 1,886 ps
 register clock, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Layout of run 8 at global routing: macros, keep-out and cells by unit](runs/run08_global_route.png)
+![Recovered database of run 8: macros, keep-out and cells by unit (make layout-picture)](runs/run08_recovered.png)
 
 The design is **not signed off**. The last sign-off ran on run 8 (`runs/run07_closure.rst`),
 built in the working checkout from run 7's placement (clean clone of `b97ce9b`), the tree at
