@@ -83,8 +83,18 @@ and no electrical violation left:
      - 0
      - +3.5
 
-Detailed routing started at 01:46 on 14 threads. The later stages had not run when this
-record was written.
+Detailed routing on 14 threads took 50.9 minutes and 24.7 GB, from 15,364 violations after
+its first pass to two, both M3 shorts of a net into the keep-out's routing blockage at its
+south edge (y = 114.75 µm), as in run 8, whose ECO round routed its one such short clean:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: obstruction: ... net:net4919
+           bbox = (198.7560, 114.7500) - (198.7740, 114.8090) on Layer M3
+
+The final report, the ECO stage, recovery, the views and sign-off had not finished when
+this record was written.
 
 Not run
 =======

@@ -101,11 +101,11 @@ macros. A dash means that the stage was not reached.
      - \-
      - ``run09_release.rst``
    * - 10
-     - Tree again on run 8's placement with the restitch fixed; detailed routing in progress
+     - Tree again on run 8's placement with the restitch fixed, detailed routing; ECO stage in progress
      - +10.1 (global-route parasitics, after repair; -258.5 before)
      - 0
      - +3.5 (flow view, after repair)
      - 0
-     - \-
+     - 2 router violations (M3 shorts at the keep-out edge)
      - \-
      - ``run09_release.rst``

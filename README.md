@@ -18,8 +18,9 @@ slew, clock slew, DRC and LVS pass, the `core_clk` port registers miss their lim
 0.36 ps, and the `equiv` check and every gate-level test fail, because the scan restitch
 after the tree moved a buffer that also carried functional loads. That fault is fixed at
 commit `85a791e` (equiv passes on the tree stage rebuilt from run 8's placement). Run 10
-continues from that tree and was in detailed routing at commit time (global routing: worst
-port register 33.0 ps, setup +10.1 ps after repair); run 9, a clean-checkout `make signoff`, stopped in detailed
+continues from that tree; it was routed (two router violations at the keep-out edge, which
+the ECO stage routes again) and in its ECO stage at commit time (global routing: worst port
+register 33.0 ps, setup +10.1 ps after repair); run 9, a clean-checkout `make signoff`, stopped in detailed
 routing (`runs/run09_release.rst`). There is no release 1.0 yet.
 
 ## Targets
