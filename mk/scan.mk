@@ -44,7 +44,7 @@ scan-reorder-faults:
 	$(ORFS) vars >/dev/null
 	mkdir -p $(SCAN_WORK)/faults
 	FLOW_HOME=$(FLOW_HOME) SCD_FLOW_OBJECTS=$(FLOW_OBJECTS) SCD_ROOT=$(SCD_ROOT) SCD_REORDER_ODB=$(SCAN_REORDER_ODB) \
-	  openroad -no_init -no_splash -exit -threads 4 $(SCD_ROOT)/tests/cases/scan/shared_tail.tcl \
+	  openroad -no_init -no_splash -exit -threads 4 $(SCD_ROOT)/tests/cases/scan_reorder/shared_tail.tcl \
 	  >$(SCAN_WORK)/faults/shared_tail.log 2>&1 \
 	  || { grep "^shared_tail:" $(SCAN_WORK)/faults/shared_tail.log; tail -5 $(SCAN_WORK)/faults/shared_tail.log; exit 1; }
 	grep "^shared_tail:" $(SCAN_WORK)/faults/shared_tail.log | sed "s/^/fault shared_tail: /"
