@@ -93,8 +93,89 @@ south edge (y = 114.75 µm), as in run 8, whose ECO round routed its one such sh
            srcs: obstruction: ... net:net4919
            bbox = (198.7560, 114.7500) - (198.7740, 114.8090) on Layer M3
 
-The final report, the ECO stage, recovery, the views and sign-off had not finished when
-this record was written.
+The ECO stage ran one round (``ECO_ROUNDS=1``, six threads, beside run 11's placement and
+global routing) at commit ``2fa7638``. Its extraction before repair read hold -0.5 ps at FF,
+which the round repaired:
+
+.. code-block:: text
+
+   eco round 1 before repair: setup WNS 7.8 TNS 0.0 ps slow (typical 147.0, fast 207.0), hold WNS -0.5 ps fast (typical 2.0, slow 0.9) TNS -0.5 ps fast, 0 slew 0 cap 0 fanout violations, misses: hold slow, hold fast
+   eco round 1: setup WNS 8.2 TNS 0.0 ps slow (typical 146.3, fast 206.3), hold WNS 10.1 ps fast (typical 14.5, slow 18.0) TNS 0.0 ps fast, 0 slew 0 cap 0 fanout violations, clean
+   eco round 1: repair 369 s, route 4594 s in 1 attempts, check 353 s
+
+The round routed both violating nets again, and the router kept both shorts through all 64
+of its iterations, at new places. The router took 68.5 minutes on six threads (peak
+21.0 GB), 50.0 of them to reach the two shorts and 18.5 more on them:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: obstruction:  obstruction:  obstruction:  obstruction:  obstruction:  net:net4919
+           bbox = (202.7160, 114.7500) - (202.7340, 114.8090) on Layer M3
+   violation type: Short
+           srcs: obstruction:  obstruction:  obstruction:  obstruction:  obstruction:  net:net4913
+           bbox = (190.4760, 114.7500) - (190.4940, 114.8450) on Layer M3
+
+Diagnosis, from the database's obstructions, rails and track grid: the keep-out's M3 to M7
+obstructions start at its south edge (y = 114.750 µm), while the M1 and M2 obstructions start
+half a row higher (114.885 µm) so that the rail on that edge (VDD, M1 and M2, 114.741 to
+114.759 µm) still feeds the row below. Between the rail and the M2 obstruction the M2 tracks
+at 114.813 and 114.849 µm stay free inside the keep-out. Both nets join a driver west of the
+keep-out (place4928 at x = 181.3 µm, y = 115.0 µm, above the edge) to cells in the row under
+it, and the router ran them along those free tracks and dropped to M3 through vias whose M3
+enclosure (0.032 µm above the track) lies inside the M3 obstruction: 114.809 and 114.845 µm
+are the tops of the two shorts. Rerouting the same nets under the same obstructions cannot
+clear them.
+
+Fix (commit ``d3e0889``): the ECO route blocks that strip on M1 and M2, from the rail's top
+edge to the M2 obstruction, over the keep-out's width, and takes the blockage off after
+routing, so that the database keeps the floorplan's obstructions. Without routing, on run 10's
+ECO database, the script printed ``Blocked M1 and M2 from 114.759 to 114.885 um`` and left 7
+obstructions after the route step, as before it. Each round's line now gives the router's
+violations too. The cause sits in the floorplan (``flow/floorplan.tcl``), where the M1 and M2
+obstructions could start at the rail's top edge; that change would rebuild every stage and
+is not made here.
+
+On run 10's ECO database, ``signoff run --only equiv`` passed (6 of 6 items, 51 s), and
+``signoff run --only gatesim,power,ir,clocks,slack -j 2`` passed all five groups (started
+at 04:35, 30 minutes, beside run 11's detailed routing; ``build/signoff/run10_eco_part``):
+
+.. list-table:: Run 10's ECO database at sign-off, groups run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - Setup at SS, TT, FF (``func``)
+     - +8.2, +147.1, +207.3 ps
+     - met
+   * - Hold at SS, TT, FF
+     - +17.7, +14.5, +9.9 ps
+     - met
+   * - ``core_clk`` port registers from the mean, SS / TT / FF
+     - 35.0 / 31.1 / 28.3 ps (``u_drain.feat_data[32]`` at SS)
+     - 47.15 ps
+   * - ``reg_clk`` port registers from the mean, SS
+     - 12.0 ps
+     - 94.3 ps
+   * - Worst clock pin slew, TT
+     - 57.3 ps
+     - 60 ps
+   * - Gate-level tests
+     - 24 of 24 pass
+     - all
+   * - Static IR drop, VDD / VSS
+     - 1.67% / 1.61%
+     - 2%
+   * - Power on the workload at TT
+     - 77.47 mW (57.06 mW in the SRAMs), 100% of pins annotated
+     - reported
+
+The port registers, the function of the routed netlist, IR drop and power, which run 8
+missed, pass here. The drc and lvs groups were not run: the two router shorts remain in this
+database. Recovery on it (``make recover``, four threads) kept 3,067 swaps to RVT (144 of them
+from SLVT) and 49 from SLVT to LVT, with setup +5.47 ps and hold +10.10 ps at its own
+extraction; the views were written from it.
 
 Not run
 =======
