@@ -119,13 +119,13 @@ of its iterations, at new places. The router took 68.5 minutes on six threads (p
 Diagnosis, from the database's obstructions, rails and track grid: the keep-out's M3 to M7
 obstructions start at its south edge (y = 114.750 µm), while the M1 and M2 obstructions start
 half a row higher (114.885 µm) so that the rail on that edge (VDD, M1 and M2, 114.741 to
-114.759 µm) still feeds the row below. Between the rail and the M2 obstruction the M2 tracks
-at 114.813 and 114.849 µm stay free inside the keep-out. Both nets join a driver west of the
-keep-out (place4928 at x = 181.3 µm, y = 115.0 µm, above the edge) to cells in the row under
-it, and the router ran them along those free tracks and dropped to M3 through vias whose M3
-enclosure (0.032 µm above the track) lies inside the M3 obstruction: 114.809 and 114.845 µm
-are the tops of the two shorts. Rerouting the same nets under the same obstructions cannot
-clear them.
+114.759 µm) still feeds the row below. Between the rail and the M2 obstruction, M2 stays
+free inside the keep-out. Both nets join a driver west of the keep-out (place4928 at
+x = 181.3 µm, y = 115.0 µm, above the edge) to cells in the row under it. The recovered
+database's DEF shows both run on M2 into that strip (at y = 114.795 and 114.831 µm, up to
+x = 202.725 and 190.485 µm) and drop to M3 there, through vias whose M3 enclosure reaches
+114.809 and 114.845 µm inside the M3 obstruction: these are the two shorts. Rerouting the
+same nets under the same obstructions cannot clear them.
 
 Fix (commit ``d3e0889``): the ECO route blocks that strip on M1 and M2, from the rail's top
 edge to the M2 obstruction, over the keep-out's width, and takes the blockage off after
