@@ -13,3 +13,17 @@ scd,setup_slack_ns,0.008208
 scd,synth_cells,55502
 scd,timed_endpoints,36630
 scd,wire_length_um,383661
+scd_recovered,bench_pair_cycles,8
+scd_recovered,cell_area_um2,8305.39
+scd_recovered,core_area_um2,33710.9
+scd_recovered,die_area_um2,35274.7
+scd_recovered,excepted_endpoints,8
+scd_recovered,exceptions,8
+scd_recovered,hold_slack_ns,0.010103
+scd_recovered,max_delays_ns,7.829
+scd_recovered,period_ns,0.943
+scd_recovered,power_mw,77.3858
+scd_recovered,setup_slack_ns,0.006556
+scd_recovered,synth_cells,55502
+scd_recovered,timed_endpoints,36630
+scd_recovered,wire_length_um,383661
