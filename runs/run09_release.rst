@@ -177,8 +177,24 @@ database. Recovery on it (``make recover``, four threads) kept 3,067 swaps to RV
 from SLVT) and 49 from SLVT to LVT, with setup +5.47 ps and hold +10.10 ps at its own
 extraction; the views were written from it.
 
+Both configurations then ran in full with ``--record`` (``-j 3``, one after the other,
+beside run 11), which wrote ``runs/signoff.csv``. Each failed on ``routing`` alone, with the
+two shorts:
+
+.. code-block:: text
+
+   FAIL  routing      4 of 5 items passed, 2577 s
+   SIGNOFF FAIL scd (not signed off): 27 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL scd_recovered (not signed off): 28 passed; failed: routing; not applicable: antenna, rebuilt, levels, faults, record
+
+The kit deck (``drc``, 0 violations on its sampled windows), ``lvs``, ``electrical``,
+``mutants`` (29 of 30 and 19 of 20), ``frozen`` (recovered against closed: ports, logic,
+tree, placement and every layer unchanged) and the rest passed. On the recovered database
+setup read +6.6 ps at SS and hold +10.1 ps at FF, the port registers 35.0 ps and IR drop
+1.67%. The full runs took 58 and 57 minutes.
+
 Not run
 =======
 
 A single ``make signoff`` from a clean checkout that reaches sign-off with the fixed
-restitch; ``signoff run --record`` and ``--release``.
+restitch is run 11 (``runs/run11_release.rst``).

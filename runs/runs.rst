@@ -101,11 +101,22 @@ macros. A dash means that the stage was not reached.
      - \-
      - ``run09_release.rst``
    * - 10
-     - Tree again on run 8's placement with the restitch fixed, detailed routing; ECO stage in progress
-     - +10.1 (global-route parasitics, after repair; -258.5 before)
+     - Tree again on run 8's placement with the restitch fixed, routing, one ECO round,
+       recovery, views, sign-off (SIGNOFF FAIL on ``routing`` only, both databases)
+     - +8.2 (SS, sign-off; +10.1 at global routing after repair, -258.5 before)
      - 0
-     - +3.5 (flow view, after repair)
+     - +9.9 (FF, sign-off)
      - 0
-     - 2 router violations (M3 shorts at the keep-out edge)
-     - \-
+     - 2 router violations (M3 shorts at the keep-out edge); DRC 0
+     - 8,305 routed
      - ``run09_release.rst``
+   * - 11
+     - ``make signoff`` from a clean checkout (release run), ECO route with the keep-out's
+       rail-edge strip blocked
+     - +5.4 (SS, ECO round's extraction; +10.1 at global routing after repair)
+     - 0
+     - +8.6 (FF, ECO round's extraction)
+     - 0
+     - 0 router violations after the ECO stage (2 before)
+     - sign-off not reached at this record
+     - ``run11_release.rst``

@@ -1,0 +1,163 @@
+===========================
+Run 11: release run
+===========================
+
+Run 11 is ``make signoff`` on a clean clone of commit ``2fa7638``, started at 02:52:58 on
+eight threads (``NUM_CORES = 8`` in ``flow/config.mk``) with an empty ``HOME``, in
+``/var/cache/scd-release``. It builds the closed macro, the ECO rounds, the recovered macro
+and the views, and runs both sign-off configurations and the project's checks.
+
+The clone was fast-forwarded once, to ``5aebb19``, at 05:47:19, when its detailed route had
+ended and before its ECO stage began. The commits in between change only the ECO stage
+(``flow/eco_route.tcl``, ``flow/eco_check.tcl``) and documents. Every stage before the ECO
+stage ran at ``2fa7638``, and the ECO stage and every later one at ``5aebb19`` or later.
+The fast-forward brought in the blockage of the keep-out's rail-edge strip during the ECO
+route, because the detailed route had left the two shorts that run 10's ECO route could not
+clear (*Runs 9 and 10: release attempt and rebuild*, section Run 10).
+
+Placement and tree
+==================
+
+Synthesis, floorplan and placement repeat run 7's exactly, at the same thread count: the
+detailed placement ends at an HPWL of 310,812.7 µm, as run 8's placement does, and global
+routing gives run 10's figures to the tenth of a picosecond.
+
+.. list-table:: Stage times of run 11 (ORFS logs)
+   :header-rows: 1
+
+   * - Stage
+     - Elapsed
+     - Peak memory
+   * - Synthesis
+     - 2 min 32 s
+     - 0.8 GB
+   * - Floorplan, macros, taps, grid
+     - 2 min 35 s
+     - 1.0 GB
+   * - Placement
+     - 19 min 57 s
+     - 1.6 GB
+   * - Clock tree
+     - 11 min 52 s
+     - 2.1 GB
+   * - Global routing with the leaf balance and repair
+     - 58 min 9 s
+     - 2.9 GB
+   * - Detailed routing
+     - 77 min 57 s
+     - 22.9 GB
+   * - Final report and GDS
+     - 10 min 45 s
+     - 3.0 GB
+
+Global routing
+==============
+
+.. code-block:: text
+
+   [INFO FLW-0631] Port registers of core_clk before leaf balance: worst 50.3 ps, 295.6 ps outside 30 ps
+   [INFO FLW-0633] Port registers of core_clk after leaf balance in 16 rounds: worst 33.0 ps, 62.9 ps outside 30 ps
+
+.. list-table:: Run 11 at global routing (ps)
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS at SS
+     - Setup TNS
+     - Hold WNS at FF
+   * - Before repair
+     - -258.5
+     - -6,063.5
+     - -12.7
+   * - After slew and capacitance repair
+     - -132.9
+     - -3,577.8
+     - -12.7
+   * - After setup and hold repair
+     - +10.1
+     - 0
+     - +3.5
+
+Detailed routing
+================
+
+The router took 78.0 minutes on eight threads and ended with two M3 shorts at the keep-out's
+south edge, on ``net4918`` and ``net4919``, of the kind that run 10 left:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: obstruction:  obstruction:  obstruction:  obstruction:  obstruction:  net:net4918
+           bbox = (188.2440, 114.7500) - (188.2620, 114.8450) on Layer M3
+   violation type: Short
+           srcs: obstruction:  obstruction:  obstruction:  obstruction:  obstruction:  net:net4919
+           bbox = (201.2760, 114.7500) - (201.2940, 114.8090) on Layer M3
+
+ECO stage
+=========
+
+.. code-block:: text
+
+   eco round 1 before repair: setup WNS -7.2 TNS -13.4 ps slow (typical 147.9, fast 207.9), hold WNS -0.3 ps fast (typical 2.3, slow 0.6) TNS -0.5 ps fast, 0 slew 0 cap 0 fanout violations, misses: setup slow, hold slow, hold fast
+   eco round 1 after repair, on the estimate of the changed nets: setup WNS 0.1 TNS 0.0 ps slow (typical 147.9, fast 207.9), hold WNS 10.0 ps fast (typical 13.0, slow 14.9) TNS 0.0 ps fast, 0 slew 0 cap 0 fanout violations, misses: setup slow
+
+On the ECO stage's first extraction, the detailed route on eight threads left setup at
+-7.2 ps at SS, where run 10's route on 14 threads read +7.8 ps.
+
+The round routed ``net4918`` and ``net4919`` again with the 194 nets that repair had
+changed, with the keep-out's rail-edge strip blocked on M1 and M2 for the first time:
+
+.. code-block:: text
+
+   [INFO FLW-0809] 2 nets with routing violations: net4918 net4919
+   [INFO FLW-0802] Rerouting 196 nets.
+   [INFO FLW-0818] Blocked M1 and M2 from 114.759 to 114.885 um above the keep-out's south edge for the route.
+   eco round 1: setup WNS 5.4 TNS 0.0 ps slow (typical 147.9, fast 207.9), hold WNS 8.6 ps fast (typical 11.6, slow 13.3) TNS 0.0 ps fast, 0 slew 0 cap 0 fanout violations, clean
+   eco round 1: 0 routing violations left by the detailed route
+   eco round 1: repair 393 s, route 2271 s in 1 attempts, check 293 s
+
+The router went from 292 violations after its first pass to none in its seventh iteration,
+and took 31.3 minutes (peak 21.6 GB). Against run 10's ECO route under the old obstructions:
+
+.. list-table:: ECO route with and without the rail-edge strip blocked
+   :header-rows: 1
+
+   * - Figure
+     - Run 10 (strip free, six threads)
+     - Run 11 (strip blocked, eight threads)
+   * - Router violations at the end
+     - 2 (M3 shorts at the keep-out edge)
+     - 0
+   * - Iterations
+     - 64
+     - 7
+   * - Detailed route time
+     - 68.5 min
+     - 31.3 min
+   * - Extracted setup at SS after the round
+     - +8.2 ps
+     - +5.4 ps
+   * - Extracted hold at FF after the round
+     - +10.1 ps
+     - +8.6 ps
+
+Recovery
+========
+
+``make recover`` on the ECO database, with its own extraction at each pass:
+
+.. code-block:: text
+
+   recover: closed database
+   recover:   slow    setup     5.39 ps (TNS      0.00)  hold    13.32 ps (TNS     0.00)
+   recover:   fast    setup   207.90 ps (TNS      0.00)  hold     8.61 ps (TNS     0.00)
+   recover: recovered database
+   recover:   slow    setup     5.54 ps (TNS      0.00)  hold    24.05 ps (TNS     0.00)
+   recover:   fast    setup   208.00 ps (TNS      0.00)  hold    10.05 ps (TNS     0.00)
+   recover: standard cell leakage at TT 12.692 uW before, 7.678 uW after, 5.015 uW recovered (39.5%)
+   recover: 2924 cells swapped from L to R
+   recover: 141 cells swapped from SL to R
+   recover: 59 cells swapped from SL to L
+
+The cells left LVT or SLVT sit on the drain's scale paths (52, worst setup 5.5 ps), the
+accumulator (34) and the hash unit (23), where the slack is under 20 ps at SS.
