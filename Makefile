@@ -115,6 +115,7 @@ signoff: eco recover views power-sources
 	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks:
+	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	signoff run signoff/scd.toml -j $(SIGNOFF_SHARED_JOBS) --out $(SIGNOFF_OUT)/full >$(SIGNOFF_OUT)/full.log 2>&1 & closed=$$!; \
 	signoff run signoff/scd_recovered.toml -j $(SIGNOFF_SHARED_JOBS) --out $(SIGNOFF_OUT)/recovered \
