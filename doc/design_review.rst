@@ -5,8 +5,9 @@ Design review
 The architecture of Concarneau-SCD was reviewed before design work by working concrete
 cases through it. Each fault below is shown by its failing case and was fixed in the
 specification. Rows S1 to S9 come from the same review of later changes to the
-architecture, S5 to S9 from the review of the upright-SRAM floorplan. Testbench runs are named by their ``test=`` argument, and flow runs by the
-run whose record covers them. Testbench runs pass under the sign-off command's bench check, and the flow rows name their run in ``runs/``.
+architecture, S5 to S9 from the review of the upright-SRAM floorplan, and S10 from the
+routing of run 10. Testbench runs are named by their ``test=`` argument, and flow runs by
+the run whose record covers them. Testbench runs pass under the sign-off command's bench check, and the flow rows name their run in ``runs/``.
 
 Architecture
 ============
@@ -264,8 +265,8 @@ Later changes
        keep-out's blockage inside the region.
      - Setup of the ``func`` mode at global routing and sign-off
      - Queue placed in channel D in runs 7 to 10 (``flow/coord_queue.tcl``). Setup at
-       global routing of run 7 met with +20.1 ps after repair, and run 8's routed
-       database met setup at sign-off with +1.86 ps at SS
+       global routing of run 7 met with +20.1 ps after repair, and the routed databases
+       met setup at sign-off with +1.86 ps at SS in run 8 and +8.2 ps in run 10
    * - S8
      - On the east-facing macros the last M5 strap of the macro grid lies over the M4
        pin edge, so pdngen inserts no M4 to M5 via under it (421 PDN-0110 warnings in
@@ -276,7 +277,7 @@ Later changes
      - Power grid of run 5, static IR drop at sign-off
      - Fixed in the power grid of run 5 (no M4 to M5 via missing). With the M8 and M9
        straps at half the pitch, static IR drop passes at 1.68% in run 6 (2.37% in
-       run 5)
+       run 5) and 1.67% in run 10
    * - S9
      - Channel D meets the keep-out at its north end, so it joins the rest of the logic
        only through the south strip or over the second partial-sum pair.
@@ -285,3 +286,15 @@ Later changes
        M5 to M7.
      - Global routing of run 4
      - Passes in run 4
+   * - S10
+     - The keep-out's M1 and M2 obstructions start half a row above its south edge, to
+       leave the rail there to the row below, while M3 to M7 are obstructed from the edge.
+       The router runs M2 wires in that strip and drops to M3 through vias whose
+       enclosure lies inside the M3 obstruction: two M3 shorts in runs 10 and 11 after
+       detailed routing, which 64 iterations of run 10's ECO route did not clear.
+     - Moderate
+     - The ECO route blocks the strip on M1 and M2 from the rail's top edge and takes the
+       blockage off after routing. Starting the floorplan's M1 and M2 obstructions at the
+       rail's top edge would remove the cause at the start, and has not been run.
+     - Router violations of the ECO stage and sign-off ``routing``
+     - No router violation after run 11's ECO route (2 before it)

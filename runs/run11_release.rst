@@ -161,3 +161,29 @@ Recovery
 
 The cells left LVT or SLVT sit on the drain's scale paths (52, worst setup 5.5 ps), the
 accumulator (34) and the hash unit (23), where the slack is under 20 ps at SS.
+
+Views and sign-off
+==================
+
+``make views`` wrote the GDS, LEF, netlist, the three Liberty models and SPEF files and the
+SDC of both modes from the recovered database, and ``make power-sources`` wrote the same
+feed points as run 10 (``VDD: 24 pads on 21 M9 straps, 168 feed points``, ``VSS: 18 pads
+on 21 M9 straps, 144 feed points``).
+
+Neither sign-off run started. ``make signoff-checks`` redirects each run's output into
+``build/signoff``, which nothing had created in a clean clone, so the shell could not open
+either log:
+
+.. code-block:: text
+
+   /bin/sh: 2: cannot create build/signoff/full.log: Directory nonexistent
+   /bin/sh: 3: cannot create build/signoff/recovered.log: Directory nonexistent
+
+The recipe waits for both runs and counts the failure, so the invocation goes on to the
+project's checks and ends in failure. The redirections came in with the recovery stage
+(``debecd7``), after run 6, the last clean-clone run to reach sign-off, and the working
+checkout already had the folder. Commit
+``2189bb5`` creates it first. The clone was fast-forwarded to ``2189bb5`` at 07:23 and
+``make signoff-checks`` started in it, beside the first invocation's own project checks.
+The sign-off of run 11 therefore comes from a second command on the first one's databases,
+not from the single invocation.

@@ -73,7 +73,7 @@ commit. The outline fixed with it is set in the flow (`DIE_AREA`, `CORE_AREA`):
 
 Closed:
 - The specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the design
-  review table with rows R1 to R14 and S1 to S9 (`doc/design_review.rst`) and the
+  review table with rows R1 to R14 and S1 to S10 (`doc/design_review.rst`) and the
   integration notes (`doc/integration.rst`, figures of run 10).
 - The RTL of every unit at full size (`rtl/`), frozen, the reference model (`model/`) and
   the self-checking testbench (`tb/`), whose twelve runs pass under sign-off with 100% of
