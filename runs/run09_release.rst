@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Runs 9 and 10: release attempt and rebuild
-=========================================
+==========================================
 
 Run 9
 =====

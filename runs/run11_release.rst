@@ -1,6 +1,6 @@
-===========================
+===================
 Run 11: release run
-===========================
+===================
 
 Run 11 is ``make signoff`` on a clean clone of commit ``2fa7638``, started at 02:52:58 on
 eight threads (``NUM_CORES = 8`` in ``flow/config.mk``) with an empty ``HOME``, in
@@ -187,3 +187,98 @@ checkout already had the folder. Commit
 ``make signoff-checks`` started in it, beside the first invocation's own project checks.
 The sign-off of run 11 therefore comes from a second command on the first one's databases,
 not from the single invocation.
+
+The first invocation's project checks all passed, and it ended at 07:37:54 after
+17,096 s (4 h 45 min), with the sign-off runs as its only failure:
+
+.. code-block:: text
+
+   scan_shift: PASS, 8 chains shifted both patterns
+   reset_xcheck: PASS on rtl gate
+   targets: PASS SLVT 0.41% of logic cells, limit at most 35%
+   targets: PASS RVT 94.65% of logic cells, limit at least 30%
+   targets: PASS SLVT 0.08% of logic cells, limit at most 35%
+   targets: PASS RVT 99.65% of logic cells, limit at least 30%
+   clock_skew: PASS
+   view_figures: PASS
+   fault shared_tail: shared_tail: restitch stopped: FLW-0908
+   make[1]: *** [Makefile:118: signoff-checks] Error 1
+   release: make signoff rc 2 after 17096 s, end Fri Dec 25 07:37:54 UTC 2026
+
+Second command
+==============
+
+``make signoff-checks`` at ``2189bb5`` ran both sign-off configurations side by side (six
+jobs each) and the project's checks again, and passed in 2,634 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS scd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS scd_recovered: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   release: make signoff-checks rc 0 after 2634 s, end Fri Dec 25 08:07:28 UTC 2026
+
+``lock`` had nothing to compare (``there is no ../shared/lock``), because the clone lies in
+``/var/cache/scd-release`` and not beside the specification's lock folder. The ``record``
+check compared run 11 with run 10's ``runs/signoff.csv`` and passed (setup 5.4 against
+8.2 ps, hold 9.0 against 9.9 ps, power 77.469 against 77.470 mW, cell area 8,305.8 against
+8,305.4 µm²).
+
+.. list-table:: Run 11 at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Closed (``scd``)
+     - Recovered (``scd_recovered``)
+   * - Setup at SS / TT / FF, ``func``
+     - +5.4 / +148.1 / +208.2 ps
+     - +5.5 / +148.2 / +208.3 ps
+   * - Hold at SS / TT / FF
+     - +13.8 / +12.2 / +9.0 ps
+     - +24.0 / +15.8 / +10.0 ps
+   * - ``core_clk`` port registers at SS / TT / FF
+     - 34.3 / 30.7 / 27.9 ps
+     - 34.4 / 30.8 / 27.9 ps
+   * - ``reg_clk`` port registers at SS
+     - 11.6 ps
+     - 11.5 ps
+   * - Worst clock pin slew at TT
+     - 57.4 ps
+     - 57.4 ps
+   * - Router violations, kit deck markers judged
+     - 0, 0
+     - 0, 0
+   * - Static IR drop, VDD / VSS
+     - 1.67% / 1.61%
+     - 1.67% / 1.61%
+   * - Power on the workload at TT
+     - 77.47 mW
+     - 77.38 mW
+   * - Logic cells, RVT / LVT / SLVT
+     - 61,257: 94.65% / 4.94% / 0.41%
+     - 61,257: 99.65% / 0.27% / 0.08%
+   * - TT leakage, cells / SRAM Liberty
+     - 13.117 / 1,289.0 µW
+     - 7.724 / 1,289.0 µW
+
+Time
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Start
+     - End
+     - Elapsed
+   * - ``make signoff`` (all stages and checks; sign-off runs not started)
+     - 02:52:58
+     - 07:37:54
+     - 4 h 45 min
+   * - ``make signoff-checks`` (both sign-off runs and the checks)
+     - 07:23:34
+     - 08:07:28
+     - 44 min
+
+The second command started while the first one's checks were still running. At one commit,
+from a clean checkout, the whole run would take about five and a half hours on eight
+threads.

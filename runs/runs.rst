@@ -112,11 +112,12 @@ macros. A dash means that the stage was not reached.
      - ``run09_release.rst``
    * - 11
      - ``make signoff`` from a clean checkout (release run), ECO route with the keep-out's
-       rail-edge strip blocked
-     - +5.4 (SS, ECO round's extraction; +10.1 at global routing after repair)
+       rail-edge strip blocked; sign-off by ``make signoff-checks`` after the output folder
+       fix (SIGNOFF PASS, both databases)
+     - +5.4 (SS, sign-off; +10.1 at global routing after repair)
      - 0
-     - +8.6 (FF, ECO round's extraction)
+     - +9.0 (FF, sign-off)
      - 0
-     - 0 router violations after the ECO stage (2 before)
-     - sign-off not reached at this record
+     - 0 router violations after the ECO stage (2 before); DRC 0
+     - 8,306 routed
      - ``run11_release.rst``
