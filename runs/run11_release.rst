@@ -260,6 +260,21 @@ check compared run 11 with run 10's ``runs/signoff.csv`` and passed (setup 5.4 a
      - 13.117 / 1,289.0 µW
      - 7.724 / 1,289.0 µW
 
+Release bars
+============
+
+``signoff run --release`` on both configurations, side by side with six jobs each, in the
+clone at ``2189bb5`` and on the same databases, from 08:06 to 08:36. The folder beside the
+clone (``/var/cache/scd-release/shared``) was linked to the specification's lock folder
+for these runs, so that ``lock`` compared the two locked limits files:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS scd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS scd_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Time
 ====
 
