@@ -154,10 +154,9 @@ Open:
   and `scripts/hold_classes.tcl`, and between `flow/views.tcl` and
   `scripts/view_figures.tcl`.
 
-CI passed in 18.8 minutes (1,129 s) on a clean clone of commit `22771f1` with an empty HOME
-and environment (`.ci/run`), while run 11's recovery shared the machine, under its
-20-minute aim. The later commits change documents, run records, `runs/signoff.csv` and the
-`signoff-checks` recipe, none of which CI runs or reads.
+CI passed in 19.1 minutes (1,148 s) on a clean clone of commit `0216181` with an empty HOME
+and environment (`.ci/run`), while run 11's `--release` runs shared the machine, under its
+20-minute aim. The later commits change only the README.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
