@@ -156,7 +156,7 @@ Open:
 
 CI passed in 19.1 minutes (1,148 s) on a clean clone of commit `0216181` with an empty HOME
 and environment (`.ci/run`), while run 11's `--release` runs shared the machine, under its
-20-minute aim. The later commits change only the README.
+20-minute aim. The later commits change only the README and run 11's record.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
