@@ -217,8 +217,8 @@ jobs each) and the project's checks again, and passed in 2,634 s:
    SIGNOFF PASS scd_recovered: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
    release: make signoff-checks rc 0 after 2634 s, end Fri Dec 25 08:07:28 UTC 2026
 
-``lock`` had nothing to compare (``there is no ../shared/lock``), because the clone lies in
-``/var/cache/scd-release`` and not beside the specification's lock folder. The ``record``
+``lock`` had nothing to compare, because the clone lies in ``/var/cache/scd-release`` and
+the tool found no lock folder beside it. The ``record``
 check compared run 11 with run 10's ``runs/signoff.csv`` and passed (setup 5.4 against
 8.2 ps, hold 9.0 against 9.9 ps, power 77.469 against 77.470 mW, cell area 8,305.8 against
 8,305.4 µm²).
@@ -264,9 +264,8 @@ Release bars
 ============
 
 ``signoff run --release`` on both configurations, side by side with six jobs each, in the
-clone at ``2189bb5`` and on the same databases, from 08:06 to 08:36. The folder beside the
-clone (``/var/cache/scd-release/shared``) was linked to the specification's lock folder
-for these runs, so that ``lock`` compared the two locked limits files:
+clone at ``2189bb5`` and on the same databases, from 08:06 to 08:36. A folder beside the
+clone was linked to the specification's lock folder for these runs, so that ``lock`` compared the two locked limits files:
 
 .. code-block:: text
 
