@@ -39,9 +39,12 @@ read_sdc $::env(SCD_ROOT)/constraints/func.sdc
 source [file join [file dirname [info script]] port_registers.tcl]
 
 # Insertion of each port register's clock at every corner (ps), as the SDC helper measures it
+# The two resets reach only the first stages of their synchronizers, and constraints/scd.sdc
+# times those paths by set_max_delay -ignore_clock_latency, so those two registers' clock
+# arrivals are outside the port budgets. Sign-off leaves them out of its count too.
 report_worst_slack -max
 set arrivals {}
-foreach pin [port_registers] {
+foreach pin [port_registers {core_rst_n reg_rst_n}] {
     set vertex [lindex [$pin vertices] 0]
     dict for {clock corner_times} [::clock_arrival::at_vertex $vertex rise] {
         dict for {corner time} $corner_times {

@@ -4,8 +4,8 @@
 # The search follows gates from each port to the first registers, forward from inputs and
 # backward from outputs. The database escapes the brackets in instance names and the timer
 # does not. scan_en is left out because it reaches every flop and is held by case
-# analysis here.
-proc port_registers {} {
+# analysis here. Ports named in skip are left out too.
+proc port_registers {{skip {}}} {
     set clock_pin {}
     foreach pin [all_registers -clock_pins] {
         dict set clock_pin [get_full_name [get_cells -of_objects $pin]] $pin
@@ -15,7 +15,7 @@ proc port_registers {} {
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        if {[$bterm getName] in {scan_en core_clk reg_clk}} continue
+        if {[$bterm getName] in [concat {scan_en core_clk reg_clk} $skip]} continue
         set pending [list $net]
         set seen {}
         for {set depth 0} {$depth < 16 && [llength $pending] > 0} {incr depth} {
