@@ -2,6 +2,7 @@
 
 source $::env(SCD_FLOW_OBJECTS)/vars.tcl
 source $::env(PLATFORM_TCL)
+source [file join [file dirname [info script]] .. scripts keepout.tcl]
 set source $::env(SCD_VIEW_SOURCE)
 set views $::env(SCD_VIEWS)
 set corner $::env(SCD_VIEW_CORNER)
@@ -22,78 +23,15 @@ read_db $source/6_final.odb
 if {$corner eq "layout"} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
-    set core [$block getCoreArea]
 
-    # Find the keep-out at the core's north-east corner
-    # The free area runs on to the die's corner, as far as the routing blockages reach.
-    set keepout ""
-    foreach blockage [$block getBlockages] {
-        set box [$blockage getBBox]
-        if {[$box xMax] == [$core xMax] && [$box yMax] == [$core yMax]} {
-            set keepout [list [$box xMin] [$box yMin] [$die xMax] [$die yMax]]
-        }
-    }
+    # Find the keep-out at the core's north-east corner and the shapes in it
+    set keepout [keepout::find $block]
     if {$keepout eq ""} {
         utl::error FLW 711 "No placement blockage at the core's north-east corner."
     }
     lassign $keepout keep_x0 keep_y0 keep_x1 keep_y1
     puts "views: keep-out ($keep_x0 $keep_y0) to ($keep_x1 $keep_y1)"
-
-    # Collect every shape that reaches into the keep-out, clipped to it
-    set inside [dict create]
-    proc keep_shape {layer x0 y0 x1 y1} {
-        lassign $::keepout keep_x0 keep_y0 keep_x1 keep_y1
-        if {$x1 <= $keep_x0 || $y1 <= $keep_y0 || $x0 >= $keep_x1 || $y0 >= $keep_y1} return
-        dict lappend ::inside $layer [odb::newSetFromRect [expr {max($x0, $keep_x0)}] \
-            [expr {max($y0, $keep_y0)}] [expr {min($x1, $keep_x1)}] [expr {min($y1, $keep_y1)}]]
-    }
-    proc keep_via {via x y} {
-        foreach box [$via getBoxes] {
-            keep_shape [[$box getTechLayer] getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
-                [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]
-        }
-    }
-
-    # Take the supply straps and rails with their vias
-    foreach net [$block getNets] {
-        foreach swire [$net getSWires] {
-            foreach sbox [$swire getWires] {
-                if {[$sbox isVia]} {
-                    set via [$sbox getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$sbox getBlockVia]
-                    }
-                    keep_via $via {*}[$sbox getViaXY]
-                } else {
-                    keep_shape [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
-                }
-            }
-        }
-    }
-
-    # Take the signal routing
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    set walker [odb::dbWirePathItr]
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {[$net isSpecial] || $wire eq "NULL"} continue
-        $walker begin $wire
-        while {[$walker getNextPath $path]} {
-            while {[$walker getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    keep_via $via {*}[$shape getViaXY]
-                } else {
-                    keep_shape [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-                }
-            }
-        }
-    }
+    set inside [keepout::shapes $block $keepout]
 
     # Take any instance there on every layer
     set cells {}

@@ -1,6 +1,7 @@
 # Figures of the hand-off views
 
 source $::env(SCD_FLOW_OBJECTS)/vars.tcl
+source [file join [file dirname [info script]] keepout.tcl]
 set views $::env(SCD_VIEWS)
 set corners {slow typical fast}
 set load $::env(SCD_FIGURES_LOAD)
@@ -102,14 +103,7 @@ say "obstructions on [join [lsort -unique $layers] { }]"
 # Find the keep-out in the database
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set core [$block getCoreArea]
-set keepout ""
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box xMax] == [$core xMax] && [$box yMax] == [$core yMax]} {
-        set keepout [list [$box xMin] [$box yMin] [$die xMax] [$die yMax]]
-    }
-}
+set keepout [keepout::find $block]
 if {$keepout eq ""} {
     fail "no placement blockage at the core's north-east corner in [$block getName]"
 }
@@ -117,63 +111,14 @@ say [format "keep-out (%.3f %.3f) to (%.3f %.3f) um, from the placement blockage
     {*}[lmap value $keepout {expr {$value / $scale}}]]
 
 # Collect the database's shapes in the keep-out by layer
-set inside [dict create]
-proc keep_shape {layer x0 y0 x1 y1} {
-    lassign $::keepout keep_x0 keep_y0 keep_x1 keep_y1
-    if {$x1 <= $keep_x0 || $y1 <= $keep_y0 || $x0 >= $keep_x1 || $y0 >= $keep_y1} return
-    dict lappend ::inside $layer [odb::newSetFromRect [expr {max($x0, $keep_x0)}] \
-        [expr {max($y0, $keep_y0)}] [expr {min($x1, $keep_x1)}] [expr {min($y1, $keep_y1)}]]
-}
-proc keep_via {via x y} {
-    foreach box [$via getBoxes] {
-        keep_shape [[$box getTechLayer] getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
-            [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]
-    }
-}
-foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-        foreach sbox [$swire getWires] {
-            if {[$sbox isVia]} {
-                set via [$sbox getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$sbox getBlockVia]
-                }
-                keep_via $via {*}[$sbox getViaXY]
-            } else {
-                keep_shape [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
-            }
-        }
-    }
-}
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set walker [odb::dbWirePathItr]
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} continue
-    $walker begin $wire
-    while {[$walker getNextPath $path]} {
-        while {[$walker getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                keep_via $via {*}[$shape getViaXY]
-            } else {
-                keep_shape [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-            }
-        }
-    }
-}
+set inside [keepout::shapes $block $keepout]
 set cells 0
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[$box xMax] > [lindex $keepout 0] && [$box yMax] > [lindex $keepout 1]} {
         incr cells
         foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-            keep_shape $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            keepout::add inside $keepout $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
         }
     }
 }
