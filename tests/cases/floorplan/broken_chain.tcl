@@ -3,29 +3,7 @@
 read_db $::env(SCD_PLACED_IN)
 set block [ord::get_db_block]
 
-# Find the next scan input on a net, through any buffers and inverters
-proc next_scan_input {net} {
-    set nets [list $net]
-    while {[llength $nets] > 0} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                return $iterm
-            }
-            set master [[$iterm getInst] getMaster]
-            if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
-                foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
-                    }
-                }
-            }
-        }
-    }
-    error "no scan input found"
-}
+source [file join [file dirname [info script]] .. scan_trace.tcl]
 
 # Cut the chain between its first and second flops
 set first [next_scan_input [[$block findBTerm {scan_in[3]}] getNet]]

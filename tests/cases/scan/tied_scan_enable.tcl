@@ -3,25 +3,7 @@
 source $::env(SCD_ROOT)/scripts/scan_load.tcl
 set block [ord::get_db_block]
 
-# Find the next scan input on a net, through any buffers and inverters
-proc next_scan_input {net} {
-    set nets [list $net]
-    while {[llength $nets] > 0} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                return $iterm
-            }
-            set master [[$iterm getInst] getMaster]
-            if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
-                set output [[$iterm getInst] findITerm Y]
-                if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-            }
-        }
-    }
-    error "no scan input found"
-}
+source [file join [file dirname [info script]] .. scan_trace.tcl]
 
 # Walk chain 4 to its middle flop
 set flops {}
