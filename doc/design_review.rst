@@ -290,11 +290,11 @@ Later changes
      - The keep-out's M1 and M2 obstructions start half a row above its south edge, to
        leave the rail there to the row below, while M3 to M7 are obstructed from the edge.
        The router runs M2 wires in that strip and drops to M3 through vias whose
-       enclosure lies inside the M3 obstruction: two M3 shorts in runs 10 and 11 after
+       enclosure lies inside the M3 obstruction: two M3 shorts in runs 10, 11 and 12 after
        detailed routing, which 64 iterations of run 10's ECO route did not clear.
      - Moderate
      - The ECO route blocks the strip on M1 and M2 from the rail's top edge and takes the
        blockage off after routing. Starting the floorplan's M1 and M2 obstructions at the
        rail's top edge would remove the cause at the start, and has not been run.
      - Router violations of the ECO stage and sign-off ``routing``
-     - No router violation after run 11's ECO route (2 before it)
+     - No router violation after the ECO routes of runs 11 and 12 (2 before each)

@@ -3,16 +3,16 @@ Concarneau-SCD integration
 ==============================
 
 Concarneau-SCD is delivered as one flat ASAP7 macro, ``scd``, which contains ten SRAMs and
-61,251 placed logic cells in run 10. Its data path runs on ``core_clk`` at 1.06 GHz and its
+61,249 placed logic cells in run 12. Its data path runs on ``core_clk`` at 1.06 GHz and its
 AXI4-Lite register slave on ``reg_clk`` at 530 MHz. The behaviour at the ports and registers
 is described in *Concarneau-SCD interface*, and the clocking, resets, floorplan and power
 grid in *Concarneau-SCD specification*.
 
-The figures below come from run 10 (*Runs 9 and 10: release attempt and rebuild*, section
-Run 10) unless they name another run, and each one names the report or script that gave it,
-so that you can take them again from a later run. Run 10 was built in a working checkout,
-not from a clean one. The macro is not signed off, and What is measured lists what run 10
-passed and what it did not run.
+The figures below come from run 12 (*Run 12: release run*), unless they name another run,
+and each one names the report or script that gave it, so that you can take them again from
+a later run. Run 12 is one ``make signoff`` from a clean checkout, and both the closed and
+the leakage-recovered database give SIGNOFF PASS in it. What is measured lists its results
+and what was not measured.
 
 Hand-off views
 ==============
@@ -22,12 +22,11 @@ leakage-recovered database in ``build/flow/results/asap7/scd/recover``, and ``VI
 can name another results folder of the flow. The target has no prerequisites of its own, so
 you run it after the stage that writes its database.
 
-Run 10's views were written from its recovered database, which ``make recover`` built from
-the closed database of its ECO stage (``build/flow/results/asap7/scd/eco``). Neither
-database is signed off. Sign-off ran on the ECO database alone, and its slack, clocks,
-power, ir, gatesim and equiv groups passed. The drc and lvs groups were not run, because
-the ECO database still has two router shorts on M3 at the keep-out's south edge, and the
-recovered database keeps the same routes. No sign-off group ran on the recovered database.
+Run 12's views were written from its recovered database, which ``make recover`` built from
+the closed database of its ECO stage (``build/flow/results/asap7/scd/eco``). Both databases
+are signed off: ``signoff run`` gave SIGNOFF PASS on ``signoff/scd.toml`` (the ECO
+database) and on ``signoff/scd_recovered.toml`` (the recovered database) in the same
+invocation.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +77,7 @@ and the worst port arcs of each stream at each corner from the Liberty models. I
 when a view file is missing or empty, and ``make view-figures-faults`` shows that with
 ``scd_fast.lib`` left out. It also checks the abstract against the keep-out, as described
 under Keep-out. ``FIGURE_VIEWS`` names another folder of views, and the table
-is also written to ``build/checks/views/figures.txt``. On the views of run 10 it printed:
+is also written to ``build/checks/views/figures.txt``. On the views of run 12 it printed:
 
 .. code-block:: text
 
@@ -99,14 +98,14 @@ Outline and pins
 ================
 
 The outline is fixed at RTL freeze. Coordinates are in µm from the die's lower-left
-corner, from run 10's databases, whose floorplan and placement are those of run 8.
+corner, from run 12's databases.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Figure
-     - Run 10
+     - Run 12
    * - Die
      - 229.028 x 154.019 µm, 35,274.7 µm²
    * - Core
@@ -118,7 +117,7 @@ corner, from run 10's databases, whose floorplan and placement are those of run 
 
 Pins are placed by edge. The pin script gives each group its stretch of the edge and the
 placer orders the pins within it, so you take the exact positions from the LEF. The spans
-in the table are the lowest and highest pin centers along each edge, from the LEF of run 10.
+in the table are the lowest and highest pin centers along each edge, from the LEF of run 12.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +127,7 @@ in the table are the lowest and highest pin centers along each edge, from the LE
      - Ports
      - Pins
      - Layer
-     - Pin centers in run 10
+     - Pin centers in run 12
    * - West
      - ``vox_*``, ``wgt_*``
      - 294
@@ -162,7 +161,9 @@ hottest logic. The macro keeps the corner clear:
 * A hard placement blockage covers the keep-out, and the rows are cut back to its west edge.
 * Routing obstructions on M1 to M7 run from the keep-out's south-west corner to the die's
   north-east corner. The M1 and M2 obstructions start half a row higher, so that the rail
-  along the keep-out's south edge still feeds the row below it.
+  along the keep-out's south edge still feeds the row below it. During the ECO stage's
+  route the flow also blocks M1 and M2 from the rail's top edge up to those obstructions,
+  so that no signal wire runs in that strip.
 * No supply shape below M8 enters it, which the flow checks after building the grid. The
   macro's own M8 and M9 straps cross it.
 
@@ -171,12 +172,13 @@ it on M1 to M7.
 
 The abstract shows the keep-out as free. On each layer the LEF obstructs the outline less
 the area from the keep-out's south-west corner to the die's north-east corner, and inside
-that area only the shapes that the database has there on the same layer. In run 10's
-recovered database these are the M8 and M9 straps with their vias, on M1 and M2 the 9 nm of
-the rail along the keep-out's south edge, and on M2 and M3 the ends of two signal nets. A
-placer that reads the LEF can therefore put the monitor in the keep-out, and you can route to it on M1 to M7 across the die's
-north and east edges. Elsewhere the obstruction covers the whole outline, so you connect
-your grid to the M9 pins and add no straps of your own over the macro.
+that area only the shapes that the database has there on the same layer. In run 12's
+recovered database these are the M8 and M9 straps with their vias, and on M1 and M2 the
+9 nm of the rail along the keep-out's south edge. No signal wire enters the keep-out. A
+placer that reads the LEF can therefore put the monitor in the keep-out, and you can route
+to it on M1 to M7 across the die's north and east edges. Elsewhere the obstruction covers
+the whole outline, so you connect your grid to the M9 pins and add no straps of your own
+over the macro.
 
 ``make view-figures`` finds the keep-out in the database that the views come from
 (``FIGURE_SOURCE``, by default the recovered database) and compares it with the
@@ -185,17 +187,18 @@ the keep-out where the database has no shape, or when the database has no placem
 blockage at the core's north-east corner. M8 and M9 are reported and not judged, because
 the straps may cross the keep-out. ``make view-figures-faults`` shows the failure on an
 abstract written by ``write_abstract_lef -bloat_occupied_layers`` alone, which obstructs
-all 1,845.4 µm² on every layer. On the abstract of run 10's recovered database it printed
+all 1,845.4 µm² on every layer. On the abstract of run 12's recovered database it printed
 (µm²):
 
 .. code-block:: text
 
    view_figures: keep-out (182.034 114.750) to (229.028 154.019) um, from the placement blockage to the die corner
    view_figures: 0 instances in the keep-out
+   view_figures: keep-out 1845.4 um2, by layer (um2)
    view_figures: layer     obstruction     database       excess
    view_figures: M1              0.405        0.405        0.000
-   view_figures: M2              0.930        0.930        0.000
-   view_figures: M3              0.003        0.003        0.000
+   view_figures: M2              0.405        0.405        0.000
+   view_figures: M3              0.000        0.000        0.000
    view_figures: M4              0.000        0.000        0.000
    view_figures: M5              0.000        0.000        0.000
    view_figures: M6              0.000        0.000        0.000
@@ -203,19 +206,17 @@ all 1,845.4 µm² on every layer. On the abstract of run 10's recovered database
    view_figures: M8            469.322      469.322        0.000
    view_figures: M9            514.983      514.983        0.000
 
-The M2 and M3 shapes beyond the rail belong to ``net4919`` and ``net4913``. Run 10's ECO
-route ran them on M2 from west of the keep-out into its south edge (at y = 114.795 and
-114.831 µm, up to x = 202.725 and 190.485 µm) and dropped them to M3 there, where they make
-the two router shorts. Run 10 therefore does not keep the corner fully clear on M2 and M3.
-The LEF obstructs both shapes, so a placer and router that read it keep away from them. The
-ECO route now blocks that strip on M1 and M2, which run 10's ECO round did not.
+In run 10, whose ECO route left the strip above the rail free, ``net4919`` and ``net4913``
+ran on M2 into the keep-out's south edge and dropped to M3 there, which made two router
+shorts and left 0.5 µm² of M2 and 0.003 µm² of M3 in the keep-out (review row S10). The
+strip's blockage during the ECO route removed both.
 
 Supplies and static IR drop
 ===========================
 
 The macro has one supply pair, ``VDD`` and ``VSS``, in a single voltage domain. The grid
 has M1 and M2 rails, M5 to M7 straps that stop at the keep-out, and an M8 and M9 mesh over
-the whole core. The M9 straps are the supply pins, 21 for each rail in the LEF of run 10.
+the whole core. The M9 straps are the supply pins, 21 for each rail in the LEF of run 12.
 
 .. list-table::
    :header-rows: 1
@@ -241,9 +242,9 @@ Every pad is centered on an M9 strap of its own rail, on every fourth strap of t
 counted from the west. The rows of pads start 21.6 µm above the die's south edge for
 ``VDD`` and 43.2 µm above it for ``VSS``, and repeat every 43.2 µm. Under each pad the
 current enters at points 2 µm apart on the strap's centerline. ``make power-sources``
-writes the points into ``signoff/scd_power.toml`` from the placed database. On run 8's
-placement, which run 10 shares, it placed 24 pads with 168 feed points on ``VDD`` and 18
-pads with 144 feed points on ``VSS``.
+writes the points into ``signoff/scd_power.toml`` from the placed database. On run 12's
+placement it placed 24 pads with 168 feed points on ``VDD`` and 18 pads with 144 feed
+points on ``VSS``.
 
 The specification limits the static drop to 2% of the supply on each rail, measured from
 the macro's M9 pins down to its cells. In a hierarchy the drops of the levels add, so the
@@ -256,7 +257,7 @@ the measured figure no longer holds.
    :widths: 16 20 64
 
    * - Rail
-     - Drop in run 10
+     - Drop in run 12
      - Worst point
    * - ``VDD``
      - 1.67% (11.7 mV)
@@ -265,7 +266,7 @@ the measured figure no longer holds.
      - 1.61% (11.3 mV)
      - ``u_hash_unit.u_hash_bank[2]``, at (24.398, 65.664)
 
-These come from sign-off's ``ir`` check on run 10's ECO database at 0.70 V, with 3.5 mW for each 256x128 SRAM, 1.5
+These come from sign-off's ``ir`` check on run 12's ECO database at 0.70 V, with 3.5 mW for each 256x128 SRAM, 1.5
 mW for each 128x64 SRAM and the logic's power from the activity of the workload run. Both
 are estimates, because the power rests on the SRAM models.
 
@@ -301,14 +302,14 @@ has been set aside.
 Inside the macro the two trees share no path, and the SRAMs hang on leaves of the
 ``core_clk`` tree. The tree hook delays the ``reg_clk`` tree at its root by a chain of
 ``BUFx4_ASAP7_75t_R`` cells, so that the mean insertion delay of its sinks is within 47 ps
-(5% of the core period) of the mean of the ``core_clk`` sinks at every corner. In run 10
+(5% of the core period) of the mean of the ``core_clk`` sinks at every corner. In run 12
 the chain has 6 buffers (``Delayed reg_clk by 6 BUFx4_ASAP7_75t_R, worst tree difference
 21.2 ps`` in the tree step's log), and the netlist of its views holds the same 6
 (``reg_clk_root_delay*``).
 
 The insertion delays below are the mean clock arrival at the registers from sign-off's
 ``clock_arrival`` figures, and the spread over the port registers from ``make
-clock-skew``, both on the ECO database of run 10 (ps).
+clock-skew``, both on the ECO database of run 12 (ps).
 
 .. list-table::
    :header-rows: 1
@@ -321,35 +322,35 @@ clock-skew``, both on the ECO database of run 10 (ps).
      - ``core_clk`` port registers
      - ``reg_clk`` port registers
    * - SS
-     - 411.3
-     - 432.0
-     - 20.7
-     - 380.4 to 446.3
-     - 419.9 to 441.3
+     - 411.6
+     - 432.1
+     - 20.5
+     - 380.8 to 446.9
+     - 420.3 to 441.3
    * - TT
-     - 293.7
-     - 297.6
-     - 3.9
-     - 268.5 to 324.8
-     - 288.8 to 305.2
+     - 293.9
+     - 297.7
+     - 3.7
+     - 268.7 to 325.3
+     - 289.1 to 305.2
    * - FF
-     - 227.2
-     - 221.2
-     - 6.0
-     - 205.5 to 255.5
-     - 214.0 to 227.9
+     - 227.4
+     - 221.3
+     - 6.2
+     - 205.6 to 255.8
+     - 214.3 to 227.9
 
 The Liberty models carry the insertion delay of each clock pin as a minimum and maximum
 clock-tree path, so that your tree builder can balance the macro against its neighbours.
-From the views of run 10, for the rising edge (``make view-figures``, ps):
+From the views of run 12, for the rising edge (``make view-figures``, ps):
 
 .. code-block:: text
 
    view_figures: ports            dir  arc              clock                           slow  typical     fast
-   view_figures: core_clk         in   insertion, min                                  318.4    231.1    180.9
-   view_figures: core_clk         in   insertion, max                                  410.5    301.6    240.2
-   view_figures: reg_clk          in   insertion, min                                  377.5    262.9    196.7
-   view_figures: reg_clk          in   insertion, max                                  429.0    300.8    227.1
+   view_figures: core_clk         in   insertion, min                                  319.3    231.7    181.1
+   view_figures: core_clk         in   insertion, max                                  410.8    302.0    240.5
+   view_figures: reg_clk          in   insertion, min                                  377.9    263.2    197.0
+   view_figures: reg_clk          in   insertion, max                                  429.5    301.3    227.5
 
 In the shift mode both clocks run at 5 ns (200 MHz) with their rising edges together.
 
@@ -410,23 +411,23 @@ fall tables, with the outputs loaded by 5 fF. The arcs are referred to the clock
 they contain the clock insertion delay. A negative setup means that the data may arrive
 after the clock edge at the pin. The large hold figures are met when your launching
 registers are clocked no earlier than the macro's mean arrival, which the budgets above
-assume. From the views of run 10 (ps):
+assume. From the views of run 12 (ps):
 
 .. code-block:: text
 
    view_figures: ports            dir  arc              clock    port at slow           slow  typical     fast
-   view_figures: vox_*            in   setup            core_clk vox_data[38]         -139.6   -126.4   -112.0
-   view_figures: vox_*            in   hold             core_clk vox_data[129]         298.8    217.3    171.2
-   view_figures: wgt_*            in   setup            core_clk wgt_tdata[102]       -120.3   -115.6   -104.3
-   view_figures: wgt_*            in   hold             core_clk wgt_tdata[77]         288.5    213.5    170.8
-   view_figures: feat_*,coord_*   in   setup            core_clk feat_ready             19.4     12.5     22.5
-   view_figures: feat_*,coord_*   in   hold             core_clk coord_ready           270.0    206.8    168.6
-   view_figures: vox_*,wgt_*      out  clock-to-output  core_clk vox_ready             725.9    506.9    381.5
-   view_figures: feat_*           out  clock-to-output  core_clk feat_data[110]        761.9    521.5    382.6
-   view_figures: coord_*          out  clock-to-output  core_clk coord_data[33]        628.9    436.4    327.8
-   view_figures: axil_*           in   setup            reg_clk  axil_awaddr[2]       -243.9   -174.6   -131.2
-   view_figures: axil_*           in   hold             reg_clk  axil_wdata[3]         324.9    226.1    171.3
-   view_figures: axil_*           out  clock-to-output  reg_clk  axil_wready           802.2    560.3    421.6
+   view_figures: vox_*            in   setup            core_clk vox_data[38]         -140.7   -127.4   -112.3
+   view_figures: vox_*            in   hold             core_clk vox_data[131]         301.2    217.4    171.3
+   view_figures: wgt_*            in   setup            core_clk wgt_tdata[102]       -120.4   -115.7   -104.3
+   view_figures: wgt_*            in   hold             core_clk wgt_tdata[77]         289.2    214.1    171.5
+   view_figures: feat_*,coord_*   in   setup            core_clk feat_ready             18.5     15.3     30.5
+   view_figures: feat_*,coord_*   in   hold             core_clk coord_ready           271.2    207.7    169.2
+   view_figures: vox_*,wgt_*      out  clock-to-output  core_clk vox_ready             726.7    508.0    382.8
+   view_figures: feat_*           out  clock-to-output  core_clk feat_data[110]        764.9    523.5    384.1
+   view_figures: coord_*          out  clock-to-output  core_clk coord_data[33]        625.7    434.6    326.5
+   view_figures: axil_*           in   setup            reg_clk  axil_awaddr[10]      -244.7   -173.4   -129.2
+   view_figures: axil_*           in   hold             reg_clk  axil_wdata[3]         324.6    226.0    171.1
+   view_figures: axil_*           out  clock-to-output  reg_clk  axil_wready           800.5    557.8    418.9
 
 The named port is the worst of its group at SS, and the other corners give the worst of the
 group at that corner. The ready inputs of the output streams (``feat_ready``,
@@ -531,44 +532,45 @@ to the recovered database.
 
    * - Figure
      - Limit
-     - Closed, run 10 (ECO database)
-     - Recovered, run 10
+     - Closed, run 12 (ECO database)
+     - Recovered, run 12
    * - RVT share of the logic cells
      - At least 30%
      - 94.65%
-     - 99.66%
+     - 99.64%
    * - LVT share
      -
      - 4.94%
-     - 0.25%
+     - 0.28%
    * - SLVT share
      - At most 35%
      - 0.40%
-     - 0.09%
+     - 0.08%
    * - Logic cells
      -
-     - 61,251
-     - 61,251
+     - 61,249
+     - 61,249
    * - TT leakage
      -
      - 1,302.1 µW
-     - 1,296.8 µW
+     - 1,296.7 µW
    * - Of which standard cells
      -
      - 13.1 µW
-     - 7.8 µW
+     - 7.7 µW
    * - Of which SRAMs, from their Liberty
      -
      - 1,289.0 µW
      - 1,289.0 µW
 
-Both columns are ``make targets-recovered`` on run 10's databases. The recovered one is
-``make recover`` on the ECO database, which swapped 2,923 LVT and 144 SLVT cells to RVT and
-49 SLVT cells to LVT (``recover:`` lines of its log). It gained 5.3 µW, 40.8% of the cells'
-leakage and 0.41% of the total. The recovery's own extraction read setup +5.47 ps at SS and
-hold +10.10 ps at FF on the recovered database, against +8.21 ps and +10.07 ps on the ECO
-database. The SRAM part of the leakage is the figure of the kit's
-typical-only SRAM Liberty, so the total is an estimate.
+Both columns are ``make targets-recovered`` on run 12's databases. The recovered one is
+``make recover`` on the ECO database, which swapped 2,906 LVT and 151 SLVT cells to RVT and
+50 SLVT cells to LVT (``recover:`` lines of its log). It gained 5.4 µW, 41.2% of the cells'
+leakage and 0.41% of the total. The recovery's own extraction read setup +4.65 ps at SS and
+hold +9.94 ps at FF on the recovered database, against +4.64 ps and +9.75 ps on the ECO
+database. The cells left LVT or SLVT sit mostly on the drain's scale paths, the accumulator
+and the pair queue, where the setup slack at SS is under 30 ps. The SRAM part of the leakage is
+the figure of the kit's typical-only SRAM Liberty, so the total is an estimate.
 
 SRAM models and estimates
 =========================
@@ -577,16 +579,16 @@ The kit's SRAM Liberty is typical-only. The flow uses the same typical file at t
 and the fast corner, with a 10% derate on the SRAMs, and the three Liberty models of the
 macro are built the same way. Every figure that rests on the SRAM models is therefore an
 estimate: timing on paths into and out of the SRAMs at every corner, the power (77.47 mW at
-TT in sign-off of run 10's ECO database, 57.06 mW of it in the SRAMs), the IR drop and the
+TT in sign-off of run 12's ECO database, 57.06 mW of it in the SRAMs), the IR drop and the
 leakage. The port arcs start or end at flops and pass through no SRAM, so the figures of the
 Liberty models above do not rest on the SRAM arcs.
 
 What is measured
 ================
 
-Run 10 is not signed off, because drc and lvs were not run on its ECO database (see
-Hand-off views and Keep-out). The table gives the figures of that ECO database, on which
-sign-off ran, and those of the recovered database where they were taken.
+Both databases of run 12 give SIGNOFF PASS. The table gives sign-off's figures of the ECO
+database (``build/signoff/full``) and, where they differ, those of the recovered database
+(``build/signoff/recovered``), together with the project's checks of the same invocation.
 
 .. list-table::
    :header-rows: 1
@@ -595,44 +597,42 @@ sign-off ran, and those of the recovered database where they were taken.
    * - Item
      - Result
    * - Setup at SS, 5% OCV
-     - Met, +8.2 ps in the functional mode and +2,507.2 ps in the shift mode (run 10,
-       sign-off). +5.47 ps on the recovered database (recovery's extraction)
+     - Met, +4.6 ps in the functional mode and +2,508 ps in the shift mode. Recovered:
+       +4.6 ps and +2,490 ps
+   * - Setup at TT and FF
+     - Met, +142.8 and +202.7 ps. Recovered: +143.0 and +200.6 ps
    * - Hold at SS, TT and FF
-     - Met, +17.7, +14.5 and +9.9 ps in both modes (run 10, sign-off). +10.10 ps at FF on the
-       recovered database (recovery's extraction)
+     - Met, +14.2, +12.8 and +9.7 ps. Recovered: +23.9, +15.5 and +9.9 ps
    * - Difference of the tree means
-     - Within 47 ps at every corner, 20.7 ps at worst at SS (run 10, ``make clock-skew``)
+     - Within 47 ps at every corner, 20.5 ps at worst at SS (``make clock-skew``)
    * - Port registers from their clock's mean
-     - ``core_clk`` 35.0, 31.1 and 28.3 ps at SS, TT and FF against 47.15 ps, and ``reg_clk``
-       within 12.0 ps against 94.3 ps: met (run 10, sign-off and ``make clock-skew``)
+     - ``core_clk`` 35.3, 31.3 and 28.4 ps at SS, TT and FF against 47.15 ps, and ``reg_clk``
+       within 11.8 ps against 94.3 ps: met (sign-off and ``make clock-skew``)
    * - Clock pin slew
-     - 57.3 ps at worst at TT against 60 ps: met (run 10, sign-off)
+     - 56.6 ps at worst at TT against 60 ps: met
    * - Slew, capacitance and fanout of the data nets
-     - Sign-off's electrical group was not run on run 10. The ECO round and the recovery
-       each read no slew or capacitance violation
+     - No pin over its limit at any corner in either mode; the worst slew is 302.4 ps against
+       320 ps and the worst load 17.5 fF against 23.04 fF
    * - Static IR drop
-     - 1.67% on ``VDD`` and 1.61% on ``VSS``, an estimate (run 10, sign-off)
+     - 1.67% on ``VDD`` and 1.61% on ``VSS``, an estimate
    * - Power at TT on the workload
-     - 77.47 mW, an estimate, with every pin annotated (run 10, sign-off)
+     - 77.47 mW, an estimate, with every pin annotated. Recovered: 77.39 mW
    * - Gate-level tests
-     - 24 of 24 pass on the synthesized and the final netlist (run 10, sign-off)
+     - 24 of 24 pass on the synthesized and the final netlist
    * - Equivalence
-     - Passed, 6 of 6 items (run 10, sign-off)
-   * - DRC, LVS
-     - Not run on run 10, whose ECO database has two router shorts. In run 6 there was no
-       router violation, the kit's deck ran on 74 of the die's 368 windows with no judged
-       violation and left 48,673 markers in 16 rules that stock blocks also break, and LVS
-       passed (run 6, sign-off)
+     - Passed, 6 of 6 items: ports, outputs, the next state, clock and reset of all 8,541
+       registers, and the SRAM inputs
+   * - Routing, DRC, LVS
+     - No router violation, no open and no short; the kit's deck ran 258 rules with no
+       judged violation; LVS passed
    * - Scan shift through every chain
-     - Not run on run 10. Passed on run 6's ECO netlist, eight chains (``make scan-shift``)
+     - Passed, eight chains (``make scan-shift`` on the ECO netlist)
    * - Vt mix and TT leakage
-     - Both databases of run 10 as above (``make targets-recovered``)
+     - Both databases as above (``make targets-recovered``)
    * - Hand-off views
-     - Written from run 10's recovered database (``make views``), and read by ``make
+     - Written from the recovered database (``make views``), and read by ``make
        view-figures``, which passed
 
-The following were not measured. Sign-off's other groups (among them placement, grid,
-routing, antenna, electrical and crossings) were not run on run 10, and no group ran on the
-recovered database. The Liberty models were not checked against the layout by timing a
-wrapper of the macro at chip level, the GDS and the netlist were checked by no DRC or LVS
-in run 10, and no skew between the two clock pins has been budgeted.
+The following were not measured. Sign-off's ``antenna`` check ran and reported that the kit
+has no antenna rules, so no antenna figure exists. The Liberty models were not checked against the layout by timing a wrapper
+of the macro at chip level, and no skew between the two clock pins has been budgeted.

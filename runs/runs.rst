@@ -121,3 +121,14 @@ macros. A dash means that the stage was not reached.
      - 0 router violations after the ECO stage (2 before); DRC 0
      - 8,306 routed
      - ``run11_release.rst``
+   * - 12
+     - ``make signoff`` from a clean checkout of ``5f5018f`` in a single invocation (release
+       run): every stage, both sign-off runs and the project's checks, status 0 in 5 h 13 min
+       (SIGNOFF PASS, both databases; ``--release`` PASS on both)
+     - +4.6 (SS, sign-off; +10.1 at global routing after repair)
+     - 0
+     - +9.7 (FF, sign-off)
+     - 0
+     - 0 router violations after the ECO stage (2 before); DRC 0
+     - 8,305 routed
+     - ``run12_release.rst``
