@@ -8,55 +8,51 @@ multiply lanes, and at the end of a tile scales every row back to INT8 and sends
 index order. It is one flat ASAP7 macro with ten SRAMs, a 943 ps core clock and a 1,886 ps
 register clock, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Recovered database of run 11: macros, keep-out and cells by unit (make layout-picture)](runs/run11_recovered.png)
+![Recovered database of run 12: macros, keep-out and cells by unit (make layout-picture)](runs/run12_recovered.png)
 
 ## Status
 
-Both databases of run 11 give **SIGNOFF PASS**: the closed macro (`signoff/scd.toml`)
-and the leakage-recovered macro (`signoff/scd_recovered.toml`). Run 11
-(`runs/run11_release.rst`) is `make signoff` on a clean clone of `2fa7638` with an empty
-HOME, fast-forwarded to `5aebb19` after its detailed route and before its ECO stage, which
-brought in the ECO route's blockage of the keep-out's rail-edge strip. That invocation built
-every stage and passed every project check in 4 h 45 min, but its two sign-off runs never
-started, because `build/signoff` did not exist in the clean clone. After the fix
-(`2189bb5`), `make signoff-checks` in the same clone ran both sign-offs and the project's
-checks again in 44 minutes, and passed. The sign-off therefore comes from a second command
-on the first one's databases, not from a single invocation. `signoff run --release` then
-gave SIGNOFF PASS on both configurations of run 11, with the `lock` check comparing the
-specification's locked limits.
+Release 1.0 is signed off. Run 12 (`runs/run12_release.rst`) is one `make signoff` on a
+clean clone of commit `5f5018f` with an empty HOME, in a single invocation and with the
+clone unchanged. It rebuilt the closed macro, the ECO round, the leakage-recovered macro
+and the views, gave **SIGNOFF PASS** on `signoff/scd.toml` and on
+`signoff/scd_recovered.toml`, passed every project check and ended with status 0 after
+5 h 13 min (18,786 s). `signoff run --release`, started on each database of run 12 as
+soon as the invocation had built it, gave SIGNOFF PASS on both configurations, with the
+`lock` check comparing the specification's locked limits.
 
-The figures below come from run 11, at commit `2189bb5` for sign-off and the checks.
+The figures below come from run 12, at commit `5f5018f`.
 
 ## Targets
 
 | Target | Specification | Closed database | Recovered database |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, setup met in every mode | +5.4 ps in `func`, +2,509 ps in `shift` | +5.5 ps in `func`, +2,492 ps in `shift` |
-| Setup at TT and FF | met | +148.1, +208.2 ps | +148.2, +208.3 ps |
-| Hold at SS, TT and FF | met | +13.8, +12.2, +9.0 ps | +24.0, +15.8, +10.0 ps |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, setup met in every mode | +4.6 ps in `func`, +2,508 ps in `shift` | +4.6 ps in `func`, +2,490 ps in `shift` |
+| Setup at TT and FF | met | +142.8, +202.7 ps | +143.0, +200.6 ps |
+| Hold at SS, TT and FF | met | +14.2, +12.8, +9.7 ps | +23.9, +15.5, +9.9 ps |
 | Register clock | 1,886 ps | met | met |
-| Difference between the two clock trees | within 47 ps at every corner | 19.6 ps at SS, 3.0 at TT, 6.8 at FF (`make clock-skew`) | same tree |
-| Port registers from their clock's mean arrival | within 47.15 ps (5% of the period) | `core_clk` 34.3 / 30.7 / 27.9 ps at SS / TT / FF; `reg_clk` within 11.6 ps | `core_clk` 34.4 ps at SS; `reg_clk` 11.5 ps |
-| Worst clock pin slew | 60 ps | 57.4 ps at TT | 57.4 ps |
+| Difference between the two clock trees | within 47 ps at every corner | 20.5 ps at SS, 3.7 at TT, 6.2 at FF (`make clock-skew`) | same tree |
+| Port registers from their clock's mean arrival | within 47.15 ps (5% of the period) | `core_clk` 35.3 / 31.3 / 28.4 ps at SS / TT / FF; `reg_clk` within 11.8 ps | `core_clk` 35.2 ps at SS; `reg_clk` 11.7 ps |
+| Worst clock pin slew | 60 ps | 56.6 ps at TT | 56.6 ps |
 | Function of the final netlist | equal to synthesis, testbench passes at gate level | equivalent; 24 of 24 gate-level tests pass | equivalent; 24 of 24 pass; `frozen` ports, logic, tree, placement and layers unchanged |
 | Sustained rate within a tile | at most 8.0 cycles a pair | 8.000 | same RTL |
-| Placed cells | about 50,000 | 61,257 logic cells (52,433 without buffers and ties) | same cells |
+| Placed cells | about 50,000 | 61,249 logic cells (52,433 without buffers and ties) | same cells |
 | Macro area | at least 9,870 um2 | 9,871.5 um2 | same |
 | Outline, 3:2 at 52% | 35,200 to 35,350 um2 | 229.028 x 154.019 um = 35,274.7 um2 | same |
 | Static IR drop per rail | 2% | 1.67% VDD, 1.61% VSS | 1.67%, 1.61% |
 | Routing, DRC, LVS | clean | 0 router violations; kit deck 0 violations on its windows; LVS passed | same |
 | Electrical | slew, capacitance, fanout within limits | passes | passes |
-| SLVT share | at most 35% | 0.41% | 0.08% |
-| RVT share | at least 30% | 94.65% | 99.65% |
-| TT leakage | reported | 1,302.1 uW (13.1 uW cells, 1,289.0 uW SRAM Liberty) | 1,296.7 uW (7.7 uW cells: 5.4 uW or 41.1% recovered) |
-| Power on the workload at TT | reported | 77.47 mW (57.06 mW SRAM Liberty) | 77.38 mW |
+| SLVT share | at most 35% | 0.40% | 0.08% |
+| RVT share | at least 30% | 94.65% | 99.64% |
+| TT leakage | reported | 1,302.1 uW (13.1 uW cells, 1,289.0 uW SRAM Liberty) | 1,296.7 uW (7.7 uW cells: 5.4 uW or 41.2% recovered) |
+| Power on the workload at TT | reported | 77.47 mW (57.06 mW SRAM Liberty) | 77.39 mW |
 | Coverage of lines and branches | 90% | 100% and 100% | same RTL |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | same RTL |
 
 Setup, hold, port registers, clock slew, function, IR drop, routing, DRC, LVS, power and
 the testbench figures are sign-off's (`build/signoff/full` and `build/signoff/recovered`
-of run 11); the tree difference is `make clock-skew` and the Vt mix and leakage `make
-targets-recovered`, both in the same `make signoff-checks`. The closed database was
+of run 12); the tree difference is `make clock-skew` and the Vt mix and leakage `make
+targets-recovered`, both in the same invocation. The closed database was
 already 94.65% RVT, so the recovery could gain at most the 13.1 uW of cell leakage less
 what the timing-critical cells need; it gained 5.4 uW, 0.41% of the total, which the SRAM
 Liberty dominates. Figures that rest on the SRAM Liberty, which the kit gives at a typical
@@ -65,19 +61,27 @@ leakage.
 
 ## Release 1.0
 
-Release 1.0 is run 11's pair of databases, at commit `2189bb5` (figures above). `signoff
-run --release` on the databases of run 11's clone, at that commit, printed:
+Release 1.0 is run 12's pair of databases, at commit `5f5018f` (figures above). In the same
+invocation, `make signoff` printed:
 
 ```text
 SIGNOFF PASS scd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 SIGNOFF PASS scd_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
-For these two runs the folder beside the clone was linked to the specification's lock
-folder, so that `lock` had files to compare (0 of 2 locked files missing or changed). The
-hand-off views are built by `make views` from the recovered database into `build/views`
-and are described in `doc/integration.rst`. The release is not from a single `make
-signoff` invocation at one commit (see Open below).
+`signoff run --release` on the same databases, in the same clone, printed (the closed one
+from 13:11 to 13:31 during the recovery, the recovered one from 13:25 to 14:02 beside the
+views and the invocation's own sign-off runs):
+
+```text
+SIGNOFF PASS scd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS scd_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+```
+
+A folder beside the clone was linked to the specification's lock folder, so that `lock`
+compared the two locked limits files in every one of these runs (0 of 2 missing or
+changed). The hand-off views are built by `make views` from the recovered database into
+`build/views` and are described in `doc/integration.rst`.
 
 ## RTL freeze and outline
 
@@ -96,67 +100,71 @@ commit. The outline fixed with it is set in the flow (`DIE_AREA`, `CORE_AREA`):
 Closed:
 - The specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the design
   review table with rows R1 to R14 and S1 to S10 (`doc/design_review.rst`) and the
-  integration notes (`doc/integration.rst`, with the figures of run 10, whose placement,
-  tree and global routes run 11 repeats).
+  integration notes (`doc/integration.rst`, with run 12's figures).
 - The RTL of every unit at full size (`rtl/`), frozen, the reference model (`model/`) and
   the self-checking testbench (`tb/`), whose twelve runs pass under sign-off with 100% of
   lines and branches covered.
 - Constraints for the `func` and `shift` modes (`constraints/`) and the flow hooks for
   scan, floorplan, pins, power grid, port buffers, clock tree, repair at global routing,
   ECO, leakage recovery and views (`flow/`).
-- Sign-off of the closed and the recovered macro (run 11): every check passes, with the
-  coordinate output queue placed in channel D (review row S7).
+- One `make signoff` from a clean checkout in a single invocation (run 12): both
+  configurations sign off and every project check passes, with the coordinate output
+  queue placed in channel D (review row S7).
 - Port registers: the leaf balance at global routing took the worst `core_clk` port
-  register from 50.3 to 33.0 ps, and sign-off read 34.3 ps at SS on run 11 against 47.15
+  register from 50.3 to 33.0 ps, and sign-off read 35.3 ps at SS on run 12 against 47.15
   (run 6: 55.4 ps, run 8: 47.5 ps).
 - Function of the routed netlist, after the restitch fault that run 8's sign-off found was
   fixed at `85a791e`: `equiv` and the 24 gate-level tests pass.
 - Repair of slew, setup and hold on global-route parasitics: detailed routing of runs 7 to
-  11 starts with no overflow, no electrical violation and setup met (run 6: -186.5 ps).
+  12 starts with no overflow, no electrical violation and setup met (run 6: -186.5 ps).
 - The ECO stage: rounds on fresh extractions, ending when every corner's extracted setup
   and hold reach 1 ps, with the keep-out's rail-edge strip blocked during the route. Run
-  11's round cleared the two shorts that its detailed route had left and extracted setup
-  +5.4 ps and hold +8.6 ps; sign-off read +5.4 and +9.0 ps.
-- Leakage recovery: 2,924 LVT and 141 SLVT cells to RVT and 59 SLVT cells to LVT, 99.65%
+  12's round cleared the two shorts that its detailed route had left and extracted setup
+  +4.6 ps and hold +9.7 ps; sign-off read the same.
+- Leakage recovery: 2,906 LVT and 151 SLVT cells to RVT and 50 SLVT cells to LVT, 99.64%
   RVT, cell leakage 13.1 to 7.7 uW at TT.
 - The hand-off views of the recovered database (`make views`) and their figures (`make
   view-figures`); the abstract LEF leaves the keep-out free on M1 to M7 apart from the rail
   edge.
-- `runs/signoff.csv`, recorded with `signoff run --record` on run 10's databases; run 11's
-  figures lie within its 2% bands.
+- `runs/signoff.csv`, recorded with `signoff run --record` on run 10's databases; run 12's
+  figures lie within its 2% bands (`record` passes).
 - The project's checks, each shown failing on committed bad inputs: floorplan and scan
   rules, constraints and supplies, scan shift through all eight chains, the scan restitch
   guard, the four-state reset simulation, utilization with the Vt mix and TT leakage of
   both databases, clock skew, hold classes and the figures read from the views.
+- `make clock-skew` now counts the same port registers as sign-off (506 `core_clk`, 101
+  `reg_clk`): it used to count the first stage of each reset synchronizer, whose path from
+  the reset port `constraints/scd.sdc` times by `set_max_delay -ignore_clock_latency`
+  (`7d232f7`).
 
 Open:
-- One `make signoff` from a clean checkout that passes in a single invocation. Run 11's
-  sign-off came from a second command, `make signoff-checks`, after `2189bb5` created the
-  missing output folder, and its clone was fast-forwarded three times during the run (the
-  ECO route fix before the ECO stage, the recovered record and the folder fix before
-  sign-off); a full clean run at one commit takes about five and a half hours on eight
-  threads.
 - The keep-out's rail-edge strip is blocked only during the ECO route. Starting the
   floorplan's M1 and M2 obstructions at the rail's top edge would remove the cause at the
-  start (review row S10) and has not been run.
-- In run 11's sign-off runs the `lock` check had nothing to compare, because the clone lay
-  outside the project's own folder; it passed in the `--release` runs, and in run 10's
-  sign-off in the working checkout.
+  start (review row S10) and has not been run. Every detailed route of runs 10 to 12 left
+  two M3 shorts there, which the ECO route cleared in runs 11 and 12.
+- The detailed route does not repeat exactly from run to run at eight threads: run 12's
+  left its shorts on other nets than run 11's, and the ECO stage's first extraction read
+  setup +4.6 ps at SS against run 11's -7.2 ps, from the same placement, tree and global
+  routes.
 - Two mutants survive: `u_mac_array.resolve_slot[3]` stuck at 0 is only reachable with 16
   lanes, and `u_accumulator.slot_start` stuck at 1 makes `row_index` follow `dot_index` in
   every cycle, which differs from the design only after a core reset and, in a probe over
   all twelve bench runs, never in a cycle that uses `row_index`. No test at the ports was
   found to tell either apart, and the design is not changed to remove them.
-- `make clock-skew` counts 507 `core_clk` and 102 `reg_clk` port registers where sign-off
-  counts 506 and 101; the figures agree, and the difference has not been traced.
-- `doc/integration.rst` gives run 10's figures, not run 11's.
-- Small repeated net-tracing code between `flow/scan_reorder.tcl`, `flow/scan_stitch.tcl`
-  and `scripts/hold_classes.tcl`, and between `flow/views.tcl` and
-  `scripts/view_figures.tcl`.
+- Small repeated net-tracing code between `flow/scan_reorder.tcl`, `flow/scan_stitch.tcl`,
+  `scripts/hold_classes.tcl` and `scripts/check_floorplan.tcl`. It is left in the flow
+  scripts, because changing them changes the inputs of the placement stage.
 
-CI passed in 19.1 minutes (1,148 s) on a clean clone of commit `0216181` with an empty HOME
-and environment (`.ci/run`), while run 11's `--release` runs shared the machine, under its
-20-minute aim. The later commits change only the README and run 11's record.
+Commits after `5f5018f` change only checks, test cases, `flow/views.tcl` and documents.
+`7d232f7` changes the port registers that `make clock-skew` counts; `d8bcdf5` moves the
+keep-out search of `flow/views.tcl` and `scripts/view_figures.tcl` into
+`scripts/keepout.tcl`, and on run 11's recovered database wrote a byte-identical `scd.lef`
+and printed the same figures; `99fc2b7` shares one proc between three fault cases, which
+wrote the same faulty netlists as before.
+
+CI passed in 14.6 minutes (877 s) on a clean clone of commit `99fc2b7` with an empty HOME
+and environment (`.ci/run`), under its 20-minute aim; the later commits change only the
+README, `doc/` and `runs/`.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
