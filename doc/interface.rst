@@ -12,8 +12,31 @@ ready are both high at the rising edge.
 Ports
 =====
 
-Budgets are the external delays in ``func``. In ``shift`` every port has 40% of the 5 ns
-period each way.
+Budgets are the external delays in ``func``, and they depend on the speed grade. In
+``shift`` every port has 40% of the 5 ns period each way at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Budget
+     - ``scd`` (1.06 GHz)
+     - ``scd_fast`` (1.2 GHz)
+   * - ``core_clk`` period
+     - 943 ps
+     - 833 ps
+   * - ``reg_clk`` period
+     - 1,886 ps
+     - 1,666 ps
+   * - Stream input
+     - 425 ps
+     - 376 ps
+   * - Stream output
+     - 380 ps
+     - 336 ps
+   * - Register interface, each way
+     - 1,040 ps
+     - 1,040 ps
 
 .. list-table::
    :header-rows: 1
@@ -30,13 +53,13 @@ period each way.
      - 1
      -
      - South
-     - Period 943 ps
+     - Core period
    * - ``reg_clk``
      - in
      - 1
      -
      - South
-     - Period 1,886 ps, rising edges aligned with every second ``core_clk`` edge
+     - Twice the core period, rising edges aligned with every second ``core_clk`` edge
    * - ``core_rst_n``
      - in
      - 1
@@ -54,193 +77,193 @@ period each way.
      - 1
      - ``core_clk``
      - West
-     - Input 425 ps
+     - Stream input
    * - ``vox_ready``
      - out
      - 1
      - ``core_clk``
      - West
-     - Output 380 ps
+     - Stream output
    * - ``vox_data``
      - in
      - 160
      - ``core_clk``
      - West
-     - Input 425 ps
+     - Stream input
    * - ``vox_last``
      - in
      - 1
      - ``core_clk``
      - West
-     - Input 425 ps
+     - Stream input
    * - ``wgt_tvalid``
      - in
      - 1
      - ``core_clk``
      - West
-     - Input 425 ps
+     - Stream input
    * - ``wgt_tready``
      - out
      - 1
      - ``core_clk``
      - West
-     - Output 380 ps
+     - Stream output
    * - ``wgt_tdata``
      - in
      - 128
      - ``core_clk``
      - West
-     - Input 425 ps
+     - Stream input
    * - ``wgt_tlast``
      - in
      - 1
      - ``core_clk``
      - West
-     - Input 425 ps
+     - Stream input
    * - ``feat_valid``
      - out
      - 1
      - ``core_clk``
      - East
-     - Output 380 ps
+     - Stream output
    * - ``feat_ready``
      - in
      - 1
      - ``core_clk``
      - East
-     - Input 425 ps
+     - Stream input
    * - ``feat_data``
      - out
      - 136
      - ``core_clk``
      - East
-     - Output 380 ps
+     - Stream output
    * - ``feat_last``
      - out
      - 1
      - ``core_clk``
      - East
-     - Output 380 ps
+     - Stream output
    * - ``coord_valid``
      - out
      - 1
      - ``core_clk``
      - East
-     - Output 380 ps
+     - Stream output
    * - ``coord_ready``
      - in
      - 1
      - ``core_clk``
      - East
-     - Input 425 ps
+     - Stream input
    * - ``coord_data``
      - out
      - 40
      - ``core_clk``
      - East
-     - Output 380 ps
+     - Stream output
    * - ``axil_awvalid``
      - in
      - 1
      - ``reg_clk``
      - South
-     - Input 1,040 ps
+     - Register input
    * - ``axil_awready``
      - out
      - 1
      - ``reg_clk``
      - South
-     - Output 1,040 ps
+     - Register output
    * - ``axil_awaddr``
      - in
      - 12
      - ``reg_clk``
      - South
-     - Input 1,040 ps
+     - Register input
    * - ``axil_wvalid``
      - in
      - 1
      - ``reg_clk``
      - South
-     - Input 1,040 ps
+     - Register input
    * - ``axil_wready``
      - out
      - 1
      - ``reg_clk``
      - South
-     - Output 1,040 ps
+     - Register output
    * - ``axil_wdata``
      - in
      - 32
      - ``reg_clk``
      - South
-     - Input 1,040 ps
+     - Register input
    * - ``axil_wstrb``
      - in
      - 4
      - ``reg_clk``
      - South
-     - Input 1,040 ps
+     - Register input
    * - ``axil_bvalid``
      - out
      - 1
      - ``reg_clk``
      - South
-     - Output 1,040 ps
+     - Register output
    * - ``axil_bready``
      - in
      - 1
      - ``reg_clk``
      - South
-     - Input 1,040 ps
+     - Register input
    * - ``axil_bresp``
      - out
      - 2
      - ``reg_clk``
      - South
-     - Output 1,040 ps
+     - Register output
    * - ``axil_arvalid``
      - in
      - 1
      - ``reg_clk``
      - South
-     - Input 1,040 ps
+     - Register input
    * - ``axil_arready``
      - out
      - 1
      - ``reg_clk``
      - South
-     - Output 1,040 ps
+     - Register output
    * - ``axil_araddr``
      - in
      - 12
      - ``reg_clk``
      - South
-     - Input 1,040 ps
+     - Register input
    * - ``axil_rvalid``
      - out
      - 1
      - ``reg_clk``
      - South
-     - Output 1,040 ps
+     - Register output
    * - ``axil_rready``
      - in
      - 1
      - ``reg_clk``
      - South
-     - Input 1,040 ps
+     - Register input
    * - ``axil_rdata``
      - out
      - 32
      - ``reg_clk``
      - South
-     - Output 1,040 ps
+     - Register output
    * - ``axil_rresp``
      - out
      - 2
      - ``reg_clk``
      - South
-     - Output 1,040 ps
+     - Register output
    * - ``scan_en``
      - in
      - 1

@@ -3,15 +3,19 @@
 SCD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SCD_FLOW := $(SCD_ROOT)/flow
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+include $(SCD_ROOT)/mk/grade.mk
 
 export DESIGN_NAME = scd
 export DESIGN_NICKNAME = scd
 export PLATFORM = asap7
 
 export VERILOG_FILES = $(sort $(wildcard $(SCD_ROOT)/rtl/*.sv))
-# The flow repairs against the functional timing with scan_en left free, so that the shift
-# paths get hold repair. Sign-off's modes add their case analysis on top.
-export SDC_FILE = $(SCD_ROOT)/constraints/scd.sdc
+# The flow repairs against the grade's functional timing with scan_en left free, so that the
+# shift paths get hold repair. Sign-off's modes add their case analysis on top. The flow copies
+# its SDC file before reading it, so it gets the grade's file with timing.sdc expanded in place,
+# which the project's make writes into the build folder (WORK_HOME).
+export SDC_FILE = $(WORK_HOME)/constraints/$(SCD_GRADE).sdc
+export SCD_FUNC_SDC
 
 # Macros
 export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeram_256x128.lef \
@@ -24,7 +28,7 @@ export ADDITIONAL_LIBS = $(SCD_MACRO_LIBS)
 export CORNER = WC
 export SYNTH_HDL_FRONTEND = slang
 export ASAP7_USE_VT = RVT LVT SLVT
-export ABC_CLOCK_PERIOD_IN_PS = 943
+export ABC_CLOCK_PERIOD_IN_PS = $(SCD_CORE_PERIOD_PS)
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
@@ -67,7 +71,7 @@ export PRE_CTS_TCL = $(SCD_FLOW)/clock_tree_pre.tcl
 export POST_CTS_TCL = $(SCD_FLOW)/clock_tree_post.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
-export SCD_FLOW_SDC = $(SCD_ROOT)/constraints/scd.sdc
+export SCD_FLOW_SDC = $(SCD_GRADE_SDC)
 export SCD_ROOT_DELAY_CELL = BUFx4_ASAP7_75t_R
 
 # Repair margins (ps)

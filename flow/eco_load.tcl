@@ -40,7 +40,7 @@ proc read_extraction {spef} {
 }
 read_extraction $eco_spef
 set ::clock_tree_built 1
-source $::env(SCD_ROOT)/constraints/scd.sdc
+source $::env(SCD_FLOW_SDC)
 set_false_path -setup -from [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
 read_extraction $eco_spef

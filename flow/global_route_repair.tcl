@@ -45,7 +45,15 @@ report_route_state "after design repair"
 
 # Repair setup, then hold
 # Setup keeps a margin at this stage, because detailed routing lost 24 ps against global
-# routing in run 6.
+# routing in run 6. A grade's Vt plan may name cells that a first setup pass leaves out
+# (SCD_GRT_FIRST_DONT_USE, SLVT at 1.2 GHz), so that the second pass uses them only where the
+# first could not close.
+if {[info exists ::env(SCD_GRT_FIRST_DONT_USE)] && $::env(SCD_GRT_FIRST_DONT_USE) ne ""} {
+    set_dont_use $::env(SCD_GRT_FIRST_DONT_USE)
+    repair_timing -setup -setup_margin $::env(SCD_GRT_SETUP_MARGIN) -repair_tns 100 -verbose
+    unset_dont_use $::env(SCD_GRT_FIRST_DONT_USE)
+    report_route_state "after the setup repair without $::env(SCD_GRT_FIRST_DONT_USE)"
+}
 repair_timing -setup -setup_margin $::env(SCD_GRT_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 reroute_changes

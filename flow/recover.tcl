@@ -25,7 +25,7 @@ foreach corner {slow typical fast} {
 # free so that the shift paths keep their hold check. Its setup at the core period belongs to
 # neither mode, so it is cut as in the ECO stage.
 set ::clock_tree_built 1
-source $::env(SCD_ROOT)/constraints/scd.sdc
+source $::env(SCD_FLOW_SDC)
 set_false_path -setup -from [get_ports scan_en]
 
 set block [ord::get_db_block]

@@ -17,7 +17,7 @@ if {$stage ne "3_place"} {
     set ::clock_tree_built 1
     set_wire_rc -clock -layer M5
 }
-read_sdc $::env(SCD_ROOT)/constraints/func.sdc
+read_sdc $::env(SCD_FUNC_SDC)
 estimate_parasitics -placement
 
 # Summarize both corners

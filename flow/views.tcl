@@ -105,7 +105,7 @@ read_spef $source/6_final.spef
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc $::env(SCD_ROOT)/constraints/func.sdc
+read_sdc $::env(SCD_FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 

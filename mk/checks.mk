@@ -1,6 +1,6 @@
 # Reset X check and target figures
 
-CHECKS_WORK = $(SCD_ROOT)/build/checks
+CHECKS_WORK = $(SCD_BUILD)/checks
 
 .PHONY: reset-models reset-xcheck reset-xcheck-faults targets targets-recovered targets-faults
 

@@ -1,7 +1,7 @@
 # Scan shift targets
 
 SCAN_DESIGN ?= $(ECO_RESULTS)/6_final.v
-SCAN_WORK = $(SCD_ROOT)/build/scan
+SCAN_WORK = $(SCD_BUILD)/scan
 # Prefer Verilator, because Icarus takes about 13 minutes to shift the full netlist
 SCAN_SIMULATOR ?= verilator
 SCAN_SEED ?= 1

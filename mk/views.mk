@@ -1,9 +1,9 @@
 # Figures of the hand-off views
 
-FIGURE_VIEWS ?= $(SCD_ROOT)/build/views
+FIGURE_VIEWS ?= $(SCD_BUILD)/views
 FIGURE_SOURCE ?= $(VIEW_SOURCE)
 FIGURE_LOAD ?= 5
-FIGURES_OUT ?= $(SCD_ROOT)/build/checks/views/figures.txt
+FIGURES_OUT ?= $(SCD_BUILD)/checks/views/figures.txt
 VIEW_FILES = scd.gds scd.lef scd_slow.lib scd_typical.lib scd_fast.lib scd.v \
              scd_slow.spef scd_typical.spef scd_fast.spef func.sdc shift.sdc scd.sdc
 
@@ -12,7 +12,7 @@ FIGURES_RUN = SCD_FLOW_OBJECTS=$(FLOW_OBJECTS) SCD_VIEW_SOURCE=$(FIGURE_SOURCE) 
 
 .PHONY: view-figures view-figures-faults
 
-# Print the outline, pins, keep-out and port arcs of the views in build/views, or in FIGURE_VIEWS
+# Print the outline, pins, keep-out and port arcs of the grade's views, or of those in FIGURE_VIEWS
 # The keep-out is compared with the database that the views come from, or FIGURE_SOURCE.
 view-figures:
 	$(ORFS) vars >/dev/null
@@ -22,8 +22,8 @@ view-figures:
 	cat $(FIGURES_OUT)
 
 # Show that the figures fail with one view missing, and with the keep-out obstructed
-FIGURES_FAULT = $(SCD_ROOT)/build/checks/views/missing_fast_lib
-BLOATED_FAULT = $(SCD_ROOT)/build/checks/views/bloated_abstract
+FIGURES_FAULT = $(SCD_BUILD)/checks/views/missing_fast_lib
+BLOATED_FAULT = $(SCD_BUILD)/checks/views/bloated_abstract
 view-figures-faults:
 	$(ORFS) vars >/dev/null
 	rm -rf $(FIGURES_FAULT)

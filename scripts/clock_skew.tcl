@@ -3,8 +3,6 @@
 source $::env(SCD_FLOW_OBJECTS)/vars.tcl
 source $::env(PLATFORM_TCL)
 set database $::env(SCD_ODB)
-set core_period 943.0
-set limit [expr {[info exists ::env(SCD_SKEW_LIMIT)] ? $::env(SCD_SKEW_LIMIT) : 0.05 * $core_period}]
 set failures 0
 
 # Load the three corners
@@ -34,12 +32,21 @@ if {[info exists ::env(SCD_SPEF)] && $::env(SCD_SPEF) eq "global_route"} {
     estimate_parasitics -placement
 }
 set ::clock_tree_built 1
-read_sdc $::env(SCD_ROOT)/constraints/func.sdc
+read_sdc $::env(SCD_FUNC_SDC)
+
+# The grade's periods (ps) bound the difference of the tree means to 5% of the core period
+set periods [dict create]
+foreach clock {core_clk reg_clk} {
+    dict set periods $clock [get_property [get_clocks $clock] period]
+}
+set core_period [dict get $periods core_clk]
+set limit [expr {[info exists ::env(SCD_SKEW_LIMIT)] ? $::env(SCD_SKEW_LIMIT) : 0.05 * $core_period}]
+puts [format "clock_skew: periods core_clk %.1f reg_clk %.1f ps from %s" $core_period [dict get $periods reg_clk] $::env(SCD_FUNC_SDC)]
 
 source [file join [file dirname [info script]] port_registers.tcl]
 
 # Insertion of each port register's clock at every corner (ps), as the SDC helper measures it
-# The two resets reach only the first stages of their synchronizers, and constraints/scd.sdc
+# The two resets reach only the first stages of their synchronizers, and constraints/timing.sdc
 # times those paths by set_max_delay -ignore_clock_latency, so those two registers' clock
 # arrivals are outside the port budgets. Sign-off leaves them out of its count too.
 report_worst_slack -max
@@ -54,7 +61,6 @@ foreach pin [port_registers {core_rst_n reg_rst_n}] {
 }
 
 # Compare the tree means and the port registers at each corner
-set periods [dict create core_clk $core_period reg_clk [expr {2 * $core_period}]]
 puts [format "clock_skew: %-8s %10s %10s %10s %8s" corner core_clk reg_clk difference limit]
 foreach corner $corners {
     set core [mean_clock_arrival core_clk $corner]

@@ -26,7 +26,7 @@ if {[ord::get_db_block] eq "NULL"} {
         set_wire_rc -clock -layer M5
     }
     set ::clock_tree_built 1
-    source $::env(SCD_ROOT)/constraints/scd.sdc
+    source $::env(SCD_FLOW_SDC)
     if {$spef eq ""} {
         estimate_parasitics -placement
     }

@@ -198,7 +198,7 @@ if {[info exists ::env(SCD_SPEF)] && $::env(SCD_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 set ::clock_tree_built 1
-read_sdc $::env(SCD_ROOT)/constraints/func.sdc
+read_sdc $::env(SCD_FUNC_SDC)
 
 # Report power at TT
 # The groups of design_power are total, sequential, combinational, clock, macro and pad,

@@ -1,7 +1,6 @@
-include = ["signoff/scd.limits.toml", "signoff/scd_power.toml"]
+# The 1.06 GHz grade's closed macro
+include = ["signoff/scd.limits.toml", "signoff/scd_common.toml", "signoff/scd_power.toml"]
 design = "design.json"
-patience = 4
-related_clocks = [["core_clk", "reg_clk"]]
 
 # The ECO stage's database is signed off; -D variant=base judges the routed one before it
 [vars]
@@ -12,15 +11,6 @@ synth = "build/flow/results/asap7/scd/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/scd/$variant/6_final.odb"
 gds = "build/flow/results/asap7/scd/$variant/6_final.gds"
 
-# kit macros with the project's simulation models
-[[macro]]
-name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["sim/fakeram7_128x64.v"]
-
 # modes
 [[mode]]
 name = "func"
@@ -29,38 +19,3 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-# scan added by the flow
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after floorplan and stitched into eight chains after global placement"
-
-# constant and unread ports that the interface defines
-[[allow]]
-what = "constant_output"
-names = ["coord_data[11]", "coord_data[23]", "coord_data[31]"]
-reason = "the parent coordinate is 11 bits in x and y and 7 bits in z, and the interface gives these bits as zero"
-
-[[allow]]
-what = "constant_output"
-names = ["axil_bresp[0]", "axil_rresp[0]"]
-reason = "the register block answers only OKAY (00) or SLVERR (10)"
-
-[[allow]]
-what = "unread_input"
-names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
-reason = "registers are 32-bit words, so the byte offset within a word is not decoded"
-
-# clocks and resets
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each synchronized on assertion and release by two flops of its own clock"
-
-[power]
-mode = "func"
-workload = "test=workload"
-

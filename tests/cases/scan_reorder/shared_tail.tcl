@@ -7,7 +7,7 @@ set ::env(RESULTS_DIR) [file dirname $::env(SCD_REORDER_ODB)]
 source $::env(FLOW_HOME)/scripts/load.tcl
 load_design [file tail $::env(SCD_REORDER_ODB)] 4_cts.sdc
 set ::clock_tree_built 1
-source $::env(SCD_ROOT)/constraints/scd.sdc
+source $::env(SCD_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
