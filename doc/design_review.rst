@@ -6,7 +6,8 @@ The architecture of Concarneau-SCD was reviewed before design work by working co
 cases through it. Each fault below is shown by its failing case and was fixed in the
 specification. Rows S1 to S9 come from the same review of later changes to the
 architecture, S5 to S9 from the review of the upright-SRAM floorplan, and S10 from the
-routing of run 10. Testbench runs are named by their ``test=`` argument, and flow runs by
+routing of run 10. Rows G1 to G7 come from a review of the 1.2 GHz grade's plan, given only
+the specification and the plan. Testbench runs are named by their ``test=`` argument, and flow runs by
 the run whose record covers them. Testbench runs pass under the sign-off command's bench check, and the flow rows name their run in ``runs/``.
 
 Architecture
@@ -298,3 +299,79 @@ Later changes
        rail's top edge would remove the cause at the start, and has not been run.
      - Router violations of the ECO stage and sign-off ``routing``
      - No router violation after the ECO routes of runs 11 and 12 (2 before each)
+
+1.2 GHz grade
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 12 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The plan's path groups came from swapping every cell of run 12's database,
+       flops and clock tree included, to LVT or SLVT. ``feat_ready`` then missed by more
+       at LVT than as built yet passed at SLVT, and the plan said it could not close by
+       Vt. No repair reaches those states, because the repairs leave the flops and the
+       tree alone.
+     - Moderate
+     - ``scripts/path_groups.tcl`` swaps only the logic when ``SCD_PATHS_SCOPE=data``,
+       and the table gives as built, logic at LVT and logic at SLVT. ``feat_ready``
+       misses by 3.6 ps even at SLVT, so it closes by sizing, placement and the port
+       register's clock arrival, not by Vt.
+     - ``scripts/path_groups.tcl`` on run 12, and the grade's global-route repair
+     - Table redone
+   * - G2
+     - The interface specification gave only the 1.06 GHz periods and stream budgets
+       (425 ps in, 380 ps out). A neighbour built to it at 833 ps would leave inputs 49 ps
+       and outputs 44 ps short of the budgets the grade closes to. The Clocks, Modes and
+       Memories chapters stated 943 ps figures without their grade.
+     - Moderate
+     - The interface's port table names budget classes, and a table gives both grades'
+       values. The Clocks, Modes and Memories chapters give both grades' figures or scale
+       with the core period.
+     - Sign-off ``sdc`` on both grades, which holds each to its own limits
+     - Fixed in the specification
+   * - G3
+     - The plan said both grades share one power grid and also that the grid is
+       strengthened for the grade where a rail misses 2%. A change to the M8 or M9 mesh
+       would move the power pins, and the grade would no longer fit the same slot.
+     - Moderate
+     - A grid change for the grade stays below M8, as a grade variable, so that the
+       M9 pins and the bump pattern are the same at both grades.
+     - Sign-off ``ir`` on both grades, and the pins of both grades' LEF
+     - Open until the grade's IR drop is measured
+   * - G4
+     - The plan measured the drop on the placed database, which has no clock tree, no
+       hold buffers and no SLVT, against a 0.11% margin.
+     - Moderate
+     - The placed database gives an early figure, and the decision rests on the closed
+       and the recovered databases' sign-off ``ir``.
+     - Sign-off ``ir`` on the grade's closed and recovered databases
+     - Open until the grade's run
+   * - G5
+     - The plan said hold is checked at SS, TT and FF "as at 1.06 GHz", while the Clocks
+       chapter named SS and FF only.
+     - Minor
+     - The Clocks chapter gives SS, TT and FF for both grades, with repair at SS and FF.
+     - Sign-off ``slack`` at every corner
+     - Fixed in the specification
+   * - G6
+     - 3.5 mW scaled by 1.2 / 1.06 is 3.96 mW, not 3.97 mW.
+     - Minor
+     - The specification says the figure is scaled and rounded up, which is the safe side
+       for IR drop.
+     - None needed
+     - Fixed in the specification
+   * - G7
+     - The floorplan checks named a 13 µm channel against the 17 µm rule of the pin
+       channels.
+     - Minor
+     - The floorplan checks say 17 µm.
+     - ``make check-floorplan``
+     - Fixed in the specification

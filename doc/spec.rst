@@ -388,9 +388,10 @@ on ``core_clk``.
 Their Liberty is typical-only, so every figure that rests on it is an estimate. Timing
 applies a 10% derate on the macros, with late arcs and checks raised by 10% and early
 arcs lowered by 10%. The clock-to-output of 218 ps then becomes 240 ps, and the setup and
-hold of 50 ps become 55 ps. A path from an SRAM output to a flop has 943 - 240 - 28 =
-675 ps for its logic, wire and the flop's setup. A path into an SRAM has 943 - 55 - 28 =
-860 ps, including the launching flop's clock-to-Q.
+hold of 50 ps become 55 ps. At 1.06 GHz a path from an SRAM output to a flop has
+943 - 240 - 28 = 675 ps for its logic, wire and the flop's setup, and a path into an SRAM
+has 943 - 55 - 28 = 860 ps, including the launching flop's clock-to-Q. At 1.2 GHz the same
+paths have 565 ps and 750 ps.
 
 The kit's model drives X on ``rd_out`` while ``ce_in`` is low and changes ``rd_out`` on a
 write, so no unit relies on read data after the cycle that follows the read.
@@ -398,6 +399,9 @@ write, so no unit relies on read data after the cycle that follows the read.
 
 Clocks
 ======
+
+The periods below are the 1.06 GHz grade's. The 1.2 GHz grade's are in the chapter on
+speed grades, and every rule here scales with the core period.
 
 .. list-table::
    :header-rows: 1
@@ -414,13 +418,14 @@ Clocks
      - The register interface. It is divided from the same source and rises with every
        second ``core_clk`` edge.
 
-Setup is checked at SS, 0.63 V, 100 °C and hold at SS and FF, both with 5% OCV. The
+Setup is checked at SS, 0.63 V, 100 °C and hold at SS, TT and FF, each with 5% OCV. The
+flow repairs hold at SS and FF, and TT lies between them. The
 clock uncertainty is 28 ps for setup and 8 ps for hold. Both clocks enter as ports, so
 the register interface receives its own clock at the boundary. The NPU delivers them with
 their rising edges aligned at the pins.
 
 The crossings between the clocks are synchronous and timed. Every path between them is a
-single-cycle path of 943 ps, the closer of the two edge pairs, in both directions, with no
+single-cycle path of one core period, the closer of the two edge pairs, in both directions, with no
 multicycle or false path between the clocks. The register domain samples the core only on
 every second core edge, so a signal from ``core_clk`` to ``reg_clk`` must be a level or
 last at least two core cycles. Multi-bit values such as the pair counters are sampled
@@ -428,7 +433,8 @@ whole, since all their bits cross in the same timed cycle.
 
 The two trees share no path. The ``reg_clk`` tree is delayed at its root so that the mean
 insertion delay of its sinks differs from the mean insertion delay of the ``core_clk``
-sinks by at most 5% of the core period, 47 ps, at every corner. This keeps the hold
+sinks by at most 5% of the core period (47 ps at 1.06 GHz, 41.7 ps at 1.2 GHz) at every
+corner. This keeps the hold
 repair on the 775 parameter bits into the drain small.
 
 ``core_rst_n`` and ``reg_rst_n`` are asynchronous, and each drives only the first flop
@@ -530,7 +536,7 @@ Modes and scan
      - Clocks
      - Settings
    * - ``func``
-     - 943 ps and 1,886 ps
+     - The grade's core period and twice it
      - ``scan_en`` = 0, port budgets as in the interface specification
    * - ``shift``
      - Both 5 ns
@@ -568,7 +574,8 @@ input interfaces, which pass the reset gate. The ready inputs of the output stre
 (``feat_ready``, ``coord_ready``, ``axil_bready``, ``axil_rready``) are the one exception
 on the input side. Each feeds the load enable of its output register directly, so that
 the stream keeps valid/ready with one transfer a cycle. Those paths must fit the internal
-input budgets below.
+input budgets below, given here at 1.06 GHz. The 1.2 GHz budgets are in the chapter on speed
+grades.
 
 .. list-table::
    :header-rows: 1
@@ -738,7 +745,7 @@ it, and keeps 14 µm, well above the 5.3 µm that the same rule gives.
 Floorplan checks
 ----------------
 
-The arrangement holds while every channel keeps its 13 µm and the partial-sum pairs fit
+The arrangement holds while every channel keeps its 17 µm and the partial-sum pairs fit
 under the keep-out:
 
 .. list-table::
@@ -805,6 +812,289 @@ Power grid
 
 The grid has M1 and M2 rails, M5 to M7 straps and an M8 and M9 mesh, with macro grids over
 the SRAMs. Straps below M8 stop at the keep-out. Signals route on M1 to M7.
+
+Speed grades
+============
+
+The macro comes in two speed grades from one RTL, one floorplan and one set of scripts:
+``scd``, the 1.06 GHz grade of release 1.0, and ``scd_fast``, a 1.2 GHz grade that drops
+into the same slot. Both have the same function, pins, outline (229.028 x 154.019 um),
+keep-out, power grid and pipeline, and each is closed and then recovered for leakage. The
+grade is a variable of the flow and the constraints (``mk/grade.mk``), not a copy: it names
+the period, the synthesis target, the build folder, the design file with the grade's
+clocks and the sign-off configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``scd`` (1.06 GHz)
+     - ``scd_fast`` (1.2 GHz)
+   * - ``core_clk`` period
+     - 943 ps
+     - 833 ps
+   * - ``reg_clk`` period
+     - 1,886 ps
+     - 1,666 ps
+   * - Stream inputs, maximum external delay (45.1% of the core period)
+     - 425 ps
+     - 376 ps
+   * - Stream outputs, maximum external delay (40.3%)
+     - 380 ps
+     - 336 ps
+   * - Register interface, each way
+     - 1,040 ps
+     - 1,040 ps
+   * - Scan shift (``shift`` mode)
+     - 5,000 ps, ports at 40%
+     - 5,000 ps, ports at 40%
+   * - SRAM power for IR drop, 256x128 / 128x64
+     - 3.5 / 1.5 mW
+     - 3.97 / 1.70 mW
+   * - Constraints
+     - ``constraints/scd.sdc``, ``func.sdc``
+     - ``constraints/scd_fast.sdc``, ``func_fast.sdc``
+   * - Design file
+     - ``design.json``
+     - ``designs/scd_fast.json``
+   * - Sign-off configurations
+     - ``signoff/scd.toml``, ``scd_recovered.toml``
+     - ``signoff/scd_fast.toml``, ``scd_fast_recovered.toml``
+   * - Build folder, make target
+     - ``build/``, ``make signoff``
+     - ``build/fast/``, ``make signoff-fast``
+
+Both grades' functional timing is ``constraints/timing.sdc``, which the grade's file reads
+after setting the core period and the two stream budgets. The clocks, uncertainty, derates,
+drivers, loads, reset bounds and scan-port budgets are the same rules at both grades. The
+register interface keeps 1,040 ps each way at 1.2 GHz because its delay outside the block is
+wire, which does not shrink with the clock.
+
+Clocks and port budgets at 833 ps
+---------------------------------
+
+Setup is checked at SS and hold at SS, TT and FF, as at 1.06 GHz. The internal budgets
+become:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - ``scd``
+     - ``scd_fast``
+   * - Core input to the first flop
+     - 943 - 425 - 28 = 490 ps
+     - 833 - 376 - 28 = 429 ps
+   * - Core flop to output
+     - 943 - 380 - 28 = 535 ps
+     - 833 - 336 - 28 = 469 ps
+   * - Register interface, each way
+     - 1886 - 1040 - 28 = 818 ps
+     - 1666 - 1040 - 28 = 598 ps
+   * - Flop to flop in ``core_clk``, clock to Q, logic and setup
+     - 943 - 28 = 915 ps
+     - 833 - 28 = 805 ps
+   * - Port registers from their clock's mean arrival (5%)
+     - 47.2 / 94.3 ps
+     - 41.7 / 83.3 ps
+   * - Difference of the two tree means (5% of the core period)
+     - 47.2 ps
+     - 41.7 ps
+
+The register interface's internal budget falls by 220 ps, more than its period's share,
+because the external 1,040 ps stays. Timed against the 1.2 GHz constraints at SS, run 12's
+closed database keeps +369.2 ps on the register inputs and +210.3 ps on the register outputs,
++234.9 ps on the coordinate outputs beside the keep-out, +91.1 ps on the feature outputs and
++96.0 ps on the voxel and weight inputs, so no port path but the two ready inputs below
+needs work at 1.2 GHz.
+
+Each pipeline stage of the pair pipeline, the accumulator, the hash unit and the drain has
+805 ps at 1.2 GHz against 915 ps at 1.06 GHz for clock to Q, logic and setup, 12% less. The
+stage boundaries, the pipeline depth *D* = 6, the hash lookup's 6-cycle first-probe hit, its
+7-cycle first-probe miss and the rate of one pair every 8 cycles are the same at both grades.
+
+IR drop at 1.2 GHz
+------------------
+
+The static IR drop must stay within 2% of the supply on each rail at both grades. At
+1.2 GHz the analysis uses 3.97 mW for each 256x128 macro and 1.70 mW for each 128x64 macro,
+the 1.06 GHz figures scaled by the clock and rounded up, 30.6 mW for the ten against
+27.0 mW. The logic's
+power scales with the clock too. Release 1.0 measured 1.67% on VDD and 1.61% on VSS at
+1.06 GHz, so a drop that grows with the total current would reach about 1.89% at 1.2 GHz,
+inside the 2% but with 0.11% to spare. The leakage grows with the LVT and SLVT share as
+well, and the clock tree and hold buffers come after placement. The drop is measured early
+on the grade's placed database with ``make power-sources`` and sign-off's IR check, and
+decided on its closed and recovered databases. Where a rail does not hold 2%, the grid is
+strengthened below M8 for the grade, so that the M9 pins and the bump pattern stay the same
+at both grades.
+
+Threshold voltages by plan
+--------------------------
+
+Vt is the main means of closing the grade, because the outline and floorplan stay and the
+RTL's stages are fixed. The plan for ``scd_fast`` (``SCD_EARLY_DONT_USE`` in
+``mk/grade.mk``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Step
+     - May use
+     - Why
+   * - Synthesis
+     - RVT
+     - The netlist starts at the primary Vt, mapped to 833 ps, so that every later swap is
+       one that a timed path asked for.
+   * - Floorplan repair, placement, clock tree
+     - RVT, LVT
+     - These steps see no routed wires. The floorplan repair has no wire load at all, so
+       a swap that it makes may not be needed once the cells are placed.
+   * - Repair on global routes
+     - RVT, LVT, then SLVT
+     - A first setup pass may use LVT only. SLVT then serves only the endpoints that LVT
+       could not close, with the same 20 ps margin as at 1.06 GHz.
+   * - ECO repair on the routed database
+     - RVT, LVT, SLVT
+     - What detailed routing leaves, on extracted parasitics.
+   * - Leakage recovery
+     - toward RVT
+     - The same stage as at 1.06 GHz swaps cells back toward RVT by slack, keeping
+       setup and hold met.
+
+The hand-off database must hold SLVT at most 35% and RVT at least 30% of the logic cells.
+The 1.06 GHz grade keeps its release 1.0 plan: synthesis at RVT, every repair free to use
+LVT and SLVT.
+
+Paths that do not fit 833 ps at RVT
+-----------------------------------
+
+Run 12's closed database (the 1.06 GHz release, 94.65% RVT) was timed at SS against the
+1.2 GHz constraints with ``scripts/path_groups.tcl``: as built, and then with the logic
+cells swapped to LVT or to SLVT. The swap leaves the flops, clock gates and clock-tree cells
+as built (``SCD_PATHS_SCOPE=data``), because those are the cells that the repairs leave
+alone, and the constraints are read after the swap. 1,162 endpoints miss as built, 152 with
+the logic at LVT and 8 with it at SLVT. The failing endpoints, grouped by the units of their
+start and end points:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 9 10 10 10 31
+
+   * - Start to end
+     - Endpoints
+     - Worst, as built
+     - Worst, logic at LVT
+     - Worst, logic at SLVT
+     - How it closes
+   * - ``u_csr`` to ``u_drain``: the shift setting into the drain's shifter and range check
+     - 47
+     - -105.4 ps
+     - -45.2 ps
+     - met
+     - Vt: SLVT on the shifter
+   * - ``u_mac_array``: lane final add and dot-product tree
+     - 69
+     - -80.7 ps
+     - -38.4 ps
+     - met
+     - Vt: LVT, and SLVT on one tree path
+   * - ``u_hash_unit``: from a bank port's ``result_end`` into the bank write data
+     - 284
+     - -76.2 ps
+     - -15.2 ps
+     - met
+     - Vt: LVT, and SLVT on the worst 22 paths
+   * - ``u_accumulator``: the 32-bit add with the same-parent bypass select
+     - 16
+     - -71.1 ps
+     - -0.6 ps
+     - met
+     - Vt: LVT, and sizing or SLVT on one path (see below)
+   * - ``u_hash_unit`` to ``u_pair_queue``: from ``result_end`` into the queue entries
+     - 311
+     - -58.7 ps
+     - met
+     - met
+     - Vt: LVT
+   * - ``u_parent_gen``: from the voxel coordinate to the output feature register
+     - 105
+     - -55.2 ps
+     - met
+     - met
+     - Vt: LVT
+   * - ``u_drain``: from the bias select into the biased value
+     - 28
+     - -49.4 ps
+     - met
+     - met
+     - Vt: LVT
+   * - ``u_mac_array`` to ``u_tile_ctrl``, ``u_accumulator``, ``u_pair_queue``: from
+       ``dot_valid`` and ``wgt_rd_en``, which fan out to the counters, the row register
+       and the queue entries
+     - 159
+     - -45.3 ps
+     - -40.9 ps
+     - met
+     - Vt: SLVT on the enables' buffer trees into the accumulator
+   * - ``u_core_reset`` to ``u_tile_ctrl``: the synchronized reset into the counters
+     - 50
+     - -40.9 ps
+     - met
+     - met
+     - Vt: LVT
+   * - ``coord_ready`` to ``u_hash_unit``: the coordinate FIFO's count
+     - 36
+     - -34.8 ps
+     - met
+     - met
+     - Vt: LVT
+   * - ``feat_ready`` to ``u_drain``: the feature output register's load enable
+     - 57
+     - -31.3 ps
+     - -62.5 ps
+     - -3.6 ps
+     - Not by Vt alone: placement and sizing of the enable's buffer tree
+       (see below)
+
+No SRAM read or write path misses at 833 ps as built, and neither does any output port.
+Every group but ``feat_ready`` closes by Vt on run 12's own placement and routing, most by
+LVT, and five need SLVT on their worst paths. No path group needs an RTL change on this
+evidence. A change is made only if a placed or routed path of the grade shows that the Vt
+budget and sizing cannot close it, and the report that shows it is then named here and in
+the design review.
+
+``feat_ready`` enters at the east edge and loads the enable of every bit of the feature
+output register, so its path is an input buffer and a fan-out tree. With the logic at LVT
+it misses by more than as built, and at SLVT it still misses by 3.6 ps on 8 endpoints.
+Its endpoints are port registers, so the repair on global routes sizes and buffers that
+tree, the placement keeps the feature register near its pins, and the register's clock may
+arrive up to the port-register limit (41.7 ps) after the tree's mean, as any port
+register's may.
+
+The two fixed latencies at 833 ps
+---------------------------------
+
+The accumulate stage (the 32-bit add and the same-parent bypass select in one cycle) and the
+hash lookup (index within 6 cycles of a first-probe hit) are fixed by the architecture at
+both grades.
+
+- Accumulate. In run 12 the worst accumulate path runs from the row register
+  (``row[1][12]``) through the bypass select and the 32-bit add into the row register
+  (``row[15][23]``), 15 driving cells. It misses 833 ps by 71.1 ps as built, by 0.6 ps
+  with the logic at LVT, and passes with it at SLVT. The stage therefore needs its add and
+  bypass select at LVT, with sizing or SLVT on the few cells that close the last
+  picoseconds. The add and select stay in one cycle.
+- Hash lookup. The worst lookup path in run 12 starts at a bank port's ``result_end``
+  register and ends at the bank write data, 13 driving cells. It misses 833 ps by 76.2 ps
+  as built and by 15.2 ps with the logic at LVT, and passes at SLVT. The path into the
+  pair queue misses by 58.7 ps as built and passes at LVT. No SRAM read path of the hash
+  banks misses as built. The lookup's stages, and with them the 6-cycle first-probe hit
+  and the 7-cycle first-probe miss, therefore hold at 1.2 GHz with LVT on the lookup's
+  logic and SLVT on its worst compare paths, and no stage is added.
 
 Implementation
 ==============

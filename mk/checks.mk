@@ -73,7 +73,9 @@ targets:
 	  SCD_TARGETS_OUT=$(TARGETS_OUT) \
 	  openroad -no_init -no_splash -exit -threads 4 $(SCD_ROOT)/scripts/targets.tcl
 
-# Report the same figures of the closed and the recovered databases, and compare them
+# Report the same figures of the closed and the recovered databases, compare them, and set
+# them beside release 1.0's
+TARGETS_RELEASE = $(SCD_ROOT)/runs/run12_targets.txt
 TARGETS_CLOSED_ODB ?= $(ECO_RESULTS)/6_final.odb
 TARGETS_CLOSED_SPEF ?= $(ECO_RESULTS)/6_final.spef
 TARGETS_RECOVERED_ODB ?= $(RECOVER_RESULTS)/6_final.odb
@@ -89,6 +91,7 @@ targets-recovered:
 	SCD_FLOW_OBJECTS=$(FLOW_OBJECTS) SCD_ROOT=$(SCD_ROOT) SCD_ODB=$(TARGETS_RECOVERED_ODB) SCD_SPEF=$(TARGETS_RECOVERED_SPEF) \
 	  SCD_TARGETS_OUT=$(TARGETS_WORK)/recovered.txt SCD_TARGETS_CLOSED=$(TARGETS_WORK)/closed.txt \
 	  openroad -no_init -no_splash -exit -threads 4 $(SCD_ROOT)/scripts/targets.tcl
+	python3 $(SCD_ROOT)/scripts/targets_table.py $(TARGETS_RELEASE) $(TARGETS_WORK)/recovered.txt $(SCD_GRADE)
 
 # Show that the Vt check fails with the logic swapped to SLVT
 targets-faults:
