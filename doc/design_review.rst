@@ -345,7 +345,7 @@ Later changes
      - A grid change for the grade stays below M8, as a grade variable, so that the
        M9 pins and the bump pattern are the same at both grades.
      - Sign-off ``ir`` on both grades, and the pins of both grades' LEF
-     - Open until the grade's IR drop is measured
+     - Release 1.0's grid kept: run 12's database at 1.2 GHz gives 1.88% and 1.82%
    * - G4
      - The plan measured the drop on the placed database, which has no clock tree, no
        hold buffers and no SLVT, against a 0.11% margin.

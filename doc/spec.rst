@@ -931,6 +931,11 @@ decided on its closed and recovered databases. Where a rail does not hold 2%, th
 strengthened below M8 for the grade, so that the M9 pins and the bump pattern stay the same
 at both grades.
 
+Sign-off's IR check needs a routed database, so the first figure came from run 12's closed
+database under the grade's configuration: the logic's power from the workload at 833 ps and
+the scaled SRAM power. It gave 1.88% on VDD and 1.82% on VSS, both at the hash banks, against
+1.67% and 1.61% at 1.06 GHz. The grade therefore starts with release 1.0's grid.
+
 Threshold voltages by plan
 --------------------------
 

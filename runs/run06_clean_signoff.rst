@@ -122,7 +122,7 @@ Sign-off
        of run 5 under which nothing fails any more: setup, output setup, routing rules and
        IR drop; record (the figures moved from run 5's)
    * - Not applicable
-     - lock (the clone has no ``../shared/lock`` beside it; ``signoff lock`` in the working
+     - lock (the clone has no lock folder beside it; ``signoff lock`` in the working
        checkout passed), frozen, antenna, rebuilt, levels, faults
 
 .. code-block:: text
