@@ -954,7 +954,7 @@ RTL's stages are fixed. The plan for ``scd_fast`` (``SCD_EARLY_DONT_USE`` in
      - RVT
      - The netlist starts at the primary Vt, mapped to 833 ps, so that every later swap is
        one that a timed path asked for.
-   * - Floorplan repair, placement, clock tree
+   * - Floorplan repair, placement, repair after the clock tree
      - RVT, LVT
      - These steps see no routed wires. The floorplan repair has no wire load at all, so
        a swap that it makes may not be needed once the cells are placed.

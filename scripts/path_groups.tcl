@@ -1,10 +1,4 @@
-# Setup slack at the slow corner by path group: each failing endpoint's worst path, grouped by the
-# units of its start and end point
-#
-# SCD_ODB and SCD_SPEF name the database and its extraction, SCD_PATHS_SDC the functional
-# constraints to time it against (a grade's func*.sdc), and SCD_PATHS_VT, when set to RVT, LVT or
-# SLVT, first swaps every logic cell to that Vt of its footprint, which shows what Vt alone
-# can give. SCD_PATHS_OUT names the table.
+# Setup misses by unit pairs
 
 source $::env(SCD_FLOW_OBJECTS)/vars.tcl
 source $::env(PLATFORM_TCL)
@@ -13,9 +7,16 @@ foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty -corner slow $lib
 }
 read_db $::env(SCD_ODB)
-read_spef -corner slow $::env(SCD_SPEF)
 
-# Swap logic cells to one Vt of their footprint when asked
+# Read the extraction, or estimate from the global routes when SCD_SPEF is global_route
+if {$::env(SCD_SPEF) eq "global_route"} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -global_routing
+} else {
+    read_spef -corner slow $::env(SCD_SPEF)
+}
+
+# Swap logic cells to the Vt that SCD_PATHS_VT names, to see what Vt alone gives
 # SCD_PATHS_SCOPE=data leaves the flops, clock gates and clock-tree cells at their Vt, as the
 # flow's repairs do.
 set vt [expr {[info exists ::env(SCD_PATHS_VT)] ? $::env(SCD_PATHS_VT) : ""}]
@@ -70,7 +71,9 @@ proc unit_of {pin} {
 set groups [dict create]
 set worst_paths [dict create]
 set endpoints 0
-foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -corner slow] {
+# Group the endpoints below SCD_PATHS_SLACK (ps, 0 unless given)
+set slack_max [expr {[info exists ::env(SCD_PATHS_SLACK)] ? $::env(SCD_PATHS_SLACK) : 0}]
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max -corner slow] {
     set slack [expr {[get_property $path slack] * 1.0}]
     set start [unit_of [get_property $path startpoint]]
     set end [unit_of [get_property $path endpoint]]
@@ -112,4 +115,4 @@ dict for {key path} $worst_paths {
         [expr {$arrival - $launch}] $cells]
 }
 close $out
-puts "path_groups: $endpoints failing endpoints, table in $::env(SCD_PATHS_OUT)"
+puts "path_groups: $endpoints endpoints below $slack_max ps, table in $::env(SCD_PATHS_OUT)"
