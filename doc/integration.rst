@@ -52,7 +52,8 @@ invocation.
      - Parasitics of the routed layout
    * - SDC
      - ``func.sdc``, ``shift.sdc``, ``scd.sdc``
-     - Constraints of the functional mode (``func.sdc``, which reads ``scd.sdc``) and of the shift mode
+     - Constraints of the functional mode (``func.sdc``, with the functional timing of
+       ``scd.sdc`` written out in it) and of the shift mode
 
 The three SPEF files are copies of one extraction, because the ASAP7 kit has a single RC
 set.

@@ -73,6 +73,71 @@ buffer tree to the 128 feature bits and the enable multiplexer in front of each 
 arrives 76 ps before the mean arrival that the input budget counts from, once the early
 derate is applied.
 
+Detailed routing
+================
+
+Detailed routing took 64 iterations and left four M3 shorts against the keep-out's
+obstructions, on ``_05360_`` and ``net7748``, the pattern of review row S10 that the ECO
+route clears. Its extraction read setup +8.0 ps at SS, 11.8 ps better than the global
+routes' estimate, and hold -1.7 ps at FF.
+
+ECO
+===
+
+One ECO round repaired hold on the detailed route's extraction with ``repair_design`` and
+``repair_timing`` in 347 s, and its route cleared the four shorts with the keep-out's
+rail-edge strip blocked (``6_0_eco_1_check.log``):
+
+.. code-block:: text
+
+   eco round 1 before repair: setup WNS 8.0 TNS 0.0 ps slow (typical 125.8, fast 185.8), hold WNS -1.7 ps fast (typical 7.1, slow 14.2) TNS -3.1 ps fast, 0 slew 0 cap 0 fanout violations, misses: hold fast
+   eco round 1: route attempt 1 stopped at pins without access: u_mac_array.u_lane\[16\].u_mac_lane.saved_sum\[2\]$_DFF_P_/SE
+   eco round 1: setup WNS 8.8 TNS 0.0 ps slow (typical 125.9, fast 185.8), hold WNS 7.2 ps fast (typical 17.1, slow 26.1) TNS 0.0 ps fast, 0 slew 0 cap 0 fanout violations, clean
+   eco round 1: 0 routing violations left by the detailed route
+   eco round 1: repair 347 s, route 2734 s in 2 attempts, check 239 s
+
+The first route attempt stopped in pin access on a scan-enable pin (DRT-1231), and the make
+rule routed that pin's net from scratch in the second, which took the route to 46 min
+against run 12's 31. The round's own extraction met setup and hold at every corner, so the
+stage ended after it.
+
+Recovery and checks
+===================
+
+The recovery swapped 807 LVT and 6 SLVT cells to RVT and kept setup and hold on its own
+extraction (``6_0_recover.log``). ``make targets-recovered`` beside release 1.0:
+
+.. code-block:: text
+
+   targets: figure                          release 1.0 closed   release 1.0 recovered         scd_fast closed      scd_fast recovered
+   targets: Logic cells                                 61,249                  61,249                  62,010                  62,010
+   targets: RVT (% of logic cells)                       94.65                   99.64                   97.76                   99.07
+   targets: LVT (%)                                       4.94                    0.28                    2.23                    0.93
+   targets: SLVT (%)                                      0.40                    0.08                    0.01                    0.00
+   targets: Cell leakage at TT (uW)                     13.096                   7.699                   8.859                   7.727
+   targets: SRAM leakage at TT (uW)                   1289.000                1289.000                1289.000                1289.000
+   targets: Total leakage at TT (uW)                  1302.096                1296.698                1297.859                1296.727
+
+The grade closed at 833 ps with fewer low-Vt cells than release 1.0 at 943 ps: 1,385 LVT
+and 6 SLVT cells in the closed database. The repair after the clock tree, with SLVT left
+out, resized 301 cells (Vt swaps to LVT among them) and added 10 buffers and 2 clones, and
+the global-route passes then needed SLVT on 6 cells. The specification's Vt budget (SLVT at
+most 35%) was far from used.
+
+``make clock-skew`` on the ECO database:
+
+.. code-block:: text
+
+   clock_skew: slow          422.2      459.4      -37.2     41.7 pass
+   clock_skew: slow     core_clk  508 port registers, insertion 390.6 to 449.0, skew 58.4, 31.6 from the mean (limit 41.7) pass
+   clock_skew: slow     reg_clk   101 port registers, insertion 451.4 to 465.7, skew 14.3, 8.1 from the mean (limit 83.3) pass
+   clock_skew: typical       298.4      316.8      -18.4     41.7 pass
+   clock_skew: fast          227.8      235.6       -7.8     41.7 pass
+
+The two trees' means differ by 37.2 ps at SS against the 41.7 ps limit, 4.5 ps to spare,
+against 20.5 ps in run 12. The register tree arrives later than the core tree at every
+corner. Why the difference grew has not been traced.
+
 Slack by stage
 ==============
 
@@ -104,3 +169,22 @@ estimate after global routing, and the extraction after detailed routing and ECO
      - -7.4
      - +5.7
      - +19.4
+   * - Detailed routing (``6_final`` of the base variant)
+     - +8.0
+     - 0
+     - -1.7
+     - +14.2
+
+The 1.06 GHz grade with the same scripts
+========================================
+
+The grade's scripts change shared files: the constraints are split into ``timing.sdc`` and
+a file for each grade, the flow reads them flattened, and the global-route hook has an
+optional first setup pass. To show that the 1.06 GHz grade's database does not change, its
+flow was run from synthesis through global routing in a folder of its own, with the scripts
+of commit ``c628876`` and eight threads, beside run 13. Every stage's log equals run 12's
+apart from paths and run times, and the DEF written from the databases after the clock tree
+and after global routing is byte-identical to run 12's. The databases' sha1 is the same as
+run 12's through detailed placement and differs from the clock tree on, in content that the
+DEF does not carry. Detailed routing does not repeat exactly from run to run (runs 11 and
+12), so the comparison stops at global routing.

@@ -5,14 +5,16 @@ NPU. It takes a stream of occupied voxels, finds the one to eight parents of eac
 under a 3x3x3 kernel at stride 2, gives every new parent an output index through a
 four-bank hash table, accumulates 16 INT32 output channels for each parent with 32 INT8
 multiply lanes, and at the end of a tile scales every row back to INT8 and sends it out in
-index order. It is one flat ASAP7 macro with ten SRAMs, a 943 ps core clock and a 1,886 ps
-register clock, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
+index order. It is one flat ASAP7 macro with ten SRAMs, built with OpenROAD-flow-scripts and
+the project's own Tcl hooks in two speed grades from one RTL and one set of scripts: `scd`,
+with a 943 ps core clock and a 1,886 ps register clock (1.06 GHz, release 1.0), and
+`scd_fast`, with 833 ps and 1,666 ps (1.2 GHz, release 1.1), in the same outline and pins.
 
 ![Recovered database of run 12: macros, keep-out and cells by unit (make layout-picture)](runs/run12_recovered.png)
 
 ## Status
 
-Release 1.0 is signed off. Run 12 (`runs/run12_release.rst`) is one `make signoff` on a
+Release 1.0, the 1.06 GHz grade, is signed off. Run 12 (`runs/run12_release.rst`) is one `make signoff` on a
 clean clone of commit `5f5018f` with an empty HOME, in a single invocation and with the
 clone unchanged. It rebuilt the closed macro, the ECO round, the leakage-recovered macro
 and the views, gave **SIGNOFF PASS** on `signoff/scd.toml` and on
@@ -132,12 +134,25 @@ Closed:
   rules, constraints and supplies, scan shift through all eight chains, the scan restitch
   guard, the four-state reset simulation, utilization with the Vt mix and TT leakage of
   both databases, clock skew, hold classes and the figures read from the views.
+- The 1.2 GHz grade as a variable of one flow (`mk/grade.mk`, `SCD_GRADE=scd_fast`, `make
+  signoff-fast`): its constraints (`constraints/scd_fast.sdc`, `func_fast.sdc`, both
+  grades' timing in `constraints/timing.sdc`), design file (`designs/scd_fast.json`),
+  sign-off configurations and build folder (`build/fast`), its chapter in the
+  specification with the path groups of run 12 at 833 ps, and review rows G1 to G7.
+- The 1.06 GHz grade is unchanged by the grade's scripts: with them its flow gave the same
+  logs as run 12 through global routing and byte-identical DEF after the tree and after
+  global routing (`runs/run13_fast_grade.rst`), so release 1.0 stands without a new sign-off.
+- CI takes the 1.2 GHz grade through global placement with its chains stitched and
+  `signoff run --early`, beside the 1.06 GHz grade.
 - `make clock-skew` now counts the same port registers as sign-off (506 `core_clk`, 101
   `reg_clk`): it used to count the first stage of each reset synchronizer, whose path from
   the reset port `constraints/scd.sdc` times by `set_max_delay -ignore_clock_latency`
   (`7d232f7`).
 
 Open:
+- Release 1.1: the release run of the 1.2 GHz grade, one `make signoff-fast` from a clean
+  checkout in a single invocation, has not been run. Its figures so far come from run 13,
+  built stage by stage in the working checkout.
 - The keep-out's rail-edge strip is blocked only during the ECO route. Starting the
   floorplan's M1 and M2 obstructions at the rail's top edge would remove the cause at the
   start (review row S10) and has not been run. Every detailed route of runs 10 to 12 left
@@ -155,16 +170,19 @@ Open:
   `scripts/hold_classes.tcl` and `scripts/check_floorplan.tcl`. It is left in the flow
   scripts, because changing them changes the inputs of the placement stage.
 
-Commits after `5f5018f` change only checks, test cases, `flow/views.tcl` and documents.
-`7d232f7` changes the port registers that `make clock-skew` counts; `d8bcdf5` moves the
+Commits after `5f5018f` up to `6a97ac3` change only checks, test cases, `flow/views.tcl`
+and documents. `7d232f7` changes the port registers that `make clock-skew` counts; `d8bcdf5` moves the
 keep-out search of `flow/views.tcl` and `scripts/view_figures.tcl` into
 `scripts/keepout.tcl`, and on run 11's recovered database wrote a byte-identical `scd.lef`
 and printed the same figures; `99fc2b7` shares one proc between three fault cases, which
-wrote the same faulty netlists as before.
+wrote the same faulty netlists as before. From `c628876` on, the flow scripts take the
+grade as a variable. For the 1.06 GHz grade they give the same databases as before through
+global routing, as shown above, and the views now carry `func.sdc` and `scd.sdc` with the
+shared timing written out in them (`scripts/flatten_sdc.py`).
 
-CI passed in 14.6 minutes (877 s) on a clean clone of commit `99fc2b7` with an empty HOME
-and environment (`.ci/run`), under its 20-minute aim; the later commits change only the
-README, `doc/` and `runs/`.
+CI passed in 13.3 minutes (797 s) on a clean clone of commit `1356bef` with an empty HOME
+and environment (`.ci/run`), with the 1.2 GHz grade's stream; the later commits change
+only scripts outside the flow and CI, the README, `doc/` and `runs/`.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -176,13 +194,14 @@ the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the lock, design, testbench, coverage and mutant checks, the flow through global placement with the chains stitched, its constraint, supply and floorplan checks, `signoff run --early` on that database, and the reset, scan shift and target checks with their bad inputs, in three parallel streams |
+| `make ci` | The test command: the lock, design, testbench, coverage and mutant checks, the flow through global placement with the chains stitched, its constraint, supply and floorplan checks, `signoff run --early` on that database, and the reset, scan shift and target checks with their bad inputs; beside them the 1.2 GHz grade through global placement with its chains stitched and `signoff run --early` on that database; four parallel streams |
 | `make signoff` | Synthesis to GDS, the ECO rounds, leakage recovery and the hand-off views of the recovered database, then `signoff run` on `signoff/scd.toml` and `signoff/scd_recovered.toml` side by side and the project's checks (scan shift through every chain, four-state reset simulation, utilization, Vt mix and TT leakage of both databases, clock skew) |
+| `make signoff-fast` | The same for the 1.2 GHz grade, in `build/fast`, with `signoff/scd_fast.toml` and `signoff/scd_fast_recovered.toml` |
 | `make signoff-checks` | Only the two sign-off runs and the project's checks, on the databases already built |
 | `make bench` | The testbench alone under sign-off |
-| `make place`, `make route`, `make final`, `make eco`, `make recover`, `make views` | The flow up to one stage, in `build/flow` |
+| `make place`, `make route`, `make final`, `make eco`, `make recover`, `make views` | The flow up to one stage, in `build/flow`; with `SCD_GRADE=scd_fast` the 1.2 GHz grade's, in `build/fast/flow` |
 | `make scan-shift`, `make reset-xcheck`, `make targets`, `make targets-recovered`, `make clock-skew`, `make hold-classes`, `make view-figures` | One project check; each has a `-faults` target (`check-floorplan-faults`, `clock-skew-faults`, ...) that shows it failing on a bad input |
-| `make power-sources` | The bump feed points of `signoff/scd_power.toml` from the placed database |
+| `make power-sources` | The bump feed points of `signoff/scd_power.toml` (`signoff/scd_fast_power.toml` for the 1.2 GHz grade) from the placed database |
 | `make picture`, `make layout-picture` | The placement and layout pictures of `runs/` |
 
 `.ci/run` runs `make ci` from a clean checkout. Runs and their records are in `runs/`, the
