@@ -325,7 +325,8 @@ Later changes
        misses by 3.6 ps even at SLVT, so it closes by sizing, placement and the port
        register's clock arrival, not by Vt.
      - ``scripts/path_groups.tcl`` on run 12, and the grade's global-route repair
-     - Table redone
+     - Table redone. In run 13 ``feat_ready`` met setup at sign-off (+8.8 ps at SS on the
+       closed database, the worst path of the grade starting at ``u_csr``)
    * - G2
      - The interface specification gave only the 1.06 GHz periods and stream budgets
        (425 ps in, 380 ps out). A neighbour built to it at 833 ps would leave inputs 49 ps
@@ -345,7 +346,8 @@ Later changes
      - A grid change for the grade stays below M8, as a grade variable, so that the
        M9 pins and the bump pattern are the same at both grades.
      - Sign-off ``ir`` on both grades, and the pins of both grades' LEF
-     - Release 1.0's grid kept: run 12's database at 1.2 GHz gives 1.88% and 1.82%
+     - Release 1.0's grid kept: run 12's database at 1.2 GHz gives 1.88% and 1.82%, and
+       run 13's 1.89% and 1.82%
    * - G4
      - The plan measured the drop on the placed database, which has no clock tree, no
        hold buffers and no SLVT, against a 0.11% margin.
@@ -353,7 +355,7 @@ Later changes
      - The placed database gives an early figure, and the decision rests on the closed
        and the recovered databases' sign-off ``ir``.
      - Sign-off ``ir`` on the grade's closed and recovered databases
-     - Open until the grade's run
+     - Passes in run 13 (1.89% on VDD, 1.82% on VSS, both databases)
    * - G5
      - The plan said hold is checked at SS, TT and FF "as at 1.06 GHz", while the Clocks
        chapter named SS and FF only.

@@ -4,7 +4,8 @@ Concarneau-SCD integration
 
 Concarneau-SCD is delivered as one flat ASAP7 macro, ``scd``, which contains ten SRAMs and
 61,249 placed logic cells in run 12. Its data path runs on ``core_clk`` at 1.06 GHz and its
-AXI4-Lite register slave on ``reg_clk`` at 530 MHz. The behaviour at the ports and registers
+AXI4-Lite register slave on ``reg_clk`` at 530 MHz, or at 1.2 GHz and 600 MHz in the faster
+grade described under Speed grades. The behaviour at the ports and registers
 is described in *Concarneau-SCD interface*, and the clocking, resets, floorplan and power
 grid in *Concarneau-SCD specification*.
 
@@ -13,6 +14,68 @@ and each one names the report or script that gave it, so that you can take them 
 a later run. Run 12 is one ``make signoff`` from a clean checkout, and both the closed and
 the leakage-recovered database give SIGNOFF PASS in it. What is measured lists its results
 and what was not measured.
+
+Speed grades
+============
+
+The macro comes in two speed grades with the same function, pins, outline, keep-out, grid
+and bump pattern: ``scd`` at 1.06 GHz (release 1.0, run 12) and ``scd_fast`` at 1.2 GHz
+(run 13). The rest of this document gives the 1.06 GHz grade's figures. The table sets the
+two grades side by side. ``make signoff-fast`` builds the 1.2 GHz grade into ``build/fast``,
+and its views into ``build/fast/views`` under the same file names as the 1.06 GHz grade's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``scd``, run 12
+     - ``scd_fast``, run 13
+   * - ``core_clk`` and ``reg_clk`` periods
+     - 943 and 1,886 ps
+     - 833 and 1,666 ps
+   * - Stream budgets, in and out
+     - 425 and 380 ps
+     - 376 and 336 ps
+   * - Register interface, each way
+     - 1,040 ps
+     - 1,040 ps
+   * - Setup at SS, closed / recovered
+     - +4.6 / +4.6 ps
+     - +8.8 / +5.2 ps
+   * - Hold at FF, closed / recovered
+     - +9.7 / +9.9 ps
+     - +7.2 / +7.2 ps
+   * - Difference of the tree means at SS, TT, FF
+     - 20.5, 3.7, 6.2 ps (limit 47.2 ps)
+     - 37.2, 18.4, 7.8 ps (limit 41.7 ps)
+   * - ``core_clk`` port registers from the mean at SS
+     - 35.3 ps (limit 47.2 ps)
+     - 31.6 ps (limit 41.7 ps)
+   * - Static IR drop, ``VDD`` / ``VSS``
+     - 1.67% / 1.61%, 83% of the 2% budget
+     - 1.89% / 1.82%, 94% of the 2% budget
+   * - Power at TT on the workload
+     - 77.47 mW (57.06 mW SRAM)
+     - 87.71 mW (64.48 mW SRAM)
+   * - Logic cells
+     - 61,249
+     - 62,010
+   * - Vt mix, closed database (RVT / LVT / SLVT)
+     - 94.65 / 4.94 / 0.40%
+     - 97.76 / 2.23 / 0.01%
+   * - Vt mix, recovered database
+     - 99.64 / 0.28 / 0.08%
+     - 99.07 / 0.93 / 0.00%
+   * - Cell leakage at TT, closed / recovered
+     - 13.10 / 7.70 uW
+     - 8.86 / 7.73 uW
+   * - SRAM leakage at TT
+     - 1,289.0 uW
+     - 1,289.0 uW
+
+The tree difference and port registers are ``make clock-skew`` on the ECO database, the Vt
+mix and leakage ``make targets-recovered``, and the rest sign-off's. Both databases of run 13 give SIGNOFF PASS (``signoff/scd_fast.toml`` and ``signoff/scd_fast_recovered.toml``), and every project check passes on them. Run 13 was built stage by stage in the working checkout, and the grade's release run from a clean checkout has not been made yet.
 
 Hand-off views
 ==============

@@ -138,6 +138,58 @@ The two trees' means differ by 37.2 ps at SS against the 41.7 ps limit, 4.5 ps t
 against 20.5 ps in run 12. The register tree arrives later than the core tree at every
 corner. Why the difference grew has not been traced.
 
+Sign-off
+========
+
+``signoff run`` on both databases, beside the recovery and the views, with the
+configurations of ``c628876`` and ``--record``, which wrote the grade's rows of
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS scd_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS scd_fast_recovered: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closed
+     - Recovered
+   * - Setup at SS, TT, FF in ``func`` (ps)
+     - +8.8, +125.6, +186.4
+     - +5.2, +126.4, +186.4
+   * - Setup at SS in ``shift`` (ps)
+     - +2,557
+     - +2,549
+   * - Hold at SS, TT, FF (ps)
+     - +28.0, +16.7, +7.2
+     - +26.7, +17.5, +7.2
+   * - ``core_clk`` port registers from the mean at SS (ps, limit 41.65)
+     - 31.6
+     - 31.6
+   * - Clock pin slew at TT (ps, limit 60)
+     - 58.5
+     - 58.5
+   * - Static IR drop, VDD / VSS
+     - 1.89% / 1.82%
+     - 1.89% / 1.82%
+   * - Power at TT on the workload (mW)
+     - 87.71 (64.48 SRAM)
+     - 87.67
+   * - Mutants caught, all / control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+The project's checks on the same databases all passed: ``make clock-skew`` (above),
+``targets-recovered``, ``view-figures`` on the grade's views, ``reset-xcheck`` on the
+RTL and the grade's synthesized netlist, ``scan-shift`` through the eight chains of the ECO
+netlist, and the restitch guard (``scan-reorder-faults``). The stages and checks were run
+one by one, not as one ``make signoff-fast``, so run 13 is not the grade's release run.
+
+The clock pin slew is 1.5 ps inside its limit and the tree difference 4.5 ps inside its
+own, so both are the first figures to watch in the release run.
+
 Slack by stage
 ==============
 
@@ -174,6 +226,16 @@ estimate after global routing, and the extraction after detailed routing and ECO
      - 0
      - -1.7
      - +14.2
+   * - ECO (sign-off)
+     - +8.8
+     - 0
+     - +7.2
+     - +28.0
+   * - Recovered (sign-off)
+     - +5.2
+     - 0
+     - +7.2
+     - +26.7
 
 The 1.06 GHz grade with the same scripts
 ========================================

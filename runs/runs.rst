@@ -132,3 +132,14 @@ macros. A dash means that the stage was not reached.
      - 0 router violations after the ECO stage (2 before); DRC 0
      - 8,305 routed
      - ``run12_release.rst``
+   * - 13
+     - 1.2 GHz grade (``SCD_GRADE=scd_fast``), stage by stage in the working checkout with the
+       flow scripts of ``c628876``: every stage, one ECO round, recovery, views, sign-off of
+       both databases and the project's checks (SIGNOFF PASS, both databases)
+     - +8.8 (SS, sign-off; -3.7 at global routing after repair, -163.7 before)
+     - 0
+     - +7.2 (FF, sign-off)
+     - 0
+     - 0 router violations after the ECO stage (4 before); DRC 0
+     - 8,397 routed
+     - ``run13_fast_grade.rst``

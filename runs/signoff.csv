@@ -13,6 +13,34 @@ scd,setup_slack_ns,0.008208
 scd,synth_cells,55502
 scd,timed_endpoints,36630
 scd,wire_length_um,383661
+scd_fast,bench_pair_cycles,8
+scd_fast,cell_area_um2,8397.04
+scd_fast,core_area_um2,33710.9
+scd_fast,die_area_um2,35274.7
+scd_fast,excepted_endpoints,8
+scd_fast,exceptions,8
+scd_fast,hold_slack_ns,0.007175
+scd_fast,max_delays_ns,7.499
+scd_fast,period_ns,0.833
+scd_fast,power_mw,87.7083
+scd_fast,setup_slack_ns,0.008781
+scd_fast,synth_cells,55502
+scd_fast,timed_endpoints,36630
+scd_fast,wire_length_um,382468
+scd_fast_recovered,bench_pair_cycles,8
+scd_fast_recovered,cell_area_um2,8397.04
+scd_fast_recovered,core_area_um2,33710.9
+scd_fast_recovered,die_area_um2,35274.7
+scd_fast_recovered,excepted_endpoints,8
+scd_fast_recovered,exceptions,8
+scd_fast_recovered,hold_slack_ns,0.007215
+scd_fast_recovered,max_delays_ns,7.499
+scd_fast_recovered,period_ns,0.833
+scd_fast_recovered,power_mw,87.6703
+scd_fast_recovered,setup_slack_ns,0.005227
+scd_fast_recovered,synth_cells,55502
+scd_fast_recovered,timed_endpoints,36630
+scd_fast_recovered,wire_length_um,382468
 scd_recovered,bench_pair_cycles,8
 scd_recovered,cell_area_um2,8305.39
 scd_recovered,core_area_um2,33710.9

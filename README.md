@@ -23,7 +23,16 @@ and the views, gave **SIGNOFF PASS** on `signoff/scd.toml` and on
 soon as the invocation had built it, gave SIGNOFF PASS on both configurations, with the
 `lock` check comparing the specification's locked limits.
 
-The figures below come from run 12, at commit `5f5018f`.
+The 1.2 GHz grade (release 1.1) is built and both of its databases sign off, but the
+release is not made yet. Run 13 (`runs/run13_fast_grade.rst`) built the grade stage by
+stage in the working checkout, with the flow scripts of commit `c628876`, to its closed and
+recovered databases and views, and gave **SIGNOFF PASS** on `signoff/scd_fast.toml` (28
+passed) and on `signoff/scd_fast_recovered.toml` (29 passed, `frozen` unchanged); every
+project check passed on them. The grade's release run, one `make signoff-fast` from a clean
+checkout in a single invocation, has not been run, and neither has `signoff run --release`
+on the grade.
+
+The figures below come from run 12, at commit `5f5018f`, except those of the 1.2 GHz grade.
 
 ## Targets
 
@@ -84,6 +93,38 @@ A folder beside the clone was linked to the specification's lock folder, so that
 compared the two locked limits files in every one of these runs (0 of 2 missing or
 changed). The hand-off views are built by `make views` from the recovered database into
 `build/views` and are described in `doc/integration.rst`.
+
+## The 1.2 GHz grade (release 1.1)
+
+The 1.2 GHz grade is the same RTL, floorplan, grid and scripts with `SCD_GRADE=scd_fast`:
+an 833 ps core clock, a 1,666 ps register clock, stream budgets of 376 ps in and 336 ps out,
+and SRAM power for IR drop scaled to 1.2 GHz (`signoff/scd_fast.limits.toml`). Its figures
+come from run 13, built in the working checkout with the flow scripts of commit `c628876`
+(the later commits change only checks, scripts outside the flow and documents), and
+sign-off ran on run 13's databases with the configurations of the same commit.
+
+| Target | Specification | Closed database | Recovered database |
+| --- | --- | --- | --- |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833 ps, setup met in every mode | +8.8 ps in `func`, +2,557 ps in `shift`; +125.6 at TT, +186.4 at FF | +5.2 ps in `func`, +2,549 ps in `shift`; +126.4 at TT, +186.4 at FF |
+| Hold at SS, TT and FF | met | +28.0, +16.7, +7.2 ps | +26.7, +17.5, +7.2 ps |
+| Register clock | 1,666 ps | met | met |
+| Difference between the two clock trees | within 41.7 ps at every corner | 37.2 ps at SS, 18.4 at TT, 7.8 at FF (`make clock-skew`) | same tree |
+| Port registers from their clock's mean arrival | within 41.7 ps (5% of the period) | `core_clk` 31.6 / 22.8 / 21.7 ps at SS / TT / FF; `reg_clk` within 8.1 ps (`make clock-skew`) | same tree |
+| Worst clock pin slew | 60 ps | 58.5 ps at TT | 58.5 ps |
+| Function of the final netlist | equal to synthesis, testbench passes at gate level | equivalent; 24 of 24 gate-level tests pass | equivalent; 24 of 24 pass; `frozen` ports, logic, tree, placement and layers unchanged |
+| Placed cells | about 50,000 | 62,010 logic cells | same cells |
+| Outline | 229.028 x 154.019 um | 35,274.7 um2, the 1.06 GHz grade's | same |
+| Static IR drop per rail | 2% | 1.89% VDD, 1.82% VSS | 1.89%, 1.82% |
+| Routing, DRC, LVS | clean | 0 router violations after the ECO route (4 before); kit deck 0 violations; LVS passed | same |
+| SLVT share | at most 35% | 0.01% | 0.00% (0 cells) |
+| RVT share | at least 30% | 97.76% | 99.07% |
+| TT leakage | reported | 1,297.9 uW (8.9 uW cells, 1,289.0 uW SRAM Liberty) | 1,296.7 uW (7.7 uW cells: 1.1 uW recovered) |
+| Power on the workload at TT | reported | 87.71 mW (64.48 mW SRAM Liberty) | 87.67 mW |
+
+The grade closed with almost no Vt change: the repair after the clock tree and on the
+global routes resized the paths that miss 833 ps at RVT, and used LVT on 1,385 cells and
+SLVT on 6. The recovery then swapped 807 LVT and 6 SLVT cells back to RVT. `make
+targets-recovered` prints these figures beside release 1.0's.
 
 ## RTL freeze and outline
 
