@@ -221,9 +221,9 @@ grade as a variable. For the 1.06 GHz grade they give the same databases as befo
 global routing, as shown above, and the views now carry `func.sdc` and `scd.sdc` with the
 shared timing written out in them (`scripts/flatten_sdc.py`).
 
-CI passed in 13.3 minutes (797 s) on a clean clone of commit `1356bef` with an empty HOME
-and environment (`.ci/run`), with the 1.2 GHz grade's stream; the later commits change
-only scripts outside the flow and CI, the README, `doc/` and `runs/`.
+CI passed in 12.3 minutes (740 s) on a clean clone of commit `4ae03ed` with an empty HOME
+and environment (`.ci/run`), with the 1.2 GHz grade's stream beside the 1.06 GHz grade's;
+the later commit changes only the README.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
