@@ -6,6 +6,7 @@ include mk/checks.mk
 include mk/hold.mk
 include mk/views.mk
 include mk/recover.mk
+include mk/formal.mk
 
 # Sign-off configurations of the grade (mk/grade.mk), closed and recovered
 SIGNOFF_CONFIG = signoff/$(SCD_GRADE).toml
@@ -48,6 +49,7 @@ ci:
 
 ci-stream-function:
 	$(call ci_part,ci-function)
+	$(call ci_part,mutant-proofs)
 
 ci-stream-flow:
 	$(call ci_part,global-place)

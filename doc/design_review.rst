@@ -7,7 +7,8 @@ cases through it. Each fault below is shown by its failing case and was fixed in
 specification. Rows S1 to S9 come from the same review of later changes to the
 architecture, S5 to S9 from the review of the upright-SRAM floorplan, and S10 from the
 routing of run 10. Rows G1 to G7 come from a review of the 1.2 GHz grade's plan, given only
-the specification and the plan. Testbench runs are named by their ``test=`` argument, and flow runs by
+the specification and the plan. The two mutants that survive the sign-off mutant check are
+settled at the end. Testbench runs are named by their ``test=`` argument, and flow runs by
 the run whose record covers them. Testbench runs pass under the sign-off command's bench check, and the flow rows name their run in ``runs/``.
 
 Architecture
@@ -377,3 +378,67 @@ Later changes
      - The floorplan checks say 17 µm.
      - ``make check-floorplan``
      - Fixed in the specification
+
+Surviving mutants
+=================
+
+The sign-off mutant check leaves two mutants alive and cannot decide them on the whole
+design. ``make mutant-proofs`` decides both with SymbiYosys at the boundary of the units
+that contain them. Each proof is a miter of the original RTL and a copy with the mutation,
+which ``tests/formal/mutate.py`` writes from the RTL and a file in ``tests/cases/mutants``,
+so ``rtl/`` is never edited. Both copies start from the same arbitrary power-up state,
+because a mutation changes what a register drives and not what it holds at power-up, and
+reset is asserted in the first cycle. After that every input is free, further resets
+included. The partial-sum SRAMs return free read data, the same in both copies, and their
+requests are compared instead: ``ce`` in every cycle, ``we`` and ``addr`` with ``ce``, and
+``wdata`` with a write. The MAC array's ``dot_sum`` is a free input, since a Yosys cone
+query in the same run shows that ``resolve_slot`` cannot reach it. The proofs are for
+``LANES`` = 32 and were not run with 16 lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Miter
+     - Assumptions
+     - Result
+   * - 9, ``u_mac_array.resolve_slot[3]`` stuck at 0
+     - MAC array and accumulator, both copies (``slot_tag.sby``)
+     - Power-up state, reset
+     - Equivalent, by k-induction
+   * - 102, ``u_accumulator.slot_start`` stuck at 1 as the load condition of ``row_index``
+     - One MAC array driving both accumulators (``row_index.sby``)
+     - Power-up state, reset, first pair after each reset is its parent's first
+     - Equivalent, control registers by PDR and rows by k-induction
+   * - The first-pair assumption
+     - Hash unit and pair queue (``pair_first.sby``)
+     - Reset
+     - Proved by k-induction
+
+With 32 lanes a pair has eight slots. After the last one ``issue_slot`` counts on to 8 with
+``issue_valid`` low, so bit 3 of the tag is set only in invalid stages. The proof shows that
+no valid tag exceeds 7 and that the MAC array ports agree, except ``dot_slot`` while
+``dot_valid`` is low, where the original shows 8 and the mutant 0. The accumulator reads
+``dot_slot`` only together with ``dot_valid``, and every port of the pair agrees.
+
+In the second mutant ``row_index`` and ``row_last`` take the previous cycle's ``dot_index``
+and ``dot_last``. They are read only at a pair's ``ahead_start`` and when a row is written
+back, and in both cycles the tag pipeline still carries the index of the row in the
+register. After a core reset the original holds 0 and the mutant a stale index, because the
+tag pipeline is not reset. Without the first-pair assumption the run ``row_index
+unconstrained`` finds this sequence: reset, then a pair with ``pair_first`` low and index
+128 while a tag stage still holds 128 from power-up. At ``ahead_start`` the original reads
+row 128 from the SRAMs and the mutant takes the row register, so ``ce`` differs at step 7.
+The sequence is illegal, because a parent's first pair is the one whose lookup inserted it
+and the table is cleared after every core reset before any lookup starts.
+``pair_first.sby`` proves that the first pair to leave the queue after any reset has
+``out_first`` set. Its bank model stores the valid bit of every word and leaves every other
+read bit free.
+
+Neither mutant can be told apart at its units' boundary by a legal input, so no testbench
+case can kill them. Each proof also has a run that must fail (mutants 106 and 30, which the
+testbench kills, and a hash unit without its reset clear) and cover runs for the cases that
+matter. ``make mutant-proofs`` runs all eleven and fails on any other verdict or a
+time-out (``FORMAL_TIMEOUT``, 900 s). It took 62 s on four threads (``FORMAL_THREADS``) in
+the working checkout, and CI runs it after the function checks. Logs and traces are in
+``build/formal``.

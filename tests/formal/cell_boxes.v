@@ -1,0 +1,10 @@
+// Kit cells left as boxes
+
+(* blackbox *)
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  CLK,
+  input  ENA,
+  input  SE
+);
+endmodule

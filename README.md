@@ -185,6 +185,14 @@ Closed:
   global routing (`runs/run13_fast_grade.rst`), so release 1.0 stands without a new sign-off.
 - CI takes the 1.2 GHz grade through global placement with its chains stitched and
   `signoff run --early`, beside the 1.06 GHz grade.
+- The two mutants that survive the sign-off mutant check (29 of 30 and 19 of 20 caught) are
+  proved equivalent at the boundary of their units by `make mutant-proofs`
+  (`doc/design_review.rst`, Surviving mutants). `u_mac_array.resolve_slot[3]` stuck at 0
+  changes only `dot_slot` while `dot_valid` is low, which the accumulator ignores.
+  `u_accumulator.slot_start` stuck at 1 differs only if the first pair after a core reset is
+  not its parent's first, which the hash unit and pair queue are proved never to send. No
+  testbench case can kill either, and the design is not changed to remove them. The
+  sign-off check still lists both, because it does not read these proofs.
 - `make clock-skew` now counts the same port registers as sign-off (506 `core_clk`, 101
   `reg_clk`): it used to count the first stage of each reset synchronizer, whose path from
   the reset port `constraints/scd.sdc` times by `set_max_delay -ignore_clock_latency`
@@ -202,11 +210,6 @@ Open:
   left its shorts on other nets than run 11's, and the ECO stage's first extraction read
   setup +4.6 ps at SS against run 11's -7.2 ps, from the same placement, tree and global
   routes.
-- Two mutants survive: `u_mac_array.resolve_slot[3]` stuck at 0 is only reachable with 16
-  lanes, and `u_accumulator.slot_start` stuck at 1 makes `row_index` follow `dot_index` in
-  every cycle, which differs from the design only after a core reset and, in a probe over
-  all twelve bench runs, never in a cycle that uses `row_index`. No test at the ports was
-  found to tell either apart, and the design is not changed to remove them.
 - Small repeated net-tracing code between `flow/scan_reorder.tcl`, `flow/scan_stitch.tcl`,
   `scripts/hold_classes.tcl` and `scripts/check_floorplan.tcl`. It is left in the flow
   scripts, because changing them changes the inputs of the placement stage.
@@ -230,16 +233,18 @@ The design is flat, so flat timing across a hierarchy does not apply.
 ## Using the repository
 
 You need the machine's installed tools: OpenROAD-flow-scripts in `$FLOW_HOME` with the
-ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and
+ASAP7 platform, OpenROAD, Yosys with `read_slang`, SymbiYosys with Yices, Verilator, Icarus
+Verilog, KLayout, and
 the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the lock, design, testbench, coverage and mutant checks, the flow through global placement with the chains stitched, its constraint, supply and floorplan checks, `signoff run --early` on that database, and the reset, scan shift and target checks with their bad inputs; beside them the 1.2 GHz grade through global placement with its chains stitched and `signoff run --early` on that database; four parallel streams |
+| `make ci` | The test command: the lock, design, testbench, coverage and mutant checks and the proofs of the two surviving mutants, the flow through global placement with the chains stitched, its constraint, supply and floorplan checks, `signoff run --early` on that database, and the reset, scan shift and target checks with their bad inputs; beside them the 1.2 GHz grade through global placement with its chains stitched and `signoff run --early` on that database; four parallel streams |
 | `make signoff` | Synthesis to GDS, the ECO rounds, leakage recovery and the hand-off views of the recovered database, then `signoff run` on `signoff/scd.toml` and `signoff/scd_recovered.toml` side by side and the project's checks (scan shift through every chain, four-state reset simulation, utilization, Vt mix and TT leakage of both databases, clock skew) |
 | `make signoff-fast` | The same for the 1.2 GHz grade, in `build/fast`, with `signoff/scd_fast.toml` and `signoff/scd_fast_recovered.toml` |
 | `make signoff-checks` | Only the two sign-off runs and the project's checks, on the databases already built |
 | `make bench` | The testbench alone under sign-off |
+| `make mutant-proofs` | Formal proofs that the two surviving mutants are equivalent, with their fault and cover runs, in `build/formal` (62 s on four threads) |
 | `make place`, `make route`, `make final`, `make eco`, `make recover`, `make views` | The flow up to one stage, in `build/flow`; with `SCD_GRADE=scd_fast` the 1.2 GHz grade's, in `build/fast/flow` |
 | `make scan-shift`, `make reset-xcheck`, `make targets`, `make targets-recovered`, `make clock-skew`, `make hold-classes`, `make view-figures` | One project check; each has a `-faults` target (`check-floorplan-faults`, `clock-skew-faults`, ...) that shows it failing on a bad input |
 | `make power-sources` | The bump feed points of `signoff/scd_power.toml` (`signoff/scd_fast_power.toml` for the 1.2 GHz grade) from the placed database |
