@@ -1,6 +1,6 @@
-=================================
+======================================
 Run 13: first run of the 1.2 GHz grade
-=================================
+======================================
 
 Run 13 builds the 1.2 GHz grade (``SCD_GRADE=scd_fast``) stage by stage in the working
 checkout, with the flow scripts of commit ``c628876`` and eight threads, into
@@ -136,7 +136,7 @@ most 35%) was far from used.
 
 The two trees' means differ by 37.2 ps at SS against the 41.7 ps limit, 4.5 ps to spare,
 against 20.5 ps in run 12. The register tree arrives later than the core tree at every
-corner. Why the difference grew has not been traced.
+corner. The cause is traced below, under Thin margins traced.
 
 Sign-off
 ========
@@ -250,3 +250,79 @@ and after global routing is byte-identical to run 12's. The databases' sha1 is t
 run 12's through detailed placement and differs from the clock tree on, in content that the
 DEF does not carry. Detailed routing does not repeat exactly from run to run (runs 11 and
 12), so the comparison stops at global routing.
+
+Thin margins traced
+===================
+
+The grade's two closest figures, the difference of the tree means and the worst clock pin
+slew, were traced on run 13's databases after the run, with the tree step repeated from
+run 13's placement in a scratch folder to print its measurements after each command.
+
+Difference of the tree means
+----------------------------
+
+The tree step chooses the length of the ``reg_clk`` root chain from the tree means that it
+measures in its own session, on placement parasitics. In that session the ``core_clk``
+port net, 30 µm from the port to the first root buffer, carries 6.6 fF of wire
+capacitance. Loading the same database afresh, the placement estimate gives it 1.6 fF and
+the routed extraction 3.7 fF. The estimate depends on the order of the commands: run after
+the SDC is read, as in the flow's stage sessions, it gives 6.6 fF, and run before, as in
+``scripts/clock_skew.tcl``, 1.6 fF. The port's driving cell (``BUFx2``) then passes a
+100 ps edge to the first root buffer instead of 64 ps, and every ``core_clk`` arrival is
+about 21 ps later at SS in the tree step's session than anywhere else:
+
+.. list-table:: Tree means of run 13's ``4_1_cts.odb`` at SS (ps)
+   :header-rows: 1
+
+   * - Session
+     - ``core_clk``
+     - ``reg_clk``
+     - Difference
+   * - Tree step, after the chain of 7 buffers (``FLW-0604``)
+     - 477.6
+     - 490.2
+     - -12.6
+   * - Tree step, after repair and legalization
+     - 477.6
+     - 492.4
+     - -14.7
+   * - Fresh session (``make clock-skew`` on ``4_cts.odb``)
+     - 456.7
+     - 489.0
+     - -32.2
+   * - Global routes
+     - 458.3
+     - 494.5
+     - -36.3
+   * - Closed database, routed extraction
+     - 422.2
+     - 459.4
+     - -37.2
+
+The chain is therefore balanced against a ``core_clk`` tree that is 21 ps too late, and
+``reg_clk`` ends about 20 ps late in every later view. Run 12 carries the same offset
+(460.5 ps in the session against 441.4 ps afresh), and its chain of 6 buffers left -15.7 ps
+after the tree and 20.5 ps at sign-off. Run 13's ``core_clk`` tree is 17 ps later than
+run 12's in the session, so the chain took one 31 ps step more. The setup repair after
+the tree does not take part. Holding the two buffers that the tree builder put on the
+``core_clk`` root (``wire10069``, ``wire10070``, both ``BUFx6f_ASAP7_75t_L`` from the start)
+left the session's figures unchanged.
+
+Measuring the tree means in the tree step with the port nets estimated as a fresh session
+does would remove the offset. By the figures above it would have chosen 6 buffers here,
+for about -1 ps at SS and +16 ps at FF after the tree. That change has not been run.
+
+Clock pin slew
+--------------
+
+The two worst clock pins, 58.5 ps at TT against the limit of 60, are on
+``clknet_leaf_138_core_clk_regs``. The tree step hangs each SRAM's clock pin on the
+nearest register leaf after the tree is built (``FLW-0603``), and this leaf took hash
+bank 1's SRAM, whose clock pin is 25 fF. Its ``BUFx8`` then drives 34.2 fF: the SRAM, five
+flops, 5.3 fF of wire and a 2.1 fF dummy load (``clkload98``) that the tree builder had
+added to balance the leaf. The next worst pins, 54.7 ps and 51.7 ps, are on the leaves of
+``u_psum[1]`` and ``u_psum[0]``. Only 2 of 8,543 clock pins are over 55 ps. Release 1.0
+has the same cause: run 12's three worst pins (56.6, 56.2 and 55.7 ps) are on the leaves of
+``u_psum[2]``, ``u_psum[1]`` and ``u_psum[0]``. Hanging each
+SRAM on a leaf buffer of its own, or taking the dummy load off the leaf that takes an
+SRAM, would relieve it and has not been run.

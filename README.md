@@ -210,6 +210,14 @@ Open:
   left its shorts on other nets than run 11's, and the ECO stage's first extraction read
   setup +4.6 ps at SS against run 11's -7.2 ps, from the same placement, tree and global
   routes.
+- The 1.2 GHz grade's two closest figures have known causes and untried fixes
+  (`runs/run13_fast_grade.rst`, Thin margins traced). The tree step chooses the
+  `reg_clk` root chain in a session whose placement estimate gives the `core_clk` port net
+  6.6 fF of wire (1.6 fF afresh, 3.7 fF routed), so it balances against a `core_clk` tree
+  about 21 ps too late at SS; the tree means then differ by 37.2 ps against 41.7. The
+  worst clock pin slew (58.5 ps against 60) is on the leaf that took hash bank 1's SRAM
+  clock pin (25 fF) after the tree was built. Both offsets are in release 1.0 too (20.5 ps
+  and 56.6 ps there).
 - Small repeated net-tracing code between `flow/scan_reorder.tcl`, `flow/scan_stitch.tcl`,
   `scripts/hold_classes.tcl` and `scripts/check_floorplan.tcl`. It is left in the flow
   scripts, because changing them changes the inputs of the placement stage.
