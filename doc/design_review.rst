@@ -348,7 +348,7 @@ Later changes
        M9 pins and the bump pattern are the same at both grades.
      - Sign-off ``ir`` on both grades, and the pins of both grades' LEF
      - Release 1.0's grid kept: run 12's database at 1.2 GHz gives 1.88% and 1.82%, and
-       run 13's 1.89% and 1.82%
+       those of runs 13 and 14 give 1.89% and 1.82%
    * - G4
      - The plan measured the drop on the placed database, which has no clock tree, no
        hold buffers and no SLVT, against a 0.11% margin.
@@ -356,7 +356,7 @@ Later changes
      - The placed database gives an early figure, and the decision rests on the closed
        and the recovered databases' sign-off ``ir``.
      - Sign-off ``ir`` on the grade's closed and recovered databases
-     - Passes in run 13 (1.89% on VDD, 1.82% on VSS, both databases)
+     - Passes in runs 13 and 14 (1.89% on VDD, 1.82% on VSS, both databases)
    * - G5
      - The plan said hold is checked at SS, TT and FF "as at 1.06 GHz", while the Clocks
        chapter named SS and FF only.

@@ -20,7 +20,7 @@ Speed grades
 
 The macro comes in two speed grades with the same function, pins, outline, keep-out, grid
 and bump pattern: ``scd`` at 1.06 GHz (release 1.0, run 12) and ``scd_fast`` at 1.2 GHz
-(run 13). The rest of this document gives the 1.06 GHz grade's figures. The table sets the
+(release 1.1, run 14). The rest of this document gives the 1.06 GHz grade's figures. The table sets the
 two grades side by side. ``make signoff-fast`` builds the 1.2 GHz grade into ``build/fast``,
 and its views into ``build/fast/views`` under the same file names as the 1.06 GHz grade's.
 
@@ -30,7 +30,7 @@ and its views into ``build/fast/views`` under the same file names as the 1.06 GH
 
    * - Figure
      - ``scd``, run 12
-     - ``scd_fast``, run 13
+     - ``scd_fast``, run 14
    * - ``core_clk`` and ``reg_clk`` periods
      - 943 and 1,886 ps
      - 833 and 1,666 ps
@@ -75,7 +75,11 @@ and its views into ``build/fast/views`` under the same file names as the 1.06 GH
      - 1,289.0 uW
 
 The tree difference and port registers are ``make clock-skew`` on the ECO database, the Vt
-mix and leakage ``make targets-recovered``, and the rest sign-off's. Both databases of run 13 give SIGNOFF PASS (``signoff/scd_fast.toml`` and ``signoff/scd_fast_recovered.toml``), and every project check passes on them. Run 13 was built stage by stage in the working checkout, and the grade's release run from a clean checkout has not been made yet.
+mix and leakage ``make targets-recovered``, and the rest sign-off's. Run 14 is one ``make
+signoff-fast`` from a clean checkout of commit ``0d2b047``. Both of its databases give
+SIGNOFF PASS (``signoff/scd_fast.toml`` and ``signoff/scd_fast_recovered.toml``), also
+under ``signoff run --release``, and every project check passes on them. Run 13, the
+grade's first run, gave byte-identical databases and views.
 
 Hand-off views
 ==============

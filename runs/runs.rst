@@ -143,3 +143,15 @@ macros. A dash means that the stage was not reached.
      - 0 router violations after the ECO stage (4 before); DRC 0
      - 8,397 routed
      - ``run13_fast_grade.rst``
+   * - 14
+     - ``make signoff-fast`` from a clean checkout of ``0d2b047`` in a single invocation
+       (release run of the 1.2 GHz grade): every stage, both sign-off runs and the project's
+       checks, status 0 in 4 h 36 min (SIGNOFF PASS, both databases; ``--release`` PASS on
+       both); databases and views byte-identical to run 13's
+     - +8.8 (SS, sign-off; -3.7 at global routing after repair, -163.7 before)
+     - 0
+     - +7.2 (FF, sign-off)
+     - 0
+     - 0 router violations after the ECO stage (4 before); DRC 0
+     - 8,397 routed
+     - ``run14_release_fast.rst``

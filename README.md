@@ -23,16 +23,19 @@ and the views, gave **SIGNOFF PASS** on `signoff/scd.toml` and on
 soon as the invocation had built it, gave SIGNOFF PASS on both configurations, with the
 `lock` check comparing the specification's locked limits.
 
-The 1.2 GHz grade (release 1.1) is built and both of its databases sign off, but the
-release is not made yet. Run 13 (`runs/run13_fast_grade.rst`) built the grade stage by
-stage in the working checkout, with the flow scripts of commit `c628876`, to its closed and
-recovered databases and views, and gave **SIGNOFF PASS** on `signoff/scd_fast.toml` (28
-passed) and on `signoff/scd_fast_recovered.toml` (29 passed, `frozen` unchanged); every
-project check passed on them. The grade's release run, one `make signoff-fast` from a clean
-checkout in a single invocation, has not been run, and neither has `signoff run --release`
-on the grade.
+Release 1.1, the 1.2 GHz grade, is signed off. Run 14 (`runs/run14_release_fast.rst`) is
+one `make signoff-fast` on a clean clone of commit `0d2b047` with an empty HOME, in a single
+invocation and with the clone unchanged. It built the grade's closed macro, its ECO round,
+the recovered macro and the views, gave **SIGNOFF PASS** on `signoff/scd_fast.toml` and on
+`signoff/scd_fast_recovered.toml`, passed every project check and ended with status 0
+after 4 h 36 min (16,589 s). `signoff run --release`, started on each database of run 14
+as soon as the invocation had built it, gave SIGNOFF PASS on both configurations, with the
+`lock` check comparing the specification's locked limits. Run 14's databases and views are
+identical to those of run 13 (`runs/run13_fast_grade.rst`), the grade's first run, built
+stage by stage in the working checkout.
 
-The figures below come from run 12, at commit `5f5018f`, except those of the 1.2 GHz grade.
+The figures below come from run 12, at commit `5f5018f`, except those of the 1.2 GHz grade,
+which come from run 14, at commit `0d2b047`.
 
 ## Targets
 
@@ -98,10 +101,12 @@ changed). The hand-off views are built by `make views` from the recovered databa
 
 The 1.2 GHz grade is the same RTL, floorplan, grid and scripts with `SCD_GRADE=scd_fast`:
 an 833 ps core clock, a 1,666 ps register clock, stream budgets of 376 ps in and 336 ps out,
-and SRAM power for IR drop scaled to 1.2 GHz (`signoff/scd_fast.limits.toml`). Its figures
-come from run 13, built in the working checkout with the flow scripts of commit `c628876`
-(the later commits change only checks, scripts outside the flow and documents), and
-sign-off ran on run 13's databases with the configurations of the same commit.
+and SRAM power for IR drop scaled to 1.2 GHz (`signoff/scd_fast.limits.toml`). Release 1.1
+is run 14's pair of databases, at commit `0d2b047`. Setup, hold, port registers, clock slew,
+function, IR drop, routing, DRC, LVS and power are sign-off's (`build/fast/signoff/full` and
+`build/fast/signoff/recovered` of run 14); the tree difference is `make clock-skew` and the
+Vt mix and leakage `make targets-recovered`, in the same invocation. Run 13 gave the same
+figures, from byte-identical databases.
 
 | Target | Specification | Closed database | Recovered database |
 | --- | --- | --- | --- |
@@ -125,6 +130,29 @@ The grade closed with almost no Vt change: the repair after the clock tree and o
 global routes resized the paths that miss 833 ps at RVT, and used LVT on 1,385 cells and
 SLVT on 6. The recovery then swapped 807 LVT and 6 SLVT cells back to RVT. `make
 targets-recovered` prints these figures beside release 1.0's.
+
+## Release 1.1
+
+Release 1.1 is run 14's pair of databases, at commit `0d2b047` (figures above). In the same
+invocation, `make signoff-fast` printed:
+
+```text
+SIGNOFF PASS scd_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS scd_fast_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+```
+
+`signoff run --release` on the same databases, in the same clone, printed (the closed one
+from 04:07 to 04:26 during the recovery, the recovered one from 04:21 to 04:55 beside the
+views and the invocation's own sign-off runs):
+
+```text
+SIGNOFF PASS scd_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS scd_fast_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+```
+
+`lock` compared the locked files in every one of these runs (0 of 5 missing or changed).
+The grade's views are built by `make views SCD_GRADE=scd_fast` into `build/fast/views`,
+under the same file names as release 1.0's.
 
 ## RTL freeze and outline
 
@@ -150,6 +178,9 @@ Closed:
 - Constraints for the `func` and `shift` modes (`constraints/`) and the flow hooks for
   scan, floorplan, pins, power grid, port buffers, clock tree, repair at global routing,
   ECO, leakage recovery and views (`flow/`).
+- Release 1.1: one `make signoff-fast` from a clean checkout in a single invocation (run
+  14) signs off both databases of the 1.2 GHz grade, also under `--release`, and every
+  project check passes.
 - One `make signoff` from a clean checkout in a single invocation (run 12): both
   configurations sign off and every project check passes, with the coordinate output
   queue placed in channel D (review row S7).
@@ -199,17 +230,15 @@ Closed:
   (`7d232f7`).
 
 Open:
-- Release 1.1: the release run of the 1.2 GHz grade, one `make signoff-fast` from a clean
-  checkout in a single invocation, has not been run. Its figures so far come from run 13,
-  built stage by stage in the working checkout.
 - The keep-out's rail-edge strip is blocked only during the ECO route. Starting the
   floorplan's M1 and M2 obstructions at the rail's top edge would remove the cause at the
   start (review row S10) and has not been run. Every detailed route of runs 10 to 12 left
   two M3 shorts there, which the ECO route cleared in runs 11 and 12.
-- The detailed route does not repeat exactly from run to run at eight threads: run 12's
-  left its shorts on other nets than run 11's, and the ECO stage's first extraction read
-  setup +4.6 ps at SS against run 11's -7.2 ps, from the same placement, tree and global
-  routes.
+- The detailed route of the 1.06 GHz grade did not repeat exactly from run to run at eight
+  threads: run 12's left its shorts on other nets than run 11's, and the ECO stage's first
+  extraction read setup +4.6 ps at SS against run 11's -7.2 ps, from the same placement,
+  tree and global routes. The 1.2 GHz grade's detailed route did repeat (runs 13 and 14
+  wrote byte-identical DEF), so the cause is not known.
 - The 1.2 GHz grade's two closest figures have known causes and untried fixes
   (`runs/run13_fast_grade.rst`, Thin margins traced). The tree step chooses the
   `reg_clk` root chain in a session whose placement estimate gives the `core_clk` port net
@@ -230,11 +259,14 @@ and printed the same figures; `99fc2b7` shares one proc between three fault case
 wrote the same faulty netlists as before. From `c628876` on, the flow scripts take the
 grade as a variable. For the 1.06 GHz grade they give the same databases as before through
 global routing, as shown above, and the views now carry `func.sdc` and `scd.sdc` with the
-shared timing written out in them (`scripts/flatten_sdc.py`).
+shared timing written out in them (`scripts/flatten_sdc.py`). Commits after `0d2b047`, the
+commit of release 1.1, add the mutant proofs (`mk/formal.mk`, `tests/formal`, in CI) and
+change documents and run records; no flow script, constraint or sign-off configuration.
 
-CI passed in 12.3 minutes (740 s) on a clean clone of commit `4ae03ed` with an empty HOME
-and environment (`.ci/run`), with the 1.2 GHz grade's stream beside the 1.06 GHz grade's;
-the later commit changes only the README.
+CI passed in 12.8 minutes (770 s) on a clean clone of commit `06acdae` with an empty HOME
+and environment (`.ci/run`), with the mutant proofs after the function checks and the
+1.2 GHz grade's stream beside the 1.06 GHz grade's, while run 14's detailed route shared
+the machine; the later commits change only documents and run records.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
