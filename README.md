@@ -170,8 +170,8 @@ commit. The outline fixed with it is set in the flow (`DIE_AREA`, `CORE_AREA`):
 
 Closed:
 - The specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the design
-  review table with rows R1 to R14 and S1 to S10 (`doc/design_review.rst`) and the
-  integration notes (`doc/integration.rst`, with run 12's figures).
+  review table with rows R1 to R14, S1 to S10 and G1 to G7 (`doc/design_review.rst`) and
+  the integration notes (`doc/integration.rst`, with the figures of runs 12 and 14).
 - The RTL of every unit at full size (`rtl/`), frozen, the reference model (`model/`) and
   the self-checking testbench (`tb/`), whose twelve runs pass under sign-off with 100% of
   lines and branches covered.
