@@ -263,10 +263,10 @@ shared timing written out in them (`scripts/flatten_sdc.py`). Commits after `0d2
 commit of release 1.1, add the mutant proofs (`mk/formal.mk`, `tests/formal`, in CI) and
 change documents and run records; no flow script, constraint or sign-off configuration.
 
-CI passed in 12.8 minutes (770 s) on a clean clone of commit `06acdae` with an empty HOME
+CI passed in 12.0 minutes (722 s) on a clean clone of commit `f9f3bc5` with an empty HOME
 and environment (`.ci/run`), with the mutant proofs after the function checks and the
-1.2 GHz grade's stream beside the 1.06 GHz grade's, while run 14's detailed route shared
-the machine; the later commits change only documents and run records.
+1.2 GHz grade's stream beside the 1.06 GHz grade's; the later commits change only the
+README.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
