@@ -74,8 +74,8 @@ targets:
 	  openroad -no_init -no_splash -exit -threads 4 $(SCD_ROOT)/scripts/targets.tcl
 
 # Report the same figures of the closed and the recovered databases, compare them, and set
-# them beside release 1.0's
-TARGETS_RELEASE = $(SCD_ROOT)/runs/run12_targets.txt
+# them beside those of releases 1.0 and 1.1
+TARGETS_RELEASES = $(SCD_ROOT)/runs/run12_targets.txt $(SCD_ROOT)/runs/run14_targets.txt
 TARGETS_CLOSED_ODB ?= $(ECO_RESULTS)/6_final.odb
 TARGETS_CLOSED_SPEF ?= $(ECO_RESULTS)/6_final.spef
 TARGETS_RECOVERED_ODB ?= $(RECOVER_RESULTS)/6_final.odb
@@ -91,7 +91,7 @@ targets-recovered:
 	SCD_FLOW_OBJECTS=$(FLOW_OBJECTS) SCD_ROOT=$(SCD_ROOT) SCD_ODB=$(TARGETS_RECOVERED_ODB) SCD_SPEF=$(TARGETS_RECOVERED_SPEF) \
 	  SCD_TARGETS_OUT=$(TARGETS_WORK)/recovered.txt SCD_TARGETS_CLOSED=$(TARGETS_WORK)/closed.txt \
 	  openroad -no_init -no_splash -exit -threads 4 $(SCD_ROOT)/scripts/targets.tcl
-	python3 $(SCD_ROOT)/scripts/targets_table.py $(TARGETS_RELEASE) $(TARGETS_WORK)/recovered.txt $(SCD_GRADE)
+	python3 $(SCD_ROOT)/scripts/targets_table.py $(TARGETS_WORK)/recovered.txt $(SCD_GRADE) $(TARGETS_RELEASES)
 
 # Show that the Vt check fails with the logic swapped to SLVT
 targets-faults:

@@ -57,9 +57,13 @@ set core_area [expr {[$core dx] * [$core dy] / $scale / $scale}]
 # Fill and decap cells are left out of the cell area, since they occupy what placement
 # left free. They, the well taps, end caps and antenna cells are physical-only, so the Vt
 # mix is given with and without them, and only the mix without them is held to the limits.
+# Spare cells (spare_*) are kept apart from both, so that every figure is the logic's.
 set cell_area 0.0
 set macro_area 0.0
 set fill_count 0
+set spare_area 0.0
+set spare_names {}
+set spare_vt {}
 set blocked {}
 set masters {}
 set vt_cells {}
@@ -78,6 +82,13 @@ foreach inst [$block getInsts] {
     set vt other
     regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt
     set vt [dict get {R RVT L LVT SL SLVT other other} $vt]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        lappend spare_names [$inst getName]
+        dict incr spare_vt $vt
+        dict set masters $name 1
+        continue
+    }
     dict incr vt_all $vt
     if {$type eq "CORE_SPACER"} {
         incr fill_count
@@ -127,13 +138,25 @@ set core_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set cell_utilization [expr {100.0 * $cell_area / $core_area}]
 puts [format "targets: core %.3f x %.3f um, %.1f um2" [expr {[$core dx] / $scale}] [expr {[$core dy] / $scale}] $core_area]
 puts [format "targets: macros %.1f um2, macros and keep-out together %.1f um2, %.1f um2 left" $macro_area $blocked_area $free_area]
-puts [format "targets: standard cells %.1f um2 (%d fill and decap cells left out)" $cell_area $fill_count]
+puts [format "targets: standard cells %.1f um2 (%d fill and decap cells and %d spare cells left out)" $cell_area $fill_count [llength $spare_names]]
 puts [format "targets: utilization of the core left after macros and keep-out %.2f%% (reported only)" $utilization]
 puts [format "targets: core utilization, cells and macros %.2f%%" $core_utilization]
 puts [format "targets: core utilization, standard cells alone %.2f%%" $cell_utilization]
 lappend summary core_area_um2 [format %.1f $core_area] blocked_area_um2 [format %.1f $blocked_area] \
     cell_area_um2 [format %.1f $cell_area] utilization_pct [format %.2f $utilization] \
     core_utilization_pct [format %.2f $core_utilization] core_cell_utilization_pct [format %.2f $cell_utilization]
+
+# Spare cells
+set spare_total [llength $spare_names]
+puts [format "targets: spare cells %d, %.1f um2, %.2f%% of the core left after macros and keep-out" \
+    $spare_total $spare_area [expr {100.0 * $spare_area / $free_area}]]
+lappend summary spare_cells $spare_total spare_area_um2 [format %.1f $spare_area]
+foreach vt {RVT LVT SLVT other} {
+    set count [expr {[dict exists $spare_vt $vt] ? [dict get $spare_vt $vt] : 0}]
+    set spare_share [expr {$spare_total > 0 ? 100.0 * $count / $spare_total : 0.0}]
+    puts [format "targets: spare cells %-6s %8d %7.2f%%" $vt $count $spare_share]
+    lappend summary spare_[string tolower $vt]_cells $count spare_[string tolower $vt]_pct [format %.2f $spare_share]
+}
 
 # Vt mix
 set logic_total [tcl::mathop::+ 0 {*}[dict values $vt_cells]]
@@ -142,6 +165,7 @@ if {$logic_total == 0} {
     puts "targets: FAIL no standard cells in $database"
     exit 1
 }
+puts "targets: Vt mix without spare cells"
 puts [format "targets: %-6s %12s %8s %12s %8s" Vt "logic cells" % "all cells" %]
 foreach vt {RVT LVT SLVT other} {
     set logic [expr {[dict exists $vt_cells $vt] ? [dict get $vt_cells $vt] : 0}]
@@ -206,13 +230,29 @@ read_sdc $::env(SCD_FUNC_SDC)
 puts "targets: power at TT with the flow's default activity"
 report_power
 set power [sta::design_power [sta::cmd_scene]]
-set leakage [expr {1e6 * [lindex $power 2]}]
+set leakage_with_spares [expr {1e6 * [lindex $power 2]}]
 set macro_leakage [expr {1e6 * [lindex $power 18]}]
+
+# Take the spare cells' leakage out of the cells' figure
+# instance_power gives internal, switching, leakage and total power in watts.
+set spare_leakage 0.0
+foreach name $spare_names {
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} {
+        puts "targets: FAIL spare cell $name is missing from the timing graph"
+        incr failures
+        continue
+    }
+    set spare_leakage [expr {$spare_leakage + 1e6 * [lindex [sta::instance_power $cell [sta::cmd_scene]] 2]}]
+}
+set leakage [expr {$leakage_with_spares - $spare_leakage}]
 set cell_leakage [expr {$leakage - $macro_leakage}]
-puts [format "targets: leakage at TT %.3f uW, standard cells %.3f uW, macros %.3f uW" $leakage $cell_leakage $macro_leakage]
+puts [format "targets: leakage at TT %.3f uW, standard cells %.3f uW, macros %.3f uW, without spare cells" $leakage $cell_leakage $macro_leakage]
+puts [format "targets: leakage at TT of the spare cells %.3f uW, %.3f uW in all with them" $spare_leakage $leakage_with_spares]
 puts "targets: the macro leakage is the figure of the SRAM Liberty, which is typical-only"
 lappend summary leakage_tt_uw [format %.3f $leakage] leakage_tt_cells_uw [format %.3f $cell_leakage] \
-    leakage_tt_macros_uw [format %.3f $macro_leakage]
+    leakage_tt_macros_uw [format %.3f $macro_leakage] spare_leakage_tt_uw [format %.3f $spare_leakage] \
+    leakage_tt_with_spares_uw [format %.3f $leakage_with_spares]
 
 # Compare with the summary of the closed database, when one is named
 if {[info exists ::env(SCD_TARGETS_CLOSED)] && $::env(SCD_TARGETS_CLOSED) ne ""} {
@@ -236,13 +276,17 @@ if {[info exists ::env(SCD_TARGETS_CLOSED)] && $::env(SCD_TARGETS_CLOSED) ne ""}
         leakage_tt_cells_uw "TT leakage, cells (uW)"
         leakage_tt_macros_uw "TT leakage, SRAMs (uW)"
         leakage_tt_uw "TT leakage, total (uW)"
+        spare_cells "spare cells"
+        spare_rvt_cells "spare RVT cells"
+        spare_leakage_tt_uw "TT leakage, spares (uW)"
+        leakage_tt_with_spares_uw "TT leakage, with spares (uW)"
     }
     if {![dict exists $closed database]} {
         puts "targets: FAIL no summary of the closed database in $closed_file"
         incr failures
     } else {
         puts "targets: closed database [dict get $closed database]"
-        puts [format "targets: %-24s %12s %12s %12s %9s" "" closed recovered change change%]
+        puts [format "targets: %-28s %12s %12s %12s %9s" "" closed recovered change change%]
         foreach {key label} $rows {
             if {![dict exists $closed $key]} {
                 puts "targets: FAIL $key is missing from $closed_file"
@@ -256,7 +300,7 @@ if {[info exists ::env(SCD_TARGETS_CLOSED)] && $::env(SCD_TARGETS_CLOSED) ne ""}
             if {$before != 0} {
                 set relative [format %+.2f [expr {100.0 * $change / $before}]]
             }
-            puts [format "targets: %-24s %12s %12s %+12.3f %9s" $label $before $after $change $relative]
+            puts [format "targets: %-28s %12s %12s %+12.3f %9s" $label $before $after $change $relative]
             lappend summary ${key}_closed $before
         }
     }
