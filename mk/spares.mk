@@ -2,8 +2,11 @@
 
 SPARE_WORK = $(CHECKS_WORK)/spares
 SPARE_ODB ?= $(GLOBAL_PLACED)
+# The global placement is legalized in memory before the distances are measured
+SPARE_PLACEMENT ?= $(if $(filter $(GLOBAL_PLACED),$(SPARE_ODB)),global,detailed)
 SPARE_MAP = $(VIEWS)/scd_spares.csv
-SPARE_RUN = SCD_FLOW_OBJECTS=$(FLOW_OBJECTS) openroad -no_init -no_splash -exit -threads 4 $(SCD_ROOT)/scripts/spare_check.tcl
+SPARE_RUN = SCD_FLOW_OBJECTS=$(FLOW_OBJECTS) SCD_PLACEMENT=$(SPARE_PLACEMENT) \
+            openroad -no_init -no_splash -exit -threads 4 $(SCD_ROOT)/scripts/spare_check.tcl
 
 .PHONY: spare-check spare-check-faults spare-map
 

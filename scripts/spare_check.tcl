@@ -3,6 +3,7 @@
 source $::env(SCD_FLOW_OBJECTS)/vars.tcl
 source [file join [file dirname [info script]] keepout.tcl]
 set database $::env(SCD_ODB)
+set placement [expr {[info exists ::env(SCD_PLACEMENT)] ? $::env(SCD_PLACEMENT) : "detailed"}]
 set reach_limit 20.0
 set share_limit 1.0
 set flop_limit 64
@@ -534,6 +535,14 @@ dict for {inst root} $flop_clocks {
 puts "spare_check: [llength $other_clock] spare flops on another clock than most design flops within $reach_limit um (reported only)"
 foreach line [lrange $other_clock 0 4] {
     puts "spare_check:   $line"
+}
+
+# Legalize a global placement in memory
+# Global placement leaves cells over the SRAMs and across the keep-out's edge, and detailed
+# placement moves them out. The spares are FIRM, so they stay where they were checked.
+if {$placement eq "global"} {
+    puts "spare_check: legalizing the global placement in memory"
+    detailed_placement
 }
 
 # Measure the distance from every logic cell to the nearest spare flop

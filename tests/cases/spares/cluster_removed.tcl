@@ -48,23 +48,28 @@ if {[llength $flops] == 0} {
     error "no spare flops in $::env(SCD_PLACED_IN)"
 }
 
-# Choose the cluster whose cells would lie farthest from every other cluster
-set chosen ""
-set chosen_distance 0
+# Choose the cluster that leaves the most cells beyond 20 um of every other cluster
+# A count is safer than the single farthest cell, because the check legalizes a global
+# placement first and may move that cell.
+set uncovered [dict create]
+set farthest [dict create]
 foreach inst $logic {
     lassign [nearest_two {*}[centre $inst] $flops] cluster distance other
-    if {$other > $reach && $other > $chosen_distance} {
-        set chosen $cluster
-        set chosen_distance $other
-        set chosen_cell [$inst getName]
+    if {$other > $reach} {
+        dict incr uncovered $cluster
+        if {![dict exists $farthest $cluster] || $other > [lindex [dict get $farthest $cluster] 1]} {
+            dict set farthest $cluster [list [$inst getName] $other]
+        }
     }
 }
-if {$chosen eq ""} {
+if {[dict size $uncovered] == 0} {
     error "every cluster is covered by its neighbours within 20 um"
 }
+set chosen [lindex [lsort -stride 2 -index 1 -integer -decreasing $uncovered] 0]
+lassign [dict get $farthest $chosen] chosen_cell chosen_distance
 
 # Join each removed flop's scan neighbours
-# Spares are dont_touch, which would refuse these changes, so the mark is lifted around them.
+# A dont_touch spare would refuse these changes, so the mark is lifted around them.
 foreach inst [$block getInsts] {
     if {![string match spare_c${chosen}_dff* [$inst getName]]} continue
     set input [[$inst findITerm SI] getNet]
@@ -98,13 +103,13 @@ foreach inst [$block getInsts] {
         }
     }
     odb::dbInst_destroy $inst
-    foreach net $nets {
+    foreach net [lsort -unique $nets] {
         if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
             odb::dbNet_destroy $net
         }
     }
     incr removed
 }
-puts [format "cluster_removed: removed cluster %s (%d cells), which leaves %s %.2f um from any other spare flop" \
-    $chosen $removed $chosen_cell [expr {$chosen_distance / $scale}]]
+puts [format "cluster_removed: removed cluster %s (%d cells), which leaves %d cells beyond 20 um, %s at %.2f um" \
+    $chosen $removed [dict get $uncovered $chosen] $chosen_cell [expr {$chosen_distance / $scale}]]
 write_db $::env(SCD_PLACED_OUT)

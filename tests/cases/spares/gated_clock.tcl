@@ -29,13 +29,14 @@ foreach inst [$block getInsts] {
 }
 
 # Move the first spare flop's clock pin onto that net
-# The flop is dont_touch, which would refuse the change, so the mark is lifted around it.
+# A dont_touch flop would refuse the change, so the mark is lifted around it.
 set flop [$block findInst spare_c00_dff0]
 set spare [$flop findITerm CLK]
 set before [[$spare getNet] getName]
+set kept [$flop isDoNotTouch]
 $flop setDoNotTouch 0
 $spare disconnect
 $spare connect $gated_net
-$flop setDoNotTouch 1
+$flop setDoNotTouch $kept
 puts "gated_clock: spare_c00_dff0/CLK moved from $before to [$gated_net getName], behind $gate"
 write_db $::env(SCD_PLACED_OUT)
