@@ -403,10 +403,13 @@ foreach port $inputs {
         dict set chain_of $target $port
         incr length
         set clock_net [[$target findITerm CLK] getNet]
+        set root ""
+        if {$clock_net ne "NULL"} {
+            set root [lindex [trace_back $clock_net] 0]
+        }
         if {[dict exists $spare_kind $target]} {
             incr spares_on
-        } elseif {$clock_net ne "NULL" && [lindex [trace_back $clock_net] 0] ne ""} {
-            set root [lindex [trace_back $clock_net] 0]
+        } elseif {$root ne ""} {
             lappend clocks $root
             lassign [$target getLocation] x y
             lappend neighbours([expr {$x / $bucket}],[expr {$y / $bucket}]) [list $x $y $root]
