@@ -37,7 +37,7 @@ set checks {
     site "spares sit on legal row sites"
     keepout "spares stay out of the keep-out"
     halo "spares stay out of the SRAMs and their halos"
-    dont_touch "spares are dont_touch"
+    dont_touch "spare gates and ties are dont_touch"
     ties "inputs tied to the own cluster's ties"
     outputs "gate outputs unconnected"
     enable "SE on the scan-enable network"
@@ -141,10 +141,11 @@ proc tie_net {block name pin} {
     return [[$inst findITerm $pin] getNet]
 }
 
-# Nearest spare flop to a point, searched ring by ring over the bucket grid
+# Nearest spare flop to a point, searched ring by ring over one of the bucket grids
 # Nothing in ring r can lie nearer than r - 1 buckets, which ends the search.
-proc nearest_flop {x y} {
-    global buckets bucket ring_limit
+proc nearest_flop {grid x y} {
+    upvar #0 $grid buckets
+    global bucket ring_limit
     set column [expr {$x / $bucket}]
     set row [expr {$y / $bucket}]
     set best ""
@@ -280,6 +281,7 @@ puts "spare_check: [dict size $clusters] clusters"
 
 # Check masters, completeness, rows and placement
 puts "spare_check: checking masters, clusters and placement"
+set held_flops 0
 dict for {number members} $clusters {
     set indices [dict create]
     set cluster_rows {}
@@ -295,8 +297,14 @@ dict for {number members} $clusters {
             regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt
             problem master "$name is $master ([dict get {R RVT L LVT SL SLVT other "not ASAP7"} $vt]), not $planned"
         }
-        # The tree step lifts dont_touch from the flops and sets it again, so both stages have it
-        if {![$inst isDoNotTouch]} {
+        # Leave the flops out, which the flow keeps free of dont_touch, because a dont_touch load
+        # stops buffering on the net that feeds its scan input (RSZ-3006) and the tree builder
+        # cannot connect a dont_touch sink (ODB-0370)
+        if {$kind eq "dff"} {
+            if {[$inst isDoNotTouch]} {
+                incr held_flops
+            }
+        } elseif {![$inst isDoNotTouch]} {
             problem dont_touch "$name is not dont_touch"
         }
 
@@ -360,11 +368,11 @@ dict for {number members} $clusters {
     }
 }
 
+puts "spare_check: $held_flops spare flops are dont_touch (reported only)"
+
 # Trace the scan chains from their inputs
-# The design flops met on the way are also bucketed with their clocks, for the region check below.
 puts "spare_check: tracing the scan chains"
-set bucket [expr {round($reach_limit * $scale)}]
-array set neighbours {}
+set design_clocks [dict create]
 set chain_of [dict create]
 set chain_clocks [dict create]
 set inputs {}
@@ -382,6 +390,7 @@ foreach port $inputs {
     set length 0
     set spares_on 0
     set clocks {}
+    set last ""
     while {1} {
         set loads [scan_loads $net]
         if {[llength $loads] != 1} {
@@ -393,6 +402,9 @@ foreach port $inputs {
             regsub {^scan_in} $port scan_out expected
             if {$target ne $expected} {
                 problem chain "the chain from $port ends on $target"
+            }
+            if {$last ne "" && [dict exists $spare_kind $last]} {
+                problem chain "the chain from $port ends on [$last getName], a spare, which drives $target across the die"
             }
             break
         }
@@ -411,9 +423,9 @@ foreach port $inputs {
             incr spares_on
         } elseif {$root ne ""} {
             lappend clocks $root
-            lassign [$target getLocation] x y
-            lappend neighbours([expr {$x / $bucket}],[expr {$y / $bucket}]) [list $x $y $root]
+            dict set design_clocks $target $root
         }
+        set last $target
         set net [[$target findITerm QN] getNet]
         if {$net eq "NULL"} {
             problem chain "the chain from $port breaks at [$target getName], whose QN is unconnected"
@@ -511,35 +523,6 @@ dict for {inst entry} $spare_kind {
     }
 }
 
-# Compare each spare flop's clock with that of most design flops within reach
-# The insertion chose the clock from the placement it saw, and later placement moves the
-# design flops, so a difference here is reported but not failed.
-set other_clock {}
-dict for {inst root} $flop_clocks {
-    lassign [$inst getLocation] x y
-    set counts [dict create core_clk 0 reg_clk 0]
-    for {set i -1} {$i <= 1} {incr i} {
-        for {set j -1} {$j <= 1} {incr j} {
-            set key [expr {$x / $bucket + $i}],[expr {$y / $bucket + $j}]
-            if {![info exists neighbours($key)]} continue
-            foreach flop $neighbours($key) {
-                lassign $flop flop_x flop_y flop_root
-                if {abs($flop_x - $x) + abs($flop_y - $y) <= $bucket && [dict exists $counts $flop_root]} {
-                    dict incr counts $flop_root
-                }
-            }
-        }
-    }
-    set region [expr {[dict get $counts reg_clk] > [dict get $counts core_clk] ? "reg_clk" : "core_clk"}]
-    if {$root ne $region} {
-        lappend other_clock "[$inst getName] on $root among [dict get $counts core_clk] core_clk and [dict get $counts reg_clk] reg_clk flops"
-    }
-}
-puts "spare_check: [llength $other_clock] spare flops on another clock than most design flops within $reach_limit um (reported only)"
-foreach line [lrange $other_clock 0 4] {
-    puts "spare_check:   $line"
-}
-
 # Legalize a global placement in memory
 # Global placement leaves cells over the SRAMs and across the keep-out's edge, and detailed
 # placement moves them out. The spares are FIRM, so they stay where they were checked.
@@ -549,9 +532,12 @@ if {$placement eq "global"} {
 }
 
 # Measure the distance from every logic cell to the nearest spare flop
-puts "spare_check: measuring the distance from [llength $logic] logic cells to [llength $spare_flops] spare flops"
+puts "spare_check: measuring the distance from [llength $logic] logic cells to [llength $spare_flops] spare flops, and from [dict size $design_clocks] design flops to those on their clock"
 set start [clock milliseconds]
-array set buckets {}
+set bucket [expr {round($reach_limit * $scale)}]
+array set all_flops {}
+array set core_clk_flops {}
+array set reg_clk_flops {}
 set columns [expr {[$core xMax] / $bucket + 1}]
 set grid_rows [expr {[$core yMax] / $bucket + 1}]
 set ring_limit [expr {max($columns, $grid_rows) + 1}]
@@ -559,7 +545,11 @@ foreach inst $spare_flops {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend buckets([expr {$x / $bucket}],[expr {$y / $bucket}]) [list $x $y [$inst getName]]
+    set key [expr {$x / $bucket}],[expr {$y / $bucket}]
+    lappend all_flops($key) [list $x $y [$inst getName]]
+    if {[dict exists $flop_clocks $inst] && [dict get $flop_clocks $inst] in {core_clk reg_clk}} {
+        lappend [dict get $flop_clocks $inst]_flops($key) [list $x $y [$inst getName]]
+    }
 }
 set worst_distance -1
 set worst_cell ""
@@ -569,7 +559,7 @@ set limit_dbu [expr {round($reach_limit * $scale)}]
 if {[llength $spare_flops] > 0} {
     foreach inst $logic {
         set box [$inst getBBox]
-        lassign [nearest_flop [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] flop distance
+        lassign [nearest_flop all_flops [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] flop distance
         if {$distance > $limit_dbu} {
             incr beyond
         }
@@ -578,6 +568,29 @@ if {[llength $spare_flops] > 0} {
             set worst_cell [$inst getName]
             set worst_flop $flop
         }
+    }
+}
+
+# Measure the distance from every design flop to the nearest spare flop on its own clock
+set clock_worst_distance -1
+set clock_worst_cell ""
+set clock_worst_flop ""
+set clock_beyond 0
+dict for {inst root} $design_clocks {
+    if {$root ni {core_clk reg_clk}} continue
+    set box [$inst getBBox]
+    lassign [nearest_flop ${root}_flops [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] flop distance
+    if {$flop eq ""} {
+        set flop "none on $root"
+        set distance [expr {1000 * $limit_dbu}]
+    }
+    if {$distance > $limit_dbu} {
+        incr clock_beyond
+    }
+    if {$distance > $clock_worst_distance} {
+        set clock_worst_distance $distance
+        set clock_worst_cell [$inst getName]
+        set clock_worst_flop $flop
     }
 }
 puts [format "spare_check: measured in %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
@@ -611,24 +624,34 @@ set spare_minimum [expr {int(ceil($logic_count * $share_limit / 100.0))}]
 set flop_count [llength $spare_flops]
 set verdicts {}
 puts "spare_check:"
-puts [format "spare_check: %-36s %12s %28s %s" figure value limit verdict]
+puts [format "spare_check: %-46s %12s %28s %s" figure value limit verdict]
 set verdict [expr {$spare_count >= $spare_minimum ? "PASS" : "FAIL"}]
 lappend verdicts $verdict "$spare_count spare cells, fewer than $spare_minimum (1% of $logic_count logic cells)"
-puts [format "spare_check: %-36s %12d %28s %s" "spare cells" $spare_count "at least $spare_minimum" $verdict]
-puts [format "spare_check: %-36s %12.2f %28s" "spare cells, % of logic cells" [expr {100.0 * $spare_count / $logic_count}] "at least $share_limit"]
-puts [format "spare_check: %-36s %12d" clusters [dict size $clusters]]
+puts [format "spare_check: %-46s %12d %28s %s" "spare cells" $spare_count "at least $spare_minimum" $verdict]
+puts [format "spare_check: %-46s %12.2f %28s" "spare cells, % of logic cells" [expr {100.0 * $spare_count / $logic_count}] "at least $share_limit"]
+puts [format "spare_check: %-46s %12d" clusters [dict size $clusters]]
 set verdict [expr {$flop_count >= $flop_limit ? "PASS" : "FAIL"}]
 lappend verdicts $verdict "$flop_count spare flops, fewer than $flop_limit"
-puts [format "spare_check: %-36s %12d %28s %s" "spare flops" $flop_count "at least $flop_limit" $verdict]
+puts [format "spare_check: %-46s %12d %28s %s" "spare flops" $flop_count "at least $flop_limit" $verdict]
 if {$worst_distance < 0} {
     lappend verdicts FAIL "no spare flop to measure distances to"
 } else {
     set verdict [expr {$beyond == 0 ? "PASS" : "FAIL"}]
     lappend verdicts $verdict [format "%d logic cells lie beyond %.0f um of a spare flop, the farthest %s at %.2f um from %s" \
         $beyond $reach_limit $worst_cell [um $worst_distance] $worst_flop]
-    puts [format "spare_check: %-36s %12.2f %28s %s" "largest distance to a spare flop, um" [um $worst_distance] "at most $reach_limit" $verdict]
-    puts [format "spare_check: %-36s %12d %28s %s" "logic cells beyond it" $beyond 0 $verdict]
+    puts [format "spare_check: %-46s %12.2f %28s %s" "largest distance, cell to spare flop, um" [um $worst_distance] "at most $reach_limit" $verdict]
+    puts [format "spare_check: %-46s %12d %28s %s" "logic cells beyond the limit" $beyond 0 $verdict]
     puts "spare_check: farthest logic cell $worst_cell, nearest spare flop $worst_flop"
+}
+if {$clock_worst_distance < 0} {
+    lappend verdicts FAIL "no design flop on a chain to measure distances from"
+} else {
+    set verdict [expr {$clock_beyond == 0 ? "PASS" : "FAIL"}]
+    lappend verdicts $verdict [format "%d design flops lie beyond %.0f um of a spare flop on their own clock, the farthest %s at %.2f um from %s" \
+        $clock_beyond $reach_limit $clock_worst_cell [um $clock_worst_distance] $clock_worst_flop]
+    puts [format "spare_check: %-46s %12.2f %28s %s" "largest distance, flop to own-clock spare, um" [um $clock_worst_distance] "at most $reach_limit" $verdict]
+    puts [format "spare_check: %-46s %12d %28s %s" "design flops beyond the limit" $clock_beyond 0 $verdict]
+    puts "spare_check: farthest design flop $clock_worst_cell, nearest spare flop on its clock $clock_worst_flop"
 }
 puts "spare_check:"
 puts [format "spare_check: %-46s %s" convention problems]
@@ -651,4 +674,4 @@ foreach {verdict reason} $verdicts {
 if {$failed > 0} {
     exit 1
 }
-puts "spare_check: PASS $spare_count spares in [dict size $clusters] clusters, $flop_count flops, every logic cell within $reach_limit um of one"
+puts "spare_check: PASS $spare_count spares in [dict size $clusters] clusters, $flop_count flops, every logic cell within $reach_limit um of one and every design flop within $reach_limit um of one on its clock"
