@@ -441,6 +441,8 @@ foreach port $inputs {
 puts "spare_check: checking connections"
 set scan_enable [[$block findBTerm scan_en] getNet]
 set spare_flops {}
+set stitched 0
+set unstitched 0
 set flop_clocks [dict create]
 set flop_leaves [dict create]
 dict for {inst entry} $spare_kind {
@@ -492,10 +494,17 @@ dict for {inst entry} $spare_kind {
     if {$enable eq "NULL" || [lindex [trace_back $enable] 0] ne "scan_en"} {
         problem enable "$name/SE is on [expr {$enable eq "NULL" ? "no net" : [$enable getName]}], which scan_en does not drive"
     }
-    if {![dict exists $chain_of $inst]} {
+
+    # Accept a spare flop with SI and QN both open at global placement, because the flow
+    # stitches the spares into the chains only before detailed placement
+    set scan_input [[$inst findITerm SI] getNet]
+    set scan_output [[$inst findITerm QN] getNet]
+    if {[dict exists $chain_of $inst]} {
+        incr stitched
+    } elseif {$placement eq "global" && $scan_input eq "NULL" && $scan_output eq "NULL"} {
+        incr unstitched
+    } else {
         problem chain "$name is on no chain from a scan_in port"
-    } elseif {[[$inst findITerm QN] getNet] eq "NULL"} {
-        problem chain "$name/QN is unconnected"
     }
 
     set clock_net [[$inst findITerm CLK] getNet]
@@ -522,6 +531,8 @@ dict for {inst entry} $spare_kind {
         }
     }
 }
+
+puts "spare_check: $stitched spare flops in the chains, $unstitched not yet stitched"
 
 # Legalize a global placement in memory
 # Global placement leaves cells over the SRAMs and across the keep-out's edge, and detailed

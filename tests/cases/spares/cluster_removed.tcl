@@ -68,12 +68,13 @@ if {[dict size $uncovered] == 0} {
 set chosen [lindex [lsort -stride 2 -index 1 -integer -decreasing $uncovered] 0]
 lassign [dict get $farthest $chosen] chosen_cell chosen_distance
 
-# Join each removed flop's scan neighbours
+# Join each removed flop's scan neighbours, if it is stitched
 # A dont_touch spare would refuse these changes, so the mark is lifted around them.
 foreach inst [$block getInsts] {
     if {![string match spare_c${chosen}_dff* [$inst getName]]} continue
     set input [[$inst findITerm SI] getNet]
     set output [[$inst findITerm QN] getNet]
+    if {$input eq "NULL" || $output eq "NULL"} continue
     foreach iterm [$output getITerms] {
         set load [$iterm getInst]
         if {$load ne $inst} {
