@@ -20,6 +20,7 @@ TRIAL_SIGNOFF = $(TRIAL_WORK)/signoff
 TRIAL_CONFIG = signoff/scd_trial.toml
 # The closed database, which the change starts from and [frozen] compares with
 TRIAL_START ?= $(ECO_RESULTS)/6_final.odb
+TRIAL_START_SDC ?= $(dir $(TRIAL_START))6_1_fill.sdc
 # The machine is shared with full-size runs, so every tool of the trial stays on four threads.
 TRIAL_THREADS ?= 4
 
@@ -63,7 +64,7 @@ trial-route:
 	mkdir -p $(TRIAL_RESULTS) $(TRIAL_REPORTS) $(TRIAL_LOGS)
 	$(TRIAL_ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' vars >/dev/null
 	cp $(TRIAL_START) $(TRIAL_RESULTS)/start.odb
-	cp $(dir $(TRIAL_START))6_1_fill.sdc $(TRIAL_RESULTS)/6_1_fill.sdc
+	cp $(TRIAL_START_SDC) $(TRIAL_RESULTS)/6_1_fill.sdc
 	rm -f $(TRIAL_RESULTS)/6_1_fill.odb
 	@free -g | awk '/^Mem:/ { if ($$7 < 25) { print "trial: " $$7 " GB available, 25 GB needed for the detailed route"; exit 1 } }'
 	SCD_FLOW_OBJECTS=$(TRIAL_OBJECTS) SCD_ECO_START=$(TRIAL_RESULTS)/start.odb SCD_ECO_OUT=$(TRIAL_RESULTS)/6_1_fill.odb \
@@ -72,6 +73,11 @@ trial-route:
 	  >$(TRIAL_LOGS)/6_0_trial.log 2>&1 || { tail -30 $(TRIAL_LOGS)/6_0_trial.log; exit 1; }
 	grep "^spare_eco" $(TRIAL_LOGS)/6_0_trial.log
 	$(TRIAL_ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' FLOW_VARIANT=$(TRIAL) do-6_report do-gds
+	SCD_FLOW_OBJECTS=$(TRIAL_OBJECTS) SCD_ROOT=$(SCD_ROOT) SCD_ECO_ODB=$(TRIAL_RESULTS)/6_final.odb \
+	  SCD_ECO_SPEF=$(TRIAL_RESULTS)/6_final.spef SCD_ECO_REPORTS=$(TRIAL_REPORTS) \
+	  openroad -no_init -no_splash -exit -threads $(TRIAL_THREADS) $(TRIAL_SOURCE)/check.tcl \
+	  >$(TRIAL_LOGS)/6_0_trial_check.log 2>&1 || { tail -30 $(TRIAL_LOGS)/6_0_trial_check.log; exit 1; }
+	grep "^spare_eco\|^eco trial" $(TRIAL_LOGS)/6_0_trial_check.log
 
 # Sign off the trial against its own configuration
 trial-signoff:
