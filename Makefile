@@ -7,6 +7,7 @@ include mk/hold.mk
 include mk/views.mk
 include mk/recover.mk
 include mk/formal.mk
+include mk/spares.mk
 
 # Sign-off configurations of the grade (mk/grade.mk), closed and recovered
 SIGNOFF_CONFIG = signoff/$(SCD_GRADE).toml
@@ -16,7 +17,7 @@ SIGNOFF_OUT = $(SCD_BUILD)/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_SHARED_JOBS ?= 6
 
-.PHONY: ci ci-stream-function ci-stream-flow ci-stream-layout ci-stream-checks ci-stream-fast ci-function ci-early ci-checks ci-targets ci-fast bench signoff signoff-checks signoff-fast
+.PHONY: ci ci-stream-function ci-stream-flow ci-stream-layout ci-stream-checks ci-stream-fast ci-function ci-early ci-checks ci-targets ci-spares ci-fast bench signoff signoff-checks signoff-fast
 
 # Continuous integration
 # CI's flow stops at global placement with the chains stitched, and every check runs on that
@@ -57,6 +58,7 @@ ci-stream-flow:
 ci-stream-layout: ci-stream-flow
 	$(call ci_part,ci-place)
 	$(call ci_part,ci-targets)
+	$(call ci_part,ci-spares)
 
 ci-stream-checks: ci-stream-flow
 	$(call ci_part,ci-early)
@@ -70,6 +72,7 @@ ci-stream-fast:
 CI_FAST_THREADS = 4
 ci-fast:
 	$(MAKE) --no-print-directory SCD_GRADE=scd_fast NUM_CORES=$(CI_FAST_THREADS) ci-early
+	$(MAKE) --no-print-directory SCD_GRADE=scd_fast spare-check
 
 # Check the lock, the design description, the testbench, its coverage and its mutants
 ci-function:
@@ -83,6 +86,10 @@ ci-early: global-place
 ci-checks: global-place
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-faults
 	$(MAKE) --no-print-directory scan-shift scan-shift-faults SCAN_DESIGN=$(CI_PLACED)
+
+# Check the spare cells of the global placement, with their bad inputs
+ci-spares: global-place
+	$(MAKE) --no-print-directory spare-check spare-check-faults
 
 # Run the target figures with their bad input on the global placement
 ci-targets: global-place
@@ -149,5 +156,9 @@ signoff-checks:
 	for check in scan-shift reset-xcheck targets-recovered clock-skew view-figures scan-reorder-faults; do \
 	  echo "signoff: running $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; \
+	for database in $(ECO_RESULTS)/6_final.odb $(RECOVER_RESULTS)/6_final.odb; do \
+	  echo "signoff: running spare-check on $$database"; \
+	  $(MAKE) --no-print-directory spare-check SPARE_ODB=$$database || { echo "signoff: spare-check FAILED"; status=1; }; \
 	done; \
 	exit $$status

@@ -7,7 +7,8 @@ cases through it. Each fault below is shown by its failing case and was fixed in
 specification. Rows S1 to S9 come from the same review of later changes to the
 architecture, S5 to S9 from the review of the upright-SRAM floorplan, and S10 from the
 routing of run 10. Rows G1 to G7 come from a review of the 1.2 GHz grade's plan, given only
-the specification and the plan. The two mutants that survive the sign-off mutant check are
+the specification and the plan, and rows P1 to P9 from a review of the spare-cell plan,
+given the same. The two mutants that survive the sign-off mutant check are
 settled at the end. Testbench runs are named by their ``test=`` argument, and flow runs by
 the run whose record covers them. Testbench runs pass under the sign-off command's bench check, and the flow rows name their run in ``runs/``.
 
@@ -377,6 +378,108 @@ Later changes
      - Minor
      - The floorplan checks say 17 µm.
      - ``make check-floorplan``
+     - Fixed in the specification
+
+Spare cells
+===========
+
+The reviewer worked three changes through the plan: a sticky saturation flag in the drain,
+an inverted enable in the hash unit's probe control, and a status bit on ``reg_clk`` in
+the register interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 12 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - The plan made a metal-only change on the closed database. The base layers handed
+       off are the recovered database's, whose Vt differs in every swapped cell, so a fix
+       made on the closed database does not match them, and one made on the recovered
+       database fails ``base_layers`` against the closed one.
+     - Serious
+     - A change starts from each grade's recovered database and is signed off once for
+       each grade, with ``[frozen]`` against that database.
+     - Specification, Metal-only changes
+     - Fixed in the specification
+   * - P2
+     - The plan said a 20 µm wire to a spare adds a few picoseconds. It adds about 3.5 fF,
+       about 12 ps on an RVT driver at SS, and a spare inverter in a path about 25 ps
+       more. A polarity fix on the hash unit's lookup result path (about +34 ps at 943 ps,
+       closed only with SLVT at 833 ps) then fails at both grades.
+     - Serious
+     - The specification gives the cost of a gate and of a tap, and says that the closure
+       keeps no reserve for a fix, so that a fix needs the slack on its paths. A reserve
+       of 40 ps is not kept, because the 1.2 GHz grade closes with less.
+     - Specification, Metal-only changes
+     - Rule stated, no reserve
+   * - P3
+     - A cluster took ``reg_clk`` only where most design flops within 20 µm were on it. The
+       register interface's parameter flops lie among the drain's, so a cluster there
+       could go to ``core_clk``, and a new register interface bit then had no spare flop
+       of its own clock within reach.
+     - Serious
+     - A cluster with design flops of both clocks within 24 µm gets one flop of each, and
+       the check holds every design flop within 20 µm of a spare flop on its own clock.
+     - ``make spare-check`` on the placed and final databases
+     - Fixed in the flow
+   * - P4
+     - A register added in the drain is written on the gated clock in the RTL, while the
+       spare flops sit on ungated leaves. Without the clock gate's enable as a hold term,
+       the flag sets again from a stale range-check output while the drain's clock is off.
+       The scan flop has no reset either.
+     - Moderate
+     - The specification builds such a register with the gate's enable as its hold term
+       (AO22 and an inverter) and gives every added register its synchronous reset term.
+     - Specification, Metal-only changes
+     - Fixed in the specification
+   * - P5
+     - The coverage radius left 0.34 µm from the cluster's centre to a flop, but each
+       flop's centre lies 0.675 µm from the middle of the pair, and the plan did not place
+       the flops. A cell straight north of a cluster could lie 20.3 µm from both flops.
+     - Moderate
+     - The radius is 17.1 µm from the middle of the flop pair, which sits near the middle
+       of the cluster.
+     - ``make spare-check``, largest distance on the placed and final databases
+     - Fixed in the flow
+   * - P6
+     - The plan did not say whether the structure check accepts 936 spare gates with
+       tied inputs and 156 flops with D tied low, or whether ``equiv`` accepts 156
+       registers that the synthesized netlist does not hold.
+     - Moderate
+     - Judged by sign-off on the first routed database with spares.
+     - Sign-off ``structure`` and ``equiv``
+     - Open until that run
+   * - P7
+     - V7 joins M7 to M8, which carries only the grid, so a change that may touch V7 can
+       reach the grid. The plan's ``[frozen]`` list did not hold the top layers.
+     - Minor
+     - A change may touch M1 to M7 and V1 to V6 only, and ``[frozen]`` keeps M8, M9, V7
+       and V8.
+     - Specification, Metal-only changes
+     - Fixed in the specification
+   * - P8
+     - The reach figures mixed coverage along a channel's centre line (40 µm) with
+       coverage across its width (16 µm at 17.5 µm), and the north band cannot be covered
+       by one row of clusters.
+     - Minor
+     - The figures are given across the full width, and the north band needs two rows.
+     - Specification, Clusters
+     - Fixed in the specification
+   * - P9
+     - The clocks of a cluster's flops follow the design flops after global placement,
+       which differ between the grades, and the plan did not say when the spare flops are
+       held again after the tree.
+     - Minor
+     - Each grade's spare-cell map gives every spare flop's clock leaf. The spare flops
+       are not held by ``dont_touch`` at all, because a ``dont_touch`` load stops
+       buffering on the design net before its scan input (RSZ-3006).
+     - ``make spare-map`` with the views
      - Fixed in the specification
 
 Surviving mutants

@@ -813,6 +813,165 @@ Power grid
 The grid has M1 and M2 rails, M5 to M7 straps and an M8 and M9 mesh, with macro grids over
 the SRAMs. Straps below M8 stop at the keep-out. Signals route on M1 to M7.
 
+Spare cells
+===========
+
+The base layers carry spare cells, so that a small functional change after the base layers
+are made can be made in metal only. The spares are physical cells that the flow adds after
+global placement (``flow/spare_cells.tcl``). They are not in the RTL, and the function of
+the macro does not depend on them.
+
+Clusters
+--------
+
+The spares sit in clusters of 16 cells, each in one row, with the two flops side by side
+near the middle. Every cluster holds the same mix, all RVT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Cells
+     - Master
+     - Use in a fix
+   * - 2 flip-flops
+     - ``SDFHx1_ASAP7_75t_R``
+     - A register bit, a pipeline stage or a 2-bit state
+   * - 2 inverters, 1 buffer
+     - ``INVx2``, ``BUFx2``
+     - Polarity, a select inverter, a local driver, hold delay
+   * - 2 NAND2, 2 NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - AND and OR terms of an enable, a condition or a synchronous reset
+   * - 1 AOI21, 1 OAI21
+     - ``AOI21x1``, ``OAI21x1``
+     - A set or clear term of a register's next state
+   * - 1 XOR2, 1 XNOR2
+     - ``XOR2x1``, ``XNOR2x1``
+     - A compare bit or a parity term
+   * - 1 AO22
+     - ``AO22x1``
+     - A 2-to-1 multiplexer with a spare inverter on its select, since the library has
+       no multiplexer cell
+   * - 1 TIEHI, 1 TIELO
+     - ``TIEHIx1``, ``TIELOx1``
+     - The cluster's own constants
+
+The mix covers a one-bit control fix in one cluster: a flop with a set, clear or hold term
+(AOI21 or OAI21 with an inverter), its synchronous reset (NOR2), an enable (NAND2, NOR2) or
+a select between two values (AO22). The flops are the design's scan flop, so a spare flop
+shifts like every other flop.
+
+Every standard cell of the design must lie within 20 µm of a cluster that holds a
+flip-flop, and every design flop within 20 µm of a spare flop on its own clock. The
+distance is taken in x plus y, from the cell's centre to the centre of the spare flop,
+because a metal-only change routes in x and y. This reach sets the number of clusters. The
+logic lies in bands and channels between the SRAMs: the south band is 24 µm tall, the
+north band 38 µm, and the channels between the SRAM pairs 19 µm wide. Across its whole
+width, one cluster covers 15 µm of such a channel and 10 µm of the south band, and the
+north band needs two rows of clusters. These shapes therefore need more clusters than an
+open area of the same size.
+
+The flow samples the free rows every 2.16 µm and chooses cluster places on every eighth
+row. Each step takes the place that reaches the most samples still unreached, and once
+every sample is reached, any cluster that the others make redundant is dropped. A sample
+counts as reached within 17.1 µm of the middle of a cluster's flop pair, which leaves
+2.16 µm for the sampling and 0.675 µm from the middle to each flop's centre.
+
+A cluster's flops take the clock of the design flops within 24 µm of it: one flop on each
+clock where both clocks are present, and both on the one clock present otherwise
+(``core_clk`` where there is none). The register interface's flops lie among the drain's,
+so the clusters there carry one flop of each clock. Both grades have the same floorplan
+and the same cluster places, but their flops land in slightly different places, so a
+cluster's clocks can differ between the grades. The spare-cell map of each grade, written
+with the views, gives every spare's place and the clock leaf of each spare flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Both grades
+   * - Clusters
+     - 78
+   * - Spare cells
+     - 1,248 (16 a cluster), about 2% of the logic cells
+   * - Spare flip-flops
+     - 156
+   * - Area
+     - 161 µm², 0.5% of the core
+
+No spare lies in the keep-out or in an SRAM or its 2 µm halo. The spares are named
+``spare_cNN_KIND`` (``spare_c07_dff0``, ``spare_c07_nand21``, ``spare_c07_tielo0``), with
+clusters numbered from the south-west corner row by row. ``make spare-check`` measures
+the counts, the clocks and the reach on a placed or final database.
+
+Connections
+-----------
+
+Each spare gate has every input tied to its own cluster's TIEHI or TIELO, and its output
+left unconnected. The NAND2, AOI21, OAI21 and AO22 inputs go to the TIEHI (14 loads), and
+the other gates' inputs and the flops' D to the TIELO (13 loads).
+
+Each spare flop has D tied to its cluster's TIELO, SE on the scan-enable net of the
+nearest design flop, and SI and QN in a scan chain. The design flops are stitched after
+global placement, and the spare flops join the chains just before detailed placement, each
+just ahead of the nearest design flop of its clock, so that a spare drives a short scan hop
+and never ends a chain. After the tree is built, every chain is stitched again along the
+tree's leaves with the same rule for the spares. A ``reg_clk`` spare therefore sits in
+chain 7. A spare flop that drove a long hop would be sized up by repair, which a spare must
+never see. CLK is connected to the root of the flop's clock before the tree is built, so
+the tree builder puts every spare flop on an ungated leaf.
+
+The spares are placed FIRM, so no later placement moves them. Every spare gate and tie
+cell is ``dont_touch``, so no repair resizes, buffers or removes it. The spare flops are
+not: a ``dont_touch`` load stops buffering on the design net that feeds its scan input
+(RSZ-3006), and the tree builder cannot connect a ``dont_touch`` sink (ODB-0370). Only the
+chain reaches a spare flop, with a short wire and a full period of slack, so no repair has
+cause to size it, and the leakage recovery only swaps LVT and SLVT cells. ``make
+spare-check`` confirms every spare's master on the final database. Cell counts,
+utilization, the Vt mix and leakage are reported for the logic without the spares, and for
+the spares apart (``make targets``).
+
+Metal-only changes
+------------------
+
+The base layers that are handed off are those of each grade's recovered database, so a
+change starts from the recovered database and is made and signed off once for each grade.
+It keeps every cell, filler and tap with its master, Vt, place and orientation. It may
+change signal wires and vias on M1 to M7 and V1 to V6. It must leave unchanged the supply
+rails and straps with their vias, M8, M9, V7 and V8, the pins, the outline, the keep-out's
+blockages and the clock tree. A spare flop keeps its clock leaf, its scan enable and its
+place in the chain, so its use rewires only D and adds loads to QN, which still feeds the
+chain.
+
+A change is made as follows:
+
+1. Change the RTL in a copy, synthesize it, and find the registers and gates that differ.
+2. Pick the spares nearest to the logic that they join, with flops on the register's own
+   clock. Disconnect their inputs from the cluster's ties, connect them to the new
+   signals, and connect their outputs.
+3. Route the changed nets incrementally, with every cell held, and extract.
+4. Sign off with ``[frozen]`` keeping the base layers, ports, pins, pin order, outline and
+   clock tree, and the layers M8, M9, V7 and V8, against the recovered database, and with
+   ``equiv`` and the testbench against the changed RTL.
+
+A spare flop sits on an ungated leaf. A register added in a gated unit (the drain, the MAC
+lanes) is therefore built on the free-running clock with the clock gate's enable as its
+hold term, one AO22 and one inverter, so that it changes only on the cycles that the
+gated clock would give it. Every added register also needs its domain's synchronous reset
+term, because the scan flop has no reset.
+
+The closure keeps no timing reserve for a fix. A spare gate placed in an existing path
+costs about 25 ps at SS, and the wire to a spare 20 µm away adds about 3.5 fF, which costs
+the driving gate about 3 ps for each fF at SS. A fix that puts a gate into a path therefore
+needs about 40 ps of setup slack on it, and one that only taps a net about 15 ps on the
+paths through that net. The paths with less at sign-off are given in the run records: at
+1.2 GHz they include the register interface's parameters into the drain, the accumulate
+add and the hash unit's lookup result. A new register between the two clocks has the hold
+of a crossing whose tree means may differ by up to 5% of the core period, and the spare
+BUFx2 and inverter pair serve as hold delay there.
+
 Speed grades
 ============
 

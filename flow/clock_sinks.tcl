@@ -47,7 +47,8 @@ proc rehang_far_sinks {roots max_distance} {
                 if {[is_branch_buffer [$iterm getInst]]} {
                     incr buffers
                 } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![is_clock_buffer [$iterm getInst]]
-                          && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                          && ![string match ICG* [[[$iterm getInst] getMaster] getName]]
+                          && ![[[$iterm getInst] getMaster] isBlock]} {
                     incr registers
                 }
             }

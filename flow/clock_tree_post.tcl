@@ -5,7 +5,12 @@ set block [ord::get_db_block]
 # Tree tracing and clock gate balance
 source [file join [file dirname [info script]] clock_gate_balance.tcl]
 
-# Hang each SRAM on the nearest leaf net that clocks registers
+# Give each SRAM a leaf buffer of its own beside the nearest register leaf
+# Hung on a register leaf, an SRAM's 25 fF clock pin gave that leaf's flops the worst clock pin
+# slew of the macro (58.5 ps at TT in release 1.1). The new buffer is the leaf driver's master on
+# the leaf driver's input net, so the SRAM is clocked at about the leaf's arrival.
+set scale [expr {double([$block getDbUnitsPerMicron])}]
+set sram_index 0
 foreach entry $::sram_clock_pins {
     lassign $entry iterm root_name
     set leaves {}
@@ -22,11 +27,8 @@ foreach entry $::sram_clock_pins {
     set best_distance 0
     foreach net $leaves {
         set driver [$net getFirstOutput]
-        if {$driver ne "NULL"} {
-            lassign [$driver getAvgXY] found x y
-        } else {
-            lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
-        }
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] found x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $net
@@ -34,11 +36,31 @@ foreach entry $::sram_clock_pins {
         }
     }
     if {$best eq ""} {
-        utl::error FLW 602 "No leaf of the $root_name tree for [[$iterm getInst] getName]."
+        utl::error FLW 602 "No buffered leaf of the $root_name tree for [[$iterm getInst] getName]."
     }
-    $iterm connect $best
-    utl::info FLW 603 [format "%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-        [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    set leaf_driver [[$best getFirstOutput] getInst]
+    set branch [[$leaf_driver findITerm A] getNet]
+
+    # Place the buffer outside the SRAM's halo on its pin side, for legalization below
+    set sram [$iterm getInst]
+    set box [$sram getBBox]
+    set master [$leaf_driver getMaster]
+    if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+        set x [expr {[$box xMin] - round(2.5 * $scale) - [$master getWidth]}]
+    } else {
+        set x [expr {[$box xMax] + round(2.5 * $scale)}]
+    }
+    set buffer [odb::dbInst_create $block $master clkbuf_sram_$sram_index]
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_sram_$sram_index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    utl::info FLW 603 [format "%s on %s, a %s beside %s, from %s" [$sram getName] [$net getName] \
+        [$master getName] [$leaf_driver getName] [$branch getName]]
+    incr sram_index
 }
 
 # Move registers off branch nets and far leaves
@@ -68,16 +90,28 @@ estimate_parasitics -placement
 # Hang the clock gates where the port registers meet the clock mean
 balance_clock_gates core_clk placement
 
-# Difference of the tree means at each corner (ps)
+# Difference of the tree means at each corner (ps), measured as make clock-skew does
+# In the stage's own session, which read the constraints before its first estimate, the
+# placement estimate gives the core_clk port net 6.6 fF of wire against 1.6 fF in a fresh
+# session, and the core_clk tree then reads about 21 ps late at SS (release 1.1). The chain
+# is therefore measured on a copy of the database in a session of its own.
+set ::skew_script [file join [file dirname [info script]] .. scripts clock_skew.tcl]
 proc tree_differences {} {
-    lassign [::clock_arrival::measure core_clk] name pins core
-    lassign [::clock_arrival::measure reg_clk] name pins register
+    set database $::env(RESULTS_DIR)/4_1_cts_probe.odb
+    write_db $database
+    catch {exec env SCD_ODB=$database SCD_SPEF= openroad -no_init -no_splash -exit \
+        -threads $::env(NUM_CORES) $::skew_script 2>@1} output
+    file delete $database
     set differences {}
-    dict for {corner time} $core {
-        set difference [expr {($time - [dict get $register $corner]) * 1e12}]
-        dict set differences $corner $difference
-        utl::info FLW 604 [format "Corner %s: core_clk mean %.1f, reg_clk mean %.1f, difference %.1f" \
-            $corner [expr {$time * 1e12}] [expr {[dict get $register $corner] * 1e12}] $difference]
+    foreach line [split $output "\n"] {
+        if {[regexp {^clock_skew: (slow|typical|fast) +(-?[0-9.]+) +(-?[0-9.]+) +(-?[0-9.]+) } $line -> corner core register difference]} {
+            dict set differences $corner $difference
+            utl::info FLW 604 [format "Corner %s: core_clk mean %.1f, reg_clk mean %.1f, difference %.1f" \
+                $corner $core $register $difference]
+        }
+    }
+    if {[dict size $differences] != 3} {
+        utl::error FLW 606 "The tree means were not measured:\n[join [lrange [split $output "\n"] end-20 end] "\n"]"
     }
     return $differences
 }
@@ -126,7 +160,6 @@ proc set_delay {count} {
 # count that best balances the worst corner follows from it, and the counts either side are
 # then measured.
 set ::root_delay {}
-tree_differences
 set one [set_delay 1]
 set two [set_delay 2]
 set best_count 2

@@ -1,8 +1,9 @@
 # Clock tree preparation
 
 # Release the registers that placement kept FIRM, so that later legalization may move them
+# The spare cells stay FIRM.
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM"} {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![string match spare_* [$inst getName]]} {
         $inst setPlacementStatus PLACED
     }
 }

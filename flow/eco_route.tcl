@@ -43,57 +43,7 @@ if {[file exists $stuck_file]} {
     utl::info FLW 812 "Rerouting [dict size $nets] nets of pins that the router could not reach."
 }
 
-# Close the rail edge of the keep-out to signal wires while the ECO routes
-# The floorplan starts the M1 and M2 obstructions half a row above the keep-out's south edge,
-# for the rail there. Between the rail and those obstructions, M2 tracks stay free, and the
-# router runs wires on them and drops to M3 through vias whose M3 enclosure ends inside the
-# M3 obstruction: run 10's detailed route left two such shorts (net4913, net4919), and its ECO
-# route, which routed both nets again, left them after all 64 iterations. Block that strip on
-# M1 and M2 from the rail's top edge during the route, and take the blockage off afterwards,
-# so that the database keeps the floorplan's obstructions.
-set block [ord::get_db_block]
-set keepout {}
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    set name [[$box getTechLayer] getName]
-    if {$name in {M2 M3}} {
-        dict set keepout $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-if {![dict exists $keepout M2] || ![dict exists $keepout M3]} {
-    utl::error FLW 816 "The keep-out's M2 or M3 obstruction is missing from the database."
-}
-lassign [dict get $keepout M3] edge_x0 edge_y0 edge_x1
-set strip_y1 [lindex [dict get $keepout M2] 1]
-set rail_top ""
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-        foreach sbox [$swire getWires] {
-            set layer [$sbox getTechLayer]
-            if {$layer eq "NULL" || [$layer getName] ne "M2"} continue
-            if {[$sbox yMin] <= $edge_y0 && [$sbox yMax] >= $edge_y0 && [$sbox xMax] > $edge_x0} {
-                set rail_top [expr {$rail_top eq "" ? [$sbox yMax] : max($rail_top, [$sbox yMax])}]
-            }
-        }
-    }
-}
-if {$rail_top eq "" || $rail_top >= $strip_y1} {
-    utl::error FLW 817 "No M2 rail on the keep-out's south edge below its M2 obstruction."
-}
-set strip {}
-foreach name {M1 M2} {
-    lappend strip [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
-        $edge_x0 $rail_top $edge_x1 $strip_y1]
-}
-utl::info FLW 818 [format "Blocked M1 and M2 from %.3f to %.3f um above the keep-out's south edge for the route." \
-    [expr {$rail_top / 1000.0}] [expr {$strip_y1 / 1000.0}]]
-
 detailed_route -output_drc $eco_reports/6_0_eco_${round}_drc.rpt -verbose 1
-
-foreach obstruction $strip {
-    odb::dbObstruction_destroy $obstruction
-}
 
 # Fill and tie the supplies
 filler_placement $::env(FILL_CELLS)

@@ -45,3 +45,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design
+
+# Stitch the spare flops into the chains
+source [file join [file dirname [info script]] spare_stitch.tcl]

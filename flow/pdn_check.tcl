@@ -35,3 +35,41 @@ if {$inside > 0} {
     utl::error FLW 401 "$inside supply shapes below M8 lie in the keep-out."
 }
 utl::info FLW 402 "No supply shape below M8 lies in the keep-out."
+
+# Lower the M1 and M2 blockages onto the keep-out's edge rail
+# The floorplan starts them half a row above the keep-out's south edge, because pdngen leaves
+# out the rail that a blockage touches. Once the grid is built they are moved down to the rail's
+# top edge. Left half a row up, they kept a strip of free M2 tracks under the M3 blockage, where
+# the router dropped vias whose M3 enclosure ended inside that blockage and left two shorts.
+set edge_rail_top ""
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M2"} continue
+            if {[$box yMin] <= [$keepout yMin] && [$box yMax] >= [$keepout yMin] && [$box xMax] > [$keepout xMin]} {
+                set edge_rail_top [expr {$edge_rail_top eq "" ? [$box yMax] : max($edge_rail_top, [$box yMax])}]
+            }
+        }
+    }
+}
+if {$edge_rail_top eq ""} {
+    utl::error FLW 403 "No M2 rail runs along the keep-out's south edge."
+}
+set lowered {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {[$layer getName] in {M1 M2} && [$box xMin] == [$keepout xMin]} {
+        lappend lowered [list $obstruction $layer [$box xMin] $edge_rail_top [$box xMax] [$box yMax]]
+    }
+}
+if {[llength $lowered] != 2} {
+    utl::error FLW 405 "Found [llength $lowered] M1 and M2 blockages at the keep-out, not two."
+}
+foreach entry $lowered {
+    lassign $entry obstruction layer x0 y0 x1 y1
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+}
+utl::info FLW 404 [format "M1 and M2 blockages of the keep-out start at the edge rail's top, %.3f um." \
+    [expr {$edge_rail_top / double([$block getDbUnitsPerMicron])}]]

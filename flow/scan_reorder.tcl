@@ -343,7 +343,39 @@ dict for {second first} $leader {
     }
 }
 
-# Cut each sequence into chains of equal length, never between a first and a second stage
+# Put each spare flop just ahead of the nearest design flop of its clock, never between a
+# first and a second stage, so that it drives a short scan hop and never ends a chain
+set seconds [dict keys $leader]
+foreach port {core_clk reg_clk} {
+    set order {}
+    set spares {}
+    foreach inst [dict get $sequences $port] {
+        if {[string match spare_* [$inst getName]]} {
+            lappend spares $inst
+        } else {
+            lappend order $inst
+        }
+    }
+    foreach spare $spares {
+        lassign [$spare getLocation] spare_x spare_y
+        set best ""
+        set best_distance 0
+        foreach inst $order {
+            if {$inst in $seconds || [string match spare_* [$inst getName]]} continue
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+        set order [linsert $order [lsearch -exact $order $best] $spare]
+    }
+    dict set sequences $port $order
+}
+
+# Cut each sequence into chains of equal length, never between a first and a second stage and
+# never after a spare
 set chain_clocks [lmap chain $chains { lindex $chain 0 }]
 set ordered [dict create]
 foreach port {core_clk reg_clk} {
@@ -355,7 +387,8 @@ foreach port {core_clk reg_clk} {
     foreach index $indices {
         incr part
         set last [expr {$part * $total / [llength $indices] - 1}]
-        while {$last < $total - 1 && [lindex $order $last] in [dict values $leader]} {
+        while {$last < $total - 1 && ([lindex $order $last] in [dict values $leader]
+                                      || [string match spare_* [[lindex $order $last] getName]])} {
             incr last
         }
         dict set ordered $index [lrange $order $first $last]

@@ -64,6 +64,9 @@ proc strips {flops count} {
     return $result
 }
 
+# Add the spare cell clusters, whose flops join the chains before detailed placement
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 set block [ord::get_db_block]
 set chain_count $::env(SCD_SCAN_CHAINS)
 set reg_chain_count $::env(SCD_REG_CHAINS)
@@ -72,7 +75,7 @@ set core_chain_count [expr {$chain_count - $reg_chain_count}]
 # Sort the scan flops by clock domain
 set domain_flops [dict create core_clk {} reg_clk {}]
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set clock [driving_port [[$inst findITerm CLK] getNet]]
     if {![dict exists $domain_flops $clock]} {
         utl::error FLW 301 "[$inst getName] is clocked from '$clock', not from core_clk or reg_clk."
@@ -96,6 +99,10 @@ foreach clock {core_clk reg_clk} {
 utl::info FLW 303 "Found [dict size $second_stage] synchronizer first stages."
 
 # Order each chain by location
+# The spare flops join the chains just before detailed placement (flow/spare_stitch.tcl), once
+# the design flops have their places. Stitched here by the global placement without ports, a
+# spare drove the flop that followed it, which the next placement pulled up to 82 um away, and
+# placement repair then sized the spare up.
 set chains {}
 foreach strip [strips [dict get $domain_flops core_clk] $core_chain_count] {
     lappend chains [snake $strip]

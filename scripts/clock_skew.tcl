@@ -1,6 +1,9 @@
 # Clock tree balance check
 
-source $::env(SCD_FLOW_OBJECTS)/vars.tcl
+# Take the flow's variables from its objects folder, or from the environment of the stage that runs it
+if {[info exists ::env(SCD_FLOW_OBJECTS)]} {
+    source $::env(SCD_FLOW_OBJECTS)/vars.tcl
+}
 source $::env(PLATFORM_TCL)
 set database $::env(SCD_ODB)
 set failures 0
