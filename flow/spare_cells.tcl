@@ -18,7 +18,7 @@ set spare_ties {
     NAND2x1 {A tiehi0 B tiehi0} AOI21x1 {A1 tiehi0 A2 tiehi0 B tiehi0}
     OAI21x1 {A1 tiehi0 A2 tiehi0 B tiehi0} AO22x1 {A1 tiehi0 A2 tiehi0 B1 tiehi0 B2 tiehi0}
     INVx2 {A tielo0} BUFx2 {A tielo0} NOR2x1 {A tielo0 B tielo0} XOR2x1 {A tielo0 B tielo0}
-    XNOR2x1 {A tielo0 B tielo0} SDFHx1 {D tielo0}
+    XNOR2x1 {A tielo0 B tielo0} SDFHx1 {D tielo0 SI tielo0}
 }
 
 # Coverage radius from a sample point to the middle of a cluster's flop pair (um)
@@ -264,3 +264,8 @@ foreach place $places {
     incr cluster
 }
 utl::info FLW 904 [format "Placed %d spare clusters of %d cells." $cluster [expr {[llength $spare_layout] / 2}]]
+
+# Clock the spare flops and tie their supplies
+# The scan input stays on the tie until the flop joins a chain before detailed placement.
+source [file join [file dirname [info script]] spare_clocks.tcl]
+global_connect

@@ -495,13 +495,13 @@ dict for {inst entry} $spare_kind {
         problem enable "$name/SE is on [expr {$enable eq "NULL" ? "no net" : [$enable getName]}], which scan_en does not drive"
     }
 
-    # Accept a spare flop with SI and QN both open at global placement, because the flow
-    # stitches the spares into the chains only before detailed placement
+    # Accept a spare flop with SI on its cluster's tielo and QN open at global placement,
+    # because the flow stitches the spares into the chains only before detailed placement
     set scan_input [[$inst findITerm SI] getNet]
     set scan_output [[$inst findITerm QN] getNet]
     if {[dict exists $chain_of $inst]} {
         incr stitched
-    } elseif {$placement eq "global" && $scan_input eq "NULL" && $scan_output eq "NULL"} {
+    } elseif {$placement eq "global" && $scan_input eq $low_net && $scan_output eq "NULL"} {
         incr unstitched
     } else {
         problem chain "$name is on no chain from a scan_in port"
