@@ -457,8 +457,11 @@ if {[llength $moved] > 0} {
 }
 
 # Remove the buffers and inverters that drove only scan inputs
+# Sort them by name, because a handle's text is its memory address: sorted by handle, the
+# order of removal changed from session to session, the hold buffers added next took other
+# freed ids, and the detailed route of the 1.06 GHz grade did not repeat.
 set removed 0
-set cells [lsort -unique $scan_cells]
+set cells [lmap name [lsort -unique [lmap inst $scan_cells { $inst getName }]] { $block findInst $name }]
 set changed 1
 while {$changed} {
     set changed 0
