@@ -228,6 +228,7 @@ set places [lsort -integer -index 2 [lsort -integer -index 1 [lmap index $chosen
 
 # Place the clusters and tie their inputs
 set cluster 0
+set held {}
 foreach place $places {
     lassign $place row x
     set orient [$row getOrient]
@@ -254,11 +255,8 @@ foreach place $places {
                 [$inst findITerm $pin] connect [$block findNet ${prefix}_${tie}_net]
             }
         }
-        # Leave the flops free of dont_touch, since a dont_touch load stops buffering on the
-        # design net that feeds its scan input (RSZ-3006) and the tree builder cannot connect a
-        # dont_touch sink (ODB-0370). Only the chain reaches them, and nothing sizes them.
         if {$stem ne "SDFHx1"} {
-            $inst setDoNotTouch 1
+            lappend held $inst
         }
     }
     incr cluster
@@ -269,3 +267,12 @@ utl::info FLW 904 [format "Placed %d spare clusters of %d cells." $cluster [expr
 # The scan input stays on the tie until the flop joins a chain before detailed placement.
 source [file join [file dirname [info script]] spare_clocks.tcl]
 global_connect
+
+# Hold the spare gates and ties
+# global_connect passes over dont_touch cells, so they are held only once their supplies are
+# tied. The flops stay free of dont_touch, since a dont_touch load stops buffering on the
+# design net that feeds its scan input (RSZ-3006) and the tree builder cannot connect a
+# dont_touch sink (ODB-0370). Only the chain reaches them, and nothing sizes them.
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
