@@ -85,7 +85,7 @@ ci-early: global-place
 # Run the reset and scan shift checks with their bad inputs, on the global placement
 ci-checks: global-place
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-faults
-	$(MAKE) --no-print-directory scan-shift scan-shift-faults SCAN_DESIGN=$(CI_PLACED)
+	$(MAKE) --no-print-directory scan-shift scan-shift-faults SCAN_DESIGN=$(CI_PLACED) SCAN_PLACEMENT=global
 
 # Check the spare cells of the global placement, with their bad inputs
 ci-spares: global-place

@@ -11,8 +11,11 @@ SCAN_SEED ?= 1
 SCAN_CORE_PERIOD ?= 5000
 SCAN_REG_PERIOD ?= 10000
 
+# Give SCAN_PLACEMENT=global for a global placement, whose spare flops are not yet stitched
+SCAN_PLACEMENT ?= detailed
 SCAN_RUN = SCD_ROOT=$(SCD_ROOT) FLOW_HOME=$(FLOW_HOME) SCAN_SIMULATOR=$(SCAN_SIMULATOR) SCAN_SEED=$(SCAN_SEED) \
-           SCAN_CORE_PERIOD=$(SCAN_CORE_PERIOD) SCAN_REG_PERIOD=$(SCAN_REG_PERIOD) $(SCD_ROOT)/scripts/scan_shift.sh
+           SCAN_CORE_PERIOD=$(SCAN_CORE_PERIOD) SCAN_REG_PERIOD=$(SCAN_REG_PERIOD) SCAN_PLACEMENT=$(SCAN_PLACEMENT) \
+           $(SCD_ROOT)/scripts/scan_shift.sh
 
 .PHONY: scan-shift scan-shift-faults scan-reorder-faults
 

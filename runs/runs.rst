@@ -155,3 +155,16 @@ macros. A dash means that the stage was not reached.
      - 0 router violations after the ECO stage (4 before); DRC 0
      - 8,397 routed
      - ``run14_release_fast.rst``
+   * - 15
+     - Two detailed routes of run 12's global-route database at eight threads, one at a time,
+       and a third from another 1.06 GHz global-route database with the same DEF, stopped
+       after ten minutes: the first two byte-identical to each other and to run 12's; the
+       third parts before the first iteration, from ids that the restitch's removal order
+       changed
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2 router violations after 64 iterations, as run 12 (M3 shorts at the keep-out edge)
+     - 8,305 routed (run 12's)
+     - ``run15_route_repeat.rst``

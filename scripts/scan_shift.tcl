@@ -145,9 +145,27 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 
 # Check that every scan flop sits on a chain
+# At global placement the spare flops still wait for their chains, with SI on a tie cell and
+# QN open, because the flow stitches them in just before detailed placement.
+set global [expr {[info exists ::env(SCAN_PLACEMENT)] && $::env(SCAN_PLACEMENT) eq "global"}]
 set unchained {}
+set waiting 0
 foreach inst $scan_flops {
-    if {![dict exists $chained $inst]} { lappend unchained [$inst getName] }
+    if {[dict exists $chained $inst]} continue
+    set scan_input [[$inst findITerm SI] getNet]
+    set tie ""
+    if {$scan_input ne "NULL" && [$scan_input getFirstOutput] ne "NULL"} {
+        set tie [[[$scan_input getFirstOutput] getInst] getMaster]
+    }
+    if {$global && [string match spare_* [$inst getName]] && [[$inst findITerm QN] getNet] eq "NULL"
+        && $tie ne "" && [string match TIELO* [$tie getName]]} {
+        incr waiting
+        continue
+    }
+    lappend unchained [$inst getName]
+}
+if {$waiting > 0} {
+    puts "scan_shift: $waiting spare flops wait for their chains at global placement"
 }
 if {[llength $unchained] > 0} {
     fail "[llength $unchained] scan flops are on no chain ([lrange $unchained 0 4])"
