@@ -364,7 +364,21 @@ for {set index 0} {$index < 8} {incr index} {
         check {!$first_stage} "chain $index does not end on a synchronizer's first stage"
     }
 }
-check {[dict size $chained] == [llength $scan_flops]} "every scan flop is on a chain ([dict size $chained] of [llength $scan_flops])"
+# Leave out the spare flops that wait for their chains at global placement, with SI on a tie
+# cell and QN open, because the flow stitches them in just before detailed placement
+set waiting 0
+if {$stage eq "global"} {
+    foreach inst $scan_flops {
+        if {[dict exists $chained $inst] || ![string match spare_* [$inst getName]]} continue
+        set scan_input [[$inst findITerm SI] getNet]
+        if {[[$inst findITerm QN] getNet] ne "NULL" || $scan_input eq "NULL" || [$scan_input getFirstOutput] eq "NULL"} continue
+        if {[string match TIELO* [[[[$scan_input getFirstOutput] getInst] getMaster] getName]]} {
+            incr waiting
+        }
+    }
+    puts "check_floorplan: $waiting spare flops wait for their chains"
+}
+check {[dict size $chained] + $waiting == [llength $scan_flops]} "every scan flop is on a chain ([dict size $chained] of [llength $scan_flops], $waiting spares waiting)"
 
 puts "check_floorplan: $checks checks, $failures failed"
 if {$failures > 0} {
