@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
 proc cell {pattern} {
     set found [dict filter $::cells key $pattern]
     if {[dict size $found] != 1} {
-        utl::error FLW 901 "[dict size $found] cells match $pattern, one expected."
+        utl::error FLW 961 "[dict size $found] cells match $pattern, one expected."
     }
     return [lindex [dict values $found] 0]
 }
@@ -25,7 +25,7 @@ proc cell {pattern} {
 proc pin_net {inst pin} {
     set net [[$inst findITerm $pin] getNet]
     if {$net eq "NULL"} {
-        utl::error FLW 902 "[$inst getName]/$pin is unconnected."
+        utl::error FLW 962 "[$inst getName]/$pin is unconnected."
     }
     return $net
 }
@@ -33,7 +33,7 @@ proc pin_net {inst pin} {
 proc driver {net} {
     set iterm [$net getFirstOutput]
     if {$iterm eq "NULL"} {
-        utl::error FLW 903 "Net [$net getName] has no driving cell."
+        utl::error FLW 963 "Net [$net getName] has no driving cell."
     }
     return [$iterm getInst]
 }
@@ -44,7 +44,7 @@ proc master_of {inst} {
 
 proc expect_master {inst pattern} {
     if {![string match $pattern [master_of $inst]]} {
-        utl::error FLW 904 "[$inst getName] is [master_of $inst], $pattern expected."
+        utl::error FLW 964 "[$inst getName] is [master_of $inst], $pattern expected."
     }
 }
 
@@ -87,7 +87,7 @@ proc expect_registers {net patterns} {
             }
         }
         if {!$matched} {
-            utl::error FLW 905 "Net [$net getName] depends on $register, outside $patterns."
+            utl::error FLW 965 "Net [$net getName] depends on $register, outside $patterns."
         }
     }
     puts "spare_eco: net [$net getName] depends on [llength $registers] registers: [lrange $registers 0 3]"
@@ -136,7 +136,7 @@ expect_master $select_gate OAI21*
 set value_net [pin_net $select_gate A1]
 expect_registers $value_net {u_csr.shift* u_csr.ar_word*}
 if {[llength [$value_net getITerms]] != 2} {
-    utl::error FLW 906 "Net [$value_net getName] has other loads than [$select_gate getName]/A1."
+    utl::error FLW 966 "Net [$value_net getName] has other loads than [$select_gate getName]/A1."
 }
 
 # Find the STATUS address decode, ar_word == 2, which the other STATUS bits share
@@ -145,10 +145,10 @@ expect_master $status_gate AND2*
 set status_net [pin_net $status_gate Y]
 expect_registers $status_net {u_csr.ar_word*}
 if {[llength [fanin_registers $status_net]] != 10} {
-    utl::error FLW 907 "Net [$status_net getName] does not decode all ten address bits."
+    utl::error FLW 967 "Net [$status_net getName] does not decode all ten address bits."
 }
 
-# Find the registered write response, true-polarity, behind the inverters to the ports
+# Find the registered write response in true polarity, behind the inverters to the ports
 proc response_net {pattern} {
     set register [cell $pattern]
     foreach iterm [[pin_net $register QN] getITerms] {
@@ -157,7 +157,7 @@ proc response_net {pattern} {
             return [list $register [pin_net $inst Y]]
         }
     }
-    utl::error FLW 908 "No inverter on the output of [$register getName]."
+    utl::error FLW 968 "No inverter on the output of [$register getName]."
 }
 lassign [response_net {u_csr.axil_bvalid$*}] bvalid_register bvalid_net
 lassign [response_net {u_csr.axil_bresp\[1\]$*}] bresp_register bresp_net
@@ -175,7 +175,7 @@ dict for {name inst} $cells {
     }
 }
 if {$best eq ""} {
-    utl::error FLW 909 "No spare flop on reg_clk."
+    utl::error FLW 969 "No spare flop on reg_clk."
 }
 lassign $best flop reach
 regexp {^(spare_c\d+)_} [$flop getName] -> cluster
@@ -209,12 +209,12 @@ foreach tie_cluster [lsort -unique [list $cluster $event_cluster]] {
 foreach inst [list $nand $aoi $inverter $ao22] {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            utl::error FLW 910 "Spare [$inst getName] is already in use."
+            utl::error FLW 970 "Spare [$inst getName] is already in use."
         }
     }
 }
 if {[[pin_net $flop D] getName] ne "${cluster}_tielo0_net"} {
-    utl::error FLW 911 "Spare [$flop getName] has D on [[pin_net $flop D] getName], not on its tie."
+    utl::error FLW 971 "Spare [$flop getName] has D on [[pin_net $flop D] getName], not on its tie."
 }
 
 # Record every cell, so that the route can be shown to have moved none
@@ -291,7 +291,7 @@ rewire $ao22 B2 $status_bit_net
 rewire $ao22 Y $read_net
 rewire $select_gate A1 $read_net
 if {[[pin_net $ao22 A2] getName] ne [$tiehi_net getName]} {
-    utl::error FLW 912 "[$ao22 getName]/A2 is not on [$tiehi_net getName]."
+    utl::error FLW 972 "[$ao22 getName]/A2 is not on [$tiehi_net getName]."
 }
 
 foreach inst $spares {
@@ -330,7 +330,7 @@ dict for {name state} $before {
 }
 incr changed [expr {[dict size $after] - [dict size $before]}]
 if {$changed} {
-    utl::error FLW 913 "$changed cells changed during the change."
+    utl::error FLW 973 "$changed cells changed during the change."
 }
 puts "spare_eco: [dict size $after] cells, none added, removed, moved or resized"
 
