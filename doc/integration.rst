@@ -121,6 +121,12 @@ invocation.
      - ``func.sdc``, ``shift.sdc``, ``scd.sdc``
      - Constraints of the functional mode (``func.sdc``, with the functional timing of
        ``scd.sdc`` written out in it) and of the shift mode
+   * - Spare cells
+     - ``scd_spares.csv``
+     - From release 1.2: every spare cell's name, master, kind, cluster and place, and the
+       clock leaf of each spare flop, written by ``scripts/spare_map.tcl`` (``make
+       spare-map``). The specification's chapter on spare cells says how a metal-only
+       change uses them.
 
 The three SPEF files are copies of one extraction, because the ASAP7 kit has a single RC
 set.

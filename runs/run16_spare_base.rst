@@ -1,0 +1,136 @@
+=====================================================
+Run 16: the spare-cell base, 1.06 GHz grade, to route
+=====================================================
+
+Run 16 is the first build of the 1.06 GHz grade with the spare-cell base, stage by stage
+in the working checkout at eight threads. It carries four changes against release 1.0:
+
+- 78 spare clusters of 16 RVT cells, placed after global placement (``flow/spare_cells.tcl``)
+  and stitched into the chains before detailed placement (``flow/spare_stitch.tcl``).
+- The keep-out's M1 and M2 blockages start at the edge rail's top once the grid is built
+  (``flow/pdn_check.tcl``, review row S10).
+- The tree step chooses the ``reg_clk`` root chain from tree means measured in a fresh
+  session by ``scripts/clock_skew.tcl``.
+- Each SRAM clock pin gets a leaf buffer of its own, the leaf driver's master on the leaf
+  driver's input net.
+
+The run started before three later commits, so it differs from the flow that release 1.2
+will build in these points, each of which the later commits settle:
+
+- The spare flops took their clocks from the global placement without the ports, and kept
+  them. One ``reg_clk`` spare (``spare_c55_dff1``) then drove its chain 69.4 µm to the
+  nearest register interface flop. The flow now picks the clocks again before detailed
+  placement (``b08d73a``), and the 1.2 GHz grade's first build stitched every spare within
+  29.6 µm.
+- The spare gates' supply pins were left open, because ``global_connect`` passes over
+  ``dont_touch`` cells (ODB-0383). They were tied by a scratch script on the global-route
+  database before detailed routing, and the flow now ties them before holding the cells
+  (``c554a14``).
+- The restitch after the tree still removed its scan buffers in handle order
+  (``runs/run15_route_repeat.rst``, fixed in ``2cb379f``).
+
+Failed attempts
+===============
+
+Four placements stopped before this one, each on a spare cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Failure
+     - Fix
+   * - Spare flops ``dont_touch`` from the start
+     - ``[ERROR RSZ-3006] Failed to insert buffer before loads for net _03319_`` in the
+       timing-driven global placement, after ``ODB-1211 Load pin 'spare_c20_dff0/SI' is
+       dont_touch``
+     - The flops are never ``dont_touch``; only the gates and ties are
+   * - Spare flops stitched by location at global placement
+     - ``DPL-0033``: ``spare_c68_dff1`` and ``spare_c71_dff1`` sized up to ``SDFHx2`` and
+       overlapping their neighbours. Each drove a flop that the next placement pulled 55 to
+       82 µm away (output registers, drawn to their pins)
+     - Spares join the chains just before detailed placement, each ahead of the nearest
+       design flop of its clock
+   * - The same with the chain's end kept off spares
+     - The same two flops sized up: the rule kept them off the chain's end, but not off long
+       hops
+     - As above
+   * - Spares ahead of the nearest design flop at global placement, port registers passed
+       over
+     - The same two flops, whose nearest flops (``u_drain.slot_bytes``) also moved 82 µm
+     - As above
+
+Spare cells
+===========
+
+``make spare-check`` on the placed database and on the tree (excerpt, tree):
+
+.. code-block:: text
+
+   spare_check: spare cells                                            1248                 at least 618 PASS
+   spare_check: spare flops                                             156                  at least 64 PASS
+   spare_check: largest distance, cell to spare flop, um              18.41                 at most 20.0 PASS
+   spare_check: largest distance, flop to own-clock spare, um         18.63                 at most 20.0 PASS
+   spare_check: PASS 1248 spares in 78 clusters, 156 flops, every logic cell within 20.0 um of one and every design flop within 20.0 um of one on its clock
+
+131 spare flops are on ``core_clk`` and 25 on ``reg_clk``. ``make targets`` on the global
+placement gives the logic without spares as 55,627 cells, 100% RVT, 5.807 µW at TT, and
+the spares as 1,248 cells, 161.5 µm², 0.156 µW.
+
+Clock tree
+==========
+
+The tree step measured each candidate chain in a fresh session (``FLW-0604``) and chose
+five ``BUFx4`` cells:
+
+.. code-block:: text
+
+   [INFO FLW-0604] Corner slow: core_clk mean 445.2, reg_clk mean 436.6, difference 8.6
+   [INFO FLW-0604] Corner typical: core_clk mean 320.3, reg_clk mean 304.5, difference 15.8
+   [INFO FLW-0604] Corner fast: core_clk mean 248.9, reg_clk mean 229.0, difference 19.9
+   [INFO FLW-0605] Delayed reg_clk by 5 BUFx4_ASAP7_75t_R, worst tree difference 19.9 ps
+
+On the global routes ``make clock-skew`` read the tree means 7.8 ps apart at SS, 15.6 at
+TT and 19.6 at FF (release 1.0 signed off at 20.5, 3.7 and 6.2), and the ``core_clk``
+port registers 33.6 ps from the mean at SS against 47.15.
+
+Each SRAM's clock pin is on a ``BUFx8`` of its own (``FLW-0603``). On the global routes at
+TT, the worst register clock pin slew is 41.5 ps (the drain's clock gate, on the root net),
+and the SRAM clock pins read 29.6 to 31.9 ps. Release 1.0's global routes read 61.5 ps on
+the worst register pin, on the leaf of ``u_psum[2]``, whose SRAM pin read 74.5 ps there.
+
+Slack by stage
+==============
+
+``scripts/stage_slack.tcl`` in the ``func`` mode, beside release 1.0's databases measured
+the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF / SS (ps)
+     - Release 1.0 setup (ps)
+     - Release 1.0 hold FF / SS (ps)
+   * - Placement (``3_place``)
+     - +6.1
+     - -4.9 / +31.9
+     - -18.3
+     - -5.1 / +31.5
+   * - Clock tree (``4_cts``)
+     - +2.2
+     - -1.2 / -10.4
+     - -24.3
+     - +8.6 / +21.1
+   * - Global routing (``5_1_grt``)
+     - +20.2
+     - +7.5 / +12.1
+     - -8.2
+     - +9.9 / +26.1
+
+The hold miss after the tree is ``scan_in[0]`` into chain 0's first flop (-10.6 ps at SS).
+The port budgets follow the tree's mean arrival, and the repair after the tree timed this
+path in its own session, whose placement estimate puts the ``core_clk`` mean about 20 ps
+later than the fresh session that measures it here, so it saw that much more hold. The
+repair on the global routes clears it.
