@@ -1,6 +1,6 @@
-=====================================================
-Run 16: the spare-cell base, 1.06 GHz grade, to route
-=====================================================
+==========================================================
+Run 16: the spare-cell base, 1.06 GHz grade, through route
+==========================================================
 
 Run 16 is the first build of the 1.06 GHz grade with the spare-cell base, stage by stage
 in the working checkout at eight threads. It carries four changes against release 1.0:
@@ -134,3 +134,44 @@ The port budgets follow the tree's mean arrival, and the repair after the tree t
 path in its own session, whose placement estimate puts the ``core_clk`` mean about 20 ps
 later than the fresh session that measures it here, so it saw that much more hold. The
 repair on the global routes clears it.
+
+Detailed routing
+================
+
+The detailed route ended with no violation after seven iterations, in 1 h 6 min at a peak
+of 23.9 GB. Release 1.0's route of the same grade (run 12) kept two M3 shorts at the
+keep-out's edge through all 64 iterations, which only the ECO route cleared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - Last
+   * - Run 16
+     - 15,721
+     - 1,647
+     - 1,064
+     - 19
+     - 2
+     - 2
+     - 0
+     - 0 (iteration 6)
+   * - Run 12
+     - 15,487
+     - 1,722
+     - 1,182
+     - 30
+     - 5
+     - 5
+     - 2
+     - 2 (iteration 63)
+
+With the keep-out's M1 and M2 blockages on the edge rail, no M2 track remains free under
+the M3 blockage, so the router no longer drops vias there (review row S10).
