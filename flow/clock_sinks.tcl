@@ -89,3 +89,61 @@ proc rehang_far_sinks {roots max_distance} {
     }
     utl::info FLW 622 "Moved $moved clock sinks onto nearer leaf nets."
 }
+
+# Move clock buffers that lie far from loads close together to the load nearest their middle
+# The tree builder sets its branch buffers on the taps of its tree, and a tap that falls on an
+# SRAM is legalized to the channel beside it. A drain branch then stood 50 um west of the
+# partial-sum pair while its eight leaves lay east of it, and on the global routes its leaves
+# read up to 169 ps late at SS, beyond what the port leaf balance could recover. Each pass
+# moves the buffers of one more level, since a moved buffer moves the middle of its parent's
+# loads.
+proc center_far_buffers {max_distance passes} {
+    set block [ord::get_db_block]
+    set scale [expr {double([$block getDbUnitsPerMicron])}]
+    set limit [expr {$max_distance * $scale}]
+    set moved 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_* [$inst getName]]} continue
+            set output [$inst findITerm Y]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            # Leave out the tree builder's dummy loads, which move with their buffer
+            set loads {}
+            set dummies {}
+            foreach iterm [[$output getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {[string match clkload* [[$iterm getInst] getName]]} {
+                    lappend dummies [$iterm getInst]
+                    continue
+                }
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list [$iterm getInst] $x $y]
+            }
+            if {[llength $loads] == 0} continue
+            set middle_x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}]
+            set middle_y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 2 }]] / [llength $loads]}]
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($middle_x - $x) + abs($middle_y - $y)}]
+            if {$distance <= $limit} continue
+
+            # Leave the buffers whose loads spread wide, such as the tree's upper levels
+            set spread [tcl::mathfunc::max {*}[lmap load $loads {
+                expr {abs([lindex $load 1] - $middle_x) + abs([lindex $load 2] - $middle_y)}
+            }]]
+            if {$spread > $limit} continue
+            set nearest [lindex [lsort -real -index 1 [lmap load $loads {
+                list [lindex $load 0] [expr {abs([lindex $load 1] - $middle_x) + abs([lindex $load 2] - $middle_y)}]
+            }]] 0 0]
+            lassign [$nearest getLocation] target_x target_y
+            foreach moving [concat [list $inst] $dummies] {
+                $moving setLocation $target_x $target_y
+            }
+            utl::info FLW 623 [format "%s moved %.1f um to %s beside %s, %.1f um from its %d loads' middle" \
+                [$inst getName] [expr {(abs($target_x - $x) + abs($target_y - $y)) / $scale}] \
+                [format "(%.1f %.1f)" [expr {$target_x / $scale}] [expr {$target_y / $scale}]] [$nearest getName] \
+                [expr {$distance / $scale}] [llength $loads]]
+            incr moved
+        }
+    }
+    utl::info FLW 624 "Moved $moved clock buffers toward their loads."
+}

@@ -75,6 +75,7 @@ foreach inst [$block getInsts] {
     }
 }
 rehang_far_sinks $roots 45.0
+center_far_buffers 25.0 3
 
 # Read the constraints again with the tree in place
 set ::clock_tree_built 1

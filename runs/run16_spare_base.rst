@@ -175,3 +175,30 @@ keep-out's edge through all 64 iterations, which only the ECO route cleared:
 
 With the keep-out's M1 and M2 blockages on the edge rail, no M2 track remains free under
 the M3 blockage, so the router no longer drops vias there (review row S10).
+
+On the routed database, extracted, before the ECO stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 16, routed
+     - Release 1.0, signed off
+   * - Setup WNS at SS (``stage_slack``)
+     - +18.1 ps
+     - +4.6 ps
+   * - Hold WNS at FF / SS
+     - -5.6 / -11.9 ps, for the ECO stage to repair
+     - +9.7 / +14.2 ps after its ECO stage
+   * - Tree means, ``core_clk`` minus ``reg_clk``, at SS / TT / FF (``make clock-skew``)
+     - +10.1 / +15.5 / +17.9 ps
+     - 20.5 / 3.7 / 6.2 ps
+   * - ``core_clk`` port registers from the mean at SS
+     - 30.4 ps
+     - 35.3 ps
+   * - Worst clock pin slew at TT
+     - 35.6 ps (the drain's clock gate on the root net); SRAM pins 29.4 to 30.8 ps
+     - 56.6 ps (a flop on ``u_psum[2]``'s leaf)
+
+The clock pin slew is measured on the extraction at TT by a scratch script of the same
+form as sign-off's figure, not by sign-off itself, which has not yet run on this database.
