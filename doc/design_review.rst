@@ -296,11 +296,12 @@ Later changes
        enclosure lies inside the M3 obstruction: two M3 shorts in runs 10, 11 and 12 after
        detailed routing, which 64 iterations of run 10's ECO route did not clear.
      - Moderate
-     - The ECO route blocks the strip on M1 and M2 from the rail's top edge and takes the
-       blockage off after routing. Starting the floorplan's M1 and M2 obstructions at the
-       rail's top edge would remove the cause at the start, and has not been run.
-     - Router violations of the ECO stage and sign-off ``routing``
-     - No router violation after the ECO routes of runs 11 and 12 (2 before each)
+     - Once the grid is built, the M1 and M2 obstructions are lowered onto the rail's top
+       edge (``flow/pdn_check.tcl``). They cannot start there before the grid, because
+       pdngen leaves out a rail that a blockage touches. The ECO route no longer blocks the
+       strip itself.
+     - Router violations after detailed routing, before the ECO route
+     - Run 16: no violation after seven iterations (runs 11 and 12: 2 after 64)
 
 1.2 GHz grade
 =============
