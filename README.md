@@ -34,8 +34,15 @@ as soon as the invocation had built it, gave SIGNOFF PASS on both configurations
 identical to those of run 13 (`runs/run13_fast_grade.rst`), the grade's first run, built
 stage by stage in the working checkout.
 
+Release 1.2, which adds spare cells to the base of both grades and removes the causes of
+the open layout findings, is in progress and not signed off (see Release 1.2 below). Its
+flow is committed and passes CI; the 1.06 GHz grade has been built through detailed
+routing (run 16) and the 1.2 GHz grade through global routing; neither release run has
+been started.
+
 The figures below come from run 12, at commit `5f5018f`, except those of the 1.2 GHz grade,
-which come from run 14, at commit `0d2b047`.
+which come from run 14, at commit `0d2b047`. Releases 1.0 and 1.1 are built from those
+commits.
 
 ## Targets
 
@@ -154,6 +161,47 @@ SIGNOFF PASS scd_fast_recovered: 30 passed; not applicable: antenna, rebuilt, le
 The grade's views are built by `make views SCD_GRADE=scd_fast` into `build/fast/views`,
 under the same file names as release 1.0's.
 
+## Release 1.2 (in progress)
+
+Release 1.2 keeps the RTL and changes the base layout of both grades:
+
+- **Spare cells.** 78 clusters of 16 RVT cells (two scan flops, inverters, a buffer, NAND2,
+  NOR2, AOI21, OAI21, XOR2, XNOR2, AO22 and their own tie cells), 1,248 cells in all, about
+  2% of the logic, so that every cell lies within 20 um of a spare flop and every design
+  flop within 20 um of one on its own clock. The spare flops sit on ungated leaves and in
+  the scan chains. The plan, and how a metal-only change uses it, is the specification's
+  chapter Spare cells, reviewed in rows P1 to P9 of `doc/design_review.rst`. `make
+  spare-check` measures it and fails on its three bad inputs, CI runs it at global
+  placement for both grades, and `make views` writes the spare map `scd_spares.csv`.
+- **Review row S10.** The keep-out's M1 and M2 blockages start at the edge rail's top.
+- **Tree means.** The tree step measures the `reg_clk` chain in a fresh session, so that
+  the `core_clk` port net is estimated as `make clock-skew` estimates it.
+- **SRAM clock pins.** Each SRAM has a leaf buffer of its own.
+- **Repeatable routing.** The restitch after the tree removes its scan buffers in name
+  order (`runs/run15_route_repeat.rst`).
+- **Far clock buffers.** Clock buffers that the tree builder left across an SRAM from
+  their loads are moved to them.
+
+Measured so far, in the working checkout (the release runs will give the figures of record):
+
+| Figure | 1.06 GHz grade, run 16 | Release 1.0 | 1.2 GHz grade | Release 1.1 |
+| --- | --- | --- | --- | --- |
+| Spare cells, flops | 1,248, 156 (131 `core_clk`, 25 `reg_clk`) | none | 1,248, 156 (136, 20) | none |
+| Largest distance to a spare flop, to one on the own clock | 18.4, 18.6 um (after the tree) | \- | 18.7, 18.1 um (after the tree, first build) | \- |
+| Router violations after detailed routing | 0 after 7 iterations | 2 after 64 | not yet routed | 4 |
+| Tree means at SS / TT / FF | 10.1 / 15.5 / 17.9 ps, routed before ECO | 20.5 / 3.7 / 6.2 ps | -20.6 / -5.2 / 3.3 ps after the tree | 37.2 / 18.4 / 7.8 ps |
+| Worst clock pin slew at TT | 35.6 ps, routed before ECO | 56.6 ps | not yet routed | 58.5 ps |
+| Setup at SS before the ECO stage | +18.1 ps | +4.6 ps | not yet routed | +8.0 ps |
+
+Run 16 (`runs/run16_spare_base.rst`) started before the last four flow commits: its spare
+flops kept the clocks of the first global placement, its spare gates' supplies were tied
+by a scratch script before routing, and it has neither the name-order restitch nor the
+clock buffer move. The 1.2 GHz grade's first build stopped at global routing, where a
+drain branch left across the partial-sum pair held its output registers up to 168.6 ps
+late and setup at -155.8 ps; the clock buffer move was made for it. A trial metal-only
+change on spares (`tests/eco/sticky_status`, `signoff/scd_trial.toml`, `make trial-eco`)
+is prepared.
+
 ## RTL freeze and outline
 
 The RTL is frozen at commit `0f8c189`, the last commit that changed `rtl/`. A later change
@@ -170,7 +218,7 @@ commit. The outline fixed with it is set in the flow (`DIE_AREA`, `CORE_AREA`):
 
 Closed:
 - The specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the design
-  review table with rows R1 to R14, S1 to S10 and G1 to G7 (`doc/design_review.rst`) and
+  review table with rows R1 to R14, S1 to S10, G1 to G7 and P1 to P9 (`doc/design_review.rst`) and
   the integration notes (`doc/integration.rst`, with the figures of runs 12 and 14).
 - The RTL of every unit at full size (`rtl/`), frozen, the reference model (`model/`) and
   the self-checking testbench (`tb/`), whose twelve runs pass under sign-off with 100% of
@@ -230,23 +278,16 @@ Closed:
   (`7d232f7`).
 
 Open:
-- The keep-out's rail-edge strip is blocked only during the ECO route. Starting the
-  floorplan's M1 and M2 obstructions at the rail's top edge would remove the cause at the
-  start (review row S10) and has not been run. Every detailed route of runs 10 to 12 left
-  two M3 shorts there, which the ECO route cleared in runs 11 and 12.
-- The detailed route of the 1.06 GHz grade did not repeat exactly from run to run at eight
-  threads: run 12's left its shorts on other nets than run 11's, and the ECO stage's first
-  extraction read setup +4.6 ps at SS against run 11's -7.2 ps, from the same placement,
-  tree and global routes. The 1.2 GHz grade's detailed route did repeat (runs 13 and 14
-  wrote byte-identical DEF), so the cause is not known.
-- The 1.2 GHz grade's two closest figures have known causes and untried fixes
-  (`runs/run13_fast_grade.rst`, Thin margins traced). The tree step chooses the
-  `reg_clk` root chain in a session whose placement estimate gives the `core_clk` port net
-  6.6 fF of wire (1.6 fF afresh, 3.7 fF routed), so it balances against a `core_clk` tree
-  about 21 ps too late at SS; the tree means then differ by 37.2 ps against 41.7. The
-  worst clock pin slew (58.5 ps against 60) is on the leaf that took hash bank 1's SRAM
-  clock pin (25 fF) after the tree was built. Both offsets are in release 1.0 too (20.5 ps
-  and 56.6 ps there).
+- Release 1.2: the release runs of both grades (`make signoff`, `make signoff-fast` from
+  clean checkouts), their sign-off, the spare check on the final databases, the IR drop of
+  both rails with the spares, and the records and `runs/signoff.csv` for all four
+  configurations. The 1.2 GHz grade has not been routed with the spare base.
+- The spare plan's structure and equivalence questions (review row P6) wait for sign-off
+  on the first final database with spares.
+- The fixes of release 1.1's thin margins are in the flow and measured on run 16 only
+  (above): the tree means and clock pin slew of the 1.2 GHz grade are not yet routed.
+- The name-order restitch (run 15) is not yet proved by two tree steps compared in
+  database order.
 - Small repeated net-tracing code between `flow/scan_reorder.tcl`, `flow/scan_stitch.tcl`,
   `scripts/hold_classes.tcl` and `scripts/check_floorplan.tcl`. It is left in the flow
   scripts, because changing them changes the inputs of the placement stage.
@@ -263,10 +304,10 @@ shared timing written out in them (`scripts/flatten_sdc.py`). Commits after `0d2
 commit of release 1.1, add the mutant proofs (`mk/formal.mk`, `tests/formal`, in CI) and
 change documents and run records; no flow script, constraint or sign-off configuration.
 
-CI passed in 12.0 minutes (722 s) on a clean clone of commit `f9f3bc5` with an empty HOME
-and environment (`.ci/run`), with the mutant proofs after the function checks and the
-1.2 GHz grade's stream beside the 1.06 GHz grade's; the later commits change only the
-README.
+CI passed in 18.7 minutes (1,123 s) on a clean clone of commit `7b0c3dc` with an empty
+HOME and environment (`.ci/run`), with the spare checks of both grades at global
+placement, while two 8-thread flow runs shared the machine (722 s on `f9f3bc5` without
+them and alone). The later commits change the tree step and documents, not what CI runs.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -287,6 +328,8 @@ the `signoff` command, which is the project's sign-off.
 | `make mutant-proofs` | Formal proofs that the two surviving mutants are equivalent, with their fault and cover runs, in `build/formal` (62 s on four threads) |
 | `make place`, `make route`, `make final`, `make eco`, `make recover`, `make views` | The flow up to one stage, in `build/flow`; with `SCD_GRADE=scd_fast` the 1.2 GHz grade's, in `build/fast/flow` |
 | `make scan-shift`, `make reset-xcheck`, `make targets`, `make targets-recovered`, `make clock-skew`, `make hold-classes`, `make view-figures` | One project check; each has a `-faults` target (`check-floorplan-faults`, `clock-skew-faults`, ...) that shows it failing on a bad input |
+| `make spare-check`, `make spare-check-faults`, `make spare-map` | The spare cells of the global placement or of `SPARE_ODB`: counts by kind and clock, reach, placement and connections; its three bad inputs; the spare map of the recovered database in the views |
+| `make trial-eco` | The trial metal-only change on spare cells (`tests/eco/sticky_status`) and its sign-off |
 | `make power-sources` | The bump feed points of `signoff/scd_power.toml` (`signoff/scd_fast_power.toml` for the 1.2 GHz grade) from the placed database |
 | `make picture`, `make layout-picture` | The placement and layout pictures of `runs/` |
 
