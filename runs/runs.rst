@@ -168,3 +168,25 @@ macros. A dash means that the stage was not reached.
      - 2 router violations after 64 iterations, as run 12 (M3 shorts at the keep-out edge)
      - 8,305 routed (run 12's)
      - ``run15_route_repeat.rst``
+   * - 16
+     - 1.06 GHz grade with the spare-cell base, stage by stage in the working checkout, through
+       detailed routing (four earlier placements stopped on spare cells; the flow of this run
+       predates ``b08d73a``)
+     - +18.1 (SS, extracted, before ECO; +20.2 on the global routes)
+     - 0
+     - -5.6 (FF, before ECO)
+     - 0
+     - 0 router violations after 7 iterations, before the ECO route
+     - \-
+     - ``run16_spare_base.rst``
+   * - 17
+     - 1.2 GHz grade with the spare-cell base, through the tree twice and global routing: the
+       first global route stopped at -155.8 ps on drain output registers behind a clock
+       branch left across an SRAM pair; the second with the clock buffer move
+     - -26.8 then +43.2 (SS, after the tree)
+     - \-
+     - +9.8 then -5.0 (FF, after the tree)
+     - 0
+     - not routed
+     - \-
+     - ``run17_fast_spare_base.rst``
