@@ -6,8 +6,9 @@ This trial makes one small functional change in metal only, with the spare cells
 base layers of the 1.06 GHz grade now carry, to find out whether the cluster mix, the reach
 and the procedure of the specification's section on metal-only changes hold up on a real
 change. It was built stage by stage against copies of the databases of the flow run with
-spares, as they appeared. The closed database of that run (``eco/6_final.odb``) was not
-built in time, so the detailed route, the extraction and the full sign-off were not run.
+spares, as they appeared, up to the routed database of the finish stage. The closed
+database of that run (``eco/6_final.odb``) was not built in time, so the detailed route, the
+extraction and the full sign-off were not run.
 
 The change
 ==========
@@ -88,7 +89,7 @@ registers, so that only event_n crosses between them:
    * - Distance (um, x plus y)
      - Global placement
      - Detailed placement
-     - Tree, global route
+     - Tree, routes
    * - Spare flop to ``axil_rdata[2]``
      - 10.3 (c46)
      - 1.8 (c14)
@@ -137,6 +138,16 @@ of stage databases in a scratch folder.
    * - ``eco.tcl`` on 5_1_grt, detailed route skipped
      - done, 12 s
      - 13 nets globally rerouted, 66,826 cells, none added, removed, moved or resized
+   * - ``eco.tcl`` on the routed ``base/6_final.odb`` (before the flow's ECO round),
+       detailed route skipped
+     - done, 30 s
+     - the same nets and spares, 155,573 cells with fill, none added, removed, moved or
+       resized
+   * - ``signoff run --only equiv,frozen`` on that database against its start, with the
+       trial's ``[frozen]`` table
+     - PASS, PASS
+     - 8,669 of 8,669 registers proved; 0 cells added, removed, resized or moved, M8, M9, V7
+       and V8 unchanged, 9 nets rerouted
    * - ORFS ``do-6_report do-gds`` as ``trial-route`` runs them, on a copy of the previous
        closed database without spares, in a variant of its own
      - done
@@ -154,8 +165,13 @@ The equivalence check took the spare flop as the new register without a name map
     fail registers: 1 of 8667 registers' next states differ from the synthesised netlist: u_csr.axil_rdata[2]
     note: 1 registers of the synthesised netlist have no partner: u_csr.write_error_status
 
-The first line is the connected database and the other two the unconnected one. The
-trial's own bench printed on the trial RTL::
+The first line is the connected placement and the other two the unconnected one. On the
+routed database, before its detailed route, sign-off printed::
+
+    PASS  equiv        6 of 6 items passed, 108 s
+    PASS  frozen       10 of 10 items passed, 156 s
+
+The trial's own bench printed on the trial RTL::
 
     sticky_status_tb: after an unmapped write: STATUS 00000044
     sticky_status_tb: after a register reset: STATUS 00000000
@@ -219,11 +235,13 @@ What failed or was not checked
   Verilator.
 - The detailed route, the extraction, the GDS, ``check.tcl`` and ``signoff run`` on
   ``signoff/scd_trial.toml`` were not run, because the closed database did not exist before
-  11:00. The last ECO route of this grade in the build folder spent 7 min on pin access and 20 to
+  11:00. The routed database of the finish stage came at 10:10, when the flow's ECO round
+  was about to start its own detailed route, and a second route of the whole die beside it
+  would not have fitted in memory or ended before 11:15. The last ECO route of this grade in the build folder spent 7 min on pin access and 20 to
   23 min on each of its first two iterations at eight threads, over the whole die, so a trial route at
   four threads needs about an hour even for 13 nets.
-- ``[frozen]``, DRC, LVS, crossings, gate-level simulation and timing on the extraction are
-  therefore unchecked.
+- Routing, DRC, LVS, crossings, gate-level simulation and timing on the extraction are
+  therefore unchecked, and ``[frozen]`` was checked only before the detailed route.
 - ``eco.tcl`` routes once and has no retry for a pin that the router cannot reach
   (DRT-1231), which the flow's ECO stage has met. Such a stop would show in
   ``6_0_trial.log``.
