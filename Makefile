@@ -8,6 +8,7 @@ include mk/views.mk
 include mk/recover.mk
 include mk/formal.mk
 include mk/spares.mk
+include mk/trial.mk
 
 # Sign-off configurations of the grade (mk/grade.mk), closed and recovered
 SIGNOFF_CONFIG = signoff/$(SCD_GRADE).toml

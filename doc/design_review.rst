@@ -8,7 +8,8 @@ specification. Rows S1 to S9 come from the same review of later changes to the
 architecture, S5 to S9 from the review of the upright-SRAM floorplan, and S10 from the
 routing of run 10. Rows G1 to G7 come from a review of the 1.2 GHz grade's plan, given only
 the specification and the plan, and rows P1 to P9 from a review of the spare-cell plan,
-given the same. The two mutants that survive the sign-off mutant check are
+given the same, and rows T1 to T4 from a trial change on the spares. The two mutants that
+survive the sign-off mutant check are
 settled at the end. Testbench runs are named by their ``test=`` argument, and flow runs by
 the run whose record covers them. Testbench runs pass under the sign-off command's bench check, and the flow rows name their run in ``runs/``.
 
@@ -482,6 +483,56 @@ the register interface.
        buffering on the design net before its scan input (RSZ-3006).
      - ``make spare-map`` with the views
      - Fixed in the specification
+
+Trial change on spares
+======================
+
+A trial metal-only change (a sticky write error bit in STATUS bit 2, on ``reg_clk``) was
+worked through the plan on the 1.06 GHz grade's databases with spares
+(``runs/trial_eco_sticky_status.rst``). It used one spare flop and four gates from two
+clusters. Its rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 12 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T1
+     - Spares chosen at global placement lay up to 100 µm from the logic they join, and
+       21.6 µm after detailed placement.
+     - Moderate
+     - The specification has a change pick its spares on the final database or the
+       spare-cell map.
+     - Specification, Metal-only changes
+     - Fixed in the specification
+   * - T2
+     - Resynthesis of the one-bit change removed 389 cells elsewhere, so its netlist
+       cannot serve as the layout.
+     - Moderate
+     - The change is made on the frozen netlist and proved by ``equiv`` against the
+       resynthesized RTL; ``equiv`` passed on the wired database (8,669 registers).
+     - ``make trial-eco``, sign-off ``equiv``
+     - Passes before the route
+   * - T3
+     - The testbench never checks that STATUS bits the interface leaves unused read 0, so
+       it passes the trial RTL with bit 2 set.
+     - Moderate
+     - The trial's own bench checks the bit. A testbench check of the unused STATUS bits
+       has not been added.
+     - ``make trial-bench``
+     - Open
+   * - T4
+     - The routed trial was not run, because the closed database with spares was not
+       built in time.
+     - Moderate
+     - \-
+     - ``make trial-route trial-signoff``
+     - Open
 
 Surviving mutants
 =================

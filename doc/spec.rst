@@ -956,6 +956,15 @@ A change is made as follows:
    clock tree, and the layers M8, M9, V7 and V8, against the recovered database, and with
    ``equiv`` and the testbench against the changed RTL.
 
+Pick the spares on the final database or the spare-cell map, because distances read at
+global placement differ by up to 100 µm from the final ones. A change often joins logic in
+two places, so it may take gates from two clusters. Make the change on the frozen netlist
+and prove it with ``equiv`` against the synthesized changed RTL, because resynthesis of even
+a one-bit change moves hundreds of cells elsewhere and cannot serve as the layout. Spare
+gates and ties must lose ``dont_touch`` while they are rewired (ODB-0370) and get it back
+after. A read path into an unused register bit is a multiplexer input like any other, so
+the new term is gated by the register's address decode.
+
 A spare flop sits on an ungated leaf. A register added in a gated unit (the drain, the MAC
 lanes) is therefore built on the free-running clock with the clock gate's enable as its
 hold term, one AO22 and one inverter, so that it changes only on the cycles that the
