@@ -81,5 +81,7 @@ Second global route
 .. code-block:: text
 
    [INFO FLW-0631] Port registers of core_clk before leaf balance: worst 53.1 ps, 1947.8 ps outside 30 ps
+   [INFO FLW-0633] Port registers of core_clk after leaf balance in 16 rounds: worst 34.0 ps, 21.2 ps outside 30 ps
 
-Release 1.1's global routes started the leaf balance at 52.9 ps.
+Release 1.1's global routes started the leaf balance at 52.9 ps and ended it at 41.5 ps,
+0.15 ps inside the limit of 41.65 ps.

@@ -192,6 +192,7 @@ Measured so far, in the working checkout (the release runs will give the figures
 | Tree means at SS / TT / FF | 10.1 / 15.5 / 17.9 ps, routed before ECO | 20.5 / 3.7 / 6.2 ps | -20.6 / -5.2 / 3.3 ps after the tree | 37.2 / 18.4 / 7.8 ps |
 | Worst clock pin slew at TT | 35.6 ps, routed before ECO | 56.6 ps | not yet routed | 58.5 ps |
 | Setup at SS before the ECO stage | +18.1 ps | +4.6 ps | not yet routed | +8.0 ps |
+| Worst `core_clk` port register after the leaf balance on the global routes | 36.5 ps (limit 47.15) | 33.0 ps | 34.0 ps (limit 41.65) | 41.5 ps |
 
 Run 16 (`runs/run16_spare_base.rst`) started before the last four flow commits: its spare
 flops kept the clocks of the first global placement, its spare gates' supplies were tied
