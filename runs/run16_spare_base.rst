@@ -202,3 +202,18 @@ On the routed database, extracted, before the ECO stage:
 
 The clock pin slew is measured on the extraction at TT by a scratch script of the same
 form as sign-off's figure, not by sign-off itself, which has not yet run on this database.
+
+ECO stage
+=========
+
+One ECO round repaired the hold misses and 34 slew misses on the extraction and routed
+again. Its route ended with no violation in one attempt, and its own extraction read:
+
+.. code-block:: text
+
+   eco round 1: setup WNS 17.9 TNS 0.0 ps slow (typical 152.4, fast 206.0), hold WNS 8.6 ps fast (typical 14.9, slow 17.4) TNS 0.0 ps fast, 0 slew 0 cap 0 fanout violations, clean
+   eco round 1: 0 routing violations left by the detailed route
+   eco round 1: repair 377 s, route 2341 s in 1 attempts, check 255 s
+
+Release 1.0's ECO round read setup +4.6 ps and hold +9.7 ps. Recovery, the views and
+sign-off have not been run on this database.

@@ -192,8 +192,11 @@ Measured so far, in the working checkout (the release runs will give the figures
 | Tree means at SS / TT / FF | 10.1 / 15.5 / 17.9 ps, routed before ECO | 20.5 / 3.7 / 6.2 ps | -20.6 / -5.2 / 3.3 ps after the tree | 37.2 / 18.4 / 7.8 ps |
 | Worst clock pin slew at TT | 35.6 ps, routed before ECO | 56.6 ps | not yet routed | 58.5 ps |
 | Setup at SS before the ECO stage | +18.1 ps | +4.6 ps | not yet routed | +8.0 ps |
+| Setup at SS / hold at FF after the ECO round, on its extraction | +17.9 / +8.6 ps, 0 router violations | +4.6 / +9.7 ps | \- | +8.8 / +7.2 ps |
 | Worst `core_clk` port register after the leaf balance on the global routes | 36.5 ps (limit 47.15) | 33.0 ps | 34.0 ps (limit 41.65) | 41.5 ps |
 
+The 1.2 GHz grade's second global route was still repairing setup at the stop, at about
+-40 ps on the drain's output registers (release 1.1's repair ended at -3.7 ps).
 Run 16 (`runs/run16_spare_base.rst`) started before the last four flow commits: its spare
 flops kept the clocks of the first global placement, its spare gates' supplies were tied
 by a scratch script before routing, and it has neither the name-order restitch nor the
@@ -305,10 +308,10 @@ shared timing written out in them (`scripts/flatten_sdc.py`). Commits after `0d2
 commit of release 1.1, add the mutant proofs (`mk/formal.mk`, `tests/formal`, in CI) and
 change documents and run records; no flow script, constraint or sign-off configuration.
 
-CI passed in 18.7 minutes (1,123 s) on a clean clone of commit `7b0c3dc` with an empty
+CI passed in 17.6 minutes (1,057 s) on a clean clone of commit `3ba8206` with an empty
 HOME and environment (`.ci/run`), with the spare checks of both grades at global
 placement, while two 8-thread flow runs shared the machine (722 s on `f9f3bc5` without
-them and alone). The later commits change the tree step and documents, not what CI runs.
+them and alone). The later commits change only documents and run records.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
