@@ -454,9 +454,9 @@ the register interface.
        tied inputs and 156 flops with D tied low, or whether ``equiv`` accepts 156
        registers that the synthesized netlist does not hold.
      - Moderate
-     - Judged by sign-off on the first routed database with spares.
+     - Judged by sign-off on the first routed database with spares, which needed no entry.
      - Sign-off ``structure`` and ``equiv``
-     - Open until that run
+     - Both pass on run 16's closed database
    * - P7
      - V7 joins M7 to M8, which carries only the grid, so a change that may touch V7 can
        reach the grid. The plan's ``[frozen]`` list did not hold the top layers.

@@ -215,5 +215,62 @@ again. Its route ended with no violation in one attempt, and its own extraction 
    eco round 1: 0 routing violations left by the detailed route
    eco round 1: repair 377 s, route 2341 s in 1 attempts, check 255 s
 
-Release 1.0's ECO round read setup +4.6 ps and hold +9.7 ps. Recovery, the views and
-sign-off have not been run on this database.
+Release 1.0's ECO round read setup +4.6 ps and hold +9.7 ps.
+
+Sign-off of the closed database
+===============================
+
+``signoff run signoff/scd.toml`` on the ECO stage's database, in the working checkout with
+the configurations of ``c330e15`` (no entry added for the spares):
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 75 s
+   PASS  grid         7 of 7 items passed, 93 s
+   PASS  lvs          7 of 7 items passed, 322 s
+   PASS  equiv        6 of 6 items passed, 347 s
+   PASS  ir           2 of 2 items passed, 1197 s
+   PASS  drc          3 of 3 items passed, 1605 s
+   SIGNOFF PASS scd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Run 16, closed
+     - Release 1.0, closed
+   * - Setup at SS / TT / FF in ``func`` (ps)
+     - +17.9 / +152.6 / +205.7
+     - +4.6 / +142.8 / +202.7
+   * - Hold at SS / TT / FF (ps)
+     - +17.3 / +14.9 / +8.6
+     - +14.2 / +12.8 / +9.7
+   * - Tree means, ``core_clk`` minus ``reg_clk``, at SS / TT / FF (ps)
+     - 15.2 / 17.9 / 19.0
+     - 20.5 / 3.7 / 6.2
+   * - ``core_clk`` port registers from the mean at SS (ps, limit 47.15)
+     - 31.0
+     - 35.3
+   * - Worst clock pin slew at TT (ps, limit 60)
+     - 25.8
+     - 56.6
+   * - Static IR drop, VDD / VSS
+     - 1.67% / 1.62%
+     - 1.67% / 1.61%
+   * - Power on the workload at TT
+     - 78.14 mW
+     - 77.47 mW
+   * - Placed cells
+     - 62,325
+     - 61,249
+   * - Router violations, DRC
+     - 0, 0
+     - 0, 0
+
+Sign-off needs no entry for the spares: ``structure`` passes with the tied spare gates and
+``equiv`` with the 156 spare flops, which it does not count among the 8,541 registers
+(review row P6). Its ``reg_clk`` port register count takes in ``spare_c43_dff1``, the
+first flop of chain 7, whose scan input comes from ``scan_in[7]``. The recovery swapped
+3,014 LVT and 145 SLVT cells to RVT and 31 SLVT cells to LVT, taking cell leakage at TT from
+12.379 to 7.826 µW. This is not the release run: the release run of ``make signoff`` from a
+clean checkout has not been started.
