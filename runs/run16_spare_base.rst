@@ -274,3 +274,25 @@ first flop of chain 7, whose scan input comes from ``scan_in[7]``. The recovery 
 3,014 LVT and 145 SLVT cells to RVT and 31 SLVT cells to LVT, taking cell leakage at TT from
 12.379 to 7.826 µW. This is not the release run: the release run of ``make signoff`` from a
 clean checkout has not been started.
+
+Vt mix and leakage
+==================
+
+``make targets-recovered`` on run 16's closed and recovered databases, beside the releases
+(logic cells without the spares, which are counted apart):
+
+.. code-block:: text
+
+   targets: figure                            closed     recovered        closed     recovered        closed     recovered
+   targets: Logic cells, no spares            61,249        61,249        62,010        62,010        61,077        61,077
+   targets: RVT (% of logic cells)             94.65         99.64         97.76         99.07         94.54         99.72
+   targets: SLVT (%)                            0.40          0.08          0.01          0.00          0.39          0.10
+   targets: Cell leakage at TT (uW)           13.096         7.699         8.859         7.727        12.638         7.712
+   targets: Total leakage at TT (uW)        1302.096      1296.698      1297.859      1296.727      1301.638      1296.712
+   targets: Spare cells                            -             -             -             -         1,248         1,248
+   targets: Spare leakage at TT (uW)               -             -             -             -         0.156         0.156
+
+The first two column pairs are releases 1.0 and 1.1, the third run 16. ``make spare-check``
+passed on both databases (18.41 µm from a logic cell and 18.63 µm from a design flop to the
+nearest spare flop of its clock), and ``make views`` wrote ``scd_spares.csv`` with all
+1,248 spares.
