@@ -272,8 +272,11 @@ Sign-off needs no entry for the spares: ``structure`` passes with the tied spare
 (review row P6). Its ``reg_clk`` port register count takes in ``spare_c43_dff1``, the
 first flop of chain 7, whose scan input comes from ``scan_in[7]``. The recovery swapped
 3,014 LVT and 145 SLVT cells to RVT and 31 SLVT cells to LVT, taking cell leakage at TT from
-12.379 to 7.826 µW. This is not the release run: the release run of ``make signoff`` from a
-clean checkout has not been started.
+12.379 to 7.826 µW. ``signoff run signoff/scd_recovered.toml`` on the recovered database gave **SIGNOFF PASS**
+(30 passed; ``frozen`` 0 changes), with setup +8.7 / +152.4 / +205.9 ps at SS / TT / FF,
+hold +20.8 / +15.2 / +8.6 ps, clock pin slew 25.7 ps, IR drop 1.67% / 1.62% and 78.05 mW.
+Neither is the release run: the release run of ``make signoff`` from a clean checkout has
+not been started.
 
 Vt mix and leakage
 ==================

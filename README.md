@@ -193,7 +193,7 @@ Measured so far, in the working checkout (the release runs will give the figures
 | Worst clock pin slew at TT | 35.6 ps, routed before ECO | 56.6 ps | not yet routed | 58.5 ps |
 | Setup at SS before the ECO stage | +18.1 ps | +4.6 ps | not yet routed | +8.0 ps |
 | Setup at SS / hold at FF after the ECO round, on its extraction | +17.9 / +8.6 ps, 0 router violations | +4.6 / +9.7 ps | \- | +8.8 / +7.2 ps |
-| `signoff run` on the closed database | SIGNOFF PASS, 29 passed, no entry for the spares | SIGNOFF PASS | \- | SIGNOFF PASS |
+| `signoff run` on the closed / recovered database | SIGNOFF PASS (29 passed) / SIGNOFF PASS (30 passed, recovered setup +8.7 ps), no entry for the spares | SIGNOFF PASS on both | \- | SIGNOFF PASS on both |
 | Clock pin slew at TT, IR drop VDD / VSS (sign-off) | 25.8 ps, 1.67% / 1.62% | 56.6 ps, 1.67% / 1.61% | \- | 58.5 ps, 1.89% / 1.82% |
 | Worst `core_clk` port register after the leaf balance on the global routes | 36.5 ps (limit 47.15) | 33.0 ps | 34.0 ps (limit 41.65) | 41.5 ps |
 
