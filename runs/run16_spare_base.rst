@@ -299,3 +299,22 @@ The first two column pairs are releases 1.0 and 1.1, the third run 16. ``make sp
 passed on both databases (18.41 µm from a logic cell and 18.63 µm from a design flop to the
 nearest spare flop of its clock), and ``make views`` wrote ``scd_spares.csv`` with all
 1,248 spares.
+
+Paths named by the release 1.1 review
+=====================================
+
+An OpenSTA session on the closed database with its extraction at SS, in the ``func`` mode
+(the same worst slack as sign-off, +17.9 ps on ``u_pair_queue.entry[1][221]``), gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Worst setup slack at SS
+   * - ``feat_ready`` to the drain's feature bits (``u_drain.feat_data[127]``)
+     - +48.3 ps
+   * - ``u_csr`` to ``u_drain`` (``u_drain.u_lane[0].shifted_byte[7]``)
+     - +56.3 ps
+
+These are the 1.06 GHz grade's. The review asked for them at 1.2 GHz, whose build has not
+reached sign-off.
