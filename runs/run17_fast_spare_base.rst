@@ -86,8 +86,9 @@ Second global route
 Release 1.1's global routes started the leaf balance at 52.9 ps and ended it at 41.5 ps,
 0.15 ps inside the limit of 41.65 ps.
 
-The setup repair on the global routes that followed was still running at the end of the
-session. Its last lines stood at about -40 ps, on paths into the drain's output registers
-(``u_drain.feat_data[108]``, ``[134]``), whose leaves the balance had moved early to meet
-the port budgets. Release 1.1's repair at this step ended at -3.7 ps. Detailed routing,
-the ECO stage and sign-off of this build have not been run.
+The setup repair on the global routes that followed was stopped after 730 moves, to free
+the machine for run 16's sign-off, while it stood at about -36 ps on paths into the drain's
+output registers (``u_drain.feat_data[10]``, ``[108]``, ``[134]``), whose leaves the
+balance had moved early to meet the port budgets. Release 1.1's repair at this step ended
+at -3.7 ps. No global-route database of this build was written, and detailed routing, the
+ECO stage and sign-off have not been run.

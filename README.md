@@ -36,9 +36,9 @@ stage by stage in the working checkout.
 
 Release 1.2, which adds spare cells to the base of both grades and removes the causes of
 the open layout findings, is in progress and not signed off (see Release 1.2 below). Its
-flow is committed and passes CI; the 1.06 GHz grade has been built through detailed
-routing (run 16) and the 1.2 GHz grade through global routing; neither release run has
-been started.
+flow is committed and passes CI. In the working checkout the 1.06 GHz grade has been built
+through both sign-off runs (run 16, SIGNOFF PASS on both databases) and the 1.2 GHz grade
+through global routing; neither release run has been started.
 
 The figures below come from run 12, at commit `5f5018f`, except those of the 1.2 GHz grade,
 which come from run 14, at commit `0d2b047`. Releases 1.0 and 1.1 are built from those
@@ -197,8 +197,9 @@ Measured so far, in the working checkout (the release runs will give the figures
 | Clock pin slew at TT, IR drop VDD / VSS (sign-off) | 25.8 ps, 1.67% / 1.62% | 56.6 ps, 1.67% / 1.61% | \- | 58.5 ps, 1.89% / 1.82% |
 | Worst `core_clk` port register after the leaf balance on the global routes | 36.5 ps (limit 47.15) | 33.0 ps | 34.0 ps (limit 41.65) | 41.5 ps |
 
-The 1.2 GHz grade's second global route was still repairing setup at the stop, at about
--40 ps on the drain's output registers (release 1.1's repair ended at -3.7 ps).
+The 1.2 GHz grade's second global route was stopped during its setup repair, which stood
+at about -36 ps on paths into the drain's output registers after 730 moves (release 1.1's
+repair ended at -3.7 ps).
 Run 16 (`runs/run16_spare_base.rst`) started before the last four flow commits: its spare
 flops kept the clocks of the first global placement, its spare gates' supplies were tied
 by a scratch script before routing, and it has neither the name-order restitch nor the
