@@ -527,12 +527,13 @@ clusters. Its rows:
      - ``make trial-bench``
      - Open
    * - T4
-     - The routed trial was not run, because the closed database with spares was not
-       built in time.
+     - The trial had to be routed and signed off on a closed database with spares.
      - Moderate
-     - \-
+     - Routed on run 16's closed database with every cell held: the detailed route ended
+       clean, and ``frozen`` (base layers, pins, outline, tree, M8, M9, V7, V8),
+       ``equiv``, ``bench``, ``slack`` and ``lvs`` pass.
      - ``make trial-route trial-signoff``
-     - Open
+     - Passes, the rest of sign-off not finished
 
 Surviving mutants
 =================

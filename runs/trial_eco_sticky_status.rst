@@ -273,3 +273,38 @@ Findings for the spare plan
 - The specification starts a change from the recovered database, and this trial's ``[frozen]``
   table compares with the closed one. The two carry the same cells in the same places, so the
   spares found are the same.
+
+Route and sign-off on run 16's closed database
+==============================================
+
+Once run 16's ECO stage had written its closed database, ``make trial-route`` wired the
+spares into a copy of it and routed the changed nets at four threads. The detailed route
+ran over the whole die and ended clean after three iterations (82, 48, then 0 violations),
+and the trial's own timing of its new nets on the extraction read:
+
+.. code-block:: text
+
+   spare_eco: spare_write_error_event_n  hold fast    slack    55.5 ps, u_csr.axil_bresp[1]$_SDFFE_PP0P_/QN to spare_c14_dff0/D
+   spare_eco: spare_write_error_next     hold fast    slack    44.6 ps, spare_c14_dff0/QN to spare_c14_dff0/D
+   spare_eco: spare_write_error_read     setup slow    slack  1075.2 ps, u_csr.ar_word[0]$_DFFE_PP_/QN to u_csr.axil_rdata[2]$_SDFFE_PP0P_/D
+   eco trial: setup WNS 17.8 TNS 0.0 ps slow (typical 152.6, fast 206.2), hold WNS 8.6 ps fast (typical 14.7, slow 16.9) TNS 0.0 ps fast
+
+``signoff run signoff/scd_trial.toml`` then judged the change against the closed database
+(``[frozen]`` keeping ports, pins, pin order, outline, clock tree and base layers, and the
+layers M8, M9, V7 and V8) and against the trial RTL and its netlist:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 96 s
+   PASS  bench        16 of 16 items passed, 205 s
+   PASS  slack        36 of 36 items passed, 244 s
+   PASS  equiv        6 of 6 items passed, 330 s
+   PASS  frozen       10 of 10 items passed, 359 s
+   PASS  lvs          7 of 7 items passed, 477 s
+
+The change therefore held every base layer, and the design with it is equivalent to the
+trial RTL. The top-level bench passes on the trial RTL without seeing the new bit (review
+row T3). The run was started at 12:53, late in the session. When this record was written, these
+checks had not ended and have no verdict here: ``routing``, ``power``, ``ir``, ``clocks``,
+``constrained``, ``exceptions``, ``sdc``, ``gatesim``, ``drc``, ``rtl``, ``mutants``,
+``goals`` and ``record``.
