@@ -304,7 +304,7 @@ layers M8, M9, V7 and V8) and against the trial RTL and its netlist:
 
 The change therefore held every base layer, and the design with it is equivalent to the
 trial RTL. The top-level bench passes on the trial RTL without seeing the new bit (review
-row T3). The run was started at 12:53, late in the session. When this record was written, these
-checks had not ended and have no verdict here: ``routing``, ``power``, ``ir``, ``clocks``,
-``constrained``, ``exceptions``, ``sdc``, ``gatesim``, ``drc``, ``rtl``, ``mutants``,
-``goals`` and ``record``.
+row T3). ``routing``, ``power``, ``ir``, ``clocks``, ``constrained``, ``exceptions``, ``sdc``,
+``electrical``, ``crossings`` and ``gatesim`` (24 of 24) passed as well. The run was
+started at 12:53, late in the session, and when this record was written ``drc``, ``rtl``,
+``mutants``, ``goals`` and ``record`` had not ended, so the trial has no verdict line here.
