@@ -531,9 +531,9 @@ clusters. Its rows:
      - Moderate
      - Routed on run 16's closed database with every cell held: the detailed route ended
        clean, and ``frozen`` (base layers, pins, outline, tree, M8, M9, V7, V8),
-       ``equiv``, ``bench``, ``slack`` and ``lvs`` pass.
+       ``equiv``, ``bench``, ``slack``, ``lvs``, ``drc`` and 23 more checks pass.
      - ``make trial-route trial-signoff``
-     - Passes, the rest of sign-off not finished
+     - SIGNOFF FAIL on ``record`` alone (no recorded row for the unreleased trial)
 
 Surviving mutants
 =================

@@ -305,6 +305,14 @@ layers M8, M9, V7 and V8) and against the trial RTL and its netlist:
 The change therefore held every base layer, and the design with it is equivalent to the
 trial RTL. The top-level bench passes on the trial RTL without seeing the new bit (review
 row T3). ``routing``, ``power``, ``ir``, ``clocks``, ``constrained``, ``exceptions``, ``sdc``,
-``electrical``, ``crossings`` and ``gatesim`` (24 of 24) passed as well. The run was
-started at 12:53, late in the session, and when this record was written ``drc``, ``rtl``,
-``mutants``, ``goals`` and ``record`` had not ended, so the trial has no verdict line here.
+``electrical``, ``crossings``, ``gatesim`` (24 of 24), ``drc``, ``rtl`` and ``mutants``
+passed as well. The one failure is ``record``:
+
+.. code-block:: text
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for scd_trial: run once with --record, and commit it
+   SIGNOFF FAIL scd_trial (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The trial is not released, so no row of ``runs/signoff.csv`` was recorded for it, and the
+verdict stays SIGNOFF FAIL on that check alone. Every check of the change itself passed.
