@@ -206,8 +206,11 @@ by a scratch script before routing, and it has neither the name-order restitch n
 clock buffer move. The 1.2 GHz grade's first build stopped at global routing, where a
 drain branch left across the partial-sum pair held its output registers up to 168.6 ps
 late and setup at -155.8 ps; the clock buffer move was made for it. A trial metal-only
-change on spares (`tests/eco/sticky_status`, `signoff/scd_trial.toml`, `make trial-eco`)
-is prepared.
+change on spares (`tests/eco/sticky_status`, `signoff/scd_trial.toml`, `make trial-eco`),
+a sticky write error bit in STATUS from one spare flop and four spare gates, was routed on
+run 16's closed database with every cell held: 29 sign-off checks pass, `frozen` among
+them, and the verdict is SIGNOFF FAIL on `record` alone, since the unreleased trial has no
+row in `runs/signoff.csv` (`runs/trial_eco_sticky_status.rst`).
 
 ## RTL freeze and outline
 
