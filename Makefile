@@ -9,6 +9,7 @@ include mk/recover.mk
 include mk/formal.mk
 include mk/spares.mk
 include mk/trial.mk
+include mk/status.mk
 
 # Sign-off configurations of the grade (mk/grade.mk), closed and recovered
 SIGNOFF_CONFIG = signoff/$(SCD_GRADE).toml
@@ -85,7 +86,7 @@ ci-early: global-place
 
 # Run the reset and scan shift checks with their bad inputs, on the global placement
 ci-checks: global-place
-	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-faults
+	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-faults status-bits status-bits-faults
 	$(MAKE) --no-print-directory scan-shift scan-shift-faults SCAN_DESIGN=$(CI_PLACED) SCAN_PLACEMENT=global
 
 # Check the spare cells of the global placement, with their bad inputs

@@ -522,10 +522,14 @@ clusters. Its rows:
      - The testbench never checks that STATUS bits the interface leaves unused read 0, so
        it passes the trial RTL with bit 2 set.
      - Moderate
-     - The trial's own bench checks the bit. A testbench check of the unused STATUS bits
-       has not been added.
-     - ``make trial-bench``
-     - Open
+     - The top-level testbench is locked and stays unchanged. The bench
+       ``tests/status/status_bits_tb.sv`` reads STATUS, CONFIG and SCALE in idle, after
+       writes of ones, after refused writes, during and after a tile, and after each reset,
+       and fails when an unused bit reads other than 0. A change that uses a new STATUS bit declares it with ``+status_used``.
+     - ``make status-bits`` printed ``PASS, 134 reads``. ``make status-bits-faults``
+       failed the trial RTL on bit 2 in 17 reads and passed it with
+       ``+status_used=00000004``.
+     - Fixed by the bench
    * - T4
      - The trial had to be routed and signed off on a closed database with spares.
      - Moderate

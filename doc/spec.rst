@@ -1342,3 +1342,10 @@ prints ``FIGURE pair_cycles N``, the throughput figure defined above, which also
 activity for power. Project scripts cover the scan shift simulation through every chain,
 a four-state Icarus run in which no control output is unknown after reset, the Vt mix and
 TT leakage, utilization, clock skew and insertion delay, and the floorplan checks above.
+
+A separate Icarus bench (``make status-bits``) reads STATUS, CONFIG and SCALE in idle,
+after refused writes, during a tile and after each reset, and fails when a bit that the
+interface specification leaves unused under Registers reads other than 0. A change that
+puts such a bit to use declares it with ``+status_used``, ``+config_used`` or
+``+scale_used`` and must fail without it, as ``make status-bits-faults`` shows for the
+trial change's STATUS bit 2.

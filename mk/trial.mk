@@ -37,7 +37,8 @@ trial-synth:
 	$(TRIAL_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
 	@echo "trial: netlist $(TRIAL_NETLIST)"
 
-# Run the testbench on the trial RTL, and the trial's own bench on the trial RTL and on the frozen RTL
+# Run the testbench on the trial RTL, the trial's own bench on the trial RTL and on the frozen RTL,
+# and the unused register bit check on the trial RTL
 TRIAL_BENCH_WORK = $(TRIAL_WORK)/bench
 define trial-own-bench
 	rm -rf $(TRIAL_BENCH_WORK)/$(1)
@@ -57,6 +58,7 @@ trial-bench:
 	$(call trial-own-bench,frozen,$(sort $(wildcard $(SCD_ROOT)/rtl/*.sv)))
 	grep -q "BENCH FAIL" $(TRIAL_BENCH_WORK)/frozen.log \
 	  || { echo "trial: the trial's bench passed on the frozen RTL, so it does not see the change"; exit 1; }
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) status-bits-faults
 
 # Wire the spares into a copy of the closed database and route the changed nets, then write the
 # final report, extraction and GDS of the trial's variant
