@@ -1,6 +1,7 @@
 # Floorplan and scan rules on the placed database
 
 source $::env(SCD_FLOW_OBJECTS)/vars.tcl
+source [file join [file dirname [info script]] check_common.tcl]
 set results $::env(SCD_FLOW_RESULTS)
 set placed [expr {[info exists ::env(SCD_PLACED_ODB)] ? $::env(SCD_PLACED_ODB) : "$results/3_place.odb"}]
 set stage [expr {[info exists ::env(SCD_PLACEMENT)] ? $::env(SCD_PLACEMENT) : "detailed"}]
@@ -69,27 +70,6 @@ proc driving_port {net} {
         }
     }
     return ""
-}
-
-# Scan inputs and scan output ports that a net reaches through buffers and inverters
-proc scan_loads {net} {
-    set found {}
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-            lappend found [list port [$bterm getName]]
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-            lappend found [list flop $inst]
-        } elseif {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
-            lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
-        }
-    }
-    return $found
 }
 
 # Flow settings

@@ -2,6 +2,7 @@
 
 source $::env(SCD_FLOW_OBJECTS)/vars.tcl
 source [file join [file dirname [info script]] keepout.tcl]
+source [file join [file dirname [info script]] check_common.tcl]
 set database $::env(SCD_ODB)
 set placement [expr {[info exists ::env(SCD_PLACEMENT)] ? $::env(SCD_PLACEMENT) : "detailed"}]
 set reach_limit 20.0
@@ -108,30 +109,6 @@ proc trace_back {net} {
     return [list "" $gate $driver ""]
 }
 
-# Scan inputs and scan output ports that a net reaches through buffers and inverters
-proc scan_loads {net} {
-    set found {}
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-            lappend found [list port [$bterm getName]]
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-            lappend found [list flop $inst]
-        } elseif {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL"} {
-                lappend found {*}[scan_loads $output]
-            }
-        }
-    }
-    return $found
-}
-
 # Net on a tie cell's output, or an empty string
 proc tie_net {block name pin} {
     set inst [$block findInst $name]
@@ -170,14 +147,40 @@ proc nearest_flop {grid x y} {
     return [list $best $best_distance]
 }
 
-# Read the database
-if {![file exists $database]} {
-    puts "spare_check: FAIL $database is missing"
-    exit 1
+# Fold one distance into {largest beyond cell flop}
+proc record_distance {measured_name inst flop distance} {
+    upvar 1 $measured_name measured
+    global limit_dbu
+    lassign $measured largest beyond cell nearest
+    if {$distance > $limit_dbu} {
+        incr beyond
+    }
+    if {$distance > $largest} {
+        set largest $distance
+        set cell [$inst getName]
+        set nearest $flop
+    }
+    set measured [list $largest $beyond $cell $nearest]
 }
-puts "spare_check: reading $database"
-read_db $database
-set block [ord::get_db_block]
+
+# Report the largest distance to a spare flop against the reach limit
+proc report_reach {measured noun figure spare nearest missing} {
+    global verdicts reach_limit
+    lassign $measured distance beyond cell flop
+    if {$distance < 0} {
+        lappend verdicts FAIL $missing
+        return
+    }
+    set verdict [expr {$beyond == 0 ? "PASS" : "FAIL"}]
+    lappend verdicts $verdict [format "%d %ss lie beyond %.0f um of %s, the farthest %s at %.2f um from %s" \
+        $beyond $noun $reach_limit $spare $cell [um $distance] $flop]
+    puts [format "spare_check: %-46s %12.2f %28s %s" "largest distance, $figure, um" [um $distance] "at most $reach_limit" $verdict]
+    puts [format "spare_check: %-46s %12d %28s %s" "${noun}s beyond the limit" $beyond 0 $verdict]
+    puts "spare_check: farthest $noun $cell, $nearest $flop"
+}
+
+# Read the database
+set block [read_checked_db spare_check $database]
 set scale [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 
@@ -562,31 +565,18 @@ foreach inst $spare_flops {
         lappend [dict get $flop_clocks $inst]_flops($key) [list $x $y [$inst getName]]
     }
 }
-set worst_distance -1
-set worst_cell ""
-set worst_flop ""
-set beyond 0
 set limit_dbu [expr {round($reach_limit * $scale)}]
+set cell_reach {-1 0 "" ""}
 if {[llength $spare_flops] > 0} {
     foreach inst $logic {
         set box [$inst getBBox]
         lassign [nearest_flop all_flops [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] flop distance
-        if {$distance > $limit_dbu} {
-            incr beyond
-        }
-        if {$distance > $worst_distance} {
-            set worst_distance $distance
-            set worst_cell [$inst getName]
-            set worst_flop $flop
-        }
+        record_distance cell_reach $inst $flop $distance
     }
 }
 
 # Measure the distance from every design flop to the nearest spare flop on its own clock
-set clock_worst_distance -1
-set clock_worst_cell ""
-set clock_worst_flop ""
-set clock_beyond 0
+set flop_reach {-1 0 "" ""}
 dict for {inst root} $design_clocks {
     if {$root ni {core_clk reg_clk}} continue
     set box [$inst getBBox]
@@ -595,14 +585,7 @@ dict for {inst root} $design_clocks {
         set flop "none on $root"
         set distance [expr {1000 * $limit_dbu}]
     }
-    if {$distance > $limit_dbu} {
-        incr clock_beyond
-    }
-    if {$distance > $clock_worst_distance} {
-        set clock_worst_distance $distance
-        set clock_worst_cell [$inst getName]
-        set clock_worst_flop $flop
-    }
+    record_distance flop_reach $inst $flop $distance
 }
 puts [format "spare_check: measured in %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 
@@ -644,26 +627,10 @@ puts [format "spare_check: %-46s %12d" clusters [dict size $clusters]]
 set verdict [expr {$flop_count >= $flop_limit ? "PASS" : "FAIL"}]
 lappend verdicts $verdict "$flop_count spare flops, fewer than $flop_limit"
 puts [format "spare_check: %-46s %12d %28s %s" "spare flops" $flop_count "at least $flop_limit" $verdict]
-if {$worst_distance < 0} {
-    lappend verdicts FAIL "no spare flop to measure distances to"
-} else {
-    set verdict [expr {$beyond == 0 ? "PASS" : "FAIL"}]
-    lappend verdicts $verdict [format "%d logic cells lie beyond %.0f um of a spare flop, the farthest %s at %.2f um from %s" \
-        $beyond $reach_limit $worst_cell [um $worst_distance] $worst_flop]
-    puts [format "spare_check: %-46s %12.2f %28s %s" "largest distance, cell to spare flop, um" [um $worst_distance] "at most $reach_limit" $verdict]
-    puts [format "spare_check: %-46s %12d %28s %s" "logic cells beyond the limit" $beyond 0 $verdict]
-    puts "spare_check: farthest logic cell $worst_cell, nearest spare flop $worst_flop"
-}
-if {$clock_worst_distance < 0} {
-    lappend verdicts FAIL "no design flop on a chain to measure distances from"
-} else {
-    set verdict [expr {$clock_beyond == 0 ? "PASS" : "FAIL"}]
-    lappend verdicts $verdict [format "%d design flops lie beyond %.0f um of a spare flop on their own clock, the farthest %s at %.2f um from %s" \
-        $clock_beyond $reach_limit $clock_worst_cell [um $clock_worst_distance] $clock_worst_flop]
-    puts [format "spare_check: %-46s %12.2f %28s %s" "largest distance, flop to own-clock spare, um" [um $clock_worst_distance] "at most $reach_limit" $verdict]
-    puts [format "spare_check: %-46s %12d %28s %s" "design flops beyond the limit" $clock_beyond 0 $verdict]
-    puts "spare_check: farthest design flop $clock_worst_cell, nearest spare flop on its clock $clock_worst_flop"
-}
+report_reach $cell_reach "logic cell" "cell to spare flop" "a spare flop" "nearest spare flop" \
+    "no spare flop to measure distances to"
+report_reach $flop_reach "design flop" "flop to own-clock spare" "a spare flop on their own clock" "nearest spare flop on its clock" \
+    "no design flop on a chain to measure distances from"
 puts "spare_check:"
 puts [format "spare_check: %-46s %s" convention problems]
 foreach {check label} $checks {

@@ -1,5 +1,6 @@
 # Spare cell map
 
+source [file join [file dirname [info script]] check_common.tcl]
 set database $::env(SCD_ODB)
 set map_file $::env(SCD_SPARE_MAP)
 set kinds {dff inv buf nand2 nor2 aoi21 oai21 xor2 xnor2 ao22 tiehi tielo}
@@ -29,13 +30,7 @@ proc clock_root {net} {
     return ""
 }
 
-if {![file exists $database]} {
-    puts "spare_map: FAIL $database is missing"
-    exit 1
-}
-puts "spare_map: reading $database"
-read_db $database
-set block [ord::get_db_block]
+set block [read_checked_db spare_map $database]
 set scale [expr {double([$block getDbUnitsPerMicron])}]
 
 # Collect the spares in cluster and kind order
