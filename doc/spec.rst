@@ -1285,7 +1285,17 @@ global routing on its parasitics (``flow/global_route_repair.tcl``), so that det
 routing starts with slew, capacitance and setup met. The global-route repair reads the
 constraints again on the routed tree, fixes slew and capacitance with a 10% margin, repairs
 setup with a 20 ps margin, because detailed routing lost 24 ps against global routing in
-run 6, and repairs hold. The ECO stage, ``make eco``, repairs the routed
+run 6, and repairs hold without taking a path below that margin.
+
+Two steps on the global routes reshape the clock tree before that repair. The clock gates
+stay on the tree level where the tree step hung them, unless a move brings the worst port
+register inside its limit, because a move shifts every register of the gated tree against
+the timing that the tree step repaired. Then, where an input port's paths still miss the
+margin after the slew repair, the leaf of each capture register is delayed by one buffer,
+as long as the worst port register stays inside its limit and the paths out of the leaf's
+registers gain from it too. At 1.2 GHz this moves the feature output register's clock
+after the tree's mean, which the ``feat_ready`` paths need (`Paths that do not fit 833 ps at
+RVT`_). The ECO stage, ``make eco``, repairs the routed
 database instead. ``flow/eco.tcl`` loads it with its extraction at the slow and fast
 corners, reads the constraints again on the extracted tree, and runs ``repair_design``
 and setup and hold ``repair_timing``. New and resized cells are legalized with every other

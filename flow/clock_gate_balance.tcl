@@ -167,11 +167,35 @@ proc remove_dead_buffers {net} {
     }
 }
 
+# The port budgets' bound on a port register's offset from the clock mean (ps): 5% of the
+# period and at least 30 ps, as scripts/clock_skew.tcl measures it
+proc port_limit {clock} {
+    return [expr {max(0.05 * [get_property [get_clocks $clock] period], 30.0)}]
+}
+
+# Whether a gate's move is kept
+# At the tree step a move is kept where the worst port register comes nearer the clock mean.
+# On the global routes a gate moves only where that brings the worst port register inside the
+# port limit from outside it. The tree step's timing repair was made with the gates where that
+# step hung them, and a move shifts every register of the gated tree: in run 17's second build
+# the drain's gate went one level up for 2.2 ps on the worst port register (54.7 to 52.5 ps
+# against 41.65) and took 19 ps from the feat_ready paths into the drain's output registers,
+# whose setup repair then stopped at -36 ps. The leaf balance corrects port registers one
+# leaf at a time.
+proc gate_move_kept {estimate offsets best limit} {
+    set worst [worst_offset $offsets]
+    set best_worst [worst_offset $best]
+    if {$estimate eq "global_routing"} {
+        return [expr {$worst <= $limit && $best_worst > $limit}]
+    }
+    return [expr {$worst < $best_worst - 0.5}]
+}
+
 # Hang each clock gate on the tree level that best centres the port registers
 # The tree builder puts the gates on a macro tree of their own, two buffers below the root,
 # while the free registers hang from the root net, so a gated tree can arrive 50 ps after
 # the clock mean. Each gate is tried on every net between its own and the root, and kept
-# where the port register farthest from the clock mean, at any corner, is nearest.
+# where gate_move_kept says so.
 proc balance_clock_gates {clock estimate} {
     set ::balance_estimate $estimate
     set ::balance_ports {}
@@ -205,7 +229,7 @@ proc balance_clock_gates {clock estimate} {
             dict for {key value} $offsets {
                 utl::info FLW 612 [format "    %s at %s: %.1f ps" {*}$key $value]
             }
-            if {[worst_offset $offsets] < [worst_offset $best_offsets] - 0.5} {
+            if {[gate_move_kept $estimate $offsets $best_offsets [port_limit $clock]]} {
                 set best_net $net
                 set best_offsets $offsets
             } else {
@@ -388,4 +412,99 @@ proc farthest_port {clock skip} {
         set best_offset $offset
     }
     return [list $best $best_offset]
+}
+
+# Worst setup slack (ps) of the paths into and out of the given registers, and their worst
+# hold slack into them, at any loaded corner; an empty set of paths reads as a large slack
+proc register_slacks {cells} {
+    set d_pins [get_pins -of_objects $cells -filter "direction == input"]
+    set results {}
+    foreach spec [list [list max -to $d_pins] [list max -from $cells] [list min -to $d_pins]] {
+        lassign $spec delay option objects
+        set worst 1e6
+        foreach path_end [find_timing_paths -path_delay $delay $option $objects -group_path_count 1 -endpoint_path_count 1] {
+            set worst [expr {min($worst, [get_property $path_end slack])}]
+        }
+        lappend results $worst
+    }
+    return $results
+}
+
+# Delay the leaves of input capture registers whose port paths miss setup
+# An input port's path may cross the macro and come back: feat_ready enters at the east edge,
+# meets the drain's state near x = 150 um, and fans out to the 136 output registers of
+# u_drain.feat_data, 80 to 225 um further east (run 17). Such a register's leaf is delayed by
+# one buffer where its port paths miss the margin, and the change is kept where the worst
+# setup slack into and out of the leaf's registers rises by more than 1 ps, their hold slack
+# stays above -hold_floor ps before hold repair, and the worst port register stays inside the
+# port limit or no worse than it was. Each leaf is tried once, worst first.
+proc delay_input_leaves {clock estimate margin hold_floor leaves} {
+    set ::balance_estimate $estimate
+    set ::balance_ports {}
+    foreach pin [port_registers] {
+        dict set ::balance_ports [get_full_name $pin] 1
+    }
+    estimate_stage
+    set limit [port_limit $clock]
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] in {core_clk reg_clk scan_en core_rst_n reg_rst_n}} continue
+        lappend inputs $port
+    }
+    set leaf_slack {}
+    foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+            -slack_max $margin] {
+        if {[get_property [get_property $path_end endpoint_clock] name] ne $clock} continue
+        set iterm [clock_pin_of [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]/CLK]
+        if {$iterm eq "NULL"} continue
+        set leaf_name [[$iterm getNet] getName]
+        set slack [get_property $path_end slack]
+        if {![dict exists $leaf_slack $leaf_name] || $slack < [dict get $leaf_slack $leaf_name]} {
+            dict set leaf_slack $leaf_name $slack
+        }
+    }
+    set order [lsort -real -index 1 [lmap {name slack} $leaf_slack { list $name $slack }]]
+    utl::info FLW 641 [format "%d leaves of %s capture input paths below %.1f ps of setup slack." \
+        [llength $order] $clock $margin]
+    set block [ord::get_db_block]
+    set best_offsets [gate_offsets $clock {}]
+    set kept 0
+    foreach entry [lrange $order 0 [expr {$leaves - 1}]] {
+        lassign $entry leaf_name port_slack
+        set leaf [$block findNet $leaf_name]
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+        set buffer_pin [[$driver getInst] findITerm A]
+        set upper [[$buffer_pin getNet] getFirstOutput]
+        if {$upper ne "NULL" && [string match *_delay [[$upper getInst] getName]]} continue
+        set cells {}
+        foreach iterm [$leaf getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|CLKBUF|ICG)} [[$inst getMaster] getName]]} continue
+            lappend cells [get_cells [string map {\\ {}} [$inst getName]]]
+        }
+        if {[llength $cells] == 0} continue
+        lassign [register_slacks $cells] setup_in setup_out hold_in
+        set delay [add_leaf_delay $buffer_pin]
+        set offsets [gate_offsets $clock {}]
+        lassign [register_slacks $cells] new_setup_in new_setup_out new_hold_in
+        set worst [worst_offset $offsets]
+        set keep [expr {min($new_setup_in, $new_setup_out) > min($setup_in, $setup_out) + 1.0
+            && $new_hold_in > -$hold_floor
+            && ($worst <= $limit || $worst <= [worst_offset $best_offsets] + 0.5)}]
+        utl::info FLW 642 [format "  %s (%d registers, port paths %.1f ps): setup in %.1f to %.1f, out %.1f to %.1f, hold in %.1f to %.1f, worst port register %.1f ps, %s" \
+            [[$driver getInst] getName] [llength $cells] $port_slack $setup_in $new_setup_in $setup_out $new_setup_out \
+            $hold_in $new_hold_in $worst [expr {$keep ? "kept" : "undone"}]]
+        if {$keep} {
+            set best_offsets $offsets
+            incr kept
+        } else {
+            remove_leaf_delay $delay
+            estimate_stage
+        }
+    }
+    estimate_stage
+    utl::info FLW 643 [format "Delayed %d input capture leaves of %s: worst port register %.1f ps." \
+        $kept $clock [worst_offset $best_offsets]]
 }

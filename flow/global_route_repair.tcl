@@ -6,6 +6,8 @@ proc report_route_state {label} {
     report_worst_slack -max
     report_tns -max
     report_worst_slack -min
+    report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+    report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -format end
     report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 5
 }
 
@@ -43,11 +45,20 @@ repair_design -slew_margin $::env(SCD_GRT_SLEW_MARGIN) -cap_margin $::env(SCD_GR
 reroute_changes
 report_route_state "after design repair"
 
+# Delay the leaves of input capture registers whose port paths still miss, within the port
+# limit (clock_gate_balance.tcl), once the slew of the long nets is repaired
+delay_input_leaves core_clk global_routing $::env(SCD_GRT_SETUP_MARGIN) 10.0 32
+source $::env(SCD_FLOW_SDC)
+set_false_path -setup -from [get_ports scan_en]
+report_route_state "after the input leaf delays"
+
 # Repair setup, then hold
 # Setup keeps a margin at this stage, because detailed routing lost 24 ps against global
 # routing in run 6. A grade's Vt plan may name cells that a first setup pass leaves out
 # (SCD_GRT_FIRST_DONT_USE, SLVT at 1.2 GHz), so that the second pass uses them only where the
-# first could not close.
+# first could not close. The hold repair keeps the same setup margin, because with none its
+# buffers on registers that also start setup paths took the 1.2 GHz grade from +1.6 to
+# -52.4 ps in run 18.
 if {[info exists ::env(SCD_GRT_FIRST_DONT_USE)] && $::env(SCD_GRT_FIRST_DONT_USE) ne ""} {
     set_dont_use $::env(SCD_GRT_FIRST_DONT_USE)
     repair_timing -setup -setup_margin $::env(SCD_GRT_SETUP_MARGIN) -repair_tns 100 -verbose
@@ -55,7 +66,7 @@ if {[info exists ::env(SCD_GRT_FIRST_DONT_USE)] && $::env(SCD_GRT_FIRST_DONT_USE
     report_route_state "after the setup repair without $::env(SCD_GRT_FIRST_DONT_USE)"
 }
 repair_timing -setup -setup_margin $::env(SCD_GRT_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SCD_GRT_SETUP_MARGIN) -verbose
 reroute_changes
 report_route_state "after timing repair"
 

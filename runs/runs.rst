@@ -190,3 +190,26 @@ macros. A dash means that the stage was not reached.
      - not routed
      - \-
      - ``run17_fast_spare_base.rst``
+   * - 18
+     - 1.2 GHz grade: the global-route stage again from run 17's tree database, with the
+       drain's clock gate kept, input capture leaves delayed and the hold repair's setup
+       margin tried in turn (E2, E3, E6); the feature paths gain 30 ps, no variant met setup
+       at the end of the stage by the time of this record
+     - -16.6 (E2) and -35.1 (E3) at the end of the stage
+     - \-
+     - \-
+     - \-
+     - not routed
+     - \-
+     - ``run18_fast_grt.rst``
+   * - 19
+     - ``make signoff`` of the 1.06 GHz grade on a clean clone of ``248d35b``: both
+       ``--release`` runs pass; the invocation fails on the closed run's ``routing`` (killed
+       by the OOM killer) and on ``make clock-skew`` (tree means 48.8 ps apart at SS)
+     - +21.4 (SS, sign-off); +7.7 recovered
+     - 0
+     - +9.9 (FF, sign-off)
+     - 0
+     - 0 router violations after detailed routing and after the ECO route; DRC 0
+     - 8,456 routed
+     - ``run19_release_candidate.rst``

@@ -35,10 +35,12 @@ identical to those of run 13 (`runs/run13_fast_grade.rst`), the grade's first ru
 stage by stage in the working checkout.
 
 Release 1.2, which adds spare cells to the base of both grades and removes the causes of
-the open layout findings, is in progress and not signed off (see Release 1.2 below). Its
-flow is committed and passes CI. In the working checkout the 1.06 GHz grade has been built
-through both sign-off runs (run 16, SIGNOFF PASS on both databases) and the 1.2 GHz grade
-through global routing; neither release run has been started.
+the open layout findings, is in progress and not signed off (see Release 1.2 below). A
+`make signoff` of the 1.06 GHz grade on a clean clone of `248d35b` (run 19) gave SIGNOFF
+PASS on both databases under `--release`, but the invocation failed on the tree means at SS
+(48.8 ps against 47.2) and on one sign-off check killed for lack of memory, so it is not a
+release. The 1.2 GHz grade has been built only through global routing, where its setup is
+not yet met (run 18).
 
 The figures below come from run 12, at commit `5f5018f`, except those of the 1.2 GHz grade,
 which come from run 14, at commit `0d2b047`. Releases 1.0 and 1.1 are built from those
@@ -197,9 +199,31 @@ Measured so far, in the working checkout (the release runs will give the figures
 | Clock pin slew at TT, IR drop VDD / VSS (sign-off) | 25.8 ps, 1.67% / 1.62% | 56.6 ps, 1.67% / 1.61% | \- | 58.5 ps, 1.89% / 1.82% |
 | Worst `core_clk` port register after the leaf balance on the global routes | 36.5 ps (limit 47.15) | 33.0 ps | 34.0 ps (limit 41.65) | 41.5 ps |
 
-The 1.2 GHz grade's second global route was stopped during its setup repair, which stood
-at about -36 ps on paths into the drain's output registers after 730 moves (release 1.1's
-repair ended at -3.7 ps).
+Run 19 (`runs/run19_release_candidate.rst`) is `make signoff` of the 1.06 GHz grade on a
+clean clone of `248d35b`, with the whole spare base. Both databases give SIGNOFF PASS under
+`--release`: setup +21.4 ps closed and +7.7 ps recovered at SS, hold +9.9 ps at FF, 0
+router violations after detailed routing and after the ECO route, clock pin slew 34.1 ps,
+port registers 30.9 ps, IR drop 1.68%, 78.13 mW, cell leakage 12.196 to 7.753 uW, spare
+check passing on both databases. The invocation ended with status 2 for two reasons:
+
+- `make clock-skew`: the `reg_clk` tree mean lies 48.8 ps after the `core_clk` mean at SS
+  (limit 47.2 ps; 26.1 and 13.7 ps at TT and FF). The tree step balanced the chain at
+  -20.2 ps, and the gate balance on the global routes then moved the drain's gated tree
+  earlier. Nothing balances the two trees after that step yet.
+- `routing` of the closed configuration in `make signoff-checks` was ended by the kernel's
+  OOM killer while four sign-off runs shared the machine with two flow experiments; the
+  `--release` run on the same database passed it.
+
+Run 18 (`runs/run18_fast_grt.rst`) traced the 1.2 GHz grade's setup on the global routes to
+`feat_ready`, whose paths cross to the drain's state logic 80 um west and come back, and to
+the gate balance, which moved the drain's gated tree 25.7 ps earlier for 2.2 ps on the worst
+port register. The global-route stage now keeps the gates where the tree step hung them
+unless a move brings the port registers inside their limit, delays the leaves of input
+capture registers whose port paths miss (within the port-register limit), and keeps the
+setup margin in its hold repair. The feature paths gain 30 ps, but no variant has yet met
+setup at the end of the stage, and with the gate kept the worst port register stays at
+46.8 ps on the global routes (limit 41.65). These three changes came after `248d35b`, so
+run 19 does not have them.
 Run 16 (`runs/run16_spare_base.rst`) started before the last four flow commits: its spare
 flops kept the clocks of the first global placement, its spare gates' supplies were tied
 by a scratch script before routing, and it has neither the name-order restitch nor the
@@ -289,16 +313,24 @@ Closed:
 
 Open:
 - Release 1.2: the release runs of both grades (`make signoff`, `make signoff-fast` from
-  clean checkouts), their sign-off, the spare check on the final databases, the IR drop of
-  both rails with the spares, and the records and `runs/signoff.csv` for all four
-  configurations. The 1.2 GHz grade has not been routed with the spare base.
-- The fixes of release 1.1's thin margins are in the flow and measured on run 16 only
-  (above): the tree means and clock pin slew of the 1.2 GHz grade are not yet routed.
+  clean checkouts), their sign-off, and the records and `runs/signoff.csv` for all four
+  configurations. Run 19 shows the 1.06 GHz grade's base signing off and its spare check
+  passing, and fails on the tree means at SS.
+- A balance of the `reg_clk` chain on the global routes, after the gate and leaf balances,
+  so that the tree means stay within 5% of the period routed (run 19: 48.8 ps at SS).
+- The 1.2 GHz grade's setup on the global routes (run 18) and its port registers with the
+  drain's gate kept (46.8 ps against 41.65 on the global routes). The grade has not been
+  routed with the spare base, so its tree means, clock pin slew and IR drop with the spares
+  are not measured.
 - The name-order restitch (run 15) is not yet proved by two tree steps compared in
   database order.
 - Small repeated net-tracing code between `flow/scan_reorder.tcl`, `flow/scan_stitch.tcl`,
   `scripts/hold_classes.tcl` and `scripts/check_floorplan.tcl`. It is left in the flow
-  scripts, because changing them changes the inputs of the placement stage.
+  scripts, because changing them changes the inputs of the placement stage. The checks'
+  own copies (floorplan, spare check, spare map) now share `scripts/check_common.tcl`, with
+  unchanged output on run 16's databases and every fault.
+- `scripts/check_floorplan.tcl` stops on a routed database (`getShapes` is not a method of
+  a wire here); it is run only at global placement.
 
 Commits after `5f5018f` up to `6a97ac3` change only checks, test cases, `flow/views.tcl`
 and documents. `7d232f7` changes the port registers that `make clock-skew` counts; `d8bcdf5` moves the
@@ -312,10 +344,11 @@ shared timing written out in them (`scripts/flatten_sdc.py`). Commits after `0d2
 commit of release 1.1, add the mutant proofs (`mk/formal.mk`, `tests/formal`, in CI) and
 change documents and run records; no flow script, constraint or sign-off configuration.
 
-CI passed in 17.6 minutes (1,057 s) on a clean clone of commit `3ba8206` with an empty
-HOME and environment (`.ci/run`), with the spare checks of both grades at global
-placement, while two 8-thread flow runs shared the machine (722 s on `f9f3bc5` without
-them and alone). The later commits change only documents and run records.
+CI passed in 17.1 minutes (1,024 s) on a clean clone of commit `5521267` with an empty
+HOME and environment (`.ci/run`), with the spare checks of both grades at global placement
+and the unused register bit check (`make status-bits`, review row T3), while a release run
+and two flow runs shared the machine. The later commits change the global-route stage,
+which CI does not reach, documents and run records.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -335,7 +368,7 @@ the `signoff` command, which is the project's sign-off.
 | `make bench` | The testbench alone under sign-off |
 | `make mutant-proofs` | Formal proofs that the two surviving mutants are equivalent, with their fault and cover runs, in `build/formal` (62 s on four threads) |
 | `make place`, `make route`, `make final`, `make eco`, `make recover`, `make views` | The flow up to one stage, in `build/flow`; with `SCD_GRADE=scd_fast` the 1.2 GHz grade's, in `build/fast/flow` |
-| `make scan-shift`, `make reset-xcheck`, `make targets`, `make targets-recovered`, `make clock-skew`, `make hold-classes`, `make view-figures` | One project check; each has a `-faults` target (`check-floorplan-faults`, `clock-skew-faults`, ...) that shows it failing on a bad input |
+| `make scan-shift`, `make reset-xcheck`, `make status-bits`, `make targets`, `make targets-recovered`, `make clock-skew`, `make hold-classes`, `make view-figures` | One project check; each has a `-faults` target (`check-floorplan-faults`, `clock-skew-faults`, ...) that shows it failing on a bad input |
 | `make spare-check`, `make spare-check-faults`, `make spare-map` | The spare cells of the global placement or of `SPARE_ODB`: counts by kind and clock, reach, placement and connections; its three bad inputs; the spare map of the recovered database in the views |
 | `make trial-eco` | The trial metal-only change on spare cells (`tests/eco/sticky_status`) and its sign-off |
 | `make power-sources` | The bump feed points of `signoff/scd_power.toml` (`signoff/scd_fast_power.toml` for the 1.2 GHz grade) from the placed database |
