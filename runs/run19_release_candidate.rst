@@ -114,6 +114,14 @@ detailed route ended with 0 violations, and so did the ECO route (one attempt, 3
      - 68 min 42 s
      - 23.8 GB
 
+Review findings of release 1.1
+==============================
+
+Timed at SS on the closed database with its extraction (``func.sdc``): the worst path from
+``feat_ready`` into the drain's feature register has +39.8 ps (``feat_data[35]``; run 16:
++48.3 ps), and the worst path from ``u_csr`` into ``u_drain`` is the design's worst path,
++21.4 ps into ``u_lane[0].shifted_byte[1]`` (run 16: +56.3 ps).
+
 Open
 ====
 
