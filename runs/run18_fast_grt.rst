@@ -94,9 +94,41 @@ E2 also shows the cost of A: the free registers then lead a mean that the drain'
 pulls back, and 16 rounds of leaf balance leave the worst port register at 46.8 ps, against
 41.5 ps on release 1.1's global routes, which sign-off read as 31.6 ps.
 
-Not yet run
-===========
+With C: E6 and E5
+=================
 
-E5 (A, B, C and 48 rounds of leaf balance) and E6 (A, B, C and 16 rounds) were started
-from the same database; their results, and any detailed route of this grade, are not in
-this record yet.
+E6 ran A, B and C with 16 rounds of leaf balance, which the flow now does. Up to the hold
+repair it repeated E2 line for line (-0.4 ps after the first repair pass, +1.6 ps at the
+end of the second on the repair's own estimate). C did not change the hold repair's work
+(252 buffers against 253), and once the changed nets were routed again the stage read
+-144.2 ps on ``u_accumulator.row[13][29]``, which the last slew repair brought back:
+
+.. code-block:: text
+
+   grt_repair: after timing repair
+   worst slack max -144.20
+   u_accumulator.row[13][29]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1318.45 1462.64 -144.20 (VIOLATED)
+   grt_repair: after the last design repair
+   worst slack max -13.51
+   u_drain.feat_data[103]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1248.50 1262.01  -13.51 (VIOLATED)
+   u_drain.feat_data[112]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1251.11 1262.12  -11.02 (VIOLATED)
+
+So the loss after the hold repair comes with the legalization and routing of its buffers
+(up to 19.7 um of displacement), which the repair's estimate does not see, rather than from
+the buffers' own delay. E6 ends the stage at -13.5 ps and E2 at -16.6 ps, against -3.7 ps
+for release 1.1, on feature paths that B had brought to +1.6 ps.
+
+E5 ran the same with 48 rounds of leaf balance. It was stopped after 32 rounds, to free
+memory for run 19's sign-off, at 44.2 ps on the worst port register (46.8 after 16). Each
+round delays one early input capture leaf (``u_vox_in``, ``u_weight_loader`` and
+``u_hash_unit`` capture registers) and gains a few tenths of a picosecond, at about two
+minutes a round, so more rounds are not the way to the limit.
+
+Open
+====
+
+- Setup at the end of the stage: the legalization and routing after the hold repair, and
+  the feature paths.
+- The port registers with the drain's gate kept: the early input capture leaves need to
+  move together rather than one a round.
+- No detailed route of this grade with the spare base has been run.

@@ -193,9 +193,9 @@ macros. A dash means that the stage was not reached.
    * - 18
      - 1.2 GHz grade: the global-route stage again from run 17's tree database, with the
        drain's clock gate kept, input capture leaves delayed and the hold repair's setup
-       margin tried in turn (E2, E3, E6); the feature paths gain 30 ps, no variant met setup
-       at the end of the stage by the time of this record
-     - -16.6 (E2) and -35.1 (E3) at the end of the stage
+       margin tried in turn (E2, E3, E6); the feature paths gain 30 ps, and no variant meets
+       setup at the end of the stage
+     - -16.6 (E2), -35.1 (E3) and -13.5 (E6) at the end of the stage
      - \-
      - \-
      - \-

@@ -220,9 +220,10 @@ the gate balance, which moved the drain's gated tree 25.7 ps earlier for 2.2 ps 
 port register. The global-route stage now keeps the gates where the tree step hung them
 unless a move brings the port registers inside their limit, delays the leaves of input
 capture registers whose port paths miss (within the port-register limit), and keeps the
-setup margin in its hold repair. The feature paths gain 30 ps, but no variant has yet met
-setup at the end of the stage, and with the gate kept the worst port register stays at
-46.8 ps on the global routes (limit 41.65). These three changes came after `248d35b`, so
+setup margin in its hold repair. The feature paths gain 30 ps, but the stage still ends at
+-13.5 ps (E6; release 1.1: -3.7 ps), after its hold buffers are legalized and routed, and
+with the gate kept the worst port register stays at 46.8 ps on the global routes (limit
+41.65). These three changes came after `248d35b`, so
 run 19 does not have them.
 Run 16 (`runs/run16_spare_base.rst`) started before the last four flow commits: its spare
 flops kept the clocks of the first global placement, its spare gates' supplies were tied
@@ -344,11 +345,10 @@ shared timing written out in them (`scripts/flatten_sdc.py`). Commits after `0d2
 commit of release 1.1, add the mutant proofs (`mk/formal.mk`, `tests/formal`, in CI) and
 change documents and run records; no flow script, constraint or sign-off configuration.
 
-CI passed in 17.1 minutes (1,024 s) on a clean clone of commit `5521267` with an empty
-HOME and environment (`.ci/run`), with the spare checks of both grades at global placement
-and the unused register bit check (`make status-bits`, review row T3), while a release run
-and two flow runs shared the machine. The later commits change the global-route stage,
-which CI does not reach, documents and run records.
+CI passed in 13.8 minutes (830 s) on a clean clone of commit `1a5fc12` with an empty HOME
+and environment (`.ci/run`), with the spare checks of both grades at global placement and
+the unused register bit check (`make status-bits`, review row T3), while a flow run shared
+the machine. Later commits change only documents and run records.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
