@@ -1285,7 +1285,7 @@ global routing on its parasitics (``flow/global_route_repair.tcl``), so that det
 routing starts with slew, capacitance and setup met. The global-route repair reads the
 constraints again on the routed tree, fixes slew and capacitance with a 10% margin, repairs
 setup with a 20 ps margin, because detailed routing lost 24 ps against global routing in
-run 6, and repairs hold without taking a path below that margin.
+run 6, and repairs hold.
 
 Two steps on the global routes reshape the clock tree before that repair. The clock gates
 stay on the tree level where the tree step hung them, unless a move brings the worst port

@@ -56,9 +56,7 @@ report_route_state "after the input leaf delays"
 # Setup keeps a margin at this stage, because detailed routing lost 24 ps against global
 # routing in run 6. A grade's Vt plan may name cells that a first setup pass leaves out
 # (SCD_GRT_FIRST_DONT_USE, SLVT at 1.2 GHz), so that the second pass uses them only where the
-# first could not close. The hold repair keeps the same setup margin, because with none its
-# buffers on registers that also start setup paths took the 1.2 GHz grade from +1.6 to
-# -52.4 ps in run 18.
+# first could not close.
 if {[info exists ::env(SCD_GRT_FIRST_DONT_USE)] && $::env(SCD_GRT_FIRST_DONT_USE) ne ""} {
     set_dont_use $::env(SCD_GRT_FIRST_DONT_USE)
     repair_timing -setup -setup_margin $::env(SCD_GRT_SETUP_MARGIN) -repair_tns 100 -verbose
@@ -66,7 +64,7 @@ if {[info exists ::env(SCD_GRT_FIRST_DONT_USE)] && $::env(SCD_GRT_FIRST_DONT_USE
     report_route_state "after the setup repair without $::env(SCD_GRT_FIRST_DONT_USE)"
 }
 repair_timing -setup -setup_margin $::env(SCD_GRT_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SCD_GRT_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 reroute_changes
 report_route_state "after timing repair"
 

@@ -44,7 +44,8 @@ Changes tried
   stays above -10 ps and the worst port register stays inside the limit or no worse
   (``delay_input_leaves``).
 - **C.** The hold repair on the global routes keeps the 20 ps setup margin
-  (``repair_timing -hold -setup_margin``).
+  (``repair_timing -hold -setup_margin``). Tried in E6 only, with no effect (below), and not
+  kept in the flow.
 
 .. list-table:: Global-route stage of run 17's tree database, ``func`` mode, SS (ps)
    :header-rows: 1
@@ -88,7 +89,7 @@ setup repair met its target, and the hold repair that followed broke it: read ag
 E2's final database, the worst path (-9.8 ps, ``u_accumulator.row[15][9]`` to
 ``row[13][29]``) runs through a hold buffer that the repair put on the launching
 register's output, which also starts that setup path, while the feature paths kept
-+17 ps. C keeps that margin.
++17 ps. C was tried against that.
 
 E2 also shows the cost of A: the free registers then lead a mean that the drain's late tree
 pulls back, and 16 rounds of leaf balance leave the worst port register at 46.8 ps, against
@@ -97,7 +98,8 @@ pulls back, and 16 rounds of leaf balance leave the worst port register at 46.8 
 With C: E6 and E5
 =================
 
-E6 ran A, B and C with 16 rounds of leaf balance, which the flow now does. Up to the hold
+E6 ran A, B and C with 16 rounds of leaf balance. The flow keeps A and B with 16 rounds,
+and not C. Up to the hold
 repair it repeated E2 line for line (-0.4 ps after the first repair pass, +1.6 ps at the
 end of the second on the repair's own estimate). C did not change the hold repair's work
 (252 buffers against 253), and once the changed nets were routed again the stage read

@@ -219,11 +219,11 @@ Run 18 (`runs/run18_fast_grt.rst`) traced the 1.2 GHz grade's setup on the globa
 the gate balance, which moved the drain's gated tree 25.7 ps earlier for 2.2 ps on the worst
 port register. The global-route stage now keeps the gates where the tree step hung them
 unless a move brings the port registers inside their limit, delays the leaves of input
-capture registers whose port paths miss (within the port-register limit), and keeps the
-setup margin in its hold repair. The feature paths gain 30 ps, but the stage still ends at
+capture registers whose port paths miss (within the port-register limit). The feature
+paths gain 30 ps, but the stage still ends at
 -13.5 ps (E6; release 1.1: -3.7 ps), after its hold buffers are legalized and routed, and
 with the gate kept the worst port register stays at 46.8 ps on the global routes (limit
-41.65). These three changes came after `248d35b`, so
+41.65). These two changes came after `248d35b`, so
 run 19 does not have them.
 Run 16 (`runs/run16_spare_base.rst`) started before the last four flow commits: its spare
 flops kept the clocks of the first global placement, its spare gates' supplies were tied
