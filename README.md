@@ -348,7 +348,8 @@ change documents and run records; no flow script, constraint or sign-off configu
 CI passed in 13.8 minutes (830 s) on a clean clone of commit `1a5fc12` with an empty HOME
 and environment (`.ci/run`), with the spare checks of both grades at global placement and
 the unused register bit check (`make status-bits`, review row T3), while a flow run shared
-the machine. Later commits change only documents and run records.
+the machine. Later commits change documents, run records and the global-route stage,
+which CI does not reach.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
