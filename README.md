@@ -330,6 +330,8 @@ Open:
   scripts, because changing them changes the inputs of the placement stage. The checks'
   own copies (floorplan, spare check, spare map) now share `scripts/check_common.tcl`, with
   unchanged output on run 16's databases and every fault.
+- The unused-bit bench (`tests/status/status_bits_tb.sv`) repeats the reset bench's clock,
+  reset and AXI4-Lite tasks rather than sharing them.
 - `scripts/check_floorplan.tcl` stops on a routed database (`getShapes` is not a method of
   a wire here); it is run only at global placement.
 
