@@ -508,3 +508,132 @@ proc delay_input_leaves {clock estimate margin hold_floor leaves} {
     utl::info FLW 643 [format "Delayed %d input capture leaves of %s: worst port register %.1f ps." \
         $kept $clock [worst_offset $best_offsets]]
 }
+
+# Difference of the tree means at each corner (ps), measured as make clock-skew does
+# In a stage's own session, which read the constraints before its first estimate, the
+# placement estimate gives the core_clk port net 6.6 fF of wire against 1.6 fF in a fresh
+# session, and the core_clk tree then reads about 21 ps late at SS (release 1.1). On run 19's
+# global routes the stage's session read the means 19.3 ps apart at SS, a fresh session 35.2 ps,
+# and sign-off 48.8 ps. The trees are therefore measured on a copy of the database in a
+# session of its own, from the placement (spef empty) or from the global routes
+# (global_route).
+set ::skew_script [file join [file dirname [info script]] .. scripts clock_skew.tcl]
+proc tree_differences {spef} {
+    set database $::env(RESULTS_DIR)/skew_probe.odb
+    write_db $database
+    catch {exec env SCD_ODB=$database SCD_SPEF=$spef openroad -no_init -no_splash -exit \
+        -threads $::env(NUM_CORES) $::skew_script 2>@1} output
+    file delete $database
+    set differences {}
+    foreach line [split $output "\n"] {
+        if {[regexp {^clock_skew: (slow|typical|fast) +(-?[0-9.]+) +(-?[0-9.]+) +(-?[0-9.]+) } $line -> corner core register difference]} {
+            dict set differences $corner $difference
+            utl::info FLW 604 [format "Corner %s: core_clk mean %.1f, reg_clk mean %.1f, difference %.1f" \
+                $corner $core $register $difference]
+        }
+    }
+    if {[dict size $differences] != 3} {
+        utl::error FLW 606 "The tree means were not measured:\n[join [lrange [split $output "\n"] end-20 end] "\n"]"
+    }
+    return $differences
+}
+
+proc worst_difference {differences} {
+    return [tcl::mathfunc::max {*}[lmap value [dict values $differences] { expr {abs($value)} }]]
+}
+
+# The reg_clk root buffers, from the port down
+proc root_chain {} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm reg_clk] getNet]
+    set chain {}
+    while {$net ne "NULL"} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match reg_clk_root_delay* [[$iterm getInst] getName]]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq "NULL"} break
+        lappend chain $next
+        set net [[$next findITerm Y] getNet]
+    }
+    return $chain
+}
+
+# Move the loads of a chain buffer's output onto its input, routing both again on the global
+# routes
+proc move_loads {from to} {
+    if {$::balance_estimate eq "global_routing"} {
+        global_route -start_incremental
+    }
+    foreach load [$from getITerms] {
+        if {[$load isInputSignal]} {
+            $load connect $to
+        }
+    }
+    if {$::balance_estimate eq "global_routing"} {
+        global_route -end_incremental
+    }
+}
+
+# Balance the reg_clk tree against the core_clk tree again, at its root
+# The tree step sets the length of the reg_clk root chain before the gate and leaf balances of
+# the global routes, and nothing balanced the two trees after them. In run 19 the gate balance
+# hung the drain's clock gate one level up, and the tree means, 21.3 ps apart at SS after the
+# tree step, were 35.2 ps apart on the global routes and 48.8 ps apart at sign-off, against 5%
+# of the period (47.2 ps). The buffer next to the port is bypassed, and taken out where that
+# brings the worst difference over the three corners down by more than 1 ps, again while it
+# does so. The chain keeps at least one buffer, which takes the port driver's load off the
+# tree. A chain that reads too short is not lengthened here: the tree step chose its length
+# at the placement, and every change on the global routes so far made the core_clk tree earlier.
+proc balance_register_root {estimate} {
+    set ::balance_estimate $estimate
+    set spef [expr {$estimate eq "global_routing" ? "global_route" : ""}]
+    if {[llength [root_chain]] == 0} {
+        utl::error FLW 653 "The reg_clk port drives no root buffer of the chain."
+    }
+    set best [tree_differences $spef]
+    utl::info FLW 654 [format "reg_clk root chain of %d buffers: worst tree mean difference %.1f ps." \
+        [llength [root_chain]] [worst_difference $best]]
+    while {[llength [root_chain]] > 1} {
+        set inst [lindex [root_chain] 0]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        move_loads $output $input
+        if {[catch {tree_differences $spef} differences]} {
+            utl::warn FLW 657 "The tree means were not measured without [$inst getName], which stays in the chain: $differences"
+            set kept 0
+        } else {
+            set kept [expr {[worst_difference $differences] < [worst_difference $best] - 1.0}]
+            utl::info FLW 655 [format "  without %s: worst tree mean difference %.1f ps, %s" [$inst getName] \
+                [worst_difference $differences] [expr {$kept ? "taken out" : "kept"}]]
+        }
+        if {!$kept} {
+            if {$::balance_estimate eq "global_routing"} {
+                global_route -start_incremental
+            }
+            foreach load [$input getITerms] {
+                if {[$load isInputSignal] && [$load getInst] ne $inst} {
+                    $load connect $output
+                }
+            }
+            if {$::balance_estimate eq "global_routing"} {
+                global_route -end_incremental
+            }
+            break
+        }
+        if {$::balance_estimate eq "global_routing"} {
+            global_route -start_incremental
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        if {$::balance_estimate eq "global_routing"} {
+            global_route -end_incremental
+        }
+        set best $differences
+    }
+    estimate_stage
+    utl::info FLW 656 [format "reg_clk root chain of %d buffers: worst tree mean difference %.1f ps." \
+        [llength [root_chain]] [worst_difference $best]]
+}

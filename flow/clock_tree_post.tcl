@@ -91,32 +91,6 @@ estimate_parasitics -placement
 # Hang the clock gates where the port registers meet the clock mean
 balance_clock_gates core_clk placement
 
-# Difference of the tree means at each corner (ps), measured as make clock-skew does
-# In the stage's own session, which read the constraints before its first estimate, the
-# placement estimate gives the core_clk port net 6.6 fF of wire against 1.6 fF in a fresh
-# session, and the core_clk tree then reads about 21 ps late at SS (release 1.1). The chain
-# is therefore measured on a copy of the database in a session of its own.
-set ::skew_script [file join [file dirname [info script]] .. scripts clock_skew.tcl]
-proc tree_differences {} {
-    set database $::env(RESULTS_DIR)/4_1_cts_probe.odb
-    write_db $database
-    catch {exec env SCD_ODB=$database SCD_SPEF= openroad -no_init -no_splash -exit \
-        -threads $::env(NUM_CORES) $::skew_script 2>@1} output
-    file delete $database
-    set differences {}
-    foreach line [split $output "\n"] {
-        if {[regexp {^clock_skew: (slow|typical|fast) +(-?[0-9.]+) +(-?[0-9.]+) +(-?[0-9.]+) } $line -> corner core register difference]} {
-            dict set differences $corner $difference
-            utl::info FLW 604 [format "Corner %s: core_clk mean %.1f, reg_clk mean %.1f, difference %.1f" \
-                $corner $core $register $difference]
-        }
-    }
-    if {[dict size $differences] != 3} {
-        utl::error FLW 606 "The tree means were not measured:\n[join [lrange [split $output "\n"] end-20 end] "\n"]"
-    }
-    return $differences
-}
-
 proc worst {differences} {
     return [tcl::mathfunc::max {*}[lmap value [dict values $differences] { expr {abs($value)} }]]
 }
@@ -152,7 +126,7 @@ proc set_delay {count} {
     while {[llength $::root_delay] < $count} { add_delay }
     while {[llength $::root_delay] > $count} { remove_delay }
     estimate_parasitics -placement
-    return [tree_differences]
+    return [tree_differences {}]
 }
 
 # Delay the register clock at its root to the mean of the core tree

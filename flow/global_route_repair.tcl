@@ -52,6 +52,16 @@ source $::env(SCD_FLOW_SDC)
 set_false_path -setup -from [get_ports scan_en]
 report_route_state "after the input leaf delays"
 
+# Balance the reg_clk tree against the core_clk tree again at its root, now that the gate
+# balance has moved the core_clk tree (clock_gate_balance.tcl). A first measurement that
+# fails leaves the chain as the tree step built it; make clock-skew then judges the result.
+if {[catch {balance_register_root global_routing} message]} {
+    utl::warn FLW 658 "The reg_clk root chain was not balanced again: $message"
+}
+source $::env(SCD_FLOW_SDC)
+set_false_path -setup -from [get_ports scan_en]
+report_route_state "after the reg_clk root balance"
+
 # Repair setup, then hold
 # Setup keeps a margin at this stage, because detailed routing lost 24 ps against global
 # routing in run 6. A grade's Vt plan may name cells that a first setup pass leaves out
