@@ -1285,9 +1285,12 @@ global routing on its parasitics (``flow/global_route_repair.tcl``), so that det
 routing starts with slew, capacitance and setup met. The global-route repair reads the
 constraints again on the routed tree, fixes slew and capacitance with a 10% margin, repairs
 setup with a 20 ps margin, because detailed routing lost 24 ps against global routing in
-run 6, and repairs hold.
+run 6, and repairs hold. At 1.2 GHz a last setup pass follows, without new buffers or clones,
+then hold and slew repair again (``SCD_GRT_LAST_SETUP``): the hold buffers, once legalized
+and routed, had taken setup from +1.6 ps on the repair's estimate to -13.5 ps (run 18), and
+the last pass brought the stage's end from -13.4 to -1.1 ps (run 21).
 
-Two steps on the global routes reshape the clock tree before that repair. The clock gates
+Three steps on the global routes reshape the clock tree before that repair. The clock gates
 stay on the tree level where the tree step hung them, unless a move brings the worst port
 register inside its limit, because a move shifts every register of the gated tree against
 the timing that the tree step repaired. Then, where an input port's paths still miss the
@@ -1295,7 +1298,15 @@ margin after the slew repair, the leaf of each capture register is delayed by on
 as long as the worst port register stays inside its limit and the paths out of the leaf's
 registers gain from it too. At 1.2 GHz this moves the feature output register's clock
 after the tree's mean, which the ``feat_ready`` paths need (`Paths that do not fit 833 ps at
-RVT`_). The ECO stage, ``make eco``, repairs the routed
+RVT`_). A third step balances the two trees again at the root of ``reg_clk``. The tree step
+sets the length of the ``reg_clk`` root chain against the ``core_clk`` tree on the
+placement estimate, and the gate balance on the global routes can move the ``core_clk`` tree
+by tens of picoseconds (run 19: the means 21.3 ps apart at SS after the tree step, 35.2 ps
+on the global routes and 48.8 ps at sign-off, against 5% of the period). The buffer next to
+the port is bypassed and taken out while that lowers the worst difference of the tree means
+over SS, TT and FF by more than 1 ps, as a fresh session measures them on the global routes
+(``balance_register_root`` in ``flow/clock_gate_balance.tcl``); the chain keeps at least one
+buffer and is never lengthened there. The ECO stage, ``make eco``, repairs the routed
 database instead. ``flow/eco.tcl`` loads it with its extraction at the slow and fast
 corners, reads the constraints again on the extracted tree, and runs ``repair_design``
 and setup and hold ``repair_timing``. New and resized cells are legalized with every other

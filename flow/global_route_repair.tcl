@@ -83,5 +83,21 @@ repair_design -slew_margin $::env(SCD_GRT_SLEW_MARGIN) -cap_margin $::env(SCD_GR
 reroute_changes
 report_route_state "after the last design repair"
 
+# Repair setup once more where the grade asks for it, without new buffers or clones
+# At 1.2 GHz the hold repair's buffers, once legalized (up to 19.7 um of displacement) and
+# routed, took setup from +1.6 ps on the repair's own estimate to -13.5 ps (run 18, E6), on
+# paths that the repair had closed. A pass that only removes buffers, sizes, swaps Vt and
+# swaps pins moves few cells (run 21: 5 buffers removed, 2 cells resized, one pin swap, and
+# -13.4 to -1.1 ps); the hold repair after it mends what faster cells break, and the slew
+# repair what the reroute leaves.
+if {[info exists ::env(SCD_GRT_LAST_SETUP)] && $::env(SCD_GRT_LAST_SETUP) ne ""} {
+    repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    reroute_changes
+    repair_design -slew_margin $::env(SCD_GRT_SLEW_MARGIN) -cap_margin $::env(SCD_GRT_CAP_MARGIN) -verbose
+    reroute_changes
+    report_route_state "after the last setup repair"
+}
+
 # Tie the supplies of new cells
 global_connect

@@ -15,6 +15,7 @@ SCD_BUILD = $(SCD_ROOT)/build
 # Vt plan: synthesis maps to RVT alone and every repair may use LVT and SLVT
 SCD_EARLY_DONT_USE =
 SCD_GRT_FIRST_DONT_USE =
+SCD_GRT_LAST_SETUP =
 else ifeq ($(SCD_GRADE),scd_fast)
 SCD_CORE_PERIOD_PS = 833
 SCD_GRADE_SUFFIX = _fast
@@ -24,6 +25,9 @@ SCD_BUILD = $(SCD_ROOT)/build/fast
 # stage may use SLVT on the paths that still miss. The recovery then swaps back toward RVT.
 SCD_EARLY_DONT_USE = *_ASAP7_75t_SL
 SCD_GRT_FIRST_DONT_USE = *_ASAP7_75t_SL
+# A last setup pass on the global routes, without new buffers, after the hold buffers are
+# legalized and routed: run 18 lost 13.5 ps there at 1.2 GHz (flow/global_route_repair.tcl)
+SCD_GRT_LAST_SETUP = 1
 else
 $(error SCD_GRADE is scd or scd_fast, not '$(SCD_GRADE)')
 endif
@@ -32,3 +36,4 @@ endif
 SCD_GRADE_SDC = $(SCD_ROOT)/constraints/$(SCD_GRADE).sdc
 SCD_FUNC_SDC = $(SCD_ROOT)/constraints/func$(SCD_GRADE_SUFFIX).sdc
 export SCD_GRT_FIRST_DONT_USE
+export SCD_GRT_LAST_SETUP

@@ -213,3 +213,13 @@ macros. A dash means that the stage was not reached.
      - 0 router violations after detailed routing and after the ECO route; DRC 0
      - 8,456 routed
      - ``run19_release_candidate.rst``
+   * - 21
+     - 1.2 GHz grade through global routing at ``6865430`` with a last setup pass after the
+       hold repair; run beside run 20
+     - -13.4 before the last pass, -1.1 at the end of the stage
+     - -1.1
+     - +10.0 (SS estimate of the stage)
+     - 0
+     - not routed
+     - \-
+     - ``run21_fast_grt.rst``

@@ -1,0 +1,74 @@
+========================================================
+Run 21: a last setup pass on the 1.2 GHz global routes
+========================================================
+
+Run 21 builds the 1.2 GHz grade through global routing in the working checkout, at eight
+threads: ``make SCD_GRADE=scd_fast cts`` from an empty build folder at ``6865430``, then
+``make SCD_GRADE=scd_fast orfs-do-5_1_grt`` with a last setup pass added to the
+global-route stage (``SCD_GRT_LAST_SETUP`` in ``mk/grade.mk``, set for this grade only). It
+judges the pass at global routing, before any detailed route, against run 18, whose stage
+ended at -13.5 ps (E6) after the hold buffers were legalized and routed. It ran beside
+run 20's tree step and global routing.
+
+The pass
+========
+
+After the hold repair, its reroute and the last slew repair, the stage runs
+``repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning``, then the hold
+repair, a reroute, the slew repair and a reroute again. Without new buffers or clones the
+pass moves few cells: it removed 5 buffers, resized 2 cells (one up, one to a faster Vt)
+and swapped one pin pair, and its table's counts of inserted buffers (14) and clones (1)
+stay those of the pass before it through every iteration. It ended at -7.2 ps on its own
+estimate. The hold repair after it found 2 endpoints and added 2 buffers, and after the
+reroute and the slew repair the stage read -1.1 ps.
+
+.. list-table:: Global-route stage of run 21, ``func`` mode, SS (ps), from the stage's log
+   :header-rows: 1
+
+   * - Step
+     - Setup
+     - Hold
+   * - Before repair
+     - -192.4
+     - -11.2
+   * - After the slew repair
+     - -121.9
+     - -11.2
+   * - After the first setup pass without SLVT
+     - -21.5
+     - -11.2
+   * - After the second pass, the hold repair (204 buffers) and their reroute
+     - -13.4
+     - +9.3
+   * - After the last slew repair (where run 18's E6 ended, at -13.5)
+     - -13.4
+     - +9.3
+   * - After the last setup pass, its hold repair and reroutes
+     - -1.1
+     - +10.0
+
+The worst paths at the end are those of ``feat_ready`` into the drain's feature register
+(``u_drain.feat_data[0]`` at -1.1 ps, the next four at +0.9 to +1.8 ps). Release 1.1's
+stage ended at -3.7 ps, and its detailed route then read +8.0 ps.
+
+Clock steps on the global routes
+================================
+
+- The gate balance moved the drain's and the multiplier array's clock gates to
+  ``clknet_0_core_clk``: the worst port register went from 47.7 ps, outside the 41.65 ps
+  limit, to 37.6 ps, so the move was kept (rule A of run 18).
+- 16 rounds of leaf balance: worst port register 37.8 ps. The input leaf delays then
+  delayed 31 capture leaves, with the worst port register at 38.4 ps.
+- The ``reg_clk`` root balance measured the tree means 3.3 ps apart at SS, 4.9 ps at TT
+  and 9.7 ps at FF in a fresh session; without the port-side buffer they were 26.5 ps
+  apart, so the chain kept its seven buffers.
+- No overflow on any layer (``GRT-0096``), 489,891 um of wire.
+
+The stage took 68 min 5 s with a peak of 3.4 GB.
+
+Open
+====
+
+- The grade's detailed route, ECO round, recovery and sign-off with the spare base: run
+  20's detailed route and sign-off held the memory that a second detailed route would need
+  (about 22 GB each), so this grade was not routed in the same session.
