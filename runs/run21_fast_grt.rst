@@ -51,6 +51,20 @@ The worst paths at the end are those of ``feat_ready`` into the drain's feature 
 (``u_drain.feat_data[0]`` at -1.1 ps, the next four at +0.9 to +1.8 ps). Release 1.1's
 stage ended at -3.7 ps, and its detailed route then read +8.0 ps.
 
+A fresh session on the stage's database (``make SCD_GRADE=scd_fast stage-slack
+STAGE_ODB=build/fast/flow/results/asap7/scd/base/5_1_grt.odb STAGE_SPEF=global_route``,
+``constraints/func_fast.sdc``, the platform's layer resistances without the stage's own
+settings) reads otherwise:
+
+.. code-block:: text
+
+   stage_slack: 5_1_grt.odb, global routes, clock propagated: setup 16.1 ps (TNS 0.0 ps) at slow, hold -0.9 ps at fast and 9.0 ps at slow
+   stage_slack: feat_ready into u_drain: 24.9 ps into u_drain.feat_data[0]$_DFFE_PP_/D
+   stage_slack: u_csr into u_drain: 25.2 ps into u_drain.u_lane[0].shifted_byte[1]$_DFF_P_/D
+
+The two readings of the same database differ by 17 ps in setup and 11 ps in hold, so
+neither is a sign-off figure; the detailed route and its extraction decide.
+
 Clock steps on the global routes
 ================================
 

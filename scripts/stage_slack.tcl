@@ -42,3 +42,20 @@ set hold [worst_slack -corner fast -min]
 set hold_slow [worst_slack -corner slow -min]
 puts [format "stage_slack: %s, %s, clock %s: setup %.1f ps (TNS %.1f ps) at slow, hold %.1f ps at fast and %.1f ps at slow" \
     [file tail $database] $estimate [expr {$tree ? "propagated" : "ideal"}] $setup $tns $hold $hold_slow]
+
+# The two paths of release 1.1's review findings, at the slow corner: feat_ready into the
+# drain, and the register interface's registers into the drain
+proc worst_between {label from to} {
+    set ends [find_timing_paths -path_delay max -corner slow -from $from -to $to \
+        -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+        puts "stage_slack: $label: no path found"
+        exit 1
+    }
+    set path_end [lindex $ends 0]
+    puts [format "stage_slack: %s: %.1f ps into %s" $label [get_property $path_end slack] \
+        [get_full_name [get_property $path_end endpoint]]]
+}
+set drain [get_cells u_drain.*]
+worst_between "feat_ready into u_drain" [get_ports feat_ready] $drain
+worst_between "u_csr into u_drain" [get_cells u_csr.*] $drain
