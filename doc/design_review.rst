@@ -302,7 +302,9 @@ Later changes
        pdngen leaves out a rail that a blockage touches. The ECO route no longer blocks the
        strip itself.
      - Router violations after detailed routing, before the ECO route
-     - Run 16: no violation after seven iterations (runs 11 and 12: 2 after 64)
+     - Run 16: no violation after seven iterations; run 20 (release run of the 1.06 GHz
+       grade): none after five (runs 11 and 12: 2 after 64). The 1.2 GHz grade has not been
+       routed with the change
 
 1.2 GHz grade
 =============

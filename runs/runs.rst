@@ -213,6 +213,18 @@ macros. A dash means that the stage was not reached.
      - 0 router violations after detailed routing and after the ECO route; DRC 0
      - 8,456 routed
      - ``run19_release_candidate.rst``
+   * - 20
+     - ``make signoff`` of the 1.06 GHz grade on a clean clone of ``6865430``, with the
+       ``reg_clk`` root balance: all four sign-off runs pass (also ``--release``), tree means
+       -14.6 ps at SS; the invocation fails on the restitch guard's bad-input case, which
+       planted no fault on this database
+     - +9.3 (SS, sign-off); +5.8 recovered
+     - 0
+     - +9.1 (FF, sign-off)
+     - 0
+     - 0 router violations after detailed routing and after the ECO route; DRC 0
+     - 8,460 routed
+     - ``run20_release_scd.rst``
    * - 21
      - 1.2 GHz grade through global routing at ``6865430`` with a last setup pass after the
        hold repair; run beside run 20

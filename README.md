@@ -36,11 +36,12 @@ stage by stage in the working checkout.
 
 Release 1.2, which adds spare cells to the base of both grades and removes the causes of
 the open layout findings, is in progress and not signed off (see Release 1.2 below). A
-`make signoff` of the 1.06 GHz grade on a clean clone of `248d35b` (run 19) gave SIGNOFF
-PASS on both databases under `--release`, but the invocation failed on the tree means at SS
-(48.8 ps against 47.2) and on one sign-off check killed for lack of memory, so it is not a
-release. The 1.2 GHz grade has been built only through global routing, where its setup is
-not yet met (run 18).
+`make signoff` of the 1.06 GHz grade on a clean clone of `6865430` (run 20) gave SIGNOFF
+PASS on both databases, also under `--release`, with the tree means 14.6 ps apart at SS,
+but the invocation ended with status 2 on one project check: the restitch guard's
+bad-input case planted no fault on that database. The case is fixed at `38303ad`, and the
+invocation has to run again from a commit that has it. The 1.2 GHz grade has been built
+only through global routing, where the stage now ends at -1.1 ps (run 21).
 
 The figures below come from run 12, at commit `5f5018f`, except those of the 1.2 GHz grade,
 which come from run 14, at commit `0d2b047`. Releases 1.0 and 1.1 are built from those
@@ -177,27 +178,52 @@ Release 1.2 keeps the RTL and changes the base layout of both grades:
   placement for both grades, and `make views` writes the spare map `scd_spares.csv`.
 - **Review row S10.** The keep-out's M1 and M2 blockages start at the edge rail's top.
 - **Tree means.** The tree step measures the `reg_clk` chain in a fresh session, so that
-  the `core_clk` port net is estimated as `make clock-skew` estimates it.
+  the `core_clk` port net is estimated as `make clock-skew` estimates it, and the
+  global-route stage balances the chain again after the gate balance, taking out root
+  buffers while that lowers the worst difference over SS, TT and FF (`6865430`).
+- **Setup on the 1.2 GHz global routes.** A last setup pass without new buffers follows the
+  hold repair at that grade (`SCD_GRT_LAST_SETUP`, `b37433f`).
 - **SRAM clock pins.** Each SRAM has a leaf buffer of its own.
 - **Repeatable routing.** The restitch after the tree removes its scan buffers in name
-  order (`runs/run15_route_repeat.rst`).
+  order (`runs/run15_route_repeat.rst`); two tree steps from run 20's placement gave
+  byte-identical databases.
 - **Far clock buffers.** Clock buffers that the tree builder left across an SRAM from
   their loads are moved to them.
 
-Measured so far, in the working checkout (the release runs will give the figures of record):
+Measured so far. The 1.06 GHz figures are run 20's (`runs/run20_release_scd.rst`, clean
+clone of `6865430`), the 1.2 GHz figures run 21's (`runs/run21_fast_grt.rst`, working
+checkout, through global routing):
 
-| Figure | 1.06 GHz grade, run 16 | Release 1.0 | 1.2 GHz grade | Release 1.1 |
+| Figure | 1.06 GHz grade, run 20 | Release 1.0 | 1.2 GHz grade, run 21 | Release 1.1 |
 | --- | --- | --- | --- | --- |
-| Spare cells, flops | 1,248, 156 (131 `core_clk`, 25 `reg_clk`) | none | 1,248, 156 (136, 20) | none |
-| Largest distance to a spare flop, to one on the own clock | 18.4, 18.6 um (after the tree) | \- | 18.7, 18.1 um (after the tree, first build) | \- |
-| Router violations after detailed routing | 0 after 7 iterations | 2 after 64 | not yet routed | 4 |
-| Tree means at SS / TT / FF | 10.1 / 15.5 / 17.9 ps, routed before ECO | 20.5 / 3.7 / 6.2 ps | -20.6 / -5.2 / 3.3 ps after the tree | 37.2 / 18.4 / 7.8 ps |
-| Worst clock pin slew at TT | 35.6 ps, routed before ECO | 56.6 ps | not yet routed | 58.5 ps |
-| Setup at SS before the ECO stage | +18.1 ps | +4.6 ps | not yet routed | +8.0 ps |
-| Setup at SS / hold at FF after the ECO round, on its extraction | +17.9 / +8.6 ps, 0 router violations | +4.6 / +9.7 ps | \- | +8.8 / +7.2 ps |
-| `signoff run` on the closed / recovered database | SIGNOFF PASS (29 passed) / SIGNOFF PASS (30 passed, recovered setup +8.7 ps), no entry for the spares | SIGNOFF PASS on both | \- | SIGNOFF PASS on both |
-| Clock pin slew at TT, IR drop VDD / VSS (sign-off) | 25.8 ps, 1.67% / 1.62% | 56.6 ps, 1.67% / 1.61% | \- | 58.5 ps, 1.89% / 1.82% |
-| Worst `core_clk` port register after the leaf balance on the global routes | 36.5 ps (limit 47.15) | 33.0 ps | 34.0 ps (limit 41.65) | 41.5 ps |
+| Spare cells, flops | 1,248, 156 (136 `core_clk`, 20 `reg_clk`) | none | 1,248, 156 (136, 20; run 17) | none |
+| Largest distance to a spare flop, to one on the own clock | 18.41, 17.98 um (both final databases) | \- | 18.7, 18.1 um (after the tree, run 17) | \- |
+| Router violations after detailed routing | 0 after 5 iterations | 2 after 64 | not yet routed | 4 |
+| Tree means at SS / TT / FF (`make clock-skew`) | -14.6 / -2.4 / +4.0 ps | 20.5 / 3.7 / 6.2 ps | -3.3 / +4.9 / +9.7 ps on the global routes (fresh session) | 37.2 / 18.4 / 7.8 ps |
+| Worst clock pin slew at TT (sign-off) | 32.5 ps | 56.6 ps | not yet routed | 58.5 ps |
+| Setup at SS at the end of the global-route stage | +14.2 ps | \- | -1.1 ps (-13.4 ps before the last pass) | -3.7 ps |
+| Setup at SS before the ECO stage | -28.0 ps | +4.6 ps | not yet routed | +8.0 ps |
+| Setup at SS / hold at FF at sign-off, closed | +9.3 / +9.1 ps | +4.6 / +9.7 ps | \- | +8.8 / +7.2 ps |
+| Setup at SS / hold at FF at sign-off, recovered | +5.8 / +10.0 ps | +4.6 / +9.9 ps | \- | +5.2 / +7.2 ps |
+| `signoff run` on the closed / recovered database | SIGNOFF PASS (29) / SIGNOFF PASS (30), also `--release` | SIGNOFF PASS on both | \- | SIGNOFF PASS on both |
+| IR drop VDD / VSS (sign-off) | 1.68% / 1.62% | 1.67% / 1.61% | not yet routed | 1.89% / 1.82% |
+| Worst `core_clk` port register at SS (sign-off) | 41.1 ps (limit 47.15) | 35.3 ps | 38.4 ps on the global routes (limit 41.65) | 31.6 ps |
+| Logic cells without spares, RVT closed / recovered | 60,915, 94.51% / 99.73% | 61,249, 94.65% / 99.64% | \- | 62,010, 97.76% / 99.07% |
+| Cell leakage at TT without spares, closed / recovered (spares) | 12.635 / 7.530 uW (0.156 uW) | 13.096 / 7.699 uW | \- | 8.859 / 7.727 uW |
+| `feat_ready` into the drain, `u_csr` into the drain, at SS | +35.2, +9.3 ps (closed, extracted) | \- | +24.9, +25.2 ps (global routes, fresh session) | \- |
+
+Run 20 (`runs/run20_release_scd.rst`) is `make signoff` of the 1.06 GHz grade on a clean
+clone of `6865430`. The global-route stage took one of the seven `reg_clk` root buffers out,
+and `make clock-skew` passed at every corner. All four sign-off runs passed, the
+`--release` ones included; 0 router violations after the detailed route (no short at the
+keep-out edge, review row S10) and after the ECO route, whose route took three attempts
+past pins without access. Every project check passed but `make scan-reorder-faults`: on
+this tree database the restitch ended chain 0 on the same flop as before, so the bad-input
+case hung its shared buffer where the old restitch does not move it, and the guard had
+nothing to stop. The case now picks a chain whose last flop the restitch changes
+(`38303ad`), and passes on run 20's and run 21's tree databases. The worst path of the
+grade is `u_csr` into the drain's `shifted_byte` registers (+9.3 ps, run 19: +21.4 ps).
+`make stage-slack` gives both review paths on any stage's database.
 
 Run 19 (`runs/run19_release_candidate.rst`) is `make signoff` of the 1.06 GHz grade on a
 clean clone of `248d35b`, with the whole spare base. Both databases give SIGNOFF PASS under
@@ -209,7 +235,7 @@ check passing on both databases. The invocation ended with status 2 for two reas
 - `make clock-skew`: the `reg_clk` tree mean lies 48.8 ps after the `core_clk` mean at SS
   (limit 47.2 ps; 26.1 and 13.7 ps at TT and FF). The tree step balanced the chain at
   -20.2 ps, and the gate balance on the global routes then moved the drain's gated tree
-  earlier. Nothing balances the two trees after that step yet.
+  earlier. The root balance of run 20 answers it.
 - `routing` of the closed configuration in `make signoff-checks` was ended by the kernel's
   OOM killer while four sign-off runs shared the machine with two flow experiments; the
   `--release` run on the same database passed it.
@@ -224,7 +250,10 @@ paths gain 30 ps, but the stage still ends at
 -13.5 ps (E6; release 1.1: -3.7 ps), after its hold buffers are legalized and routed, and
 with the gate kept the worst port register stays at 46.8 ps on the global routes (limit
 41.65). These two changes came after `248d35b`, so
-run 19 does not have them.
+run 19 does not have them. Run 21 (`runs/run21_fast_grt.rst`) adds a last setup pass without
+new buffers after the hold repair, and the stage ends at -1.1 ps; in run 21 the gate
+balance moved the drain's gate, which brought the worst port register from 47.7 to 37.6 ps,
+inside the limit, and the stage ended with it at 38.4 ps.
 Run 16 (`runs/run16_spare_base.rst`) started before the last four flow commits: its spare
 flops kept the clocks of the first global placement, its spare gates' supplies were tied
 by a scratch script before routing, and it has neither the name-order restitch nor the
@@ -311,20 +340,31 @@ Closed:
   `reg_clk`): it used to count the first stage of each reset synchronizer, whose path from
   the reset port `constraints/scd.sdc` times by `set_max_delay -ignore_clock_latency`
   (`7d232f7`).
+- The tree means with the spare base: the `reg_clk` root balance on the global routes
+  (`6865430`) took run 19's 48.8 ps at SS to -14.6, -2.4 and +4.0 ps at SS, TT and FF in run
+  20 (limit 47.2 ps).
+- The SRAM clock pins and the clock pin slew: 32.5 ps at TT in run 20 (aim 55 ps, limit
+  60; release 1.0: 56.6 ps).
+- Review row S10 at the 1.06 GHz grade: run 20's detailed route ended with 0 violations,
+  none at the keep-out edge.
 
 Open:
 - Release 1.2: the release runs of both grades (`make signoff`, `make signoff-fast` from
-  clean checkouts), their sign-off, and the records and `runs/signoff.csv` for all four
-  configurations. Run 19 shows the 1.06 GHz grade's base signing off and its spare check
-  passing, and fails on the tree means at SS.
-- A balance of the `reg_clk` chain on the global routes, after the gate and leaf balances,
-  so that the tree means stay within 5% of the period routed (run 19: 48.8 ps at SS).
-- The 1.2 GHz grade's setup on the global routes (run 18) and its port registers with the
-  drain's gate kept (46.8 ps against 41.65 on the global routes). The grade has not been
-  routed with the spare base, so its tree means, clock pin slew and IR drop with the spares
-  are not measured.
-- The name-order restitch (run 15) is not yet proved by two tree steps compared in
-  database order.
+  clean checkouts) ending with status 0. Run 20 signs off both 1.06 GHz databases, also
+  under `--release`, and ended with status 2 only on the restitch guard's bad-input case,
+  fixed since; it has to run again from a commit with the fix. `runs/signoff.csv` is
+  renewed with `--record` on run 20's two databases (below); the 1.2 GHz rows are release
+  1.1's.
+- The 1.2 GHz grade has been built with the spare base only through global routing (run
+  21, -1.1 ps at the end of the stage). Its detailed route, ECO round, recovery, sign-off,
+  tree means, clock pin slew and IR drop with the spares are not measured: a detailed route
+  takes about 22 GB, and it was stopped after ten minutes in this session so that run 20's
+  `--record` runs had the memory.
+- The `u_csr` to drain path is the 1.06 GHz grade's worst (+9.3 ps at sign-off, run 20);
+  a register stage beside the drain would relieve it, which the frozen RTL does not allow.
+- The route repeatability: the tree step now repeats byte for byte (run 20), and run 15 showed
+  the router repeating from one global-route database; two whole builds from the tree to
+  the detailed route have not been compared.
 - Small repeated net-tracing code between `flow/scan_reorder.tcl`, `flow/scan_stitch.tcl`,
   `scripts/hold_classes.tcl` and `scripts/check_floorplan.tcl`. It is left in the flow
   scripts, because changing them changes the inputs of the placement stage. The checks'
@@ -347,11 +387,10 @@ shared timing written out in them (`scripts/flatten_sdc.py`). Commits after `0d2
 commit of release 1.1, add the mutant proofs (`mk/formal.mk`, `tests/formal`, in CI) and
 change documents and run records; no flow script, constraint or sign-off configuration.
 
-CI passed in 13.8 minutes (830 s) on a clean clone of commit `1a5fc12` with an empty HOME
+CI passed in 14.5 minutes (870 s) on a clean clone of commit `6865430` with an empty HOME
 and environment (`.ci/run`), with the spare checks of both grades at global placement and
-the unused register bit check (`make status-bits`, review row T3), while a flow run shared
-the machine. Later commits change documents, run records and the global-route stage,
-which CI does not reach.
+the unused register bit check (`make status-bits`, review row T3), while run 20 shared the
+machine. CI_RESULT_PLACEHOLDER
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
