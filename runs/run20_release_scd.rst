@@ -181,3 +181,13 @@ detailed route has not yet been run twice.
 
 ``runs/run20_recovered.png`` (``make layout-picture`` on the recovered database) shows the
 placement by unit.
+
+Record
+======
+
+After the invocation, ``signoff run signoff/scd.toml --record`` and ``signoff run
+signoff/scd_recovered.toml --record`` ran side by side in the same clone, four jobs each,
+and gave SIGNOFF PASS (28 and 29 passed; ``record`` not applicable while recording). The
+renewed ``runs/signoff.csv`` changes 12 rows of each configuration, among them cell area
+8,305.4 to 8,459.7 um2 (the spares), setup 8.2 to 9.3 ps closed and 6.6 to 5.8 ps
+recovered, and power 77.47 to 78.15 mW.

@@ -312,8 +312,9 @@ Closed:
 - The hand-off views of the recovered database (`make views`) and their figures (`make
   view-figures`); the abstract LEF leaves the keep-out free on M1 to M7 apart from the rail
   edge.
-- `runs/signoff.csv`, recorded with `signoff run --record` on run 10's databases; run 12's
-  figures lie within its 2% bands (`record` passes).
+- `runs/signoff.csv`: the 1.06 GHz rows recorded with `signoff run --record` on run 20's
+  databases (before: run 10's, within whose 2% bands runs 12 and 19 lay); the 1.2 GHz rows
+  are release 1.1's.
 - The project's checks, each shown failing on committed bad inputs: floorplan and scan
   rules, constraints and supplies, scan shift through all eight chains, the scan restitch
   guard, the four-state reset simulation, utilization with the Vt mix and TT leakage of
@@ -353,7 +354,8 @@ Open:
   clean checkouts) ending with status 0. Run 20 signs off both 1.06 GHz databases, also
   under `--release`, and ended with status 2 only on the restitch guard's bad-input case,
   fixed since; it has to run again from a commit with the fix. `runs/signoff.csv` is
-  renewed with `--record` on run 20's two databases (below); the 1.2 GHz rows are release
+  renewed with `signoff run --record` on run 20's two databases (SIGNOFF PASS, 28 and 29
+  passed, `record` not applicable while recording); the 1.2 GHz rows are still release
   1.1's.
 - The 1.2 GHz grade has been built with the spare base only through global routing (run
   21, -1.1 ps at the end of the stage). Its detailed route, ECO round, recovery, sign-off,
