@@ -389,11 +389,11 @@ shared timing written out in them (`scripts/flatten_sdc.py`). Commits after `0d2
 commit of release 1.1, add the mutant proofs (`mk/formal.mk`, `tests/formal`, in CI) and
 change documents and run records; no flow script, constraint or sign-off configuration.
 
-CI passed in 17.7 minutes (1,064 s) on a clean clone of commit `38303ad` with an empty
-HOME and environment (`.ci/run`), with the spare checks of both grades at global placement
-and the unused register bit check (`make status-bits`, review row T3), while two sign-off
-runs and a detailed route shared the machine (14.5 minutes at `6865430` beside run 20's
-first stages). Later commits change documents and run records.
+CI passed in 15.5 minutes (928 s) on a clean clone of commit `9b806ae` with an empty HOME
+and environment (`.ci/run`), with the spare checks of both grades at global placement and
+the unused register bit check (`make status-bits`, review row T3), while a detailed route
+shared the machine (17.7 minutes at `38303ad` beside two sign-off runs, 14.5 minutes at
+`6865430` beside run 20's first stages). Later commits change documents and run records.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
