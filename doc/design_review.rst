@@ -303,8 +303,8 @@ Later changes
        strip itself.
      - Router violations after detailed routing, before the ECO route
      - Run 16: no violation after seven iterations; run 20 (release run of the 1.06 GHz
-       grade): none after five (runs 11 and 12: 2 after 64). The 1.2 GHz grade has not been
-       routed with the change
+       grade): none after five; run 21 (1.2 GHz grade): none after seven (runs 11 and 12:
+       2 after 64)
 
 1.2 GHz grade
 =============

@@ -80,9 +80,18 @@ Clock steps on the global routes
 
 The stage took 68 min 5 s with a peak of 3.4 GB.
 
+Detailed route
+==============
+
+``make SCD_GRADE=scd_fast orfs-do-5_2_route`` then routed the stage's database at eight
+threads, beside run 20's ``--record`` runs and a CI run (a first start was stopped after
+ten minutes to free memory for them). It ended with 0 violations after seven iterations
+(15,258, 1,848, 1,089, 29, 9, 9, 0), none at the keep-out edge (review row S10), in
+61 min 56 s with a peak of 23.9 GB. The routed database has not been extracted or timed.
+
 Open
 ====
 
-- The grade's detailed route, ECO round, recovery and sign-off with the spare base: run
-  20's detailed route and sign-off held the memory that a second detailed route would need
-  (about 22 GB each), so this grade was not routed in the same session.
+- The grade's ECO round, recovery, views and sign-off with the spare base, and so its tree
+  means, clock pin slew and IR drop routed, in one ``make signoff-fast`` from a clean
+  checkout.

@@ -226,12 +226,12 @@ macros. A dash means that the stage was not reached.
      - 8,460 routed
      - ``run20_release_scd.rst``
    * - 21
-     - 1.2 GHz grade through global routing at ``6865430`` with a last setup pass after the
+     - 1.2 GHz grade through detailed routing at ``6865430`` with a last setup pass after the
        hold repair; run beside run 20
      - -13.4 before the last pass, -1.1 at the end of the stage
      - -1.1
      - +10.0 (SS estimate of the stage)
      - 0
-     - not routed
+     - 0 router violations after seven iterations of the detailed route
      - \-
      - ``run21_fast_grt.rst``
