@@ -34,6 +34,35 @@ proc find_macro {pattern} {
     error "no macro matches $pattern"
 }
 
+# Boxes {x0 y0 x1 y1} of a wire's segments, one for each pair of points that follow each other
+# on a path, and one for each point that stands alone (a via at a path's start or end)
+proc wire_segments {wire} {
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin $wire
+    set boxes {}
+    set last {}
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                $odb::dbWireDecoder_VWIRE]} {
+            set last {}
+        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            lassign [$decoder getPoint] x y
+            if {$last eq ""} {
+                lappend boxes [list $x $y $x $y]
+            } else {
+                lassign $last px py
+                lappend boxes [list [expr {min($x, $px)}] [expr {min($y, $py)}] \
+                    [expr {max($x, $px)}] [expr {max($y, $py)}]]
+            }
+            set last [list $x $y]
+        }
+    }
+    odb::delete_dbWireDecoder $decoder
+    return $boxes
+}
+
 # Side of the macro that holds its signal pins
 proc pin_side {inst} {
     set box [$inst getBBox]
@@ -166,13 +195,17 @@ if {$keepout ne ""} {
         check {$covered} "routing blockage on $name covers the keep-out"
     }
 
+    # A routed database's signal wires: each segment between two points of a path, and each
+    # via's point, must stay out of the keep-out above the edge rail
     set wires 0
+    set top [expr {[$keepout yMin] + $row_height / 2}]
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        foreach shape [$wire getShapes] {
-            if {[$shape xMax] > [$keepout xMin] && [$shape yMax] > [$keepout yMin] + $row_height / 2} { incr wires }
+        foreach box [wire_segments $wire] {
+            lassign $box x0 y0 x1 y1
+            if {$x1 > [$keepout xMin] && $y1 > $top} { incr wires }
         }
     }
     check {$wires == 0} "no signal wire enters the keep-out ($wires)"
