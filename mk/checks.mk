@@ -25,11 +25,11 @@ reset-models:
 	@echo "reset_xcheck: writing cell models from $(words $(RESET_LIBS)) TT Liberty files"
 	yosys -q -l $(RESET_WORK)/cells.log -p 'read_liberty -ignore_miss_func $(RESET_LIBS); write_verilog -noattr $(RESET_WORK)/cells.v'
 	@echo "reset_xcheck: compiling the RTL model"
-	iverilog -g2012 -s reset_xcheck_tb -o $(RESET_WORK)/rtl.vvp $(RESET_BENCH) $(RESET_RTL) $(RESET_SRAMS) \
+	iverilog -g2012 -I $(SCD_ROOT)/tests/common -s reset_xcheck_tb -o $(RESET_WORK)/rtl.vvp $(RESET_BENCH) $(RESET_RTL) $(RESET_SRAMS) \
 	  >$(RESET_WORK)/rtl.compile.log 2>&1 || { cat $(RESET_WORK)/rtl.compile.log; exit 1; }
 	grep -i "sorry\|warning" $(RESET_WORK)/rtl.compile.log | sed "s/^/reset_xcheck: iverilog: /" || true
 	@echo "reset_xcheck: compiling the gate model from $(RESET_NETLIST)"
-	iverilog -g2012 -s reset_xcheck_tb -o $(RESET_WORK)/gate.vvp $(RESET_BENCH) $(RESET_NETLIST) $(RESET_WORK)/cells.v $(RESET_SRAMS) \
+	iverilog -g2012 -I $(SCD_ROOT)/tests/common -s reset_xcheck_tb -o $(RESET_WORK)/gate.vvp $(RESET_BENCH) $(RESET_NETLIST) $(RESET_WORK)/cells.v $(RESET_SRAMS) \
 	  >$(RESET_WORK)/gate.compile.log 2>&1 || { cat $(RESET_WORK)/gate.compile.log; exit 1; }
 
 # Run both models with resets of the minimum length

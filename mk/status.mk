@@ -15,7 +15,7 @@ STATUS_TRIAL_FAILURE = ^status_bits: FAIL STATUS bit 2 is unused and reads 1
 
 define status-compile
 	@echo "status_bits: compiling the bench on the $(1) RTL"
-	iverilog -g2012 -s status_bits_tb -o $(STATUS_WORK)/$(1).vvp $(STATUS_BENCH) $(2) $(STATUS_SRAMS) \
+	iverilog -g2012 -I $(SCD_ROOT)/tests/common -s status_bits_tb -o $(STATUS_WORK)/$(1).vvp $(STATUS_BENCH) $(2) $(STATUS_SRAMS) \
 	  >$(STATUS_WORK)/$(1).compile.log 2>&1 || { cat $(STATUS_WORK)/$(1).compile.log; exit 1; }
 	grep -i "sorry\|warning" $(STATUS_WORK)/$(1).compile.log | sed "s/^/status_bits: iverilog: /" || true
 endef

@@ -263,87 +263,36 @@ module reset_xcheck_tb;
   // rising edge because every ready comes from a flop.
   int failures = 0;
 
-  task automatic timeout(input string what);
+  task automatic fail(input string what);
     failures++;
-    $display("reset_xcheck: FAIL no %s within %0d cycles", what, HANDSHAKE_LIMIT);
+    $display("reset_xcheck: FAIL %s", what);
   endtask
 
-  task automatic axil_write(input logic [11:0] address, input logic [31:0] data);
-    int  cycles;
-    logic address_done;
-    logic data_done;
-    @(negedge reg_clk);
-    axil_awvalid = 1'b1;
-    axil_awaddr = address;
-    axil_wvalid = 1'b1;
-    axil_wdata = data;
-    axil_wstrb = 4'hf;
-    address_done = 1'b0;
-    data_done = 1'b0;
-    cycles = 0;
-    while (!(address_done && data_done) && cycles < HANDSHAKE_LIMIT) begin
-      if (axil_awvalid && axil_awready === 1'b1) begin
-        address_done = 1'b1;
-      end
-      if (axil_wvalid && axil_wready === 1'b1) begin
-        data_done = 1'b1;
-      end
-      @(negedge reg_clk);
-      cycles++;
-      if (address_done) begin
-        axil_awvalid = 1'b0;
-      end
-      if (data_done) begin
-        axil_wvalid = 1'b0;
-      end
-    end
-    axil_awvalid = 1'b0;
-    axil_wvalid = 1'b0;
-    if (!(address_done && data_done)) begin
-      timeout($sformatf("write handshake at 0x%03h", address));
-      return;
-    end
-    cycles = 0;
-    while (axil_bvalid !== 1'b1 && cycles < HANDSHAKE_LIMIT) begin
-      @(negedge reg_clk);
-      cycles++;
-    end
-    if (axil_bvalid !== 1'b1) begin
-      timeout($sformatf("write response at 0x%03h", address));
-      return;
-    end
-    $display("reset_xcheck: write 0x%08h to 0x%03h, response %b", data, address, axil_bresp);
-    @(negedge reg_clk);
+  task automatic timeout(input string what);
+    fail($sformatf("no %s within %0d cycles", what, HANDSHAKE_LIMIT));
   endtask
 
-  task automatic axil_read(input logic [11:0] address);
-    int cycles;
-    @(negedge reg_clk);
-    axil_arvalid = 1'b1;
-    axil_araddr = address;
-    cycles = 0;
-    while (axil_arready !== 1'b1 && cycles < HANDSHAKE_LIMIT) begin
-      @(negedge reg_clk);
-      cycles++;
+  `include "axil_tasks.svh"
+
+  // Register accesses that print what they saw
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    int         earlier;
+    earlier = failures;
+    axil_write(address, data, response);
+    if (failures == earlier) begin
+      $display("reset_xcheck: write 0x%08h to 0x%03h, response %b", data, address, response);
     end
-    if (axil_arready !== 1'b1) begin
-      axil_arvalid = 1'b0;
-      timeout($sformatf("read handshake at 0x%03h", address));
-      return;
+  endtask
+
+  task automatic read_register(input logic [11:0] address);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    axil_read(address, data, response, done);
+    if (done) begin
+      $display("reset_xcheck: read 0x%03h gives 0x%08h, response %b", address, data, response);
     end
-    @(negedge reg_clk);
-    axil_arvalid = 1'b0;
-    cycles = 0;
-    while (axil_rvalid !== 1'b1 && cycles < HANDSHAKE_LIMIT) begin
-      @(negedge reg_clk);
-      cycles++;
-    end
-    if (axil_rvalid !== 1'b1) begin
-      timeout($sformatf("read response at 0x%03h", address));
-      return;
-    end
-    $display("reset_xcheck: read 0x%03h gives 0x%08h, response %b", address, axil_rdata, axil_rresp);
-    @(negedge reg_clk);
   endtask
 
   task automatic send_weight(input logic [127:0] data, input logic last);
@@ -450,14 +399,14 @@ module reset_xcheck_tb;
     repeat (settle_cycles) @(posedge core_clk);
     $display("reset_xcheck: %0d idle core cycles checked, starting the transaction", settle_cycles);
 
-    axil_read(12'h000);
-    if (failures == 0) axil_write(12'h004, 32'h0000_0105);
-    if (failures == 0) axil_read(12'h008);
+    read_register(12'h000);
+    if (failures == 0) write_register(12'h004, 32'h0000_0105);
+    if (failures == 0) read_register(12'h008);
     if (failures == 0) send_weight({16{8'h01}}, 1'b1);
-    if (failures == 0) axil_read(12'h008);
+    if (failures == 0) read_register(12'h008);
     if (failures == 0) send_voxel({{16{8'h02}}, 8'd0, 12'd2, 12'd2}, 1'b1);
     if (failures == 0) receive_tile();
-    if (failures == 0) axil_read(12'h00c);
+    if (failures == 0) read_register(12'h00c);
 
     repeat (100) @(posedge core_clk);
     finish();
