@@ -99,25 +99,7 @@ module reset_xcheck_tb;
 
   // Run both clocks from one source
   // reg_clk rises with core_clk's first edge and every second one after it.
-  initial begin
-    #(CORE_PERIOD / 2);
-    forever begin
-      core_clk = 1'b1;
-      #(CORE_PERIOD / 2);
-      core_clk = 1'b0;
-      #(CORE_PERIOD / 2);
-    end
-  end
-
-  initial begin
-    #(CORE_PERIOD / 2);
-    forever begin
-      reg_clk = 1'b1;
-      #(REG_PERIOD / 2);
-      reg_clk = 1'b0;
-      #(REG_PERIOD / 2);
-    end
-  end
+  `include "clocks.svh"
 
   // Read the reset pulse
   // The pins fall between clock edges, so that a pulse of the minimum length is

@@ -112,25 +112,7 @@ module status_bits_tb;
   // reg_clk rises with core_clk's first edge and every second one after it, so its falling
   // edge meets a rising core_clk edge. The reset pins therefore change only on a falling
   // core_clk edge, which no clock of either domain shares.
-  initial begin
-    #(CORE_PERIOD / 2);
-    forever begin
-      core_clk = 1'b1;
-      #(CORE_PERIOD / 2);
-      core_clk = 1'b0;
-      #(CORE_PERIOD / 2);
-    end
-  end
-
-  initial begin
-    #(CORE_PERIOD / 2);
-    forever begin
-      reg_clk = 1'b1;
-      #(REG_PERIOD / 2);
-      reg_clk = 1'b0;
-      #(REG_PERIOD / 2);
-    end
-  end
+  `include "clocks.svh"
 
   // Read the bits that a change declares as used
   logic [31:0] status_used = '0;
