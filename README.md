@@ -330,6 +330,11 @@ Closed:
   global routing (`runs/run13_fast_grade.rst`), so release 1.0 stands without a new sign-off.
 - CI takes the 1.2 GHz grade through global placement with its chains stitched and
   `signoff run --early`, beside the 1.06 GHz grade.
+- `scripts/check_floorplan.tcl` on a routed database: it walks each signal wire's path
+  points, passes on run 20's closed database (114 checks, no wire in the keep-out) and
+  fails on the new bad-input case `tests/cases/floorplan/wire_in_keepout.tcl` (`653836b`).
+- The reset and unused-bit benches share their AXI4-Lite tasks and clocks
+  (`tests/common/`); both benches and their bad-input cases print the same lines as before.
 - The two mutants that survive the sign-off mutant check (29 of 30 and 19 of 20 caught) are
   proved equivalent at the boundary of their units by `make mutant-proofs`
   (`doc/design_review.rst`, Surviving mutants). `u_mac_array.resolve_slot[3]` stuck at 0
@@ -372,10 +377,6 @@ Open:
   scripts, because changing them changes the inputs of the placement stage. The checks'
   own copies (floorplan, spare check, spare map) now share `scripts/check_common.tcl`, with
   unchanged output on run 16's databases and every fault.
-- The unused-bit bench (`tests/status/status_bits_tb.sv`) repeats the reset bench's clock,
-  reset and AXI4-Lite tasks rather than sharing them.
-- `scripts/check_floorplan.tcl` stops on a routed database (`getShapes` is not a method of
-  a wire here); it is run only at global placement.
 
 Commits after `5f5018f` up to `6a97ac3` change only checks, test cases, `flow/views.tcl`
 and documents. `7d232f7` changes the port registers that `make clock-skew` counts; `d8bcdf5` moves the
