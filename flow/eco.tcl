@@ -106,6 +106,7 @@ sta::redirect_string_begin
 report_check_types -max_slew -violators -no_line_splits
 set slew_report [sta::redirect_string_end]
 set far_loads [dict create]
+set seen [dict create]
 foreach line [split $slew_report "\n"] {
     if {![regexp {^((\S+)/(\S+))\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name inst_name term_name]} continue
     # The database keeps the brackets of a register's name escaped, the timer does not.
@@ -113,14 +114,34 @@ foreach line [split $slew_report "\n"] {
     if {$inst eq "NULL"} {
         set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
     }
-    if {$inst eq "NULL"} continue
+    if {$inst eq "NULL"} {
+        utl::warn FLW 804 "No instance $inst_name for the slew miss at $pin_name."
+        continue
+    }
     set iterm [$inst findITerm $term_name]
-    if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    if {$iterm eq "NULL" || !([$iterm isInputSignal] || [$iterm isOutputSignal])} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
-    dict lappend far_loads [$net getName] [list $iterm [string map {[ \\[ ] \\]} $pin_name]]
+    # A driver over the limit gets every load of its net buffered, a load only itself
+    # Run 22's ECO round (1.2 GHz) had an AO22x1 drive one flop 40 um away at 324.7 ps on its
+    # output and 328.4 ps at the flop.
+    if {[$iterm isInputSignal]} {
+        set loads [list $iterm]
+    } else {
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} { lappend loads $load }
+        }
+    }
+    foreach load $loads {
+        if {[dict exists $seen $load]} continue
+        dict set seen $load 1
+        dict lappend far_loads [$net getName] \
+            [list $load "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }
 }
 set dbu [$block getDbUnitsPerMicron]
+set buffered {}
 dict for {net_name loads} $far_loads {
     set driver [[$block findNet $net_name] getFirstOutput]
     if {$driver eq "NULL"} continue
@@ -129,19 +150,30 @@ dict for {net_name loads} $far_loads {
     set load_x 0.0
     set load_y 0.0
     foreach load $loads {
-        lassign $load iterm pin
+        lassign $load iterm db_name
         lassign [$iterm getAvgXY] placed x y
         set load_x [expr {$load_x + $x / double([llength $loads])}]
         set load_y [expr {$load_y + $y / double([llength $loads])}]
+        # The timer takes the name with its brackets plain, or, failing that, escaped
+        set pin [get_pins -quiet [string map {\\[ [ \\] ]} $db_name]]
+        if {$pin eq ""} {
+            set pin [get_pins -quiet $db_name]
+        }
+        if {$pin eq ""} {
+            utl::warn FLW 805 "The timer finds no pin $db_name on $net_name; its load is not buffered."
+            continue
+        }
         lappend pins $pin
     }
+    if {[llength $pins] == 0} continue
     set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
     set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pins] -location [list $x $y] \
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
         -buffer_name slew_repair -net_name slew_repair_net
+    lappend buffered "$net_name ([llength $pins] of [llength $loads] loads)"
 }
-utl::info FLW 803 "Buffered the far loads of [dict size $far_loads] nets over the slew limit:\
-    [dict keys $far_loads]"
+utl::info FLW 803 "Buffered the far loads of [llength $buffered] of [dict size $far_loads] nets over the slew limit:\
+    $buffered"
 
 # Legalize with the unchanged cells locked
 set changed {}
