@@ -235,3 +235,14 @@ macros. A dash means that the stage was not reached.
      - 0 router violations after seven iterations of the detailed route
      - \-
      - ``run21_fast_grt.rst``
+   * - 22
+     - ``make signoff-fast`` on a clean clone of ``0de5e51``: global routes and detailed route
+       as run 21's (same DEF); stopped in its ECO round, whose far-load buffering found no
+       pin with brackets in its name and left two slew misses (fixed at ``012f9c2``)
+     - -1.1 at the end of the global-route stage; +12.3 extracted after the detailed route
+     - 0
+     - +10.0 (FF, ECO round 1 estimate)
+     - 0
+     - 0 router violations after seven iterations of the detailed route
+     - \-
+     - ``run22_release_fast.rst``
