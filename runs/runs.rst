@@ -246,3 +246,27 @@ macros. A dash means that the stage was not reached.
      - 0 router violations after seven iterations of the detailed route
      - \-
      - ``run22_release_fast.rst``
+   * - 23
+     - ``make signoff`` of the 1.06 GHz grade on a clean clone of ``0de5e51``: release run of
+       release 1.2, status 0; all four sign-off runs pass (also ``--release``); placement,
+       tree, detailed route and sign-off figures as run 20's (same DEF after the detailed
+       route from two whole builds)
+     - +9.3 (SS, sign-off); +5.8 recovered
+     - 0
+     - +9.1 (FF, sign-off)
+     - 0
+     - 0 router violations after detailed routing and after the ECO route; DRC 0
+     - 8,460 routed
+     - ``run23_release_scd.rst``
+   * - 24
+     - The 1.2 GHz grade's ECO round, recovery and sign-off on run 22's databases, in its
+       clone at ``012f9c2``: one ECO round, 0 slew misses; sign-off fails ``ir`` (VDD 2.08%,
+       limit 2%, under the keep-out's east end) and ``record`` (cell area over release 1.1's
+       row)
+     - +12.5 (SS, sign-off); +5.4 recovered
+     - 0
+     - +5.9 (FF, sign-off)
+     - 0
+     - 0 router violations after the detailed route and after the ECO route
+     - 8,579 routed
+     - ``run24_fast_eco.rst``
