@@ -34,15 +34,18 @@ as soon as the invocation had built it, gave SIGNOFF PASS on both configurations
 identical to those of run 13 (`runs/run13_fast_grade.rst`), the grade's first run, built
 stage by stage in the working checkout.
 
-Release 1.2, which adds spare cells to the base of both grades and removes the causes of
-the open layout findings, is in progress and not signed off (see Release 1.2 below). A
-`make signoff` of the 1.06 GHz grade on a clean clone of `6865430` (run 20) gave SIGNOFF
-PASS on both databases, also under `--release`, with the tree means 14.6 ps apart at SS,
-but the invocation ended with status 2 on one project check: the restitch guard's
-bad-input case planted no fault on that database. The case is fixed at `38303ad`, and the
-invocation has to run again from a commit that has it. The 1.2 GHz grade has been built
-through detailed routing only, where the global-route stage now ends at -1.1 ps and the
-router leaves no violation (run 21).
+Release 1.2 adds spare cells to the base of both grades and removes the causes of the open
+layout findings. Its 1.06 GHz grade is signed off: run 23 (`runs/run23_release_scd.rst`) is
+one `make signoff` on a clean clone of `0de5e51` with an empty HOME, in a single invocation
+and with the clone unchanged. It gave **SIGNOFF PASS** on `signoff/scd.toml` and
+`signoff/scd_recovered.toml`, also under `--release`, passed every project check and ended
+with status 0 after 5 h 37 min (20,194 s), with the same layout and figures as run 20. Its
+1.2 GHz grade is not signed off. Its release run (run 22, clean clone of `0de5e51`) was
+stopped in the ECO round, whose far-load buffering missed pins with brackets in their
+names; `012f9c2` fixes that. Continued in the same clone with the fix (run 24,
+`runs/run24_fast_eco.rst`), both databases pass every sign-off check but two: `ir`, with
+2.08% of drop on `VDD` (limit 2%) in the row under the keep-out's east end, and `record`,
+whose rows for this grade are still release 1.1's.
 
 The figures below come from run 12, at commit `5f5018f`, except those of the 1.2 GHz grade,
 which come from run 14, at commit `0d2b047`. Releases 1.0 and 1.1 are built from those
@@ -165,7 +168,7 @@ SIGNOFF PASS scd_fast_recovered: 30 passed; not applicable: antenna, rebuilt, le
 The grade's views are built by `make views SCD_GRADE=scd_fast` into `build/fast/views`,
 under the same file names as release 1.0's.
 
-## Release 1.2 (in progress)
+## Release 1.2 (1.06 GHz signed off, 1.2 GHz open)
 
 Release 1.2 keeps the RTL and changes the base layout of both grades:
 
@@ -191,27 +194,46 @@ Release 1.2 keeps the RTL and changes the base layout of both grades:
 - **Far clock buffers.** Clock buffers that the tree builder left across an SRAM from
   their loads are moved to them.
 
-Measured so far. The 1.06 GHz figures are run 20's (`runs/run20_release_scd.rst`, clean
-clone of `6865430`), the 1.2 GHz figures run 21's (`runs/run21_fast_grt.rst`, working
-checkout, through global routing):
+Measured. The 1.06 GHz figures are those of run 23 (`runs/run23_release_scd.rst`, the
+grade's release run, clean clone of `0de5e51`), which equal run 20's. The 1.2 GHz figures are
+those of run 22 through the detailed route (clean clone of `0de5e51`) and of run 24 after it
+(`runs/run24_fast_eco.rst`, the same clone at `012f9c2`):
 
-| Figure | 1.06 GHz grade, run 20 | Release 1.0 | 1.2 GHz grade, run 21 | Release 1.1 |
+| Figure | 1.06 GHz grade, run 23 | Release 1.0 | 1.2 GHz grade, runs 22 and 24 | Release 1.1 |
 | --- | --- | --- | --- | --- |
 | Spare cells, flops | 1,248, 156 (136 `core_clk`, 20 `reg_clk`) | none | 1,248, 156 (136, 20; run 17) | none |
 | Largest distance to a spare flop, to one on the own clock | 18.41, 17.98 um (both final databases) | \- | 18.7, 18.1 um (after the tree, run 17) | \- |
 | Router violations after detailed routing | 0 after 5 iterations | 2 after 64 | 0 after 7 iterations | 4 |
-| Tree means at SS / TT / FF (`make clock-skew`) | -14.6 / -2.4 / +4.0 ps | 20.5 / 3.7 / 6.2 ps | -3.3 / +4.9 / +9.7 ps on the global routes (fresh session) | 37.2 / 18.4 / 7.8 ps |
-| Worst clock pin slew at TT (sign-off) | 32.5 ps | 56.6 ps | not yet routed | 58.5 ps |
+| Tree means at SS / TT / FF (`make clock-skew`) | -14.6 / -2.4 / +4.0 ps | 20.5 / 3.7 / 6.2 ps | -3.3 / +4.9 / +9.7 ps on the global routes (run 21, fresh session) | 37.2 / 18.4 / 7.8 ps |
+| Worst clock pin slew at TT (sign-off) | 32.5 ps | 56.6 ps | 31.0 / 31.1 ps | 58.5 ps |
 | Setup at SS at the end of the global-route stage | +14.2 ps | \- | -1.1 ps (-13.4 ps before the last pass) | -3.7 ps |
-| Setup at SS before the ECO stage | -28.0 ps | +4.6 ps | not yet routed | +8.0 ps |
-| Setup at SS / hold at FF at sign-off, closed | +9.3 / +9.1 ps | +4.6 / +9.7 ps | \- | +8.8 / +7.2 ps |
-| Setup at SS / hold at FF at sign-off, recovered | +5.8 / +10.0 ps | +4.6 / +9.9 ps | \- | +5.2 / +7.2 ps |
-| `signoff run` on the closed / recovered database | SIGNOFF PASS (29) / SIGNOFF PASS (30), also `--release` | SIGNOFF PASS on both | \- | SIGNOFF PASS on both |
-| IR drop VDD / VSS (sign-off) | 1.68% / 1.62% | 1.67% / 1.61% | not yet routed | 1.89% / 1.82% |
-| Worst `core_clk` port register at SS (sign-off) | 41.1 ps (limit 47.15) | 35.3 ps | 38.4 ps on the global routes (limit 41.65) | 31.6 ps |
-| Logic cells without spares, RVT closed / recovered | 60,915, 94.51% / 99.73% | 61,249, 94.65% / 99.64% | \- | 62,010, 97.76% / 99.07% |
-| Cell leakage at TT without spares, closed / recovered (spares) | 12.635 / 7.530 uW (0.156 uW) | 13.096 / 7.699 uW | \- | 8.859 / 7.727 uW |
-| `feat_ready` into the drain, `u_csr` into the drain, at SS | +35.2, +9.3 ps (closed, extracted) | \- | +24.9, +25.2 ps (global routes, fresh session) | \- |
+| Setup at SS before the ECO stage | -28.0 ps | +4.6 ps | +12.3 ps | +8.0 ps |
+| Setup at SS / hold at FF at sign-off, closed | +9.3 / +9.1 ps | +4.6 / +9.7 ps | +12.5 / +5.9 ps | +8.8 / +7.2 ps |
+| Setup at SS / hold at FF at sign-off, recovered | +5.8 / +10.0 ps | +4.6 / +9.9 ps | +5.4 / +5.9 ps | +5.2 / +7.2 ps |
+| `signoff run` on the closed / recovered database | SIGNOFF PASS (29) / SIGNOFF PASS (30), also `--release` | SIGNOFF PASS on both | SIGNOFF FAIL on both: `ir`, `record` (27 / 28 passed) | SIGNOFF PASS on both |
+| IR drop VDD / VSS (sign-off) | 1.68% / 1.62% | 1.67% / 1.61% | **2.08%** / 1.83% | 1.89% / 1.82% |
+| Worst `core_clk` port register at SS (sign-off) | 41.1 ps (limit 47.15) | 35.3 ps | 32.4 ps (limit 41.65) | 31.6 ps |
+| Logic cells without spares, RVT closed / recovered | 60,915, 94.51% / 99.73% | 61,249, 94.65% / 99.64% | not counted (the run's project checks had not ended) | 62,010, 97.76% / 99.07% |
+| Cell leakage at TT without spares, closed / recovered (spares) | 12.635 / 7.530 uW (0.156 uW) | 13.096 / 7.699 uW | not counted | 8.859 / 7.727 uW |
+| Power at TT on the workload, closed | 78.15 mW | \- | 88.54 mW | \- |
+| `feat_ready` into the drain, `u_csr` into the drain, at SS | +35.2, +9.3 ps (closed, extracted, run 20) | \- | +24.9, +25.2 ps (global routes, run 21, fresh session) | \- |
+
+Run 23 is the 1.06 GHz grade's release run. Its placement and tree databases are
+byte-identical to run 20's, and the DEF of its detailed route equals run 20's, so two whole
+builds from clean clones now give the same route (the finding of runs 11 and 12); its
+sign-off figures equal run 20's. Run 22's detailed route likewise equals run 21's at the
+1.2 GHz grade. Run 22 and run 23 ran side by side, their detailed routes overlapping at
+about 45 GB in all.
+
+Run 22's ECO round at 1.2 GHz left two slew misses (328.4 ps at
+`u_accumulator.row[15][6]$_DFFE_PP_/D` and 324.7 ps at its driver, limit 320): the stage's
+far-load buffering passed the timer an escaped pin name, found no pin and still counted
+the net. `012f9c2` looks the pin up plainly, warns when it finds none, counts only what it
+buffered and buffers the loads of a driver over the limit; the 1.06 GHz grade's round has
+no slew miss after repair, so that grade is unchanged. With the fix, run 24's one ECO round
+ended clean, and sign-off then found the `VDD` drop at 2.08% in the top row under the
+keep-out at the core's east edge (release 1.1: 1.89%), where 55 instances lie over 1.89%.
+What in the spare base moved current to that corner was not traced.
 
 Run 20 (`runs/run20_release_scd.rst`) is `make signoff` of the 1.06 GHz grade on a clean
 clone of `6865430`. The global-route stage took one of the seven `reg_clk` root buffers out,
@@ -335,6 +357,14 @@ Closed:
   fails on the new bad-input case `tests/cases/floorplan/wire_in_keepout.tcl` (`653836b`).
 - The reset and unused-bit benches share their AXI4-Lite tasks and clocks
   (`tests/common/`); both benches and their bad-input cases print the same lines as before.
+- Release 1.2 at 1.06 GHz: run 23, `make signoff` on a clean clone of `0de5e51`, ended
+  with status 0 and SIGNOFF PASS on both databases, also under `--release`.
+  `runs/signoff.csv` holds the grade's rows recorded on run 20's databases, whose figures
+  run 23 repeats.
+- The route repeatability: two whole builds from clean clones (runs 20 and 23) gave
+  byte-identical placement and tree databases and the same DEF after the detailed route;
+  runs 21 and 22 gave the same detailed route at 1.2 GHz.
+- The ECO stage's far-load buffering on pins with brackets in their names (`012f9c2`).
 - The two mutants that survive the sign-off mutant check (29 of 30 and 19 of 20 caught) are
   proved equivalent at the boundary of their units by `make mutant-proofs`
   (`doc/design_review.rst`, Surviving mutants). `u_mac_array.resolve_slot[3]` stuck at 0
@@ -356,22 +386,17 @@ Closed:
   none at the keep-out edge.
 
 Open:
-- Release 1.2: the release runs of both grades (`make signoff`, `make signoff-fast` from
-  clean checkouts) ending with status 0. Run 20 signs off both 1.06 GHz databases, also
-  under `--release`, and ended with status 2 only on the restitch guard's bad-input case,
-  fixed since; it has to run again from a commit with the fix. `runs/signoff.csv` is
-  renewed with `signoff run --record` on run 20's two databases (SIGNOFF PASS, 28 and 29
-  passed, `record` not applicable while recording); the 1.2 GHz rows are still release
-  1.1's.
-- The 1.2 GHz grade has been built with the spare base through detailed routing in the
-  working checkout (run 21: -1.1 ps at the end of the global-route stage, 0 router
-  violations after seven iterations). Its ECO round, recovery, sign-off, tree means, clock
-  pin slew and IR drop with the spares are not measured.
+- Release 1.2 at 1.2 GHz: the `VDD` drop of 2.08% (limit 2%) in the row under the
+  keep-out's east end (run 24, both databases), the cause of which was not traced, then
+  the grade's release run (`make signoff-fast` from a clean checkout of a commit with the
+  ECO fix `012f9c2` and a fix of the drop), its `--release` runs, and its two rows of
+  `runs/signoff.csv` renewed with `signoff run --record` (run 24 fails `record` on cell
+  area against release 1.1's row). Run 24 did not reach its project checks' figures
+  (Vt mix and TT leakage of the 1.2 GHz databases) before these records were written.
+- `doc/integration.rst` still gives the figures of releases 1.0 and 1.1 (runs 12 and 14);
+  release 1.2's are in this README and `runs/`.
 - The `u_csr` to drain path is the 1.06 GHz grade's worst (+9.3 ps at sign-off, run 20);
   a register stage beside the drain would relieve it, which the frozen RTL does not allow.
-- The route repeatability: the tree step now repeats byte for byte (run 20), and run 15 showed
-  the router repeating from one global-route database; two whole builds from the tree to
-  the detailed route have not been compared.
 - Small repeated net-tracing code between `flow/scan_reorder.tcl`, `flow/scan_stitch.tcl`,
   `scripts/hold_classes.tcl` and `scripts/check_floorplan.tcl`. It is left in the flow
   scripts, because changing them changes the inputs of the placement stage. The checks'
@@ -388,13 +413,14 @@ grade as a variable. For the 1.06 GHz grade they give the same databases as befo
 global routing, as shown above, and the views now carry `func.sdc` and `scd.sdc` with the
 shared timing written out in them (`scripts/flatten_sdc.py`). Commits after `0d2b047`, the
 commit of release 1.1, add the mutant proofs (`mk/formal.mk`, `tests/formal`, in CI) and
-change documents and run records; no flow script, constraint or sign-off configuration.
+change documents and run records up to the work of release 1.2, whose commits change the
+flow scripts as described in its section.
 
-CI passed in 15.5 minutes (928 s) on a clean clone of commit `9b806ae` with an empty HOME
-and environment (`.ci/run`), with the spare checks of both grades at global placement and
-the unused register bit check (`make status-bits`, review row T3), while a detailed route
-shared the machine (17.7 minutes at `38303ad` beside two sign-off runs, 14.5 minutes at
-`6865430` beside run 20's first stages). Later commits change documents and run records.
+CI passed in 15.1 minutes (903 s) on a clean clone of commit `012f9c2` with an empty HOME
+and environment (`.ci/run`), with the spare checks of both grades at global placement, the
+floorplan check's new wire case and the unused register bit check (`make status-bits`,
+review row T3), while run 23's ECO round and run 24's shared the machine (before: 928 s at
+`9b806ae`). Later commits change documents and run records.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
