@@ -70,7 +70,10 @@ all lie there. ``_52992_`` is the ``INVx1`` that drives ``output700``, the buffe
 output port. A likely cause, not yet checked against the grid, is that the rail of that row
 is fed only from the west and from straps that end at the keep-out. Release 1.1 read
 1.89%; what in the spare base moved more current to that corner (the port buffers, a spare
-cluster, or the cells that the clusters displaced) was not traced. The 1.06 GHz grade, at 78 mW, reads 1.68% with its worst drop at an SRAM. The
+cluster, or the cells that the clusters displaced) was not traced. The 1.06 GHz grade, at 78 mW, reads 1.68% with its worst drop at an SRAM, and 1.60% at
+the same spot under the keep-out (run 23's ``VDD.voltage.csv``, fillers at x 225.3 to
+225.9 um, y 114.75 um): the corner is a weak point of the grid at both grades, and it
+rises by 30% from one grade to the other for 13% more power. The
 miss is open; a fix has to feed that corner (a strap or via stack along the keep-out's
 south edge, or cells kept back from its last microns) and is judged by sign-off's ``ir``.
 
