@@ -370,6 +370,10 @@ Latencies and rates
    * - Idle offers
      - ``vox_ready`` and ``wgt_tready`` are each high one cycle in four, never in the same
        or adjacent cycles
+   * - Idle offers after a tile or a load
+     - The first offer within 4 core cycles of the later of the last row's transfer and
+       the end of the table clear, or of the ``wgt_tlast`` beat of a load that outlives
+       them
    * - Register response
      - At most two ``reg_clk`` edges after the request's last beat, or after the previous
        response has been transferred, whichever is later
@@ -432,10 +436,10 @@ response is OKAY (``00``) or SLVERR (``10``).
 Bits not listed read 0 and ignore writes. The ID value is for 32 lanes.
 
 The unit is busy while PHASE is tile or drain, as seen in the register domain. CLEAR is 1
-while the table clear runs, so STATUS reads 0x0000_0040 for the 128 cycles after a core
-reset and shows CLEAR during the drain's clear too. OVERFLOW and WGT_ERR are sticky. They
-are set from the core and cleared by writing 1 with ``wstrb[0]`` set, or by the register
-reset, never by the core reset.
+while the core is in reset and while the table clear runs, so STATUS reads 0x0000_0040 for
+the 128 cycles after a core reset and shows CLEAR during the drain's clear too. OVERFLOW and
+WGT_ERR are sticky. They are set from the core and cleared by writing 1 with ``wstrb[0]``
+set, or by the register reset, never by the core reset.
 
 PAIR_COUNT and PAIR_CYCLES are 32-bit core counters that wrap. They return to 0 when a
 tile opens and at a core reset, and the register reset does not change them. After a
@@ -456,11 +460,11 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - A write and a read pending in the same cycle
+   * - A write and a read that became pending in the same cycle
      - The write is served first. A read of the same address returns the written value,
        or the old one if the write was refused.
    * - A read pending before the write's AW and W have both arrived
-     - The read is served first.
+     - The read is served first, also while both wait for the previous response.
    * - A write to CONFIG, BIAS or SCALE while busy
      - SLVERR and nothing changes, whatever ``wstrb`` holds.
    * - A parameter write served in the cycle in which the phase changes
@@ -531,9 +535,9 @@ transfer while the logic behind it is in reset.
      - What survives
    * - ``core_rst_n`` alone
      - ``vox_ready`` and ``wgt_tready`` fall at E2. Beats transferred up to E2 are
-       accepted and then discarded. ``feat_valid`` and ``coord_valid`` fall at E3, so a
-       beat transferred at E3 is delivered and every beat not yet transferred is lost,
-       with the tile in progress.
+       accepted and then discarded. Of a weight load, the beats transferred up to E1 are
+       written. ``feat_valid`` and ``coord_valid`` fall at E3, so a beat transferred at E3
+       is delivered and every beat not yet transferred is lost, with the tile in progress.
      - Both stay low while the table clear runs, for at least 128 cycles after ``rst``
        falls. The idle pattern then starts, and each is first offered no later than 136
        cycles after ``rst`` falls.
@@ -546,9 +550,10 @@ transfer while the logic behind it is in reset.
        response not transferred by E3 is lost.
      - Within two ``reg_clk`` cycles after ``rst`` falls.
      - Every core bit and every stream transfer. The parameters take their reset values,
-       which the rows drained after the reset use, and a row in progress may mix the two
-       sets. OVERFLOW is set again at the first edge after the release if the core's
-       overflow level still stands.
+       which the rows drained after the reset use. Up to two rows in progress at the reset
+       hold unspecified values. OVERFLOW is set again at the first edge after the release
+       if the core's overflow level still stands. A weight error raised while the register
+       domain is in reset is lost.
    * - Both, ``core_rst_n`` falling no later than ``reg_rst_n``
      - As for each reset alone.
      - As for each reset alone.

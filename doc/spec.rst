@@ -351,7 +351,8 @@ open after the longer of the drain and the 128-cycle clear. Rows leave in index 
 ``feat_last`` marks row *N* - 1.
 
 Parameter writes are refused while a tile is open or draining, so every row of a tile uses
-one parameter set. The exception is a register reset alone, described under Resets.
+one parameter set. The exception is a register reset alone, described under Resets, after
+which up to two rows hold unspecified values.
 
 Memories
 ========
@@ -471,7 +472,7 @@ Register reset alone
    and both sticky status bits return to 0. An AXI4-Lite response outstanding at the
    reset is dropped, so ``reg_rst_n`` must be asserted only with the register fabric idle
    or in reset. The core keeps running. Rows that the drain processes after the reset use
-   the reset values, and a row in progress at the reset may mix the two parameter sets.
+   the reset values. Up to two rows in progress at the reset hold unspecified values.
 
 Both resets
    When ``core_rst_n`` falls no later than ``reg_rst_n`` and both meet their minimum
