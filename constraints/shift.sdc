@@ -1,4 +1,4 @@
-# Scan shift mode constraints (ps, fF)
+# Scan shift and capture constraints (ps, fF)
 
 set shift_period 5000
 
@@ -22,9 +22,6 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
 
-# Hold scan_en high because this mode only shifts the chains.
-set_case_analysis 1 [get_ports scan_en]
-
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 # Name the signal ports only, because the supply ports that the grid adds have no timing node
@@ -38,7 +35,9 @@ set reg_outside [at_mean_arrival reg_clk]
 set port_delay [expr {0.40 * $shift_period}]
 
 # Scan ports
-# Chain 7 holds the reg_clk flops and chains 0 to 6 the core_clk flops.
+# Chain 7 holds the reg_clk flops and chains 0 to 6 the core_clk flops. scan_en is an ordinary
+# input here, so its fall before a capture edge and its rise before the next shift are timed to
+# every SE pin and clock-gate test enable.
 set core_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max $port_delay $core_scan_in

@@ -454,7 +454,7 @@ cycle is derived in the specification, section Port budgets.
      - ``reg_clk``
      - 1,040 ps
      - 1,040 ps
-   * - ``scan_en``, ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
+   * - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
      - ``core_clk``
      - 377 ps (40%)
      - 377 ps (40%)
@@ -462,7 +462,7 @@ cycle is derived in the specification, section Port budgets.
      - ``reg_clk``
      - 754 ps (40%)
      - 754 ps (40%)
-   * - Every port in the shift mode
+   * - Every port in the shift mode, ``scan_en`` included
      - Both at 5 ns
      - 2,000 ps (40%)
      - 2,000 ps (40%)
@@ -554,7 +554,10 @@ Scan
 Scan is full, and every flop is an ``SDFH`` or ``SDFL`` scan flop. ``scan_en`` high selects
 the scan input of every flop, and the clock gates of the MAC lanes and the drain are
 enabled by it too, so every gated flop shifts. In functional operation ``scan_en`` must be
-0. The chains are stitched after the first global placement and stitched again along the
+0. Sign-off times ``scan_en`` in the shift mode alone, with 2,000 ps of the 5 ns period
+each way, to every ``SE`` pin and clock-gate test enable. Change it only while both clocks
+run at the shift period, both for its fall before a capture edge and for its rise before the
+next shift. The chains are stitched after the first global placement and stitched again along the
 clock tree once it is built.
 
 .. list-table::

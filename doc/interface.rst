@@ -13,7 +13,10 @@ Ports
 =====
 
 Budgets are the external delays in ``func``, and they depend on the speed grade. In
-``shift`` every port has 40% of the 5 ns period each way at both grades.
+``shift`` every port has 40% of the 5 ns period each way at both grades. ``scan_en`` is held
+at 0 in ``func``, so its budget applies only in ``shift``. There it is timed to every scan
+flop and clock-gate test enable for setup and hold, and you must therefore change it only
+while both clocks run at the 5 ns shift period.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +272,7 @@ Budgets are the external delays in ``func``, and they depend on the speed grade.
      - 1
      - Both
      - South
-     - 40% of the period
+     - 40% of the shift period
    * - ``scan_in``
      - in
      - 8

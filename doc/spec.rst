@@ -541,7 +541,7 @@ Modes and scan
      - ``scan_en`` = 0, port budgets as in the interface specification
    * - ``shift``
      - Both 5 ns
-     - ``scan_en`` = 1, every port 40% of the period each way
+     - Every port, ``scan_en`` included, 40% of the period each way
 
 Scan is full. Every flop is a scan flop, stitched into eight chains from ``scan_in[i]`` to
 ``scan_out[i]``. No chain mixes the two clocks. Chains 0 to 6 hold the ``core_clk``

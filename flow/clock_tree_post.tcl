@@ -82,9 +82,10 @@ set ::clock_tree_built 1
 source $::env(SCD_FLOW_SDC)
 
 # Leave scan_en out of setup repair
-# scan_en changes only in shift mode at 5 ns, and against the functional clock it misses the
-# clock gates' SE pins, which sit at the top of the tree, by about 100 ps that no repair can
-# recover. Its hold checks stay, as do the shift paths through SI.
+# scan_en changes only at the 5 ns shift period, where sign-off times it with 2,000 ps of
+# budget. Against the functional clock it misses the clock gates' SE pins, which sit at the top
+# of the tree, by about 100 ps that no repair can recover. Its hold checks stay, as do the shift
+# paths through SI.
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
