@@ -715,8 +715,11 @@ faces two pin edges:
      - Drain lanes and output registers
 
 The pairs are centered on the axis, but their 2 µm halos end a row below the keep-out's
-south edge, so the second partial-sum pair passes under the keep-out and the last row under
-it still runs unbroken to the straps west of the keep-out. At the run-4 outline the pairs
+south edge, so the second partial-sum pair passes under the keep-out and the rails of the
+last row under it still run unbroken to the straps west of the keep-out. That row holds no
+sites east of the keep-out's west edge, because the rail along the keep-out's south edge has
+no via stack there (its M3 and M4 pads would enter the blockages), and cells in that stretch
+would draw their supply along 45 µm of M1 and M2. At the run-4 outline the pairs
 span 25.9 to 109.9 µm above the core's south edge and leave a 25.9 µm strip below and a
 39.7 µm strip above them. Both strips join channels A, B and C, so the feature broadcast
 and the products reach the accumulator without crossing a macro. Channel D meets the keep-out at its north end and joins the rest

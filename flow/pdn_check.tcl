@@ -73,3 +73,38 @@ foreach entry $lowered {
 }
 utl::info FLW 404 [format "M1 and M2 blockages of the keep-out start at the edge rail's top, %.3f um." \
     [expr {$edge_rail_top / double([$block getDbUnitsPerMicron])}]]
+
+# Cut the edge row back to the keep-out's west edge
+# pdngen leaves the rail along the keep-out's south edge without M2 to M5 via stacks east of
+# the keep-out's west edge, since their M3 and M4 pads would reach into the blockages. Cells in
+# that stretch drew VDD along 45 um of M1 and M2 from the west and read a 2.08% drop at 1.2 GHz
+# (run 24). The grid is already built, so the rails stay and only the sites and taps go.
+set cut_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] != [$keepout yMin] || [$box xMax] <= [$keepout xMin]} continue
+    set name [$row getName]
+    set row_site [$row getSite]
+    lassign [$row getOrigin] x y
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    set sites [expr {([$keepout xMin] - $x) / $spacing}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $row_site $x $y $orient HORIZONTAL $sites $spacing
+    incr cut_rows
+}
+if {$cut_rows != 1} {
+    utl::error FLW 406 "Found $cut_rows rows along the keep-out's south edge, not one."
+}
+
+set cut_taps 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+    set box [$inst getBBox]
+    if {[$box yMax] == [$keepout yMin] && [$box xMax] > [$keepout xMin]} {
+        odb::dbInst_destroy $inst
+        incr cut_taps
+    }
+}
+utl::info FLW 407 [format "Edge row under the keep-out ends at %.3f um, %d taps removed." \
+    [expr {[$keepout xMin] / double([$block getDbUnitsPerMicron])}] $cut_taps]
