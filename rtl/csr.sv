@@ -68,6 +68,7 @@ module csr #(
 
   logic        write_go;
   logic        read_go;
+  logic        read_first;
   logic        busy;
   logic        write_error;
   logic        write_config;
@@ -165,9 +166,22 @@ module csr #(
     end
   end
 
-  // Serve one transaction at a time, writes first
-  assign write_go = aw_full & w_full & ~axil_bvalid & ~axil_rvalid;
-  assign read_go = ar_full & ~(aw_full & w_full) & ~axil_bvalid & ~axil_rvalid;
+  // Mark a read held while no whole write is
+  // The mark comes a cycle after the read. In that cycle either no whole write is held, or
+  // the write arrived with the read or before it and goes first, so the delay changes no order.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_first <= 1'b0;
+    end else if (read_go) begin
+      read_first <= 1'b0;
+    end else if (ar_full & ~(aw_full & w_full)) begin
+      read_first <= 1'b1;
+    end
+  end
+
+  // Serve one transaction at a time, the earlier first and a write on a tie
+  assign write_go = aw_full & w_full & ~read_first & ~axil_bvalid & ~axil_rvalid;
+  assign read_go = ar_full & (read_first | ~(aw_full & w_full)) & ~axil_bvalid & ~axil_rvalid;
 
   // Sample the core status
   always_ff @(posedge clk) begin
