@@ -365,7 +365,8 @@ Latencies and rates
      - Within 7 core cycles of the parent leaving the parent generator
    * - Pair rate within a tile (``LANES`` = 32)
      - One pair every 8 core cycles, with no bubble between pairs while pairs are
-       available
+       available. Lookups with long probe runs can delay pairs, within the bound given
+       under Throughput in ``spec.rst``
    * - Row rate in the drain
      - One row every 8 core cycles while ``feat_ready`` is high
    * - Table clear

@@ -116,13 +116,45 @@ package scd_model;
     return list;
   endfunction
 
+  // Hash masks from scripts/hash_masks.py
+  localparam logic [287:0] HASH0_MASK = {
+    32'h23006400,
+    32'h04010209,
+    32'h44080026,
+    32'h22422001,
+    32'h20212090,
+    32'h21052002,
+    32'h100100C1,
+    32'h00280005,
+    32'h02041090
+  };
+  localparam logic [287:0] HASH1_MASK = {
+    32'h0000260C,
+    32'h01280248,
+    32'h050C0420,
+    32'h01500101,
+    32'h40484480,
+    32'h00083300,
+    32'h04620408,
+    32'h00098102,
+    32'h08089210
+  };
+
   // Hash functions
   function automatic logic [8:0] hash0(logic [31:0] key);
-    return key[8:0] ^ key[17:9] ^ key[26:18] ^ {4'b0, key[31:27]};
+    logic [8:0] value;
+    for (int i = 0; i < 9; i++) begin
+      value[i] = ^(key & HASH0_MASK[32 * i +: 32]);
+    end
+    return value;
   endfunction
 
   function automatic logic [8:0] hash1(logic [31:0] key);
-    return key[31:23] ^ key[22:14] ^ key[13:5] ^ {key[4:0], 4'b0};
+    logic [8:0] value;
+    for (int i = 0; i < 9; i++) begin
+      value[i] = ^(key & HASH1_MASK[32 * i +: 32]);
+    end
+    return value;
   endfunction
 
   function automatic int first_bank(logic [31:0] key);

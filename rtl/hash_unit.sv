@@ -95,8 +95,37 @@ module hash_unit (
   logic         coord_load;
 
   // Hash the incoming key
-  assign first_hash = p_coord[8:0] ^ p_coord[17:9] ^ p_coord[26:18] ^ {4'b0000, p_coord[31:27]};
-  assign second_hash = p_coord[31:23] ^ p_coord[22:14] ^ p_coord[13:5] ^ {p_coord[4:0], 4'b0000};
+  // Each hash bit is the parity of the key bits in its mask. The masks come from
+  // scripts/hash_masks.py, which picks them so that patches, blocks and lines of
+  // parents spread over the banks and start slots.
+  localparam logic [287:0] FIRST_MASK = {
+    32'h23006400,
+    32'h04010209,
+    32'h44080026,
+    32'h22422001,
+    32'h20212090,
+    32'h21052002,
+    32'h100100C1,
+    32'h00280005,
+    32'h02041090
+  };
+  localparam logic [287:0] SECOND_MASK = {
+    32'h0000260C,
+    32'h01280248,
+    32'h050C0420,
+    32'h01500101,
+    32'h40484480,
+    32'h00083300,
+    32'h04620408,
+    32'h00098102,
+    32'h08089210
+  };
+
+  for (genvar i = 0; i < 9; i++) begin : u_hash_bit
+    assign first_hash[i] = ^(p_coord & FIRST_MASK[32 * i +: 32]);
+    assign second_hash[i] = ^(p_coord & SECOND_MASK[32 * i +: 32]);
+  end
+
   assign second_step = (second_hash[1:0] == 2'b00) ? 2'b01 : second_hash[1:0];
   assign first_bank = first_hash[1:0];
   assign second_bank = first_hash[1:0] ^ second_step;

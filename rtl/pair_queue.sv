@@ -19,27 +19,29 @@ module pair_queue (
   output logic         out_last
 );
 
-  logic [142:0] entry [0:3];
-  logic [2:0]   count;
+  localparam int DEPTH = 8;
+
+  logic [142:0] entry [0:DEPTH-1];
+  logic [3:0]   count;
   logic         push;
   logic         pop;
 
-  assign in_ready = count != 3'd4;
-  assign out_valid = count != 3'd0;
+  assign in_ready = count != 4'(DEPTH);
+  assign out_valid = count != 4'd0;
   assign push = in_valid & in_ready;
   assign pop = out_valid & out_ready;
 
   // Shift toward the head so that the outputs come straight from flops
-  for (genvar i = 0; i < 4; i++) begin : u_entry
+  for (genvar i = 0; i < DEPTH; i++) begin : u_entry
     logic load_input;
 
-    assign load_input = push & (pop ? (count == 3'(i + 1)) : (count == 3'(i)));
+    assign load_input = push & (pop ? (count == 4'(i + 1)) : (count == 4'(i)));
 
     always_ff @(posedge clk) begin
       if (load_input) begin
         entry[i] <= {in_feature, in_index, in_offset, in_first, in_last};
       end else if (pop) begin
-        entry[i] <= entry[(i < 3) ? i + 1 : i];
+        entry[i] <= entry[(i < DEPTH - 1) ? i + 1 : i];
       end
     end
   end
@@ -47,9 +49,9 @@ module pair_queue (
   // Track occupancy
   always_ff @(posedge clk) begin
     if (rst) begin
-      count <= 3'd0;
+      count <= 4'd0;
     end else begin
-      count <= count + {2'b00, push} - {2'b00, pop};
+      count <= count + {3'b000, push} - {3'b000, pop};
     end
   end
 

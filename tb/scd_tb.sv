@@ -401,13 +401,16 @@ module scd_tb;
     endfunction
 
     // Find a parent coordinate whose first hash is a given value
+    // Draw parents until the model's first hash takes the value
     static function logic [31:0] parent_with_hash0(logic [8:0] value);
       logic [31:0] key;
-      key = $urandom;
-      key[11] = 1'b0;
-      key[23] = 1'b0;
-      key[31] = 1'b0;
-      key[8:0] = value ^ key[17:9] ^ key[26:18] ^ {4'b0, key[31:27]};
+      for (int tries = 0; tries < 65536; tries++) begin
+        key = random_parent();
+        if (hash0(key) == value) begin
+          return key;
+        end
+      end
+      $error("bench: no parent found with first hash %0d", value);
       return key;
     endfunction
 

@@ -131,11 +131,11 @@ module pair_first (
   // Hold the first pair at the queue head until it leaves
   always_comb begin
     if (!first) begin
-      assert (u_pair_queue.count <= 3'd4);
-      if (!retired) assert (u_pair_queue.count == 3'd0);
-      if (retired && !pair_seen) assert (u_pair_queue.count != 3'd0);
+      assert (u_pair_queue.count <= 4'd8);
+      if (!retired) assert (u_pair_queue.count == 4'd0);
+      if (retired && !pair_seen) assert (u_pair_queue.count != 4'd0);
       if (!rst && hashed_valid && hashed_ready && !retired) assert (hashed_first);
-      if (!pair_seen && u_pair_queue.count != 3'd0) assert (u_pair_queue.entry[0][1]);
+      if (!pair_seen && u_pair_queue.count != 4'd0) assert (u_pair_queue.entry[0][1]);
       if (!retired) assert (!u_hash_unit.held_hit);
     end
   end
