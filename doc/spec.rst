@@ -43,7 +43,7 @@ leaves east as soon as the parent has its index.
        table clear
    * - Pair queue
      - ``pair_queue``
-     - Eight entries of feature, parent index, offset and the first and last flags
+     - Six entries of feature, parent index, offset and the first and last flags
    * - Weight loader
      - ``weight_loader``
      - AXI4-Stream beats into the two weight SRAMs, load length check
@@ -292,8 +292,8 @@ Throughput
 ----------
 
 Within a tile the array sustains one pair every 8 cycles, with no bubble between pairs of
-the same or different parents, whenever pairs are available. The eight-entry pair queue
-holds 64 cycles of MAC work, which absorbs the longer lookups of surface-like tiles (a
+the same or different parents, whenever pairs are available. The six-entry pair queue
+holds 48 cycles of MAC work, which absorbs the longer lookups of surface-like tiles (a
 random patch about 60 voxels square and a few voxels thick) and of dense blocks, so these
 tiles sustain one pair every 8 cycles. The throughput figure is
 

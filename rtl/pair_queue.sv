@@ -19,7 +19,7 @@ module pair_queue (
   output logic         out_last
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 6;
 
   logic [142:0] entry [0:DEPTH-1];
   logic [3:0]   count;

@@ -131,7 +131,7 @@ module pair_first (
   // Hold the first pair at the queue head until it leaves
   always_comb begin
     if (!first) begin
-      assert (u_pair_queue.count <= 4'd8);
+      assert (u_pair_queue.count <= 4'd6);
       if (!retired) assert (u_pair_queue.count == 4'd0);
       if (retired && !pair_seen) assert (u_pair_queue.count != 4'd0);
       if (!rst && hashed_valid && hashed_ready && !retired) assert (hashed_first);
