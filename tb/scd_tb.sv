@@ -10,6 +10,9 @@ module scd_tb;
   localparam int FIRST_OFFER_CYCLES = 136;
   localparam int RESPONSE_EDGES = 2;
   localparam int MAX_ERRORS = 5;
+  localparam int SURFACE_TILES = 10;
+  localparam int SURFACE_PARENTS = 230;
+  localparam int COLLIDING_PARENTS = 20;
 
   // Ports
   logic core_clk = 1'b0;
@@ -187,6 +190,7 @@ module scd_tb;
 
   typedef logic [159:0] voxel_list_t [$];
   typedef logic [127:0] beat_list_t [$];
+  typedef logic [31:0] key_list_t [$];
 
   // Stimulus styles
   localparam int FEATURE_RELU = 0;
@@ -334,6 +338,38 @@ module scd_tb;
       return list;
     endfunction
 
+    // Voxels on a sloped surface patch, added while the tile has fewer than limit parents
+    // A voxel brings at most eight new parents, so the tile ends below limit + 8.
+    static function voxel_list_t surface_voxels(int limit, int style);
+      voxel_list_t list;
+      bit taken [logic [31:0]];
+      bit parent_seen [logic [31:0]];
+      int base_x;
+      int base_y;
+      int base_z;
+      base_x = random_range(0, 3899);
+      base_y = random_range(0, 3899);
+      base_z = random_range(0, 199);
+      while (parent_seen.size() < limit) begin
+        logic [31:0] coord;
+        parent_list_t parents;
+        int a;
+        int b;
+        a = random_range(0, 59);
+        b = random_range(0, 59);
+        coord = pack_coord(base_x + a, base_y + b, base_z + a / 8 + random_range(0, 1));
+        if (!taken.exists(coord)) begin
+          taken[coord] = 1;
+          list.push_back(pack_voxel(coord, make_feature(style)));
+          parents = voxel_parents(coord);
+          foreach (parents[n]) begin
+            parent_seen[parents[n].coord] = 1;
+          end
+        end
+      end
+      return list;
+    endfunction
+
     static function parameters make_setting(int style);
       parameters setting;
       setting = new();
@@ -421,6 +457,27 @@ module scd_tb;
       key[23] = 1'b0;
       key[31] = 1'b0;
       return key;
+    endfunction
+
+    // Find distinct parents that share both candidate banks and both start slots
+    static function key_list_t colliding_parents(int count);
+      key_list_t keys;
+      bit used [logic [31:0]];
+      logic [31:0] first;
+      first = random_parent();
+      keys.push_back(first);
+      used[first] = 1;
+      for (int tries = 0; keys.size() < count && tries < 50_000_000; tries++) begin
+        logic [31:0] key;
+        key = random_parent();
+        if (first_slot(key) == first_slot(first) && second_slot(key) == second_slot(first)
+            && first_bank(key) == first_bank(first) && second_bank(key) == second_bank(first)
+            && !used.exists(key)) begin
+          used[key] = 1;
+          keys.push_back(key);
+        end
+      end
+      return keys;
     endfunction
 
     static function logic [159:0] voxel_of_parent(logic [31:0] parent, int style);
@@ -1429,6 +1486,60 @@ module scd_tb;
       end
       note($sformatf("lookups: %0d first-probe hits, %0d first-probe misses, longest %0d probes",
                      tile.first_probe_hits, tile.first_probe_misses, tile.longest_probe));
+
+      // Run surface-like tiles, whose lookups need longer probe runs
+      load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "surface load");
+      surface_tiles(SURFACE_TILES);
+    endtask
+
+    // Hold every surface-like tile to one pair every 256 / LANES cycles
+    static task surface_tiles(int count);
+      voxel_list_t list;
+      tile_model tile;
+      logic [31:0] pair_count;
+      logic [31:0] pair_cycles;
+      longint total_cycles;
+      longint total_steps;
+      int longest;
+      real figure;
+      total_cycles = 0;
+      total_steps = 0;
+      longest = 0;
+      for (int t = 0; t < count; t++) begin
+        string what;
+        int lookups;
+        what = $sformatf("surface tile %0d", t);
+        list = stimulus::surface_voxels(SURFACE_PARENTS, FEATURE_FULL);
+        voxel_first_cycle = -1;
+        feat_first_valid_cycle = -1;
+        expect_tile(list, tile);
+        send_voxels(list, 0, 0, 1);
+        wait_tile(what);
+        wait_idle(what);
+        check_pair_counters(tile, what, pair_count, pair_cycles);
+        if (pair_count > 1) begin
+          figure = real'(pair_cycles) / real'(pair_count - 1);
+          lookups = tile.hits + tile.misses;
+          note($sformatf("%s: %0d voxels, %0d parents, %0d cycles for %0d pairs, %.3f a pair",
+                         what, list.size(), tile.rows(), pair_cycles, pair_count, figure));
+          note($sformatf("%s: %0d of %0d lookups past the first probe, longest %0d probes", what,
+                         lookups - tile.first_probe_hits - tile.first_probe_misses, lookups,
+                         tile.longest_probe));
+          if (longint'(pair_cycles) > longint'(pair_slots) * (longint'(pair_count) - 1)) begin
+            fail($sformatf("%s: %.3f cycles a pair (%0d for %0d pairs), more than %0d", what,
+                           figure, pair_cycles, pair_count, pair_slots));
+          end
+          total_cycles += longint'(pair_cycles);
+          total_steps += longint'(pair_count) - 1;
+          longest = (tile.longest_probe > longest) ? tile.longest_probe : longest;
+        end
+      end
+      if (total_steps > 0) begin
+        figure = real'(total_cycles) / real'(total_steps);
+        note($sformatf("%0d surface tiles: %0d cycles for %0d pair steps, longest %0d probes",
+                       count, total_cycles, total_steps, longest));
+        $display("FIGURE surface_pair_cycles %.3f", figure);
+      end
     endtask
 
     // Tiles with reloads and drain corners
@@ -1554,10 +1665,8 @@ module scd_tb;
 
       // Grow one long run in the first bank
       // Every cluster key shares its first hash and has the neighbouring bank as its second,
-      // so alternate keys stack up from one slot of the first bank. The second bank is the
-      // neighbour exactly when bit 6 of the first hash is 0, so that bit is kept clear.
+      // so alternate keys stack up from one slot of the first bank.
       cluster = 9'($urandom);
-      cluster[6] = 1'b0;
       pair_bank = int'(cluster[1:0]);
       while (keys.size() < 96) begin
         parent = stimulus::parent_with_hash0(cluster);
@@ -1686,7 +1795,91 @@ module scd_tb;
       run_exposed_tile(list, 0, 1, "tile after overflow");
       wait_idle("after overflow");
       check_parameters("after overflow");
+
+      // Parents that all share one pair of probe runs
+      colliding_tile();
     endtask
+
+    // Twenty parents on one pair of probe runs, then forty hits on the last ten of them
+    // Every voxel has exactly one parent, so each lookup is one pair and its probe count is
+    // read from the model after that voxel.
+    static task colliding_tile();
+      key_list_t keys;
+      voxel_list_t list;
+      tile_model tile;
+      int probes [$];
+      bit inserted [$];
+      logic [31:0] pair_count;
+      logic [31:0] pair_cycles;
+      longint bound;
+      keys = stimulus::colliding_parents(COLLIDING_PARENTS);
+      if (keys.size() < COLLIDING_PARENTS) begin
+        fail($sformatf("bench: found only %0d colliding parents", keys.size()));
+        return;
+      end
+      note($sformatf("colliding parents: banks %0d and %0d, start slots %0d and %0d",
+                     first_bank(keys[0]), second_bank(keys[0]), first_slot(keys[0]),
+                     second_slot(keys[0])));
+      for (int n = 0; n < COLLIDING_PARENTS; n++) begin
+        list.push_back(stimulus::voxel_of_parent(keys[n], FEATURE_FULL));
+      end
+      for (int n = 0; n < 2 * COLLIDING_PARENTS; n++) begin
+        list.push_back(stimulus::voxel_of_parent(keys[COLLIDING_PARENTS / 2
+                                                      + n % (COLLIDING_PARENTS / 2)],
+                                                 FEATURE_FULL));
+      end
+
+      // Model the tile one lookup at a time
+      if (!weights.all_known()) begin
+        fail("bench: tile started before a complete weight load");
+      end
+      tile = new();
+      foreach (list[n]) begin
+        tile.add_voxel(list[n], weights);
+        probes.push_back(tile.parent_table.probes);
+        inserted.push_back(!tile.parent_table.hit);
+      end
+      if (tile.pairs != list.size() || tile.rows() != COLLIDING_PARENTS) begin
+        fail($sformatf("bench: colliding tile has %0d pairs and %0d parents", tile.pairs,
+                       tile.rows()));
+      end
+      expect_coords(tile);
+      expect_rows(tile, registers);
+      note($sformatf("colliding tile: %0d pairs, %0d probes in all, longest %0d", tile.pairs,
+                     tile.total_probes, tile.longest_probe));
+
+      // Run it with every stream free
+      voxel_first_cycle = -1;
+      feat_first_valid_cycle = -1;
+      send_voxels(list, 0, 0, 1);
+      wait_tile("colliding tile");
+      wait_idle("colliding tile");
+      check_pair_counters(tile, "colliding tile", pair_count, pair_cycles);
+      note($sformatf("colliding tile: PAIR_CYCLES %0d for %0d pairs, %.3f a pair", pair_cycles,
+                     pair_count, real'(pair_cycles) / real'(pair_count - 1)));
+
+      // Hold PAIR_CYCLES to the probe-run bound
+      bound = probe_bound(probes, inserted);
+      note($sformatf("colliding tile: bound from the model's probe runs %0d cycles", bound));
+      if (longint'(pair_cycles) > bound) begin
+        fail($sformatf("colliding tile: PAIR_CYCLES %0d exceeds the probe-run bound of %0d",
+                       pair_cycles, bound));
+      end
+    endtask
+
+    // Longest pair span that a tile's probe runs allow
+    // Each step between pairs is one pair time, or the lookup's probes plus three cycles and
+    // one more after an insertion, whichever is longer.
+    static function longint probe_bound(int probes [$], bit inserted [$]);
+      longint bound;
+      bound = 0;
+      for (int i = 1; i < probes.size(); i++) begin
+        int step;
+        step = 3 + probes[i] + int'(inserted[i - 1]);
+        bound += (step > pair_slots) ? step : pair_slots;
+      end
+      return bound;
+    endfunction
 
     static task wait_tile_coords(string what);
       for (int waited = 0; coord_queue.size() > 0; waited++) begin
@@ -2248,6 +2441,220 @@ module scd_tb;
       wait_idle("refused writes");
       check_parameters("refused writes");
       csr_expect(ADDR_PAIR_COUNT, 32'(tile.pairs), "PAIR_COUNT");
+
+      // Read held behind a write response while later writes arrive
+      read_behind_writes();
+      check_parameters("read behind writes");
+    endtask
+
+    // Serve a read that waits behind a write response ahead of the writes that follow it
+    // Edges count core cycles from a reg_clk edge, so the reg_clk edges are the even ones.
+    // Each request is offered from its edge until it transfers. bready is high one reg_clk
+    // cycle in nine, so every write response waits, and rready is always high.
+    static task read_behind_writes();
+      localparam int WRITES = 13;
+      localparam int BREADY_EDGES = 18;
+      int offer [WRITES];
+      logic [11:0] address [WRITES];
+      logic [31:0] value [WRITES];
+      longint aw_edge [WRITES];
+      longint w_edge [WRITES];
+      longint pending [WRITES];
+      longint b_raised [WRITES];
+      longint b_edge [WRITES];
+      logic [1:0] b_resp [WRITES];
+      int aw_next;
+      int w_next;
+      int b_next;
+      int served;
+      longint ar_edge;
+      longint r_raised;
+      longint r_edge;
+      longint read_limit;
+      logic [31:0] read_data;
+      logic [1:0] read_resp;
+      logic [31:0] config_value;
+      longint base;
+      longint core_edge;
+      bit aligned;
+
+      // Give CONFIG a value of its own
+      csr_write(ADDR_CONFIG, {23'd0, 1'($urandom), 2'd0, 6'($urandom)} | 32'h1, 4'hF, RESP_OKAY,
+                "config before read order");
+      config_value = registers.read(ADDR_CONFIG);
+
+      // Find an edge at which the idle slave offers AW, W and AR together
+      // The offers of the write and read channels drift apart with the history of the slave,
+      // so a write and a read with random response readiness are issued until they line up.
+      response_ready_percent = 50;
+      aligned = 0;
+      for (int attempt = 0; attempt < 32 && !aligned; attempt++) begin
+        for (int wait_edges = 0; wait_edges < 4 && !aligned; wait_edges++) begin
+          reg_tick();
+          aligned = axil_awready && axil_wready && axil_arready;
+        end
+        if (!aligned) begin
+          logic [31:0] bias;
+          logic [31:0] data;
+          logic [1:0] write_resp;
+          logic [1:0] config_resp;
+          bit aborted;
+          bias = $urandom;
+          axil_access(1, ADDR_BIAS + 12'h03C, bias, 4'hF, 0, 0, 1, ADDR_CONFIG, 0, write_resp,
+                      data, config_resp, aborted);
+          if (write_resp != RESP_OKAY || config_resp != RESP_OKAY || data != config_value) begin
+            fail($sformatf("write to BIAS[15] with a CONFIG read answered %0d and %0d with %h",
+                           write_resp, config_resp, data));
+          end
+          apply_write(ADDR_BIAS + 12'h03C, bias, 4'hF);
+        end
+      end
+      response_ready_percent = 100;
+      if (!aligned) begin
+        fail("bench: AW, W and AR readies never offered together");
+        return;
+      end
+
+      // Schedule SCALE[0], then BIAS[0] with the CONFIG read, then BIAS[1] to BIAS[11]
+      for (int n = 0; n < WRITES; n++) begin
+        offer[n] = (n == 0) ? 20 : (n == 1) ? 32 : (n == 2) ? 42 : 60 + BREADY_EDGES * (n - 3);
+        address[n] = (n == 0) ? ADDR_SCALE : ADDR_BIAS + 12'(4 * (n - 1));
+        value[n] = (n == 0) ? 32'd7 : $urandom;
+        aw_edge[n] = -1;
+        w_edge[n] = -1;
+        pending[n] = -1;
+        b_raised[n] = -1;
+        b_edge[n] = -1;
+        b_resp[n] = 2'b11;
+      end
+      aw_next = 0;
+      w_next = 0;
+      b_next = 0;
+      served = 0;
+      ar_edge = -1;
+      r_raised = -1;
+      r_edge = -1;
+      read_data = '0;
+      read_resp = 2'b11;
+      base = cycle + 1;
+
+      // Drive and watch one reg_clk edge at a time
+      for (core_edge = 0; core_edge < 4000 && (b_next < WRITES || r_edge < 0);
+           core_edge += 2) begin
+        if (cycle + 1 - base != core_edge) begin
+          fail("bench: read order sequence lost its edge count");
+          break;
+        end
+
+        // Note when each response is first offered
+        if (axil_bvalid && b_next < WRITES && b_raised[b_next] < 0) begin
+          b_raised[b_next] = core_edge;
+          if (b_next >= served) begin
+            fail($sformatf("B response at edge %0d with no write pending", core_edge));
+          end
+        end
+        if (axil_rvalid && r_raised < 0) begin
+          r_raised = core_edge;
+          if (ar_edge < 0) begin
+            fail($sformatf("R response at edge %0d before the AR transferred", core_edge));
+          end
+        end
+
+        // Offer requests
+        master_awvalid = aw_next < WRITES && core_edge >= offer[(aw_next < WRITES) ? aw_next : 0];
+        master_awaddr = address[(aw_next < WRITES) ? aw_next : 0];
+        master_wvalid = w_next < WRITES && core_edge >= offer[(w_next < WRITES) ? w_next : 0];
+        master_wdata = value[(w_next < WRITES) ? w_next : 0];
+        master_wstrb = 4'hF;
+        master_arvalid = ar_edge < 0 && core_edge >= 32;
+        master_araddr = ADDR_CONFIG;
+        master_bready = core_edge % BREADY_EDGES == 0;
+        master_rready = 1'b1;
+
+        // Decide transfers at the coming edge
+        if (master_awvalid && axil_awready) begin
+          aw_edge[aw_next] = core_edge;
+          aw_next++;
+        end
+        if (master_wvalid && axil_wready) begin
+          w_edge[w_next] = core_edge;
+          w_next++;
+        end
+        while (served < WRITES && aw_edge[served] >= 0 && w_edge[served] >= 0) begin
+          pending[served] = (aw_edge[served] > w_edge[served]) ? aw_edge[served] : w_edge[served];
+          served++;
+        end
+        if (master_arvalid && axil_arready) begin
+          ar_edge = core_edge;
+        end
+        if (axil_bvalid && master_bready && b_next < WRITES) begin
+          b_edge[b_next] = core_edge;
+          b_resp[b_next] = axil_bresp;
+          b_next++;
+        end
+        if (axil_rvalid && master_rready && r_edge < 0) begin
+          r_edge = core_edge;
+          read_data = axil_rdata;
+          read_resp = axil_rresp;
+        end
+        reg_tick();
+      end
+      master_awvalid = 1'b0;
+      master_wvalid = 1'b0;
+      master_arvalid = 1'b0;
+      master_bready = 1'b0;
+      master_rready = 1'b0;
+      note($sformatf("read order: writes pending at edges %0d, %0d, %0d to %0d, read at %0d",
+                     pending[0], pending[1], pending[2], pending[WRITES - 1], ar_edge));
+      note($sformatf("read order: B valid at edges %0d, %0d, %0d and taken at %0d, %0d, %0d",
+                     b_raised[0], b_raised[1], b_raised[2], b_edge[0], b_edge[1], b_edge[2]));
+
+      // Check every response and keep the reference up to date
+      for (int n = 0; n < WRITES; n++) begin
+        if (b_edge[n] < 0) begin
+          fail($sformatf("read order: write %0d to %h never answered", n, address[n]));
+        end else if (b_resp[n] != RESP_OKAY) begin
+          fail($sformatf("read order: write to %h answered %0d", address[n], b_resp[n]));
+        end else begin
+          apply_write(address[n], value[n], 4'hF);
+        end
+      end
+      if (r_edge < 0) begin
+        fail("read order: CONFIG read never answered");
+        return;
+      end
+      if (read_resp != RESP_OKAY || read_data != config_value) begin
+        fail($sformatf("read order: CONFIG read returned %h (%0d), expected %h", read_data,
+                       read_resp, config_value));
+      end
+
+      // Check that the stimulus met the request edges
+      if (ar_edge != pending[1] || ar_edge >= pending[2] || b_raised[1] >= pending[2]
+          || b_edge[1] <= pending[2]) begin
+        fail($sformatf("bench: read order requests at AR %0d, writes %0d and %0d, B %0d to %0d",
+                       ar_edge, pending[1], pending[2], b_raised[1], b_edge[1]));
+        return;
+      end
+
+      // Expect the write pending with the read served first
+      if (r_raised <= b_edge[1]) begin
+        fail($sformatf("read order: R offered at edge %0d before the B of the write pending %s",
+                       r_raised, $sformatf("with it was taken at %0d", b_edge[1])));
+      end
+
+      // Expect the read served next, within the response latency
+      // rvalid is seen at the edge after the one at which it rises.
+      read_limit = ((ar_edge > b_edge[1]) ? ar_edge : b_edge[1]) + 2 * RESPONSE_EDGES;
+      note($sformatf("read order: rvalid due by edge %0d, raised at edge %0d", read_limit,
+                     r_raised - 2));
+      if (r_raised - 2 > read_limit) begin
+        fail($sformatf("read order: CONFIG read pending from edge %0d raised rvalid at %0d, %s",
+                       ar_edge, r_raised - 2, $sformatf("not by %0d", read_limit)));
+      end
+      if (b_raised[2] >= 0 && b_raised[2] < r_raised) begin
+        fail($sformatf("read order: write to %h pending from edge %0d served before the read",
+                       address[2], pending[2]));
+      end
     endtask
 
     // Core reset alone in each phase
