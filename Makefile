@@ -19,7 +19,7 @@ SIGNOFF_OUT = $(SCD_BUILD)/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_SHARED_JOBS ?= 6
 
-.PHONY: ci ci-stream-function ci-stream-flow ci-stream-layout ci-stream-checks ci-stream-fast ci-function ci-early ci-checks ci-targets ci-spares ci-fast bench signoff signoff-checks signoff-fast
+.PHONY: ci ci-stream-function ci-stream-flow ci-stream-layout ci-stream-checks ci-stream-fast ci-function ci-early ci-checks ci-targets ci-spares ci-scan-enable ci-fast bench signoff signoff-checks signoff-fast
 
 # Continuous integration
 # CI's flow stops at global placement with the chains stitched, and every check runs on that
@@ -61,6 +61,7 @@ ci-stream-layout: ci-stream-flow
 	$(call ci_part,ci-place)
 	$(call ci_part,ci-targets)
 	$(call ci_part,ci-spares)
+	$(call ci_part,ci-scan-enable)
 
 ci-stream-checks: ci-stream-flow
 	$(call ci_part,ci-early)
@@ -88,6 +89,10 @@ ci-early: global-place
 ci-checks: global-place
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-faults status-bits status-bits-faults
 	$(MAKE) --no-print-directory scan-shift scan-shift-faults SCAN_DESIGN=$(CI_PLACED) SCAN_PLACEMENT=global
+
+# Check that scan_en is timed to every test enable of the global placement, with its bad input
+ci-scan-enable: global-place
+	$(MAKE) --no-print-directory scan-en-timing scan-en-timing-faults SCAN_EN_ODB=$(CI_PLACED)
 
 # Check the spare cells of the global placement, with their bad inputs
 ci-spares: global-place
@@ -155,7 +160,7 @@ signoff-checks:
 	for run in full recovered; do \
 	  echo "signoff: $$run"; tail -40 $(SIGNOFF_OUT)/$$run.log; \
 	done; \
-	for check in scan-shift reset-xcheck targets-recovered clock-skew view-figures scan-reorder-faults; do \
+	for check in scan-shift scan-en-timing reset-xcheck targets-recovered clock-skew view-figures scan-reorder-faults; do \
 	  echo "signoff: running $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \

@@ -51,3 +51,28 @@ scan-reorder-faults:
 	  >$(SCAN_WORK)/faults/shared_tail.log 2>&1 \
 	  || { grep "^shared_tail:" $(SCAN_WORK)/faults/shared_tail.log; tail -5 $(SCAN_WORK)/faults/shared_tail.log; exit 1; }
 	grep "^shared_tail:" $(SCAN_WORK)/faults/shared_tail.log | sed "s/^/fault shared_tail: /"
+
+# Check that scan_en reaches every scan flop and clock-gate test enable in the shift mode, on
+# the closed database or on the one named by SCAN_EN_ODB
+SCAN_EN_ODB ?= $(ECO_RESULTS)/6_final.odb
+SCAN_EN_RUN = SCD_FLOW_OBJECTS=$(FLOW_OBJECTS) SCD_ODB=$(SCAN_EN_ODB) \
+              openroad -no_init -no_splash -exit -threads 4 $(SCD_ROOT)/scripts/scan_en_timing.tcl
+SCAN_EN_FAILURE = ^scan_en_timing: FAIL no setup path starts at scan_en
+
+.PHONY: scan-en-timing scan-en-timing-faults
+
+scan-en-timing:
+	$(ORFS) vars >/dev/null
+	SCD_SCAN_SDC=$(SCD_ROOT)/constraints/shift.sdc $(SCAN_EN_RUN)
+
+# Show that the check fails with scan_en held high, as a case analysis would hold it
+scan-en-timing-faults:
+	$(ORFS) vars >/dev/null
+	mkdir -p $(SCAN_WORK)
+	@echo "scan_en_timing: expected to FAIL: scan_en held high in the shift mode"
+	if SCD_SCAN_SDC=$(SCD_ROOT)/tests/cases/scan_en/held_high.sdc $(SCAN_EN_RUN) >$(SCAN_WORK)/scan_en_held_high.log 2>&1; then \
+	  echo "scan_en_timing: the check passed with scan_en held high"; exit 1; \
+	fi
+	grep -q "$(SCAN_EN_FAILURE)" $(SCAN_WORK)/scan_en_held_high.log || \
+	  { echo "scan_en_timing: the bad input failed for another reason"; tail -5 $(SCAN_WORK)/scan_en_held_high.log; exit 1; }
+	grep "^scan_en_timing: " $(SCAN_WORK)/scan_en_held_high.log
