@@ -270,3 +270,23 @@ macros. A dash means that the stage was not reached.
      - 0 router violations after the detailed route and after the ECO route
      - 8,579 routed
      - ``run24_fast_eco.rst``
+   * - 25
+     - Release 1.3 at 1.06 GHz: ``make signoff`` on a clean clone of ``f2a34a3`` (fast-forwarded
+       to ``cb4fa58``, testbench only); ECO round reached, later stages not yet recorded
+     - +20.2 (global routes), +15.1 (extracted)
+     - 0
+     - -8.5 (FF, extracted, before the ECO repair)
+     - 0
+     - 0 router violations after 7 iterations
+     - not yet measured
+     - ``run25_release13.rst``
+   * - 26
+     - Release 1.3 at 1.2 GHz: ``make signoff-fast`` on a clean clone of ``f2a34a3``
+       (fast-forwarded to ``cb4fa58``); ECO round reached, later stages not yet recorded
+     - +1.0 (global routes), +9.3 (extracted)
+     - 0
+     - +3.3 (FF, extracted, before the ECO repair)
+     - 0
+     - 0 router violations after 7 iterations
+     - not yet measured
+     - ``run25_release13.rst``

@@ -7,51 +7,76 @@ four-bank hash table, accumulates 16 INT32 output channels for each parent with 
 multiply lanes, and at the end of a tile scales every row back to INT8 and sends it out in
 index order. It is one flat ASAP7 macro with ten SRAMs, built with OpenROAD-flow-scripts and
 the project's own Tcl hooks in two speed grades from one RTL and one set of scripts: `scd`,
-with a 943 ps core clock and a 1,886 ps register clock (1.06 GHz, release 1.0), and
-`scd_fast`, with 833 ps and 1,666 ps (1.2 GHz, release 1.1), in the same outline and pins.
+with a 943 ps core clock and a 1,886 ps register clock (1.06 GHz), and `scd_fast`, with
+833 ps and 1,666 ps (1.2 GHz), in the same outline and pins.
 
-![Recovered database of run 12: macros, keep-out and cells by unit (make layout-picture)](runs/run12_recovered.png)
+![Recovered database of run 12, release 1.0: macros, keep-out and cells by unit (make layout-picture)](runs/run12_recovered.png)
 
 ## Status
 
-Release 1.0, the 1.06 GHz grade, is signed off. Run 12 (`runs/run12_release.rst`) is one `make signoff` on a
-clean clone of commit `5f5018f` with an empty HOME, in a single invocation and with the
-clone unchanged. It rebuilt the closed macro, the ECO round, the leakage-recovered macro
-and the views, gave **SIGNOFF PASS** on `signoff/scd.toml` and on
-`signoff/scd_recovered.toml`, passed every project check and ended with status 0 after
-5 h 13 min (18,786 s). `signoff run --release`, started on each database of run 12 as
-soon as the invocation had built it, gave SIGNOFF PASS on both configurations, with the
-`lock` check comparing the specification's locked limits.
+Release 1.3 repairs three faults of the RTL and one weak spot of the power grid, and is not
+yet signed off. Its RTL and tests are at `cb4fa58` and its scan enable check at `876734a`.
+CI passed on a clean clone of `876734a` with an empty HOME in 884 s, while runs 25 and 26
+shared the machine. Its layout is being built by run 25 (1.06 GHz) and run 26
+(1.2 GHz), each one `make signoff` (`make signoff-fast`) on a clean clone of `f2a34a3`
+fast-forwarded to `cb4fa58`, which changes only `tb/scd_tb.sv`, during global placement.
+Both runs have passed global and detailed routing (0 violations) and the first
+extraction of their ECO rounds, which left a few hold and slew misses that the round
+repaired; the ECO routes, the recovery, the views and sign-off had not ended when this
+README was last written (`runs/run25_release13.rst`).
 
-Release 1.1, the 1.2 GHz grade, is signed off. Run 14 (`runs/run14_release_fast.rst`) is
-one `make signoff-fast` on a clean clone of commit `0d2b047` with an empty HOME, in a single
-invocation and with the clone unchanged. It built the grade's closed macro, its ECO round,
-the recovered macro and the views, gave **SIGNOFF PASS** on `signoff/scd_fast.toml` and on
-`signoff/scd_fast_recovered.toml`, passed every project check and ended with status 0
-after 4 h 36 min (16,589 s). `signoff run --release`, started on each database of run 14
-as soon as the invocation had built it, gave SIGNOFF PASS on both configurations, with the
-`lock` check comparing the specification's locked limits. Run 14's databases and views are
-identical to those of run 13 (`runs/run13_fast_grade.rst`), the grade's first run, built
-stage by stage in the working checkout.
+The last signed-off layouts have the RTL of `0f8c189`, which has the three faults:
+release 1.2 at 1.06 GHz (run 23, commit `0de5e51`, SIGNOFF PASS on both databases, also
+under `--release`) and release 1.1 at 1.2 GHz (run 14, commit `0d2b047`). Release 1.2's
+1.2 GHz grade missed `ir` (run 24: 2.08% of `VDD` drop, limit 2%), which release 1.3's
+floorplan change addresses.
 
-Release 1.2 adds spare cells to the base of both grades and removes the causes of the open
-layout findings. Its 1.06 GHz grade is signed off: run 23 (`runs/run23_release_scd.rst`) is
-one `make signoff` on a clean clone of `0de5e51` with an empty HOME, in a single invocation
-and with the clone unchanged. It gave **SIGNOFF PASS** on `signoff/scd.toml` and
-`signoff/scd_recovered.toml`, also under `--release`, passed every project check and ended
-with status 0 after 5 h 37 min (20,194 s), with the same layout and figures as run 20. Its
-1.2 GHz grade is not signed off. Its release run (run 22, clean clone of `0de5e51`) was
-stopped in the ECO round, whose far-load buffering missed pins with brackets in their
-names; `012f9c2` fixes that. Continued in the same clone with the fix (run 24,
-`runs/run24_fast_eco.rst`), both databases pass every sign-off check but two: `ir`, with
-2.08% of drop on `VDD` (limit 2%) in the row under the keep-out's east end, and `record`,
-whose rows for this grade are still release 1.1's.
+## Release 1.3
 
-The figures below come from run 12, at commit `5f5018f`, except those of the 1.2 GHz grade,
-which come from run 14, at commit `0d2b047`. Releases 1.0 and 1.1 are built from those
-commits.
+Release 1.3 changes the RTL for three faults that the testbench now shows, times `scan_en`
+at sign-off and feeds the corner under the keep-out that missed the IR-drop limit at
+1.2 GHz. Each fault has a test in the testbench that fails on the RTL of release 1.2
+(`d03eae1`) and passes on this one.
 
-## Targets
+| Change | Cause | Test or check |
+| --- | --- | --- |
+| A read pending before a write is served first, also while both wait for an earlier response (`rtl/csr.sv`, `5440e59`) | The slave served a complete write whenever both were pending and recorded no order, so later writes held the read back (answered at edge 256 instead of 58) | `test=csr`, read order behind a held write response |
+| One pair every 8 cycles on surface-like tiles (`rtl/hash_unit.sv`, `rtl/pair_queue.sv`, `9bad53c`, `f2a34a3`) | The XOR-fold hashes put a surface patch's parents on few start slots (probe runs of 20 to 39), and four queued pairs (32 cycles of MAC work) ran out behind one long lookup. Each hash bit is now the parity of a mask of at most six key bits (`scripts/hash_masks.py`), and the queue holds six pairs | `test=workload`, ten surface-like tiles at most 8.0 cycles a pair each (`FIGURE surface_pair_cycles`); `test=hash`, colliding parents held to the probe-run bound of the specification's Throughput section |
+| `scan_en` timed to every `SE` pin and clock-gate test enable (`constraints/shift.sdc`, `b3c90e7`) | Both sign-off modes held `scan_en` constant by case analysis, so no path from it was timed | The `shift` mode of sign-off, setup and hold at every corner, with 2,000 ps of the 5 ns period; `make scan-en-timing` (`876734a`), which fails when any of the 8,987 enables is not reached and fails on its bad input, `scan_en` held high as before |
+| No sites east of the keep-out's west edge in the row along its south edge (`flow/pdn_check.tcl`, `b8bd564`) | That row's north rail has no via stack east of x 182.0 um, because its M3 and M4 pads would enter the keep-out's blockages. Its cells drew `VDD` along 45 um of M1 and M2 (2.08% of drop at 1.2 GHz, limit 2%) | Sign-off's `ir` at both grades |
+
+The interface and the specification also state seven behaviours that a verifier had to
+guess (`3886e97`): the rows that a register reset during a drain leaves unspecified, the
+order of requests that wait for a response, the weight error lost in a register reset,
+STATUS during a core reset, the first idle offer after a tile or a load, the weight beats
+written at a core reset, and the layout of the hash key.
+
+The pair queue holds six pairs rather than eight because eight took the starting
+utilization of the locked outline to 53.20%, outside the floorplan check's 52% plus or
+minus one point. Six give 52.39%, and on the RTL they gave 8.000 cycles a pair on 400
+surface-like and 80 dense tiles (seeds 1 to 20 of a scratch rate bench), where four left
+one tile at 8.032. Colliding parents cannot keep the rate, since successive lookups do not
+overlap in a bank. The specification's Throughput section bounds PAIR_CYCLES by the probe
+runs, and the testbench checks that bound on a tile of twenty parents with equal banks and
+start slots (636 cycles for 60 pairs against a bound of 642). The bound describes lookup
+timing that the repair left unchanged, so the same tile also meets it on release 1.2's RTL.
+
+Measured so far, from the two runs' logs (`func` mode, ps; the flow's own timing, not
+sign-off's):
+
+| Figure | Run 25, 1.06 GHz | Run 26, 1.2 GHz |
+| --- | --- | --- |
+| Starting utilization at the floorplan | 52.39% | 52.39% |
+| Setup / hold after the tree step's repairs | +1.0 / +10.0 (3,482 hold buffers) | -3.2 / +10.0 (3,431 hold buffers) |
+| Worst `core_clk` port register on the global routes, after the leaf balance | 39.3 | 31.9 |
+| `reg_clk` root chain, worst tree-mean difference | 20.5 | 15.9 |
+| Global-route overflow | 0 | 0 |
+| Setup / hold at the end of the global-route stage | +20.2 / +9.3 | +1.0 / +10.0 |
+| Detailed-route violations by iteration | 15,262, 1,591, 1,115, 36, 7, 7, 0 | 15,260, 1,461, 972, 44, 7, 7, 0 |
+| ECO round 1 before repair, extracted: setup at SS / hold at FF | +15.1 / -8.5, 2 slew misses | +9.3 / +3.3, 1 slew miss |
+| ECO round 1 after repair, on the changed nets | +15.1 / +10.1, clean | +9.3 / +10.0, clean |
+
+## Targets of release 1.0 (1.06 GHz)
 
 | Target | Specification | Closed database | Recovered database |
 | --- | --- | --- | --- |
@@ -87,31 +112,7 @@ Liberty dominates. Figures that rest on the SRAM Liberty, which the kit gives at
 corner only, are estimates: timing into and out of the SRAMs, power, IR drop and SRAM
 leakage.
 
-## Release 1.0
-
-Release 1.0 is run 12's pair of databases, at commit `5f5018f` (figures above). In the same
-invocation, `make signoff` printed:
-
-```text
-SIGNOFF PASS scd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF PASS scd_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
-```
-
-`signoff run --release` on the same databases, in the same clone, printed (the closed one
-from 13:11 to 13:31 during the recovery, the recovered one from 13:25 to 14:02 beside the
-views and the invocation's own sign-off runs):
-
-```text
-SIGNOFF PASS scd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF PASS scd_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
-```
-
-A folder beside the clone was linked to the specification's lock folder, so that `lock`
-compared the two locked limits files in every one of these runs (0 of 2 missing or
-changed). The hand-off views are built by `make views` from the recovered database into
-`build/views` and are described in `doc/integration.rst`.
-
-## The 1.2 GHz grade (release 1.1)
+## Targets of release 1.1 (1.2 GHz)
 
 The 1.2 GHz grade is the same RTL, floorplan, grid and scripts with `SCD_GRADE=scd_fast`:
 an 833 ps core clock, a 1,666 ps register clock, stream budgets of 376 ps in and 336 ps out,
@@ -145,54 +146,7 @@ global routes resized the paths that miss 833 ps at RVT, and used LVT on 1,385 c
 SLVT on 6. The recovery then swapped 807 LVT and 6 SLVT cells back to RVT. `make
 targets-recovered` prints these figures beside release 1.0's.
 
-## Release 1.1
-
-Release 1.1 is run 14's pair of databases, at commit `0d2b047` (figures above). In the same
-invocation, `make signoff-fast` printed:
-
-```text
-SIGNOFF PASS scd_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF PASS scd_fast_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
-```
-
-`signoff run --release` on the same databases, in the same clone, printed (the closed one
-from 04:07 to 04:26 during the recovery, the recovered one from 04:21 to 04:55 beside the
-views and the invocation's own sign-off runs):
-
-```text
-SIGNOFF PASS scd_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF PASS scd_fast_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
-```
-
-`lock` compared the locked files in every one of these runs (0 of 5 missing or changed).
-The grade's views are built by `make views SCD_GRADE=scd_fast` into `build/fast/views`,
-under the same file names as release 1.0's.
-
-## Release 1.2 (1.06 GHz signed off, 1.2 GHz open)
-
-Release 1.2 keeps the RTL and changes the base layout of both grades:
-
-- **Spare cells.** 78 clusters of 16 RVT cells (two scan flops, inverters, a buffer, NAND2,
-  NOR2, AOI21, OAI21, XOR2, XNOR2, AO22 and their own tie cells), 1,248 cells in all, about
-  2% of the logic, so that every cell lies within 20 um of a spare flop and every design
-  flop within 20 um of one on its own clock. The spare flops sit on ungated leaves and in
-  the scan chains. The plan, and how a metal-only change uses it, is the specification's
-  chapter Spare cells, reviewed in rows P1 to P9 of `doc/design_review.rst`. `make
-  spare-check` measures it and fails on its three bad inputs, CI runs it at global
-  placement for both grades, and `make views` writes the spare map `scd_spares.csv`.
-- **Review row S10.** The keep-out's M1 and M2 blockages start at the edge rail's top.
-- **Tree means.** The tree step measures the `reg_clk` chain in a fresh session, so that
-  the `core_clk` port net is estimated as `make clock-skew` estimates it, and the
-  global-route stage balances the chain again after the gate balance, taking out root
-  buffers while that lowers the worst difference over SS, TT and FF (`6865430`).
-- **Setup on the 1.2 GHz global routes.** A last setup pass without new buffers follows the
-  hold repair at that grade (`SCD_GRT_LAST_SETUP`, `b37433f`).
-- **SRAM clock pins.** Each SRAM has a leaf buffer of its own.
-- **Repeatable routing.** The restitch after the tree removes its scan buffers in name
-  order (`runs/run15_route_repeat.rst`); two tree steps from run 20's placement gave
-  byte-identical databases.
-- **Far clock buffers.** Clock buffers that the tree builder left across an SRAM from
-  their loads are moved to them.
+## Release 1.2
 
 Measured. The 1.06 GHz figures are those of run 23 (`runs/run23_release_scd.rst`, the
 grade's release run, clean clone of `0de5e51`), which equal run 20's. The 1.2 GHz figures are
@@ -218,82 +172,25 @@ those of run 22 through the detailed route (clean clone of `0de5e51`) and of run
 | Power at TT on the workload, closed | 78.15 mW | \- | 88.54 mW | \- |
 | `feat_ready` into the drain, `u_csr` into the drain, at SS | +35.2, +9.3 ps (closed, extracted, run 20) | \- | +24.9, +25.2 ps (global routes, run 21, fresh session) | \- |
 
-Run 23 is the 1.06 GHz grade's release run. Its placement and tree databases are
-byte-identical to run 20's, and the DEF of its detailed route equals run 20's, so two whole
-builds from clean clones now give the same route (the finding of runs 11 and 12); its
-sign-off figures equal run 20's. Run 22's detailed route likewise equals run 21's at the
-1.2 GHz grade. Run 22 and run 23 ran side by side, their detailed routes overlapping at
-about 45 GB in all.
+## Earlier releases
 
-Run 22's ECO round at 1.2 GHz left two slew misses (328.4 ps at
-`u_accumulator.row[15][6]$_DFFE_PP_/D` and 324.7 ps at its driver, limit 320): the stage's
-far-load buffering passed the timer an escaped pin name, found no pin and still counted
-the net. `012f9c2` looks the pin up plainly, warns when it finds none, counts only what it
-buffered and buffers the loads of a driver over the limit; the 1.06 GHz grade's round has
-no slew miss after repair, so that grade is unchanged. With the fix, run 24's one ECO round
-ended clean, and sign-off then found the `VDD` drop at 2.08% in the top row under the
-keep-out at the core's east edge (release 1.1: 1.89%), where 55 instances lie over 1.89%.
-What in the spare base moved current to that corner was not traced.
+| Release | Commit | Grades signed off | Run and record |
+| --- | --- | --- | --- |
+| 1.0 | `5f5018f` | 1.06 GHz | Run 12, `runs/run12_release.rst` |
+| 1.1 | `0d2b047` | 1.2 GHz | Run 14, `runs/run14_release_fast.rst` |
+| 1.2 | `0de5e51` | 1.06 GHz (the 1.2 GHz grade missed `ir`) | Run 23, `runs/run23_release_scd.rst`; runs 22 and 24 at 1.2 GHz |
 
-Run 20 (`runs/run20_release_scd.rst`) is `make signoff` of the 1.06 GHz grade on a clean
-clone of `6865430`. The global-route stage took one of the seven `reg_clk` root buffers out,
-and `make clock-skew` passed at every corner. All four sign-off runs passed, the
-`--release` ones included; 0 router violations after the detailed route (no short at the
-keep-out edge, review row S10) and after the ECO route, whose route took three attempts
-past pins without access. Every project check passed but `make scan-reorder-faults`: on
-this tree database the restitch ended chain 0 on the same flop as before, so the bad-input
-case hung its shared buffer where the old restitch does not move it, and the guard had
-nothing to stop. The case now picks a chain whose last flop the restitch changes
-(`38303ad`), and passes on run 20's and run 21's tree databases. The worst path of the
-grade is `u_csr` into the drain's `shifted_byte` registers (+9.3 ps, run 19: +21.4 ps).
-`make stage-slack` gives both review paths on any stage's database.
+Release 1.2 added the spare-cell base (78 clusters of 16 RVT cells, the specification's
+chapter Spare cells), the `reg_clk` root balance on the global routes, one leaf buffer for
+each SRAM clock pin, a name-ordered scan restitch that makes the route repeatable, and a
+last setup pass on the 1.2 GHz global routes. The RTL of releases 1.0 to 1.2 is that of
+`0f8c189`, and it has the three faults that release 1.3 repairs.
 
-Run 19 (`runs/run19_release_candidate.rst`) is `make signoff` of the 1.06 GHz grade on a
-clean clone of `248d35b`, with the whole spare base. Both databases give SIGNOFF PASS under
-`--release`: setup +21.4 ps closed and +7.7 ps recovered at SS, hold +9.9 ps at FF, 0
-router violations after detailed routing and after the ECO route, clock pin slew 34.1 ps,
-port registers 30.9 ps, IR drop 1.68%, 78.13 mW, cell leakage 12.196 to 7.753 uW, spare
-check passing on both databases. The invocation ended with status 2 for two reasons:
+## RTL and outline
 
-- `make clock-skew`: the `reg_clk` tree mean lies 48.8 ps after the `core_clk` mean at SS
-  (limit 47.2 ps; 26.1 and 13.7 ps at TT and FF). The tree step balanced the chain at
-  -20.2 ps, and the gate balance on the global routes then moved the drain's gated tree
-  earlier. The root balance of run 20 answers it.
-- `routing` of the closed configuration in `make signoff-checks` was ended by the kernel's
-  OOM killer while four sign-off runs shared the machine with two flow experiments; the
-  `--release` run on the same database passed it.
-
-Run 18 (`runs/run18_fast_grt.rst`) traced the 1.2 GHz grade's setup on the global routes to
-`feat_ready`, whose paths cross to the drain's state logic 80 um west and come back, and to
-the gate balance, which moved the drain's gated tree 25.7 ps earlier for 2.2 ps on the worst
-port register. The global-route stage now keeps the gates where the tree step hung them
-unless a move brings the port registers inside their limit, delays the leaves of input
-capture registers whose port paths miss (within the port-register limit). The feature
-paths gain 30 ps, but the stage still ends at
--13.5 ps (E6; release 1.1: -3.7 ps), after its hold buffers are legalized and routed, and
-with the gate kept the worst port register stays at 46.8 ps on the global routes (limit
-41.65). These two changes came after `248d35b`, so
-run 19 does not have them. Run 21 (`runs/run21_fast_grt.rst`) adds a last setup pass without
-new buffers after the hold repair, and the stage ends at -1.1 ps; in run 21 the gate
-balance moved the drain's gate, which brought the worst port register from 47.7 to 37.6 ps,
-inside the limit, and the stage ended with it at 38.4 ps.
-Run 16 (`runs/run16_spare_base.rst`) started before the last four flow commits: its spare
-flops kept the clocks of the first global placement, its spare gates' supplies were tied
-by a scratch script before routing, and it has neither the name-order restitch nor the
-clock buffer move. The 1.2 GHz grade's first build stopped at global routing, where a
-drain branch left across the partial-sum pair held its output registers up to 168.6 ps
-late and setup at -155.8 ps; the clock buffer move was made for it. A trial metal-only
-change on spares (`tests/eco/sticky_status`, `signoff/scd_trial.toml`, `make trial-eco`),
-a sticky write error bit in STATUS from one spare flop and four spare gates, was routed on
-run 16's closed database with every cell held: 29 sign-off checks pass, `frozen` among
-them, and the verdict is SIGNOFF FAIL on `record` alone, since the unreleased trial has no
-row in `runs/signoff.csv` (`runs/trial_eco_sticky_status.rst`).
-
-## RTL freeze and outline
-
-The RTL is frozen at commit `0f8c189`, the last commit that changed `rtl/`. A later change
-to the RTL needs a reason from a report, a review finding or a failing test, named in its
-commit. The outline fixed with it is set in the flow (`DIE_AREA`, `CORE_AREA`):
+The RTL last changed at `f2a34a3`. A change to the RTL needs a reason from a report, a
+review finding or a failing test, named in its commit. The outline is set in the flow
+(`DIE_AREA`, `CORE_AREA`) and is the specification's locked die area:
 
 | Outline | Width (um) | Height (um) | Area (um2) |
 | --- | --- | --- | --- |
@@ -301,128 +198,61 @@ commit. The outline fixed with it is set in the flow (`DIE_AREA`, `CORE_AREA`):
 | Core | 224.964 | 149.850 | 33,710.9 |
 | Keep-out, north-east | 44.982 | 37.260 | 1,676.0 |
 
+The starting utilization with the RTL of `f2a34a3` is 52.39% (run 25's floorplan, the
+formula of `scripts/check_floorplan.tcl`); it was 52.0% plus or minus one point with the
+RTL of `0f8c189`.
+
+## Scripts that this layout no longer needs
+
+The trial metal-only change on spare cells, `make trial-eco` with `tests/eco/sticky_status`
+and `signoff/scd_trial.toml` (`runs/trial_eco_sticky_status.rst`), runs at commit `d03eae1`
+on the closed database of release 1.2's 1.06 GHz grade. Its RTL copy (`tests/eco/sticky_status/csr.sv`)
+predates the read-order repair, so it is not run on release 1.3. CI does not run it; `make
+status-bits-faults` uses that copy only as its bad input, a STATUS bit that the top-level
+testbench does not expect.
+
 ## What is closed and what is open
 
 Closed:
-- The specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the design
-  review table with rows R1 to R14, S1 to S10, G1 to G7 and P1 to P9 (`doc/design_review.rst`) and
-  the integration notes (`doc/integration.rst`, with the figures of runs 12 and 14).
-- The RTL of every unit at full size (`rtl/`), frozen, the reference model (`model/`) and
-  the self-checking testbench (`tb/`), whose twelve runs pass under sign-off with 100% of
-  lines and branches covered.
-- Constraints for the `func` and `shift` modes (`constraints/`) and the flow hooks for
-  scan, floorplan, pins, power grid, port buffers, clock tree, repair at global routing,
-  ECO, leakage recovery and views (`flow/`).
-- Release 1.1: one `make signoff-fast` from a clean checkout in a single invocation (run
-  14) signs off both databases of the 1.2 GHz grade, also under `--release`, and every
-  project check passes.
-- One `make signoff` from a clean checkout in a single invocation (run 12): both
-  configurations sign off and every project check passes, with the coordinate output
-  queue placed in channel D (review row S7).
-- Port registers: the leaf balance at global routing took the worst `core_clk` port
-  register from 50.3 to 33.0 ps, and sign-off read 35.3 ps at SS on run 12 against 47.15
-  (run 6: 55.4 ps, run 8: 47.5 ps).
-- Function of the routed netlist, after the restitch fault that run 8's sign-off found was
-  fixed at `85a791e`: `equiv` and the 24 gate-level tests pass.
-- Repair of slew, setup and hold on global-route parasitics: detailed routing of runs 7 to
-  12 starts with no overflow, no electrical violation and setup met (run 6: -186.5 ps).
-- The ECO stage: rounds on fresh extractions, ending when every corner's extracted setup
-  and hold reach 1 ps, with the keep-out's rail-edge strip blocked during the route. Run
-  12's round cleared the two shorts that its detailed route had left and extracted setup
-  +4.6 ps and hold +9.7 ps; sign-off read the same.
-- Leakage recovery: 2,906 LVT and 151 SLVT cells to RVT and 50 SLVT cells to LVT, 99.64%
-  RVT, cell leakage 13.1 to 7.7 uW at TT.
-- The hand-off views of the recovered database (`make views`) and their figures (`make
-  view-figures`); the abstract LEF leaves the keep-out free on M1 to M7 apart from the rail
-  edge.
-- `runs/signoff.csv`: the 1.06 GHz rows recorded with `signoff run --record` on run 20's
-  databases (before: run 10's, within whose 2% bands runs 12 and 19 lay); the 1.2 GHz rows
-  are release 1.1's.
+- The specification (`doc/spec.rst`), the interface (`doc/interface.rst`) and the design
+  review table with rows R1 to R14, S1 to S10, G1 to G7 and P1 to P9
+  (`doc/design_review.rst`).
+- The RTL of every unit at full size (`rtl/`) with the three repairs of release 1.3, the
+  reference model (`model/`) and the self-checking testbench (`tb/`). Its twelve runs pass
+  under sign-off with 100% of lines (840) and branches (356) covered, and 29 of 30 mutants
+  and 19 of 20 in control logic are caught (CI at `cb4fa58`). The two survivors, the same
+  as before, are proved equivalent at the boundary of their units by `make mutant-proofs`
+  (`doc/design_review.rst`, Surviving mutants); the sign-off check still lists them,
+  because it does not read these proofs.
+- The sustained rate: 8.000 cycles a pair on the dense workload tile and on each of ten
+  surface-like tiles (`FIGURE surface_pair_cycles`, figure `bench_surface_pair_cycles`).
+- Constraints for the `func` and `shift` modes (`constraints/`), with `scan_en` timed in
+  `shift`, and the flow hooks for scan, floorplan, pins, power grid, port buffers, clock
+  tree, repair at global routing, ECO, leakage recovery and views (`flow/`).
 - The project's checks, each shown failing on committed bad inputs: floorplan and scan
   rules, constraints and supplies, scan shift through all eight chains, the scan restitch
-  guard, the four-state reset simulation, utilization with the Vt mix and TT leakage of
-  both databases, clock skew, hold classes and the figures read from the views.
-- The 1.2 GHz grade as a variable of one flow (`mk/grade.mk`, `SCD_GRADE=scd_fast`, `make
-  signoff-fast`): its constraints (`constraints/scd_fast.sdc`, `func_fast.sdc`, both
-  grades' timing in `constraints/timing.sdc`), design file (`designs/scd_fast.json`),
-  sign-off configurations and build folder (`build/fast`), its chapter in the
-  specification with the path groups of run 12 at 833 ps, and review rows G1 to G7.
-- The 1.06 GHz grade is unchanged by the grade's scripts: with them its flow gave the same
-  logs as run 12 through global routing and byte-identical DEF after the tree and after
-  global routing (`runs/run13_fast_grade.rst`), so release 1.0 stands without a new sign-off.
-- CI takes the 1.2 GHz grade through global placement with its chains stitched and
-  `signoff run --early`, beside the 1.06 GHz grade.
-- `scripts/check_floorplan.tcl` on a routed database: it walks each signal wire's path
-  points, passes on run 20's closed database (114 checks, no wire in the keep-out) and
-  fails on the new bad-input case `tests/cases/floorplan/wire_in_keepout.tcl` (`653836b`).
-- The reset and unused-bit benches share their AXI4-Lite tasks and clocks
-  (`tests/common/`); both benches and their bad-input cases print the same lines as before.
-- Release 1.2 at 1.06 GHz: run 23, `make signoff` on a clean clone of `0de5e51`, ended
-  with status 0 and SIGNOFF PASS on both databases, also under `--release`.
-  `runs/signoff.csv` holds the grade's rows recorded on run 20's databases, whose figures
-  run 23 repeats.
-- The route repeatability: two whole builds from clean clones (runs 20 and 23) gave
-  byte-identical placement and tree databases and the same DEF after the detailed route;
-  runs 21 and 22 gave the same detailed route at 1.2 GHz.
-- The ECO stage's far-load buffering on pins with brackets in their names (`012f9c2`).
-- The two mutants that survive the sign-off mutant check (29 of 30 and 19 of 20 caught) are
-  proved equivalent at the boundary of their units by `make mutant-proofs`
-  (`doc/design_review.rst`, Surviving mutants). `u_mac_array.resolve_slot[3]` stuck at 0
-  changes only `dot_slot` while `dot_valid` is low, which the accumulator ignores.
-  `u_accumulator.slot_start` stuck at 1 differs only if the first pair after a core reset is
-  not its parent's first, which the hash unit and pair queue are proved never to send. No
-  testbench case can kill either, and the design is not changed to remove them. The
-  sign-off check still lists both, because it does not read these proofs.
-- `make clock-skew` now counts the same port registers as sign-off (506 `core_clk`, 101
-  `reg_clk`): it used to count the first stage of each reset synchronizer, whose path from
-  the reset port `constraints/scd.sdc` times by `set_max_delay -ignore_clock_latency`
-  (`7d232f7`).
-- The tree means with the spare base: the `reg_clk` root balance on the global routes
-  (`6865430`) took run 19's 48.8 ps at SS to -14.6, -2.4 and +4.0 ps at SS, TT and FF in run
-  20 (limit 47.2 ps).
-- The SRAM clock pins and the clock pin slew: 32.5 ps at TT in run 20 (aim 55 ps, limit
-  60; release 1.0: 56.6 ps).
-- Review row S10 at the 1.06 GHz grade: run 20's detailed route ended with 0 violations,
-  none at the keep-out edge.
+  guard, the reach of `scan_en` in the shift mode, the four-state reset simulation, the unused register bits, utilization with the
+  Vt mix and TT leakage of both databases, clock skew, hold classes, spare cells and the
+  figures read from the views.
+- CI (`.ci/run`, `make ci`): the function checks and the mutant proofs, both grades through
+  global placement with their chains stitched, `signoff run --early` on each, and the
+  project's checks on that database.
+- Releases 1.0, 1.1 and 1.2 (1.06 GHz) as recorded above, on the RTL of `0f8c189`.
 
 Open:
-- Release 1.2 at 1.2 GHz: the `VDD` drop of 2.08% (limit 2%) in the row under the
-  keep-out's east end (run 24, both databases), the cause of which was not traced, then
-  the grade's release run (`make signoff-fast` from a clean checkout of a commit with the
-  ECO fix `012f9c2` and a fix of the drop), its `--release` runs, and its two rows of
-  `runs/signoff.csv` renewed with `signoff run --record` (run 24 fails `record` on cell
-  area against release 1.1's row). Run 24 did not reach its project checks' figures
-  (Vt mix and TT leakage of the 1.2 GHz databases) before these records were written.
-- `doc/integration.rst` still gives the figures of releases 1.0 and 1.1 (runs 12 and 14);
-  release 1.2's are in this README and `runs/`.
-- The `u_csr` to drain path is the 1.06 GHz grade's worst (+9.3 ps at sign-off, run 20);
-  a register stage beside the drain would relieve it, which the frozen RTL does not allow.
+- Release 1.3's layout and sign-off: runs 25 and 26 are to reach their ECO rounds,
+  recovery, views and sign-off, then `signoff run --release --record` on each of the four
+  databases renews `runs/signoff.csv`, whose rows are still those of runs 20 (1.06 GHz)
+  and 14 (1.2 GHz), and `record` compares them in the invocation's own sign-off runs.
+  Whether the edge-row change brings the 1.2 GHz `VDD` drop under 2% is judged there.
+- `doc/integration.rst` gives the figures of releases 1.0 and 1.1 (runs 12 and 14); release
+  1.3's views are not built yet.
+- The `u_csr` to drain path is the 1.06 GHz grade's worst (+9.3 ps at sign-off, run 20). A
+  register stage beside the drain would relieve it, which is an RTL change that no fault
+  asks for.
 - Small repeated net-tracing code between `flow/scan_reorder.tcl`, `flow/scan_stitch.tcl`,
   `scripts/hold_classes.tcl` and `scripts/check_floorplan.tcl`. It is left in the flow
-  scripts, because changing them changes the inputs of the placement stage. The checks'
-  own copies (floorplan, spare check, spare map) now share `scripts/check_common.tcl`, with
-  unchanged output on run 16's databases and every fault.
-
-Commits after `5f5018f` up to `6a97ac3` change only checks, test cases, `flow/views.tcl`
-and documents. `7d232f7` changes the port registers that `make clock-skew` counts; `d8bcdf5` moves the
-keep-out search of `flow/views.tcl` and `scripts/view_figures.tcl` into
-`scripts/keepout.tcl`, and on run 11's recovered database wrote a byte-identical `scd.lef`
-and printed the same figures; `99fc2b7` shares one proc between three fault cases, which
-wrote the same faulty netlists as before. From `c628876` on, the flow scripts take the
-grade as a variable. For the 1.06 GHz grade they give the same databases as before through
-global routing, as shown above, and the views now carry `func.sdc` and `scd.sdc` with the
-shared timing written out in them (`scripts/flatten_sdc.py`). Commits after `0d2b047`, the
-commit of release 1.1, add the mutant proofs (`mk/formal.mk`, `tests/formal`, in CI) and
-change documents and run records up to the work of release 1.2, whose commits change the
-flow scripts as described in its section.
-
-CI passed in 15.1 minutes (903 s) on a clean clone of commit `012f9c2` with an empty HOME
-and environment (`.ci/run`), with the spare checks of both grades at global placement, the
-floorplan check's new wire case and the unused register bit check (`make status-bits`,
-review row T3), while run 23's ECO round and run 24's shared the machine (before: 928 s at
-`9b806ae`). Later commits change documents and run records.
-
-The design is flat, so flat timing across a hierarchy does not apply.
+  scripts, because changing them changes the inputs of the placement stage.
 
 ## Using the repository
 
@@ -433,14 +263,14 @@ the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the lock, design, testbench, coverage and mutant checks and the proofs of the two surviving mutants, the flow through global placement with the chains stitched, its constraint, supply and floorplan checks, `signoff run --early` on that database, and the reset, scan shift and target checks with their bad inputs; beside them the 1.2 GHz grade through global placement with its chains stitched and `signoff run --early` on that database; four parallel streams |
-| `make signoff` | Synthesis to GDS, the ECO rounds, leakage recovery and the hand-off views of the recovered database, then `signoff run` on `signoff/scd.toml` and `signoff/scd_recovered.toml` side by side and the project's checks (scan shift through every chain, four-state reset simulation, utilization, Vt mix and TT leakage of both databases, clock skew) |
+| `make ci` | The test command: the lock, design, testbench, coverage and mutant checks and the proofs of the two surviving mutants, the flow through global placement with the chains stitched, its constraint, supply and floorplan checks, `signoff run --early` on that database, and the reset, scan shift, scan enable and target checks with their bad inputs; beside them the 1.2 GHz grade through global placement with its chains stitched and `signoff run --early` on that database; four parallel streams |
+| `make signoff` | Synthesis to GDS, the ECO rounds, leakage recovery and the hand-off views of the recovered database, then `signoff run` on `signoff/scd.toml` and `signoff/scd_recovered.toml` side by side and the project's checks (scan shift through every chain, the reach of `scan_en`, four-state reset simulation, utilization, Vt mix and TT leakage of both databases, clock skew) |
 | `make signoff-fast` | The same for the 1.2 GHz grade, in `build/fast`, with `signoff/scd_fast.toml` and `signoff/scd_fast_recovered.toml` |
 | `make signoff-checks` | Only the two sign-off runs and the project's checks, on the databases already built |
 | `make bench` | The testbench alone under sign-off |
 | `make mutant-proofs` | Formal proofs that the two surviving mutants are equivalent, with their fault and cover runs, in `build/formal` (62 s on four threads) |
 | `make place`, `make route`, `make final`, `make eco`, `make recover`, `make views` | The flow up to one stage, in `build/flow`; with `SCD_GRADE=scd_fast` the 1.2 GHz grade's, in `build/fast/flow` |
-| `make scan-shift`, `make reset-xcheck`, `make status-bits`, `make targets`, `make targets-recovered`, `make clock-skew`, `make hold-classes`, `make view-figures` | One project check; each has a `-faults` target (`check-floorplan-faults`, `clock-skew-faults`, ...) that shows it failing on a bad input |
+| `make scan-shift`, `make scan-en-timing`, `make reset-xcheck`, `make status-bits`, `make targets`, `make targets-recovered`, `make clock-skew`, `make hold-classes`, `make view-figures` | One project check; each has a `-faults` target (`check-floorplan-faults`, `clock-skew-faults`, ...) that shows it failing on a bad input |
 | `make spare-check`, `make spare-check-faults`, `make spare-map` | The spare cells of the global placement or of `SPARE_ODB`: counts by kind and clock, reach, placement and connections; its three bad inputs; the spare map of the recovered database in the views |
 | `make trial-eco` | The trial metal-only change on spare cells (`tests/eco/sticky_status`) and its sign-off |
 | `make power-sources` | The bump feed points of `signoff/scd_power.toml` (`signoff/scd_fast_power.toml` for the 1.2 GHz grade) from the placed database |
