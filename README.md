@@ -199,15 +199,15 @@ review finding or a failing test, named in its commit. The outline is set in the
 | Keep-out, north-east | 44.982 | 37.260 | 1,676.0 |
 
 The starting utilization with the RTL of `f2a34a3` is 52.39% (run 25's floorplan, the
-formula of `scripts/check_floorplan.tcl`); it was 52.0% plus or minus one point with the
-RTL of `0f8c189`.
+formula of `scripts/check_floorplan.tcl`), which holds it to 52% plus or minus one point.
 
 ## Scripts that this layout no longer needs
 
 The trial metal-only change on spare cells, `make trial-eco` with `tests/eco/sticky_status`
-and `signoff/scd_trial.toml` (`runs/trial_eco_sticky_status.rst`), runs at commit `d03eae1`
-on the closed database of release 1.2's 1.06 GHz grade. Its RTL copy (`tests/eco/sticky_status/csr.sv`)
-predates the read-order repair, so it is not run on release 1.3. CI does not run it; `make
+and `signoff/scd_trial.toml` (`runs/trial_eco_sticky_status.rst`), runs at commit
+`d03eae1` on the closed database of release 1.2's 1.06 GHz grade. Its RTL copy
+(`tests/eco/sticky_status/csr.sv`) predates the read-order repair, so it is not run on
+release 1.3. CI does not run it; `make
 status-bits-faults` uses that copy only as its bad input, a STATUS bit that the top-level
 testbench does not expect.
 
@@ -231,9 +231,9 @@ Closed:
   tree, repair at global routing, ECO, leakage recovery and views (`flow/`).
 - The project's checks, each shown failing on committed bad inputs: floorplan and scan
   rules, constraints and supplies, scan shift through all eight chains, the scan restitch
-  guard, the reach of `scan_en` in the shift mode, the four-state reset simulation, the unused register bits, utilization with the
-  Vt mix and TT leakage of both databases, clock skew, hold classes, spare cells and the
-  figures read from the views.
+  guard, the reach of `scan_en` in the shift mode, the four-state reset simulation, the
+  unused register bits, utilization with the Vt mix and TT leakage of both databases, clock
+  skew, hold classes, spare cells and the figures read from the views.
 - CI (`.ci/run`, `make ci`): the function checks and the mutant proofs, both grades through
   global placement with their chains stitched, `signoff run --early` on each, and the
   project's checks on that database.
