@@ -41,6 +41,13 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized on assertion and release by two flops of its own clock"
 
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+to = ["u_core_reset.stage", "u_reg_reset.stage"]
+modes = ["shift"]
+reason = "scan_en is free in the shift mode, so with it low for a capture each reset pin reaches its synchronizer's first stage as in functional operation; the same two flops synchronize it"
+
 [power]
 mode = "func"
 workload = "test=workload"
