@@ -8,9 +8,10 @@ clean clone of ``f2a34a3`` at seven threads (``NUM_CORES=7`` on the command line
 clone is linked to the specification's lock folder. At 14:41, during global placement, both
 clones were fast-forwarded to ``cb4fa58``, which changes only ``tb/scd_tb.sv`` (the three
 new tests), so that the invocations' own sign-off runs use the final testbench; the flow
-reads no file of ``tb/``. A watcher starts ``signoff run --release --record`` on each
-database as soon as its GDS is written, because the cell area, power and slack of release
-1.3 move beyond the 2% of the rows in ``runs/signoff.csv``.
+reads no file of ``tb/``. A watcher runs ``signoff run --record`` and then ``signoff run
+--release`` on each database as soon as its GDS is written, because the cell area, power and
+slack of release 1.3 move beyond the 2% of the rows in ``runs/signoff.csv``. Before sign-off
+both clones were fast-forwarded again, to ``55f9a67`` (see Sign-off).
 
 A first pair of runs from ``9bad53c`` (pair queue of eight) was stopped in global placement
 at 14:31: CI on the same commit had failed ``check-floorplan`` with a starting utilization
@@ -81,15 +82,128 @@ scan-en-timing`` at ``876734a``): every one of the 8,985 scan flops' and 2 clock
 pins is reached from ``scan_en`` for setup and hold, at +2,558.8 ps and +45.3 ps.
 
 
-State of the runs
-=================
+ECO, recovery and views
+=======================
 
 Each ECO round's first extraction left a few misses: at 1.06 GHz hold at every corner (-8.5
-ps at FF, -12.6 ps in all) and two slew misses, at 1.2 GHz one slew miss, and the round's
-repair cleared them on its own estimate. Run 26's first ECO route stopped on ``DRT-1231``
-(``u_mac_array.issue_feature[90]/D`` without an access point), and the stage routed again
-with those nets' wires destroyed, as it is written to do. The ECO routes, the recovery, the
-views, the invocations' own sign-off runs and the ``--release --record`` runs had not ended
-when this record was written, so nothing here is signed off, and ``runs/signoff.csv`` still
-holds the rows of runs 20 and 14.
+ps at FF, -12.6 ps in all) and two slew misses, at 1.2 GHz one slew miss. One round cleared
+them at both grades:
 
+.. code-block:: text
+
+   run 25: eco round 1: setup WNS 14.7 TNS 0.0 ps slow (typical 126.7, fast 189.2), hold WNS 8.4 ps fast (typical 15.6, slow 13.6) TNS 0.0 ps fast, 0 slew 0 cap 0 fanout violations, clean
+   run 25: eco round 1: repair 280 s, route 1939 s in 1 attempts, check 215 s
+   run 26: eco round 1: route attempt 1 stopped at pins without access: u_mac_array.issue_feature\[90\]$_DFFE_PP_/D
+   run 26: eco round 1: setup WNS 8.6 TNS 0.0 ps slow (typical 126.4, fast 182.0), hold WNS 8.5 ps fast (typical 18.8, slow 26.0) TNS 0.0 ps fast, 0 slew 0 cap 0 fanout violations, clean
+   run 26: eco round 1: repair 303 s, route 3765 s in 2 attempts, check 218 s
+
+The recovery swapped 3,035 LVT and 197 SLVT cells to RVT at 1.06 GHz (cell leakage at TT
+13.41 to 7.54 uW, setup at SS +14.7 to +5.1 ps) and 989 LVT cells to RVT at 1.2 GHz (9.68
+to 8.53 uW, +8.7 to +5.2 ps). Both invocations wrote the views.
+
+Sign-off
+========
+
+The watcher first started ``signoff run --release --record`` on run 25's closed database,
+which sign-off refuses ("CI and releases compare figures with the record; write it in a run
+of your own"), so each database got a ``--record`` run and then a ``--release`` run, at four
+jobs each. The ``--record`` runs passed every check on all four databases but one:
+
+.. code-block:: text
+
+   FAIL  crossings    4 of 5 items passed
+           fail unlisted/shift: 2 crossings with no [[crossing]] entry: core_rst_n (asynchronous) to u_core_reset.stage[0] (core_clk), reg_rst_n (asynchronous) to u_reg_reset.stage[0] (core_clk).
+
+With ``scan_en`` free in the shift mode, a capture with ``scan_en`` low lets each reset pin
+reach its synchronizer's first stage, which the reset entry of ``signoff/scd_common.toml``
+listed for ``func`` only. ``55f9a67`` lists the same two synchronizers for ``shift``. With
+it, ``signoff run --only crossings`` passed on all four databases (6 of 6 items), and both
+clones were fast-forwarded to ``55f9a67`` at 19:28, before their ``--release`` runs
+started; the ``--record`` runs had read the configuration before that.
+
+.. list-table:: Sign-off figures of the ``--record`` runs
+   :header-rows: 1
+
+   * - Figure
+     - 1.06 GHz closed
+     - 1.06 GHz recovered
+     - 1.2 GHz closed
+     - 1.2 GHz recovered
+   * - ``--record`` run
+     - all checks pass but ``crossings``
+     - all checks pass but ``crossings``
+     - all checks pass but ``crossings``
+     - all checks pass but ``crossings``
+   * - Setup at SS / TT / FF, func (ps)
+     - +15.8/+127.6/+189.6
+     - +5.1/+126.8/+189.3
+     - +9.6/+125.3/+182.1
+     - +5.3/+125.4/+182.0
+   * - Setup at SS, shift (ps)
+     - +2141.5
+     - +2049.8
+     - +2036.9
+     - +2037.7
+   * - Hold at SS / TT / FF (ps)
+     - +14.4/+15.6/+8.4
+     - +26.3/+17.4/+8.4
+     - +26.0/+18.6/+8.5
+     - +25.6/+18.5/+8.6
+   * - IR drop (%)
+     - 1.67
+     - 1.67
+     - 1.88
+     - 1.88
+   * - Clock pin slew (ps)
+     - 24.7
+     - 24.7
+     - 22.7
+     - 22.6
+   * - Cell area (um2)
+     - 8,626.9
+     - 8,626.9
+     - 8,771.3
+     - 8,771.3
+   * - Placed cells
+     - 63,129
+     - 63,129
+     - 64,384
+     - 64,384
+   * - Power at TT (mW)
+     - 80.57
+     - 80.47
+     - 91.29
+     - 91.23
+   * - Router violations / DRC
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+
+The ``VDD`` drop at 1.2 GHz is 1.88%, at the hash bank SRAMs as in release 1.1; at the
+keep-out's south-east corner, where run 24 read 2.08%, the worst instance now reads 0.52%
+(``VDD.voltage.csv`` of the 1.2 GHz ``--record`` run). The worst shift-mode paths are those
+from ``scan_en`` to the clock gates' test enables (+2,141.5 ps at 1.06 GHz, +2,036.9 ps at
+1.2 GHz).
+
+The ``--release`` runs, with the configuration of ``55f9a67``:
+
+.. code-block:: text
+
+   1.06 GHz closed: SIGNOFF PASS scd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   1.06 GHz recovered: not ended when this record was written: 24 checks done, none failed
+   1.2 GHz closed: not ended when this record was written: 26 checks done, none failed
+   1.2 GHz recovered: not ended when this record was written: 16 checks done, none failed
+
+
+
+Both invocations' own sign-off runs had read the configuration without that entry. Run 25's
+ended ``SIGNOFF FAIL scd: 28 passed; failed: crossings`` and ``SIGNOFF FAIL scd_recovered:
+28 passed; failed: crossings, record`` (the recovered database's row was not yet recorded
+when it was judged), and the invocation ended with status 2 after all its project checks
+had passed. At 19:17 six sign-off runs shared the machine with 27 GB of 31 swapped out, so
+run 26's own two sign-off runs were stopped to free memory. The signal also ended the
+invocation's recipe, so run 26 ended with status 2 in its first project check; its project
+checks were then run one by one in the same clone (``scan-shift``, ``scan-en-timing``,
+``reset-xcheck``, ``targets-recovered``, ``clock-skew``, ``view-figures``,
+``scan-reorder-faults`` and ``spare-check`` on both databases), and all passed.

@@ -271,22 +271,24 @@ macros. A dash means that the stage was not reached.
      - 8,579 routed
      - ``run24_fast_eco.rst``
    * - 25
-     - Release 1.3 at 1.06 GHz: ``make signoff`` on a clean clone of ``f2a34a3`` (fast-forwarded
-       to ``cb4fa58``, testbench only); ECO round reached, later stages not yet recorded
-     - +20.2 (global routes), +15.1 (extracted)
+     - Release 1.3 at 1.06 GHz: ``make signoff`` on a clean clone of ``f2a34a3``
+       (fast-forwarded to ``cb4fa58`` and ``55f9a67``); status 2 on ``crossings`` in its own
+       sign-off; ``--release`` on the closed database: SIGNOFF PASS
+     - +15.8 (SS, sign-off); +5.1 recovered
      - 0
-     - -8.5 (FF, extracted, before the ECO repair)
+     - +8.4 (FF, sign-off)
      - 0
-     - 0 router violations after 7 iterations
-     - not yet measured
+     - 0 router violations after the detailed route and after the ECO route; 0 DRC
+     - 8,627 routed
      - ``run25_release13.rst``
    * - 26
      - Release 1.3 at 1.2 GHz: ``make signoff-fast`` on a clean clone of ``f2a34a3``
-       (fast-forwarded to ``cb4fa58``); ECO round reached, later stages not yet recorded
-     - +1.0 (global routes), +9.3 (extracted)
+       (fast-forwarded to ``cb4fa58`` and ``55f9a67``); its own sign-off runs stopped for
+       memory, project checks run by hand; ``--record`` runs fail only ``crossings``
+     - +9.6 (SS, sign-off); +5.3 recovered
      - 0
-     - +3.3 (FF, extracted, before the ECO repair)
+     - +8.5 (FF, sign-off)
      - 0
-     - 0 router violations after 7 iterations
-     - not yet measured
+     - 0 router violations after the detailed route and after the ECO route; 0 DRC
+     - 8,771 routed
      - ``run25_release13.rst``

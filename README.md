@@ -10,26 +10,41 @@ the project's own Tcl hooks in two speed grades from one RTL and one set of scri
 with a 943 ps core clock and a 1,886 ps register clock (1.06 GHz), and `scd_fast`, with
 833 ps and 1,666 ps (1.2 GHz), in the same outline and pins.
 
-![Recovered database of run 12, release 1.0: macros, keep-out and cells by unit (make layout-picture)](runs/run12_recovered.png)
+![Recovered database of run 26, release 1.3 at 1.2 GHz: macros, keep-out and cells by unit (make layout-picture)](runs/run26_recovered.png)
 
 ## Status
 
-Release 1.3 repairs three faults of the RTL and one weak spot of the power grid, and is not
-yet signed off. Its RTL and tests are at `cb4fa58` and its scan enable check at `876734a`.
-CI passed on a clean clone of `876734a` with an empty HOME in 884 s, while runs 25 and 26
-shared the machine. Its layout is being built by run 25 (1.06 GHz) and run 26
-(1.2 GHz), each one `make signoff` (`make signoff-fast`) on a clean clone of `f2a34a3`
-fast-forwarded to `cb4fa58`, which changes only `tb/scd_tb.sv`, during global placement.
-Both runs have passed global and detailed routing (0 violations) and the first
-extraction of their ECO rounds, which left a few hold and slew misses that the round
-repaired; the ECO routes, the recovery, the views and sign-off had not ended when this
-README was last written (`runs/run25_release13.rst`).
+Release 1.3 repairs three faults of the RTL, times `scan_en` at sign-off and removes the
+weak spot of the power grid under the keep-out. Its RTL and tests are at `cb4fa58`, its
+scan enable check at `876734a` and the last sign-off configuration change at `55f9a67`.
+Its layouts were built by run 25 (1.06 GHz) and run 26 (1.2 GHz), each one `make signoff`
+(`make signoff-fast`) on a clean clone of `f2a34a3` at seven threads with an empty HOME,
+fast-forwarded during global placement to `cb4fa58` (testbench only) and before sign-off
+to `55f9a67` (`runs/run25_release13.rst`).
 
-The last signed-off layouts have the RTL of `0f8c189`, which has the three faults:
-release 1.2 at 1.06 GHz (run 23, commit `0de5e51`, SIGNOFF PASS on both databases, also
-under `--release`) and release 1.1 at 1.2 GHz (run 14, commit `0d2b047`). Release 1.2's
-1.2 GHz grade missed `ir` (run 24: 2.08% of `VDD` drop, limit 2%), which release 1.3's
-floorplan change addresses.
+Sign-off of release 1.3, on the databases of runs 25 and 26:
+
+| Database | `signoff run --record` (configuration of `cb4fa58`) | `signoff run --release` (configuration of `55f9a67`) |
+| --- | --- | --- |
+| 1.06 GHz closed (`signoff/scd.toml`) | every check passed but `crossings` | **SIGNOFF PASS** scd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults |
+| 1.06 GHz recovered (`signoff/scd_recovered.toml`) | every check passed but `crossings` | not ended when this README was written: 24 checks done, none failed |
+| 1.2 GHz closed (`signoff/scd_fast.toml`) | every check passed but `crossings` | not ended when this README was written: 26 checks done, none failed |
+| 1.2 GHz recovered (`signoff/scd_fast_recovered.toml`) | every check passed but `crossings` | not ended when this README was written: 16 checks done, none failed |
+
+`crossings` failed in the `--record` runs on two reset crossings that the free `scan_en`
+opens in the shift mode, which the configuration listed for `func` only. `55f9a67` lists
+them for `shift` too, and `signoff run --only crossings` then passes on all four
+databases. Signed off under `--release` so far: 1.06 GHz closed. Release 1.3 is not complete until the other
+`--release` runs pass; those still running when this README was written were stopped with
+the session.
+
+CI passed on a clean clone of `876734a` with an empty HOME in 884 s, while runs 25 and 26
+shared the machine. Later commits change the sign-off configuration's crossing list, run
+records, `runs/signoff.csv` and this README.
+
+The earlier signed-off layouts have the RTL of `0f8c189`, which has the three faults:
+release 1.2 at 1.06 GHz (run 23, commit `0de5e51`) and release 1.1 at 1.2 GHz (run 14,
+commit `0d2b047`).
 
 ## Release 1.3
 
@@ -61,20 +76,35 @@ runs, and the testbench checks that bound on a tile of twenty parents with equal
 start slots (636 cycles for 60 pairs against a bound of 642). The bound describes lookup
 timing that the repair left unchanged, so the same tile also meets it on release 1.2's RTL.
 
-Measured so far, from the two runs' logs (`func` mode, ps; the flow's own timing, not
-sign-off's):
+Sign-off figures of release 1.3 (the `--record` runs on each database; the `--release`
+runs read the same layouts):
 
-| Figure | Run 25, 1.06 GHz | Run 26, 1.2 GHz |
+| Figure | 1.06 GHz closed | 1.06 GHz recovered | 1.2 GHz closed | 1.2 GHz recovered |
+| --- | --- | --- | --- | --- |
+| `--record` run | all checks pass but `crossings` | all checks pass but `crossings` | all checks pass but `crossings` | all checks pass but `crossings` |
+| Setup at SS / TT / FF, func (ps) | +15.8/+127.6/+189.6 | +5.1/+126.8/+189.3 | +9.6/+125.3/+182.1 | +5.3/+125.4/+182.0 |
+| Setup at SS, shift (ps) | +2141.5 | +2049.8 | +2036.9 | +2037.7 |
+| Hold at SS / TT / FF (ps) | +14.4/+15.6/+8.4 | +26.3/+17.4/+8.4 | +26.0/+18.6/+8.5 | +25.6/+18.5/+8.6 |
+| IR drop VDD / VSS (%) | 1.67 / 1.61 | 1.67 / 1.61 | 1.88 / 1.82 | 1.88 / 1.82 |
+| Worst `core_clk` port register at SS (ps) | 42.5 (limit 47.15) | 42.6 | 32.8 (limit 41.65) | 32.9 |
+| Clock pin slew (ps) | 24.7 | 24.7 | 22.7 | 22.6 |
+| Cell area (um2) | 8,626.9 | 8,626.9 | 8,771.3 | 8,771.3 |
+| Placed cells | 63,129 | 63,129 | 64,384 | 64,384 |
+| Power at TT (mW) | 80.57 | 80.47 | 91.29 | 91.23 |
+| Router violations / DRC | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 |
+
+| Project check (`make signoff-checks`) | 1.06 GHz, run 25 | 1.2 GHz, run 26 |
 | --- | --- | --- |
-| Starting utilization at the floorplan | 52.39% | 52.39% |
-| Setup / hold after the tree step's repairs | +1.0 / +10.0 (3,482 hold buffers) | -3.2 / +10.0 (3,431 hold buffers) |
-| Worst `core_clk` port register on the global routes, after the leaf balance | 39.3 | 31.9 |
-| `reg_clk` root chain, worst tree-mean difference | 20.5 | 15.9 |
-| Global-route overflow | 0 | 0 |
-| Setup / hold at the end of the global-route stage | +20.2 / +9.3 | +1.0 / +10.0 |
-| Detailed-route violations by iteration | 15,262, 1,591, 1,115, 36, 7, 7, 0 | 15,260, 1,461, 972, 44, 7, 7, 0 |
-| ECO round 1 before repair, extracted: setup at SS / hold at FF | +15.1 / -8.5, 2 slew misses | +9.3 / +3.3, 1 slew miss |
-| ECO round 1 after repair, on the changed nets | +15.1 / +10.1, clean | +9.3 / +10.0, clean |
+| Scan shift through all eight chains, `scan_en` reach, four-state reset, spare check on both databases, restitch guard, view figures | pass | pass |
+| Tree means and `core_clk` port registers (`make clock-skew`) | pass (tree means -5.4 / +6.0 / +12.2 ps at SS / TT / FF; port registers 42.5 / 29.8 / 22.1 ps from the mean, limit 47.2) | pass (tree means -8.6 / +2.0 / +7.4 ps at SS / TT / FF; port registers 32.8 / 30.5 / 29.9 ps from the mean, limit 41.7) |
+| RVT share of logic cells, closed / recovered | 94.40% / 99.63% (SLVT 0.49% / 0.03%) | 96.76% / 98.33% (SLVT 0.00%) |
+| Cell leakage at TT without spares, closed / recovered | 13.707 / 7.437 uW | 9.588 / 8.446 uW |
+
+The `VDD` drop at 1.2 GHz is 1.88%, at the hash bank SRAMs as in release 1.1 (1.89%); at the
+keep-out's south-east corner, where run 24 read 2.08%, it is now 0.52%. The worst paths of
+the shift mode are those from `scan_en` to the clock gates' test enables (+2,141.5 ps at
+1.06 GHz), so `scan_en` is timed. Power on the workload is not comparable with release 1.2's, because
+the workload run now also drives the ten surface-like tiles.
 
 ## Targets of release 1.0 (1.06 GHz)
 
@@ -237,19 +267,25 @@ Closed:
 - CI (`.ci/run`, `make ci`): the function checks and the mutant proofs, both grades through
   global placement with their chains stitched, `signoff run --early` on each, and the
   project's checks on that database.
+- Release 1.3's layouts at both grades (runs 25 and 26): 0 router violations and 0 DRC, setup
+  and hold met at every corner in both modes, IR drop under 2% on both rails at both grades
+  (the 1.2 GHz `VDD` miss of run 24 is gone), every project check passing, and
+  `runs/signoff.csv` renewed from their `--record` runs.
 - Releases 1.0, 1.1 and 1.2 (1.06 GHz) as recorded above, on the RTL of `0f8c189`.
 
 Open:
-- Release 1.3's layout and sign-off: runs 25 and 26 are to reach their ECO rounds,
-  recovery, views and sign-off, then `signoff run --release --record` on each of the four
-  databases renews `runs/signoff.csv`, whose rows are still those of runs 20 (1.06 GHz)
-  and 14 (1.2 GHz), and `record` compares them in the invocation's own sign-off runs.
-  Whether the edge-row change brings the 1.2 GHz `VDD` drop under 2% is judged there.
-- `doc/integration.rst` gives the figures of releases 1.0 and 1.1 (runs 12 and 14); release
-  1.3's views are not built yet.
-- The `u_csr` to drain path is the 1.06 GHz grade's worst (+9.3 ps at sign-off, run 20). A
-  register stage beside the drain would relieve it, which is an RTL change that no fault
-  asks for.
+- The `--release` runs of release 1.3 that had not ended at the time of this README (see
+  Status), and the invocations' own sign-off with the crossing entry of `55f9a67`: both
+  invocations ended with status 2 (run 25 on `crossings` in its own sign-off runs, run 26
+  because its sign-off runs were stopped for memory), so neither is a single clean
+  invocation, and a `make signoff` and `make signoff-fast` from a clean checkout of
+  `55f9a67` or later is still to be run.
+- `doc/integration.rst` gives the figures of releases 1.0 and 1.1 (runs 12 and 14). Runs 25
+  and 26 wrote release 1.3's views, and `make view-figures` passed on them, but the document
+  has not been brought up to them.
+- The `u_csr` to drain path was the 1.06 GHz grade's worst in run 20 (+9.3 ps); in run 25
+  the worst is `feat_ready` into the drain's feature register (+15.8 ps). A register stage
+  beside the drain would relieve both, which is an RTL change that no fault asks for.
 - Small repeated net-tracing code between `flow/scan_reorder.tcl`, `flow/scan_stitch.tcl`,
   `scripts/hold_classes.tcl` and `scripts/check_floorplan.tcl`. It is left in the flow
   scripts, because changing them changes the inputs of the placement stage.
