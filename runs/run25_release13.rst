@@ -191,9 +191,9 @@ The ``--release`` runs, with the configuration of ``55f9a67``:
 .. code-block:: text
 
    1.06 GHz closed: SIGNOFF PASS scd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   1.06 GHz recovered: not ended when this record was written: 24 checks done, none failed
-   1.2 GHz closed: not ended when this record was written: 26 checks done, none failed
-   1.2 GHz recovered: not ended when this record was written: 16 checks done, none failed
+   1.06 GHz recovered: SIGNOFF PASS scd_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   1.2 GHz closed: SIGNOFF PASS scd_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   1.2 GHz recovered: not ended when this record was written: 26 checks done, none failed
 
 
 

@@ -27,14 +27,14 @@ Sign-off of release 1.3, on the databases of runs 25 and 26:
 | Database | `signoff run --record` (configuration of `cb4fa58`) | `signoff run --release` (configuration of `55f9a67`) |
 | --- | --- | --- |
 | 1.06 GHz closed (`signoff/scd.toml`) | every check passed but `crossings` | **SIGNOFF PASS** scd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults |
-| 1.06 GHz recovered (`signoff/scd_recovered.toml`) | every check passed but `crossings` | not ended when this README was written: 24 checks done, none failed |
-| 1.2 GHz closed (`signoff/scd_fast.toml`) | every check passed but `crossings` | not ended when this README was written: 26 checks done, none failed |
-| 1.2 GHz recovered (`signoff/scd_fast_recovered.toml`) | every check passed but `crossings` | not ended when this README was written: 16 checks done, none failed |
+| 1.06 GHz recovered (`signoff/scd_recovered.toml`) | every check passed but `crossings` | **SIGNOFF PASS scd_recovered**: 30 passed; not applicable: antenna, rebuilt, levels, faults |
+| 1.2 GHz closed (`signoff/scd_fast.toml`) | every check passed but `crossings` | **SIGNOFF PASS scd_fast**: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults |
+| 1.2 GHz recovered (`signoff/scd_fast_recovered.toml`) | every check passed but `crossings` | not ended when this README was written: 26 checks done, none failed |
 
 `crossings` failed in the `--record` runs on two reset crossings that the free `scan_en`
 opens in the shift mode, which the configuration listed for `func` only. `55f9a67` lists
 them for `shift` too, and `signoff run --only crossings` then passes on all four
-databases. Signed off under `--release` so far: 1.06 GHz closed. Release 1.3 is not complete until the other
+databases. Signed off under `--release` so far: 1.06 GHz closed, 1.06 GHz recovered, 1.2 GHz closed. Release 1.3 is not complete until the other
 `--release` runs pass; those still running when this README was written were stopped with
 the session.
 
