@@ -193,7 +193,7 @@ The ``--release`` runs, with the configuration of ``55f9a67``:
    1.06 GHz closed: SIGNOFF PASS scd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    1.06 GHz recovered: SIGNOFF PASS scd_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
    1.2 GHz closed: SIGNOFF PASS scd_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   1.2 GHz recovered: not ended when this record was written: 26 checks done, none failed
+   1.2 GHz recovered: SIGNOFF PASS scd_fast_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 
 

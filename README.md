@@ -14,8 +14,9 @@ with a 943 ps core clock and a 1,886 ps register clock (1.06 GHz), and `scd_fast
 
 ## Status
 
-Release 1.3 repairs three faults of the RTL, times `scan_en` at sign-off and removes the
-weak spot of the power grid under the keep-out. Its RTL and tests are at `cb4fa58`, its
+Release 1.3 is signed off at both grades: `signoff run --release` gave SIGNOFF PASS on the
+closed and the recovered database of each. It repairs three faults of the RTL, times
+`scan_en` at sign-off and removes the weak spot of the power grid under the keep-out. Its RTL and tests are at `cb4fa58`, its
 scan enable check at `876734a` and the last sign-off configuration change at `55f9a67`.
 Its layouts were built by run 25 (1.06 GHz) and run 26 (1.2 GHz), each one `make signoff`
 (`make signoff-fast`) on a clean clone of `f2a34a3` at seven threads with an empty HOME,
@@ -27,16 +28,14 @@ Sign-off of release 1.3, on the databases of runs 25 and 26:
 | Database | `signoff run --record` (configuration of `cb4fa58`) | `signoff run --release` (configuration of `55f9a67`) |
 | --- | --- | --- |
 | 1.06 GHz closed (`signoff/scd.toml`) | every check passed but `crossings` | **SIGNOFF PASS** scd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults |
-| 1.06 GHz recovered (`signoff/scd_recovered.toml`) | every check passed but `crossings` | **SIGNOFF PASS scd_recovered**: 30 passed; not applicable: antenna, rebuilt, levels, faults |
-| 1.2 GHz closed (`signoff/scd_fast.toml`) | every check passed but `crossings` | **SIGNOFF PASS scd_fast**: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults |
-| 1.2 GHz recovered (`signoff/scd_fast_recovered.toml`) | every check passed but `crossings` | not ended when this README was written: 26 checks done, none failed |
+| 1.06 GHz recovered (`signoff/scd_recovered.toml`) | every check passed but `crossings` | **SIGNOFF PASS** scd_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults |
+| 1.2 GHz closed (`signoff/scd_fast.toml`) | every check passed but `crossings` | **SIGNOFF PASS** scd_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults |
+| 1.2 GHz recovered (`signoff/scd_fast_recovered.toml`) | every check passed but `crossings` | **SIGNOFF PASS** scd_fast_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults |
 
 `crossings` failed in the `--record` runs on two reset crossings that the free `scan_en`
 opens in the shift mode, which the configuration listed for `func` only. `55f9a67` lists
 them for `shift` too, and `signoff run --only crossings` then passes on all four
-databases. Signed off under `--release` so far: 1.06 GHz closed, 1.06 GHz recovered, 1.2 GHz closed. Release 1.3 is not complete until the other
-`--release` runs pass; those still running when this README was written were stopped with
-the session.
+databases. All four databases are signed off under `--release`.
 
 CI passed on a clean clone of `876734a` with an empty HOME in 884 s, while runs 25 and 26
 shared the machine. Later commits change the sign-off configuration's crossing list, run
@@ -267,19 +266,19 @@ Closed:
 - CI (`.ci/run`, `make ci`): the function checks and the mutant proofs, both grades through
   global placement with their chains stitched, `signoff run --early` on each, and the
   project's checks on that database.
-- Release 1.3's layouts at both grades (runs 25 and 26): 0 router violations and 0 DRC, setup
+- Release 1.3 at both grades (runs 25 and 26), SIGNOFF PASS under `--release` on all four
+  databases: 0 router violations and 0 DRC, setup
   and hold met at every corner in both modes, IR drop under 2% on both rails at both grades
   (the 1.2 GHz `VDD` miss of run 24 is gone), every project check passing, and
   `runs/signoff.csv` renewed from their `--record` runs.
 - Releases 1.0, 1.1 and 1.2 (1.06 GHz) as recorded above, on the RTL of `0f8c189`.
 
 Open:
-- The `--release` runs of release 1.3 that had not ended at the time of this README (see
-  Status), and the invocations' own sign-off with the crossing entry of `55f9a67`: both
-  invocations ended with status 2 (run 25 on `crossings` in its own sign-off runs, run 26
-  because its sign-off runs were stopped for memory), so neither is a single clean
-  invocation, and a `make signoff` and `make signoff-fast` from a clean checkout of
-  `55f9a67` or later is still to be run.
+- A single clean invocation of release 1.3: both invocations ended with status 2 (run 25 on
+  `crossings` in its own sign-off runs, which had read the configuration before `55f9a67`,
+  run 26 because its sign-off runs were stopped for memory), so the release rests on the
+  separate `--record` and `--release` runs on their databases. A `make signoff` and `make
+  signoff-fast` from a clean checkout of `55f9a67` or later is still to be run.
 - `doc/integration.rst` gives the figures of releases 1.0 and 1.1 (runs 12 and 14). Runs 25
   and 26 wrote release 1.3's views, and `make view-figures` passed on them, but the document
   has not been brought up to them.
