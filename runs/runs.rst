@@ -273,7 +273,7 @@ macros. A dash means that the stage was not reached.
    * - 25
      - Release 1.3 at 1.06 GHz: ``make signoff`` on a clean clone of ``f2a34a3``
        (fast-forwarded to ``cb4fa58`` and ``55f9a67``); status 2 on ``crossings`` in its own
-       sign-off; ``--release`` on the closed database: SIGNOFF PASS
+       sign-off; ``--release`` on both databases: SIGNOFF PASS
      - +15.8 (SS, sign-off); +5.1 recovered
      - 0
      - +8.4 (FF, sign-off)
@@ -284,7 +284,7 @@ macros. A dash means that the stage was not reached.
    * - 26
      - Release 1.3 at 1.2 GHz: ``make signoff-fast`` on a clean clone of ``f2a34a3``
        (fast-forwarded to ``cb4fa58`` and ``55f9a67``); its own sign-off runs stopped for
-       memory, project checks run by hand; ``--record`` runs fail only ``crossings``
+       memory, project checks run by hand; ``--release`` on both databases: SIGNOFF PASS
      - +9.6 (SS, sign-off); +5.3 recovered
      - 0
      - +8.5 (FF, sign-off)
