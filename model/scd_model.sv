@@ -118,26 +118,26 @@ package scd_model;
 
   // Hash masks from scripts/hash_masks.py
   localparam logic [287:0] HASH0_MASK = {
-    32'h23006400,
-    32'h04010209,
-    32'h44080026,
-    32'h22422001,
-    32'h20212090,
-    32'h21052002,
-    32'h100100C1,
-    32'h00280005,
-    32'h02041090
+    32'h20000052,
+    32'h4C001001,
+    32'h61108010,
+    32'h64002024,
+    32'h020041C1,
+    32'h20083008,
+    32'h0000102B,
+    32'h04228081,
+    32'h12101104
   };
   localparam logic [287:0] HASH1_MASK = {
-    32'h0000260C,
-    32'h01280248,
-    32'h050C0420,
-    32'h01500101,
-    32'h40484480,
-    32'h00083300,
-    32'h04620408,
-    32'h00098102,
-    32'h08089210
+    32'h0400B022,
+    32'h20047001,
+    32'h03000132,
+    32'h45010420,
+    32'h09001604,
+    32'h20480001,
+    32'h60008510,
+    32'h00007061,
+    32'h41440140
   };
 
   // Hash functions
@@ -269,14 +269,18 @@ package scd_model;
         return index[found_bank][found_slot];
       end
 
-      // Insert a miss into the emptier candidate bank
+      // Insert a miss into the candidate bank with the shorter run, or the emptier on a tie
       hit = 0;
       probes = (run[0] > run[1]) ? run[0] : run[1];
       if (parents == TABLE_PARENTS) begin
         overflow = 1;
         return -1;
       end
-      target = (used[banks[1]] < used[banks[0]]) ? 1 : 0;
+      if (run[0] != run[1]) begin
+        target = (run[1] < run[0]) ? 1 : 0;
+      end else begin
+        target = (used[banks[1]] < used[banks[0]]) ? 1 : 0;
+      end
       bank = banks[target];
       slot = empty[target];
       valid[bank][slot] = 1;

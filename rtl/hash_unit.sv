@@ -53,6 +53,11 @@ module hash_unit (
   logic [1:0]   lookup_bank0;
   logic [1:0]   lookup_bank1;
   logic [1:0]   insert_bank;
+  logic [1:0]   emptier_bank;
+  logic [1:0]   shorter_bank;
+  logic         shorter_found;
+  logic         ended0;
+  logic         ended1;
   logic         held_hit;
   logic         held_miss;
   logic [7:0]   held_index;
@@ -99,26 +104,26 @@ module hash_unit (
   // scripts/hash_masks.py, which picks them so that patches, blocks and lines of
   // parents spread over the banks and start slots.
   localparam logic [287:0] FIRST_MASK = {
-    32'h23006400,
-    32'h04010209,
-    32'h44080026,
-    32'h22422001,
-    32'h20212090,
-    32'h21052002,
-    32'h100100C1,
-    32'h00280005,
-    32'h02041090
+    32'h20000052,
+    32'h4C001001,
+    32'h61108010,
+    32'h64002024,
+    32'h020041C1,
+    32'h20083008,
+    32'h0000102B,
+    32'h04228081,
+    32'h12101104
   };
   localparam logic [287:0] SECOND_MASK = {
-    32'h0000260C,
-    32'h01280248,
-    32'h050C0420,
-    32'h01500101,
-    32'h40484480,
-    32'h00083300,
-    32'h04620408,
-    32'h00098102,
-    32'h08089210
+    32'h0400B022,
+    32'h20047001,
+    32'h03000132,
+    32'h45010420,
+    32'h09001604,
+    32'h20480001,
+    32'h60008510,
+    32'h00007061,
+    32'h41440140
   };
 
   for (genvar i = 0; i < 9; i++) begin : u_hash_bit
@@ -227,15 +232,32 @@ module hash_unit (
     end
   end
 
-  // Pick the emptier candidate bank
-  // Occupancy only changes when a lookup retires, so the choice registered one cycle
-  // after the start holds until the lookup decides.
+  // Pick the candidate bank whose run ended first
+  // Both runs start in the same cycle and read one slot a cycle, so the run that ends
+  // first is the shorter one. Inserting there keeps runs short. When both end in the
+  // same cycle the emptier bank takes the parent. Occupancy only changes when a lookup
+  // retires, so the emptier bank registered one cycle after the start holds until the
+  // lookup decides, and a miss decides no earlier than the cycle after its shorter run
+  // ended, so shorter_bank is loaded by then.
   assign occupancy0 = bank_occupancy[lookup_bank0];
   assign occupancy1 = bank_occupancy[lookup_bank1];
+  assign ended0 = bank_done[lookup_bank0];
+  assign ended1 = bank_done[lookup_bank1];
 
   always_ff @(posedge clk) begin
-    insert_bank <= (occupancy1 < occupancy0) ? lookup_bank1 : lookup_bank0;
+    emptier_bank <= (occupancy1 < occupancy0) ? lookup_bank1 : lookup_bank0;
   end
+
+  always_ff @(posedge clk) begin
+    if (rst | clear_start | start) begin
+      shorter_found <= 1'b0;
+    end else if (lookup_probing & ~shorter_found & (ended0 ^ ended1)) begin
+      shorter_found <= 1'b1;
+      shorter_bank <= ended0 ? lookup_bank0 : lookup_bank1;
+    end
+  end
+
+  assign insert_bank = shorter_found ? shorter_bank : emptier_bank;
 
   // Drive the four banks
   for (genvar m = 0; m < 4; m++) begin : u_hash_bank

@@ -107,6 +107,63 @@ def plane_tile(rng):
     return order
 
 
+# Scenes filled toward the table's 256 parents, each as a source of random voxels
+def scene_source(kind, rng):
+    x0 = rng.randrange(200, 3800)
+    y0 = rng.randrange(200, 3800)
+    z0 = rng.randrange(0, 180)
+    if kind == "flat":
+        return lambda: (x0 + rng.randrange(64), y0 + rng.randrange(64), z0)
+    if kind == "slope":
+        def slope():
+            a = rng.randrange(64)
+            b = rng.randrange(64)
+            return (x0 + a, y0 + b, z0 + a // 4)
+        return slope
+    if kind == "wall":
+        return lambda: (x0 + rng.randrange(64), y0, min(255, z0 + rng.randrange(64)))
+    if kind == "box":
+        def box():
+            side = rng.randrange(3)
+            a = rng.randrange(32)
+            b = rng.randrange(32)
+            if side == 0:
+                return (x0 + a, y0 + b, z0 + 32)
+            if side == 1:
+                return (x0 + a, y0, z0 + b)
+            return (x0, y0 + a, z0 + b)
+        return box
+    if kind == "poles":
+        base = rng.randrange(0, 120)
+        def pole():
+            p = rng.randrange(8)
+            return (x0 + 17 * p + rng.randrange(2), y0 + 29 * p + rng.randrange(2),
+                    base + rng.randrange(83))
+        return pole
+    sources = [scene_source(part, rng) for part in ("flat", "wall", "box", "poles")]
+    return lambda: rng.choice(sources)()
+
+
+def full_tile(kind, rng):
+    source = scene_source(kind, rng)
+    seen = set()
+    distinct = set()
+    order = []
+    for _ in range(100000):
+        voxel = source()
+        if voxel in seen or not 0 <= voxel[2] < 256:
+            continue
+        keys = voxel_parents(*voxel)
+        if len(distinct | set(keys)) > 256:
+            continue
+        seen.add(voxel)
+        distinct |= set(keys)
+        order.extend(keys)
+        if len(distinct) >= 250:
+            break
+    return order
+
+
 def parity_hash(key, masks):
     value = 0
     for i, mask in enumerate(masks):
@@ -143,7 +200,10 @@ def run_tile(order, first_mask, second_mask):
         if found:
             results.append((True, found))
             continue
-        target = 1 if used[places[1][0]] < used[places[0][0]] else 0
+        if runs[0] != runs[1]:
+            target = 1 if runs[1] < runs[0] else 0
+        else:
+            target = 1 if used[places[1][0]] < used[places[0][0]] else 0
         table[places[target][0]][empty[target]] = key
         used[places[target][0]] += 1
         results.append((False, max(runs)))
@@ -170,7 +230,7 @@ def score(tiles, first_mask, second_mask):
 
 def main():
     parser = argparse.ArgumentParser(description="Print the hash masks of the hash unit")
-    parser.add_argument("--seed", type=int, default=3)
+    parser.add_argument("--seed", type=int, default=5)
     parser.add_argument("--steps", type=int, default=1200)
     parser.add_argument("--weight", type=int, default=6, help="most key bits in one hash bit")
     args = parser.parse_args()
@@ -185,6 +245,9 @@ def main():
     tiles += [line_tile(tile_rng) for _ in range(3)]
     tiles += [plane_tile(tile_rng) for _ in range(3)]
     tiles += [line_tile(random.Random(50 + n)) for n in range(6)]
+    full_rng = random.Random(2000 + args.seed)
+    for kind in ("poles", "wall", "poles", "flat", "poles", "street", "slope", "box"):
+        tiles.append(full_tile(kind, full_rng))
     print(f"hash_masks: {len(tiles)} training tiles, seed {args.seed}, {args.steps} steps", flush=True)
 
     # Start from random masks of the full weight
