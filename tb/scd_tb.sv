@@ -13,6 +13,7 @@ module scd_tb;
   localparam int SURFACE_TILES = 10;
   localparam int SURFACE_PARENTS = 230;
   localparam int COLLIDING_PARENTS = 20;
+  localparam int LONG_RUN_PARENTS = 96;
 
   // Ports
   logic core_clk = 1'b0;
@@ -436,20 +437,6 @@ module scd_tb;
       return setting;
     endfunction
 
-    // Find a parent coordinate whose first hash is a given value
-    // Draw parents until the model's first hash takes the value
-    static function logic [31:0] parent_with_hash0(logic [8:0] value);
-      logic [31:0] key;
-      for (int tries = 0; tries < 65536; tries++) begin
-        key = random_parent();
-        if (hash0(key) == value) begin
-          return key;
-        end
-      end
-      $error("bench: no parent found with first hash %0d", value);
-      return key;
-    endfunction
-
     static function logic [31:0] random_parent();
       logic [31:0] key;
       key = $urandom;
@@ -459,20 +446,73 @@ module scd_tb;
       return key;
     endfunction
 
-    // Find distinct parents that share both candidate banks and both start slots
-    static function key_list_t colliding_parents(int count);
+    // Check that a parent's candidate banks are the two that another parent does not use
+    static function bit other_banks(logic [31:0] key, logic [31:0] other);
+      return first_bank(key) != first_bank(other) && first_bank(key) != second_bank(other)
+             && second_bank(key) != first_bank(other) && second_bank(key) != second_bank(other);
+    endfunction
+
+    // Find key differences that change neither hash
+    // Every hash bit is a parity of key bits, so a parent XOR such a difference keeps both
+    // banks and both start slots. The hashes of each key bit are reduced against those of
+    // the bits before it, and a bit whose hashes reduce to zero gives a difference.
+    static function key_list_t hash_kernel();
+      logic [17:0] image [18];
+      logic [31:0] source [18];
+      bit have [18];
+      key_list_t kernel;
+      for (int i = 0; i < 18; i++) begin
+        image[i] = '0;
+        source[i] = '0;
+        have[i] = 0;
+      end
+      for (int b = 0; b < 31; b++) begin
+        logic [31:0] difference;
+        logic [17:0] value;
+        bit placed;
+        if (b == 11 || b == 23) begin
+          continue;
+        end
+        difference = 32'd1 << b;
+        value = {hash1(difference), hash0(difference)};
+        placed = 0;
+        for (int i = 17; i >= 0 && !placed; i--) begin
+          if (value[i] && have[i]) begin
+            value ^= image[i];
+            difference ^= source[i];
+          end else if (value[i]) begin
+            image[i] = value;
+            source[i] = difference;
+            have[i] = 1;
+            placed = 1;
+          end
+        end
+        if (!placed) begin
+          kernel.push_back(difference);
+        end
+      end
+      return kernel;
+    endfunction
+
+    // Find distinct parents with both hashes of the first, which leads the list
+    static function key_list_t colliding_parents(int count, logic [31:0] first);
+      key_list_t kernel;
       key_list_t keys;
       bit used [logic [31:0]];
-      logic [31:0] first;
-      first = random_parent();
+      kernel = hash_kernel();
       keys.push_back(first);
       used[first] = 1;
-      for (int tries = 0; keys.size() < count && tries < 50_000_000; tries++) begin
+      for (int tries = 0; keys.size() < count && tries < 100_000; tries++) begin
         logic [31:0] key;
-        key = random_parent();
-        if (first_slot(key) == first_slot(first) && second_slot(key) == second_slot(first)
-            && first_bank(key) == first_bank(first) && second_bank(key) == second_bank(first)
-            && !used.exists(key)) begin
+        logic [31:0] pick;
+        key = first;
+        pick = $urandom;
+        foreach (kernel[j]) begin
+          if (pick[j]) begin
+            key ^= kernel[j];
+          end
+        end
+        if (!used.exists(key)) begin
           used[key] = 1;
           keys.push_back(key);
         end
@@ -1650,31 +1690,45 @@ module scd_tb;
     static task test_hash();
       voxel_list_t list;
       tile_model tile;
-      logic [8:0] cluster;
       logic [31:0] parent;
       logic [31:0] slow;
       logic [31:0] fast;
       logic [31:0] keys [$];
       bit used [logic [31:0]];
-      int pair_bank;
       int accepted;
       logic [31:0] status;
       power_up();
       load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "hash load");
       program_parameters(stimulus::make_setting(SETTING_MIXED));
 
-      // Grow one long run in the first bank
-      // Every cluster key shares its first hash and has the neighbouring bank as its second,
-      // so alternate keys stack up from one slot of the first bank.
-      cluster = 9'($urandom);
-      pair_bank = int'(cluster[1:0]);
-      while (keys.size() < 96) begin
-        parent = stimulus::parent_with_hash0(cluster);
-        if (second_bank(parent) == (pair_bank ^ 1) && !used.exists(parent)) begin
-          used[parent] = 1;
-          keys.push_back(parent);
-          list.push_back(stimulus::voxel_of_parent(parent, FEATURE_FULL));
+      // Pick the final voxel's two parents
+      // The first will probe the long runs and the second, one lower in x, is quick.
+      for (int tries = 0; ; tries++) begin
+        slow = stimulus::random_parent();
+        fast = slow - 32'd1;
+        if (coord_x(slow) != 0 && stimulus::other_banks(fast, slow)) begin
+          break;
         end
+        if (tries > 100_000) begin
+          fail("bench: no parent pair found for the slow lookup");
+          return;
+        end
+      end
+
+      // Grow two long runs in the slow parent's banks
+      // Every key shares both candidate banks and both start slots, and a miss goes into the
+      // shorter run, so the keys alternate between the two runs and both grow.
+      keys = stimulus::colliding_parents(LONG_RUN_PARENTS + 1, slow);
+      if (keys.size() < LONG_RUN_PARENTS + 1) begin
+        fail($sformatf("bench: found only %0d parents for the long runs", keys.size()));
+        return;
+      end
+      void'(keys.pop_front());
+      used[slow] = 1;
+      used[fast] = 1;
+      foreach (keys[n]) begin
+        used[keys[n]] = 1;
+        list.push_back(stimulus::voxel_of_parent(keys[n], FEATURE_FULL));
       end
 
       // Revisit early and late keys, and add short misses in the other two banks
@@ -1683,28 +1737,14 @@ module scd_tb;
       list.push_back(stimulus::voxel_of_parent(keys[1], FEATURE_FULL));
       for (int n = 0; n < 6; ) begin
         parent = stimulus::random_parent();
-        if ((first_bank(parent) >> 1) != (pair_bank >> 1)
-            && (second_bank(parent) >> 1) != (pair_bank >> 1) && !used.exists(parent)) begin
+        if (stimulus::other_banks(parent, slow) && !used.exists(parent)) begin
           used[parent] = 1;
           list.push_back(stimulus::voxel_of_parent(parent, FEATURE_FULL));
           n++;
         end
       end
 
-      // End on a voxel whose first parent probes the long run and whose second is quick
-      for (int tries = 0; ; tries++) begin
-        slow = stimulus::parent_with_hash0(cluster);
-        fast = slow - 32'd1;
-        if (coord_x(slow) != 0 && second_bank(slow) == (pair_bank ^ 1) && !used.exists(slow)
-            && !used.exists(fast) && (first_bank(fast) >> 1) != (pair_bank >> 1)
-            && (second_bank(fast) >> 1) != (pair_bank >> 1)) begin
-          break;
-        end
-        if (tries > 100000) begin
-          fail("bench: no parent pair found for the slow lookup");
-          break;
-        end
-      end
+      // End on the voxel of the slow and the quick parent
       list.push_back(stimulus::voxel_at(2 * coord_x(slow) - 1, 2 * coord_y(slow),
                                         2 * coord_z(slow), FEATURE_FULL));
       tile = model_tile(list, weights);
@@ -1812,7 +1852,7 @@ module scd_tb;
       logic [31:0] pair_count;
       logic [31:0] pair_cycles;
       longint bound;
-      keys = stimulus::colliding_parents(COLLIDING_PARENTS);
+      keys = stimulus::colliding_parents(COLLIDING_PARENTS, stimulus::random_parent());
       if (keys.size() < COLLIDING_PARENTS) begin
         fail($sformatf("bench: found only %0d colliding parents", keys.size()));
         return;
