@@ -14,6 +14,43 @@ module scd_tb;
   localparam int SURFACE_PARENTS = 230;
   localparam int COLLIDING_PARENTS = 20;
   localparam int LONG_RUN_PARENTS = 96;
+  localparam int FULL_PARENTS = 248;
+
+  // Lidar-like scenes for full tiles
+  localparam int SCENE_GROUND = 0;
+  localparam int SCENE_SLOPE = 1;
+  localparam int SCENE_WALL = 2;
+  localparam int SCENE_BOX = 3;
+  localparam int SCENE_RINGS = 4;
+  localparam int SCENE_SPARSE = 5;
+  localparam int SCENE_POLES = 6;
+  localparam int SCENE_CUBE = 7;
+  localparam int SCENE_STREET = 8;
+  localparam int SCENE_KINDS = 9;
+
+  // Eight poles two voxels wide, 248 parents and 281 pairs, in stream order
+  // On the RTL before shorter-run insertion this tile took 2,405 cycles for 281 pairs.
+  localparam int POLE_VOXELS = 90;
+  localparam int POLE_TILE [3 * POLE_VOXELS] = '{
+    2546, 3350, 209, 2494, 3262, 243, 2478, 3234, 227, 2444, 3176, 215, 2512, 3292, 209,
+    2426, 3147, 246, 2528, 3321, 173, 2444, 3175, 201, 2443, 3175, 180, 2545, 3350, 229,
+    2512, 3291, 234, 2545, 3350, 239, 2427, 3147, 212, 2461, 3205, 220, 2528, 3320, 247,
+    2426, 3146, 218, 2512, 3291, 185, 2477, 3233, 245, 2477, 3234, 180, 2529, 3321, 253,
+    2495, 3262, 209, 2461, 3205, 253, 2545, 3350, 238, 2494, 3262, 211, 2528, 3320, 188,
+    2495, 3263, 255, 2444, 3176, 247, 2512, 3292, 201, 2528, 3321, 178, 2427, 3146, 183,
+    2427, 3147, 242, 2528, 3321, 230, 2426, 3147, 209, 2443, 3175, 236, 2495, 3262, 207,
+    2477, 3233, 182, 2460, 3205, 253, 2512, 3291, 244, 2443, 3175, 179, 2545, 3350, 193,
+    2529, 3321, 246, 2461, 3205, 229, 2546, 3349, 239, 2529, 3321, 219, 2545, 3350, 225,
+    2545, 3350, 215, 2427, 3146, 180, 2494, 3263, 204, 2511, 3292, 199, 2495, 3263, 208,
+    2460, 3204, 232, 2478, 3233, 201, 2545, 3350, 223, 2444, 3175, 208, 2494, 3262, 200,
+    2426, 3146, 231, 2546, 3349, 197, 2460, 3204, 252, 2477, 3234, 209, 2528, 3320, 203,
+    2528, 3321, 175, 2546, 3349, 232, 2494, 3263, 231, 2426, 3147, 191, 2512, 3292, 217,
+    2495, 3262, 182, 2494, 3262, 214, 2427, 3147, 247, 2427, 3146, 252, 2494, 3263, 243,
+    2546, 3350, 255, 2494, 3262, 176, 2444, 3176, 211, 2477, 3233, 223, 2444, 3176, 186,
+    2495, 3262, 176, 2512, 3292, 224, 2546, 3350, 184, 2529, 3320, 251, 2494, 3263, 217,
+    2443, 3176, 174, 2512, 3292, 210, 2460, 3204, 250, 2512, 3292, 233, 2461, 3204, 236,
+    2444, 3176, 218, 2460, 3204, 176, 2460, 3204, 183, 2478, 3233, 242, 2444, 3176, 193
+  };
 
   // Ports
   logic core_clk = 1'b0;
@@ -367,6 +404,123 @@ module scd_tb;
             parent_seen[parents[n].coord] = 1;
           end
         end
+      end
+      return list;
+    endfunction
+
+    static function string scene_name(int kind);
+      case (kind)
+        SCENE_GROUND: return "ground";
+        SCENE_SLOPE: return "slope";
+        SCENE_WALL: return "wall";
+        SCENE_BOX: return "box";
+        SCENE_RINGS: return "rings";
+        SCENE_SPARSE: return "sparse";
+        SCENE_POLES: return "poles";
+        SCENE_CUBE: return "cube";
+        default: return "street";
+      endcase
+    endfunction
+
+    // One random voxel of a scene whose corner is at (x, y, z)
+    // Ground, wall and box of a street share one layout, and its poles stand along a kerb.
+    static function logic [31:0] scene_voxel(int kind, int x, int y, int z);
+      int a;
+      int b;
+      int c;
+      int part;
+      int face;
+      int pole;
+      int ring;
+      real angle;
+      a = random_range(0, 63);
+      b = random_range(0, 63);
+      c = random_range(0, 63);
+
+      // Pick the street's part
+      if (kind == SCENE_STREET) begin
+        part = random_range(0, 99);
+        if (part < 15) begin
+          return pack_coord(x + 8 * random_range(0, 7) + random_range(0, 1),
+                            y + 52 + random_range(0, 1), z + random_range(0, 47));
+        end
+        kind = (part < 55) ? SCENE_GROUND : (part < 80) ? SCENE_WALL : SCENE_BOX;
+      end
+
+      case (kind)
+        SCENE_GROUND: return pack_coord(x + a, y + b, z + random_range(0, 1));
+        SCENE_SLOPE: return pack_coord(x + a, y + b, z + (a + 2 * b) / 8 + random_range(0, 1));
+        SCENE_WALL: return pack_coord(x + a, y + 62 + random_range(0, 1), z + c);
+        SCENE_BOX: begin
+          face = random_range(0, 32 * 24 + 32 * 20 + 24 * 20 - 1);
+          if (face < 32 * 24) begin
+            return pack_coord(x + 8 + random_range(0, 31), y + 8 + random_range(0, 23), z + 19);
+          end
+          if (face < 32 * 24 + 32 * 20) begin
+            return pack_coord(x + 8 + random_range(0, 31), y + 8, z + random_range(0, 19));
+          end
+          return pack_coord(x + 8, y + 8 + random_range(0, 23), z + random_range(0, 19));
+        end
+        SCENE_RINGS: begin
+          ring = random_range(0, 7);
+          angle = 6.283185307 * real'(random_range(0, 3599)) / 3600.0;
+          return pack_coord(x + 64 + $rtoi($floor((8.0 + 7.0 * ring) * $cos(angle) + 0.5)),
+                            y + 64 + $rtoi($floor((8.0 + 7.0 * ring) * $sin(angle) + 0.5)),
+                            z + ring / 3);
+        end
+        SCENE_SPARSE: return pack_coord(x + a, y + b, z + c);
+        SCENE_POLES: begin
+          pole = random_range(0, 7);
+          return pack_coord(x + 17 * pole + random_range(0, 1), y + 29 * pole + random_range(0, 1),
+                            z + random_range(0, 82));
+        end
+        default: return pack_coord(x + random_range(0, 15), y + random_range(0, 15),
+                                   z + random_range(0, 15));
+      endcase
+    endfunction
+
+    // Voxels of one scene, added until the tile has FULL_PARENTS to TABLE_PARENTS parents
+    // A voxel that would take the tile past TABLE_PARENTS is skipped, and a repeated one too.
+    static function voxel_list_t scene_voxels(int kind, int style);
+      voxel_list_t list;
+      bit taken [logic [31:0]];
+      bit parent_seen [logic [31:0]];
+      int base_x;
+      int base_y;
+      int base_z;
+      base_x = random_range(0, 3800);
+      base_y = random_range(0, 3800);
+      base_z = random_range(0, 160);
+      for (int tries = 0; parent_seen.size() < FULL_PARENTS && tries < 100_000; tries++) begin
+        logic [31:0] coord;
+        parent_list_t parents;
+        int fresh;
+        coord = scene_voxel(kind, base_x, base_y, base_z);
+        if (taken.exists(coord)) begin
+          continue;
+        end
+        parents = voxel_parents(coord);
+        fresh = 0;
+        foreach (parents[n]) begin
+          fresh += parent_seen.exists(parents[n].coord) ? 0 : 1;
+        end
+        if (parent_seen.size() + fresh > TABLE_PARENTS) begin
+          continue;
+        end
+        taken[coord] = 1;
+        list.push_back(pack_voxel(coord, make_feature(style)));
+        foreach (parents[n]) begin
+          parent_seen[parents[n].coord] = 1;
+        end
+      end
+      return list;
+    endfunction
+
+    static function voxel_list_t pole_voxels(int style);
+      voxel_list_t list;
+      for (int n = 0; n < POLE_VOXELS; n++) begin
+        list.push_back(voxel_at(POLE_TILE[3 * n], POLE_TILE[3 * n + 1], POLE_TILE[3 * n + 2],
+                                style));
       end
       return list;
     endfunction
@@ -1530,6 +1684,10 @@ module scd_tb;
       // Run surface-like tiles, whose lookups need longer probe runs
       load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "surface load");
       surface_tiles(SURFACE_TILES);
+
+      // Run tiles filled toward the table's 256 parents
+      load_layer(stimulus::make_layer(WEIGHT_FULL, WEIGHT_BEATS), "full load");
+      full_tiles();
     endtask
 
     // Hold every surface-like tile to one pair every 256 / LANES cycles
@@ -1579,6 +1737,93 @@ module scd_tb;
         note($sformatf("%0d surface tiles: %0d cycles for %0d pair steps, longest %0d probes",
                        count, total_cycles, total_steps, longest));
         $display("FIGURE surface_pair_cycles %.3f", figure);
+      end
+    endtask
+
+    // Hold the pole tile and one scene of each kind to one pair every 256 / LANES cycles
+    static task full_tiles();
+      voxel_list_t list;
+      tile_model tile;
+      logic [31:0] pair_count;
+      logic [31:0] pair_cycles;
+      longint total_cycles;
+      longint total_steps;
+      int longest;
+      real figure;
+      real worst [SCENE_KINDS];
+      int tiles [SCENE_KINDS];
+      total_cycles = 0;
+      total_steps = 0;
+      longest = 0;
+      for (int k = 0; k < SCENE_KINDS; k++) begin
+        worst[k] = 0.0;
+        tiles[k] = 0;
+      end
+
+      for (int t = 0; t <= SCENE_KINDS; t++) begin
+        string what;
+        int kind;
+
+        // Build the tile, the pole tile first
+        if (t == 0) begin
+          kind = SCENE_POLES;
+          what = "pole tile";
+          list = stimulus::pole_voxels(FEATURE_FULL);
+        end else begin
+          kind = t - 1;
+          what = $sformatf("full tile %0d", t);
+          list = stimulus::scene_voxels(kind, FEATURE_FULL);
+        end
+        expect_tile(list, tile);
+        if (t == 0 && (tile.rows() != 248 || tile.pairs != 281)) begin
+          fail($sformatf("bench: pole tile has %0d parents and %0d pairs, expected 248 and 281",
+                         tile.rows(), tile.pairs));
+        end
+        if (tile.rows() < FULL_PARENTS || tile.rows() > TABLE_PARENTS) begin
+          fail($sformatf("bench: %s (%s) has %0d parents", what, stimulus::scene_name(kind),
+                         tile.rows()));
+        end
+
+        // Run it with every stream free
+        voxel_first_cycle = -1;
+        feat_first_valid_cycle = -1;
+        send_voxels(list, 0, 0, 1);
+        wait_tile(what);
+        wait_idle(what);
+        check_pair_counters(tile, what, pair_count, pair_cycles);
+        if (pair_count < 2) begin
+          fail($sformatf("%s: PAIR_COUNT %0d", what, pair_count));
+        end else begin
+
+          // Report the rate and hold it to the limit
+          figure = real'(pair_cycles) / real'(pair_count - 1);
+          note($sformatf("%s (%s): %0d voxels, %0d parents, %0d cycles for %0d pairs, %s", what,
+                         stimulus::scene_name(kind), list.size(), tile.rows(), pair_cycles,
+                         pair_count, $sformatf("%.3f a pair, longest %0d probes", figure,
+                                               tile.longest_probe)));
+          if (longint'(pair_cycles) > longint'(pair_slots) * (longint'(pair_count) - 1)) begin
+            fail($sformatf("%s (%s, %0d parents): %0d cycles for %0d pairs, %.3f a pair, %s", what,
+                           stimulus::scene_name(kind), tile.rows(), pair_cycles, pair_count, figure,
+                           $sformatf("more than %0d", pair_slots)));
+          end
+          total_cycles += longint'(pair_cycles);
+          total_steps += longint'(pair_count) - 1;
+          longest = (tile.longest_probe > longest) ? tile.longest_probe : longest;
+          worst[kind] = (figure > worst[kind]) ? figure : worst[kind];
+          tiles[kind]++;
+        end
+      end
+
+      // Summarize by kind and over all tiles
+      for (int k = 0; k < SCENE_KINDS; k++) begin
+        note($sformatf("%s: %0d tiles, worst %.3f a pair", stimulus::scene_name(k), tiles[k],
+                       worst[k]));
+      end
+      if (total_steps > 0) begin
+        figure = real'(total_cycles) / real'(total_steps);
+        note($sformatf("%0d full tiles: %0d cycles for %0d pair steps, longest %0d probes",
+                       SCENE_KINDS + 1, total_cycles, total_steps, longest));
+        $display("FIGURE full_pair_cycles %.3f", figure);
       end
     endtask
 
