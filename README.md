@@ -253,8 +253,13 @@ Closed:
   as before, are proved equivalent at the boundary of their units by `make mutant-proofs`
   (`doc/design_review.rst`, Surviving mutants); the sign-off check still lists them,
   because it does not read these proofs.
-- The sustained rate: 8.000 cycles a pair on the dense workload tile and on each of ten
-  surface-like tiles (`FIGURE surface_pair_cycles`, figure `bench_surface_pair_cycles`).
+- The sustained rate: 8.000 cycles a pair on the dense workload tile, on each of ten
+  surface-like tiles (`FIGURE surface_pair_cycles`, figure `bench_surface_pair_cycles`)
+  and, with the hash unit of `88f251b`, on each of ten tiles filled to 248 to 256 parents
+  (`FIGURE full_pair_cycles`, figure `bench_full_pair_cycles`). These are a 90-voxel tile
+  of eight poles and one random scene of each of nine kinds: flat and sloped ground, a
+  wall, a box, scan rings, sparse points, poles, a dense cube and a street. The pole tile
+  took 2,405 cycles for 281 pairs (8.589) with the hash unit of `ea10275`.
 - Constraints for the `func` and `shift` modes (`constraints/`), with `scan_en` timed in
   `shift`, and the flow hooks for scan, floorplan, pins, power grid, port buffers, clock
   tree, repair at global routing, ECO, leakage recovery and views (`flow/`).
