@@ -14,6 +14,10 @@ module scd_tb;
   localparam int SURFACE_PARENTS = 230;
   localparam int COLLIDING_PARENTS = 20;
   localparam int LONG_RUN_PARENTS = 96;
+  localparam int STACKED_PARENTS = 24;
+  localparam int ROUTED_PARENTS = 8;
+  localparam int ROUTED_ROUNDS = 3;
+  localparam int QUEUE_PAIRS = 6;
   localparam int FULL_PARENTS = 248;
 
   // Lidar-like scenes for full tiles
@@ -2083,6 +2087,9 @@ module scd_tb;
 
       // Parents that all share one pair of probe runs
       colliding_tile();
+
+      // Misses whose shorter run is not in the emptier bank
+      insert_rule_tile();
     endtask
 
     // Twenty parents on one pair of probe runs, then forty hits on the last ten of them
@@ -2094,7 +2101,6 @@ module scd_tb;
       tile_model tile;
       int probes [$];
       bit inserted [$];
-      logic [31:0] pair_count;
       logic [31:0] pair_cycles;
       longint bound;
       keys = stimulus::colliding_parents(COLLIDING_PARENTS, stimulus::random_parent());
@@ -2128,28 +2134,208 @@ module scd_tb;
         fail($sformatf("bench: colliding tile has %0d pairs and %0d parents", tile.pairs,
                        tile.rows()));
       end
-      expect_coords(tile);
-      expect_rows(tile, registers);
       note($sformatf("colliding tile: %0d pairs, %0d probes in all, longest %0d", tile.pairs,
                      tile.total_probes, tile.longest_probe));
+      run_bounded_tile(list, tile, probes, inserted, "colliding tile", pair_cycles, bound);
+    endtask
 
-      // Run it with every stream free
+    // Run a modelled tile with every stream free and hold PAIR_CYCLES to the probe-run bound
+    static task run_bounded_tile(voxel_list_t list, tile_model tile, int probes [$],
+                                 bit inserted [$], string what, output logic [31:0] pair_cycles,
+                                 output longint bound);
+      logic [31:0] pair_count;
+      expect_coords(tile);
+      expect_rows(tile, registers);
       voxel_first_cycle = -1;
       feat_first_valid_cycle = -1;
       send_voxels(list, 0, 0, 1);
-      wait_tile("colliding tile");
-      wait_idle("colliding tile");
-      check_pair_counters(tile, "colliding tile", pair_count, pair_cycles);
-      note($sformatf("colliding tile: PAIR_CYCLES %0d for %0d pairs, %.3f a pair", pair_cycles,
+      wait_tile(what);
+      wait_idle(what);
+      check_pair_counters(tile, what, pair_count, pair_cycles);
+      note($sformatf("%s: PAIR_CYCLES %0d for %0d pairs, %.3f a pair", what, pair_cycles,
                      pair_count, real'(pair_cycles) / real'(pair_count - 1)));
 
-      // Hold PAIR_CYCLES to the probe-run bound
+      // Compare with the bound
       bound = probe_bound(probes, inserted);
-      note($sformatf("colliding tile: bound from the model's probe runs %0d cycles", bound));
+      note($sformatf("%s: bound from the model's probe runs %0d cycles", what, bound));
       if (longint'(pair_cycles) > bound) begin
-        fail($sformatf("colliding tile: PAIR_CYCLES %0d exceeds the probe-run bound of %0d",
+        fail($sformatf("%s: PAIR_CYCLES %0d exceeds the probe-run bound of %0d", what,
                        pair_cycles, bound));
       end
+    endtask
+
+    // Model one single-pair voxel and keep its lookup
+    static function void model_lookup(tile_model tile, logic [31:0] parent, ref voxel_list_t list,
+                                      ref int probes [$], ref bit inserted [$]);
+      list.push_back(stimulus::voxel_of_parent(parent, FEATURE_FULL));
+      tile.add_voxel(list[list.size() - 1], weights);
+      probes.push_back(tile.parent_table.probes);
+      inserted.push_back(!tile.parent_table.hit);
+    endfunction
+
+    // Misses that must go into the fuller of their two banks
+    // Stacked parents give one bank a long run at one start slot, and parents of the two
+    // other banks leave one of those fuller. Each routed parent has the long run and an
+    // empty slot of the fuller bank as candidates, so it goes into the fuller bank and its
+    // later lookups hit at the first probe. Inserted into the emptier bank, it would extend
+    // the long run and every later lookup would walk that run.
+    static task insert_rule_tile();
+      key_list_t stacked;
+      key_list_t routed;
+      voxel_list_t list;
+      tile_model tile;
+      int probes [$];
+      bit inserted [$];
+      int routed_lookups [$];
+      int emptier_probes [$];
+      bit used [logic [31:0]];
+      int long_bank;
+      int long_slot;
+      int full_bank;
+      int long_run;
+      int fillers;
+      logic [31:0] pair_cycles;
+      longint bound;
+      longint emptier_bound;
+      if (!weights.all_known()) begin
+        fail("bench: tile started before a complete weight load");
+        return;
+      end
+
+      // Stack parents on one pair of start slots
+      stacked = stimulus::colliding_parents(STACKED_PARENTS, stimulus::random_parent());
+      if (stacked.size() < STACKED_PARENTS) begin
+        fail($sformatf("bench: found only %0d stacked parents", stacked.size()));
+        return;
+      end
+      long_bank = first_bank(stacked[0]);
+      long_slot = first_slot(stacked[0]);
+      tile = new();
+      foreach (stacked[n]) begin
+        used[stacked[n]] = 1;
+        model_lookup(tile, stacked[n], list, probes, inserted);
+      end
+
+      // Fill the other two banks at empty start slots
+      // Both runs of every filler are one probe long, so the emptier bank takes it under any
+      // insert policy and the two banks fill alternately.
+      fillers = 0;
+      for (int tries = 0; fillers < 2 * (STACKED_PARENTS / 2 + ROUTED_PARENTS) + 4; tries++) begin
+        logic [31:0] parent;
+        if (tries > 100_000) begin
+          fail("bench: no room left for fillers");
+          return;
+        end
+        parent = stimulus::random_parent();
+        if (!stimulus::other_banks(parent, stacked[0]) || used.exists(parent)
+            || tile.parent_table.valid[first_bank(parent)][first_slot(parent)]
+            || tile.parent_table.valid[second_bank(parent)][second_slot(parent)]) begin
+          continue;
+        end
+        used[parent] = 1;
+        model_lookup(tile, parent, list, probes, inserted);
+        if (tile.parent_table.hit || tile.parent_table.probes != 1) begin
+          fail("bench: filler was not a first-probe miss");
+        end
+        fillers++;
+      end
+
+      // Pick the fuller of the two filled banks
+      full_bank = -1;
+      for (int b = 0; b < 4; b++) begin
+        if (b != first_bank(stacked[0]) && b != second_bank(stacked[0])
+            && (full_bank < 0
+                || tile.parent_table.used[b] > tile.parent_table.used[full_bank])) begin
+          full_bank = b;
+        end
+      end
+      note($sformatf("insert-rule tile: long run in bank %0d from slot %0d, bank %0d holds %0d %s",
+                     long_bank, long_slot, full_bank, tile.parent_table.used[full_bank],
+                     $sformatf("parents against %0d", tile.parent_table.used[long_bank])));
+      if (tile.parent_table.used[long_bank] + ROUTED_PARENTS
+          > tile.parent_table.used[full_bank]) begin
+        fail("bench: insert-rule tile leaves the long-run bank no emptier than the full bank");
+        return;
+      end
+
+      // Add parents on the long run and an empty slot of the full bank
+      for (int tries = 0; routed.size() < ROUTED_PARENTS; tries++) begin
+        logic [31:0] parent;
+        int other_slot;
+        if (tries > 1_000_000) begin
+          fail($sformatf("bench: found only %0d parents beside the long run", routed.size()));
+          return;
+        end
+        parent = stimulus::random_parent();
+        if (used.exists(parent)) begin
+          continue;
+        end
+        if (first_bank(parent) == long_bank && first_slot(parent) == long_slot
+            && second_bank(parent) == full_bank) begin
+          other_slot = second_slot(parent);
+        end else if (second_bank(parent) == long_bank && second_slot(parent) == long_slot
+                     && first_bank(parent) == full_bank) begin
+          other_slot = first_slot(parent);
+        end else begin
+          continue;
+        end
+        if (tile.parent_table.valid[full_bank][other_slot]) begin
+          continue;
+        end
+        used[parent] = 1;
+        routed.push_back(parent);
+        routed_lookups.push_back(probes.size());
+        model_lookup(tile, parent, list, probes, inserted);
+        if (tile.parent_table.hit || tile.parent_table.bank != full_bank) begin
+          fail("bench: a routed parent did not go into the full bank");
+        end
+      end
+      long_run = probes[routed_lookups[0]];
+      if (long_run <= STACKED_PARENTS / 2) begin
+        fail($sformatf("bench: long run of %0d probes is too short", long_run));
+      end
+
+      // Look the routed parents up again
+      for (int round = 0; round < ROUTED_ROUNDS; round++) begin
+        foreach (routed[j]) begin
+          routed_lookups.push_back(probes.size());
+          model_lookup(tile, routed[j], list, probes, inserted);
+          if (!tile.parent_table.hit || tile.parent_table.probes != 1
+              || tile.parent_table.bank != full_bank) begin
+            fail("bench: a routed parent was not found at the first probe of the full bank");
+          end
+        end
+      end
+      if (tile.pairs != list.size()
+          || tile.rows() != list.size() - ROUTED_ROUNDS * ROUTED_PARENTS) begin
+        fail($sformatf("bench: insert-rule tile has %0d pairs and %0d parents", tile.pairs,
+                       tile.rows()));
+      end
+
+      // Bound the same tile with every routed parent in the long run
+      // The emptier bank would then take routed parent j at probe long_run + j of the long
+      // run, where each of its lookups finds it. Nothing else moves, because the fillers
+      // were placed by occupancy alone.
+      emptier_probes = probes;
+      foreach (routed_lookups[n]) begin
+        emptier_probes[routed_lookups[n]] = long_run + n % ROUTED_PARENTS;
+      end
+      bound = probe_bound(probes, inserted);
+      emptier_bound = probe_bound(emptier_probes, inserted);
+      note($sformatf("insert-rule tile: %0d pairs, bound %0d cycles, %0d with the emptier bank",
+                     tile.pairs, bound, emptier_bound));
+
+      // Require a gap far beyond what the pair queue can absorb
+      // A full queue hides at most QUEUE_PAIRS pair times of slow lookups, so a smaller gap
+      // could leave an emptier-bank insert within the bound.
+      if (emptier_bound - bound < 3 * QUEUE_PAIRS * pair_slots) begin
+        fail($sformatf("bench: insert-rule tile bound %0d is too close to %0d", bound,
+                       emptier_bound));
+        return;
+      end
+
+      // Run it
+      run_bounded_tile(list, tile, probes, inserted, "insert-rule tile", pair_cycles, bound);
     endtask
 
     // Longest pair span that a tile's probe runs allow
