@@ -252,7 +252,10 @@ Closed:
   and 19 of 20 in control logic are caught (CI at `cb4fa58`). The two survivors, the same
   as before, are proved equivalent at the boundary of their units by `make mutant-proofs`
   (`doc/design_review.rst`, Surviving mutants); the sign-off check still lists them,
-  because it does not read these proofs.
+  because it does not read these proofs. In `test=hash`, a tile of colliding parents and a
+  tile whose misses must go into the fuller of their two candidate banks are held to the
+  probe-run bound of the specification's Throughput section, which a hash unit that inserts
+  into the emptier bank exceeds on the second tile (1,198 cycles against 945).
 - The sustained rate: 8.000 cycles a pair on the dense workload tile, on each of ten
   surface-like tiles (`FIGURE surface_pair_cycles`, figure `bench_surface_pair_cycles`)
   and, with the hash unit of `88f251b`, on each of ten tiles filled to 248 to 256 parents
