@@ -14,7 +14,6 @@ module scd_tb;
   localparam int SURFACE_PARENTS = 230;
   localparam int COLLIDING_PARENTS = 20;
   localparam int LONG_RUN_PARENTS = 96;
-  localparam int STACKED_PARENTS = 24;
   localparam int ROUTED_PARENTS = 8;
   localparam int ROUTED_ROUNDS = 3;
   localparam int QUEUE_PAIRS = 6;
@@ -2193,6 +2192,7 @@ module scd_tb;
       int long_slot;
       int full_bank;
       int long_run;
+      int stacked_parents;
       int fillers;
       logic [31:0] pair_cycles;
       longint bound;
@@ -2203,8 +2203,11 @@ module scd_tb;
       end
 
       // Stack parents on one pair of start slots
-      stacked = stimulus::colliding_parents(STACKED_PARENTS, stimulus::random_parent());
-      if (stacked.size() < STACKED_PARENTS) begin
+      // Three pair times of parents make each run longer than a pair takes at either lane
+      // count, so a walk of the long run stays visible behind the MAC work.
+      stacked_parents = 3 * pair_slots;
+      stacked = stimulus::colliding_parents(stacked_parents, stimulus::random_parent());
+      if (stacked.size() < stacked_parents) begin
         fail($sformatf("bench: found only %0d stacked parents", stacked.size()));
         return;
       end
@@ -2220,7 +2223,7 @@ module scd_tb;
       // Both runs of every filler are one probe long, so the emptier bank takes it under any
       // insert policy and the two banks fill alternately.
       fillers = 0;
-      for (int tries = 0; fillers < 2 * (STACKED_PARENTS / 2 + ROUTED_PARENTS) + 4; tries++) begin
+      for (int tries = 0; fillers < 2 * (stacked_parents / 2 + ROUTED_PARENTS) + 4; tries++) begin
         logic [31:0] parent;
         if (tries > 100_000) begin
           fail("bench: no room left for fillers");
@@ -2291,7 +2294,7 @@ module scd_tb;
         end
       end
       long_run = probes[routed_lookups[0]];
-      if (long_run <= STACKED_PARENTS / 2) begin
+      if (long_run <= stacked_parents / 2) begin
         fail($sformatf("bench: long run of %0d probes is too short", long_run));
       end
 
