@@ -75,8 +75,9 @@ Architecture
        which fills while the table holds 129 of its 256 parents. Overflow is set, and a
        retry of the tile fails the same way.
      - Serious
-     - Two candidate banks for each key, insertion into the emptier one and a probe
-       limit of 128 slots. Overflow then happens only at the 257th parent.
+     - Two candidate banks for each key, insertion into the one with the shorter run
+       (the emptier one on a tie) and a probe limit of 128 slots. Overflow then happens
+       only at the 257th parent.
      - ``test=hash``
      - Passes on the RTL
    * - R6
