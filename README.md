@@ -14,6 +14,12 @@ with a 943 ps core clock and a 1,886 ps register clock (1.06 GHz), and `scd_fast
 
 ## Status
 
+The RTL of `88f251b` changes the hash unit so that tiles filled toward the table's 256
+parents keep one pair every 8 cycles: a miss goes into the candidate bank with the shorter
+probe run, and new hash masks spread poles and walls (release 1.4, see Open). Its layouts
+at both grades are not signed off yet. The signed-off layouts below are release 1.3's,
+whose hash unit is that of `cb4fa58`.
+
 Release 1.3 is signed off at both grades: `signoff run --release` gave SIGNOFF PASS on the
 closed and the recovered database of each. It repairs three faults of the RTL, times
 `scan_en` at sign-off and removes the weak spot of the power grid under the keep-out. Its RTL and tests are at `cb4fa58`, its
@@ -217,7 +223,7 @@ last setup pass on the 1.2 GHz global routes. The RTL of releases 1.0 to 1.2 is 
 
 ## RTL and outline
 
-The RTL last changed at `f2a34a3`. A change to the RTL needs a reason from a report, a
+The RTL last changed at `88f251b` (hash unit). A change to the RTL needs a reason from a report, a
 review finding or a failing test, named in its commit. The outline is set in the flow
 (`DIE_AREA`, `CORE_AREA`) and is the specification's locked die area:
 
@@ -282,6 +288,8 @@ Closed:
 - Releases 1.0, 1.1 and 1.2 (1.06 GHz) as recorded above, on the RTL of `0f8c189`.
 
 Open:
+- Release 1.4, the layouts of the hash unit of `88f251b` at both grades, and their
+  sign-off.
 - A single clean invocation of release 1.3: both invocations ended with status 2 (run 25 on
   `crossings` in its own sign-off runs, which had read the configuration before `55f9a67`,
   run 26 because its sign-off runs were stopped for memory), so the release rests on the
