@@ -79,7 +79,14 @@ utl::info FLW 811 "[dict size $misses_before] endpoints below the hold margin be
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+# Leave out buffer removal where the grade asks for it
+# At 1.2 GHz repair_timing crashed in its buffer removal (UnbufferMove, a segfault) on run 28's
+# feat_ready paths into the drain; without that move the same round repaired -57.4 ps to -5.8.
+set setup_options {}
+if {$::env(SCD_ECO_SKIP_BUFFER_REMOVAL)} {
+    lappend setup_options -skip_buffer_removal
+}
+repair_timing -setup {*}$setup_options -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Delay the hold misses whose paths repair left as they were

@@ -16,6 +16,7 @@ SCD_BUILD = $(SCD_ROOT)/build
 SCD_EARLY_DONT_USE =
 SCD_GRT_FIRST_DONT_USE =
 SCD_GRT_LAST_SETUP =
+SCD_ECO_SKIP_BUFFER_REMOVAL = 0
 else ifeq ($(SCD_GRADE),scd_fast)
 SCD_CORE_PERIOD_PS = 833
 SCD_GRADE_SUFFIX = _fast
@@ -28,6 +29,8 @@ SCD_GRT_FIRST_DONT_USE = *_ASAP7_75t_SL
 # A last setup pass on the global routes, without new buffers, after the hold buffers are
 # legalized and routed: run 18 lost 13.5 ps there at 1.2 GHz (flow/global_route_repair.tcl)
 SCD_GRT_LAST_SETUP = 1
+# The ECO stage's setup repair without buffer removal, which crashed on run 28's routed database
+SCD_ECO_SKIP_BUFFER_REMOVAL = 1
 else
 $(error SCD_GRADE is scd or scd_fast, not '$(SCD_GRADE)')
 endif
@@ -37,3 +40,4 @@ SCD_GRADE_SDC = $(SCD_ROOT)/constraints/$(SCD_GRADE).sdc
 SCD_FUNC_SDC = $(SCD_ROOT)/constraints/func$(SCD_GRADE_SUFFIX).sdc
 export SCD_GRT_FIRST_DONT_USE
 export SCD_GRT_LAST_SETUP
+export SCD_ECO_SKIP_BUFFER_REMOVAL
