@@ -292,3 +292,25 @@ macros. A dash means that the stage was not reached.
      - 0 router violations after the detailed route and after the ECO route; 0 DRC
      - 8,771 routed
      - ``run25_release13.rst``
+   * - 27
+     - Release 1.4 at 1.06 GHz: ``make eco recover views power-sources`` on a clean clone of
+       ``88f251b`` (fast-forwarded to ``e22b7b3`` before sign-off); ``--record`` and
+       ``--release`` on both databases
+     - +23.9 (SS, sign-off); +5.2 recovered
+     - 0
+     - +7.0 (FF, sign-off)
+     - 0
+     - 0 router violations after the detailed route and after the ECO route; 0 DRC
+     - 8,716 routed
+     - ``run27_release14.rst``
+   * - 28
+     - Release 1.4 at 1.2 GHz: the same on a clean clone of ``88f251b``; the ECO stage
+       crashed (segfault in repair_timing's buffer removal) and was run again at
+       ``c467cef``; ``--record`` and ``--release`` on both databases
+     - +10.4 (SS, sign-off); +5.7 recovered
+     - 0
+     - +9.2 (FF, sign-off)
+     - 0
+     - 0 router violations after the detailed route and after the ECO route; 0 DRC
+     - 8,861 routed
+     - ``run27_release14.rst``
