@@ -162,10 +162,10 @@ the same database, at four jobs each, and the project's checks of ``make signoff
      - **SIGNOFF PASS**: 30 passed; not applicable: antenna, rebuilt, levels, faults
    * - 1.2 GHz closed (``signoff/scd_fast.toml``)
      - **SIGNOFF PASS**: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-     - not run
+     - **SIGNOFF PASS**: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    * - 1.2 GHz recovered (``signoff/scd_fast_recovered.toml``)
      - **SIGNOFF PASS**: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-     - not run
+     - **SIGNOFF PASS**: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The ``--record`` runs wrote each configuration's rows of ``runs/signoff.csv``, which the
 ``--release`` runs compared within 2%. The notes are those of release 1.3: the SRAM paths

@@ -25,13 +25,12 @@ database (`runs/run27_release14.rst`). Sign-off of the four databases:
 | --- | --- | --- |
 | 1.06 GHz closed (`signoff/scd.toml`) | **SIGNOFF PASS**: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | **SIGNOFF PASS**: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults |
 | 1.06 GHz recovered (`signoff/scd_recovered.toml`) | **SIGNOFF PASS**: 29 passed; not applicable: antenna, rebuilt, levels, faults, record | **SIGNOFF PASS**: 30 passed; not applicable: antenna, rebuilt, levels, faults |
-| 1.2 GHz closed (`signoff/scd_fast.toml`) | **SIGNOFF PASS**: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | not run |
-| 1.2 GHz recovered (`signoff/scd_fast_recovered.toml`) | **SIGNOFF PASS**: 29 passed; not applicable: antenna, rebuilt, levels, faults, record | not run |
+| 1.2 GHz closed (`signoff/scd_fast.toml`) | **SIGNOFF PASS**: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | **SIGNOFF PASS**: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults |
+| 1.2 GHz recovered (`signoff/scd_fast_recovered.toml`) | **SIGNOFF PASS**: 29 passed; not applicable: antenna, rebuilt, levels, faults, record | **SIGNOFF PASS**: 30 passed; not applicable: antenna, rebuilt, levels, faults |
 
-The `--release` runs of the 1.2 GHz grade had not ended at this commit.
-
-CI passed on a clean clone of `e22b7b3` with an empty HOME in 824 s. Later commits change
-the 1.2 GHz grade's ECO stage, run records, `runs/signoff.csv` and this README.
+CI passed on a clean clone of `56eb3fb` with an empty HOME in 906 s, while run 28's last
+sign-off runs shared the machine. The later commit changes only the run record and this
+README.
 
 ## Release 1.4
 
